@@ -1,0 +1,851 @@
+==================================
+Edge pulse synthesizer: the design
+==================================
+
+The edge pulse synthesizer (EPS) turns a stream of edge descriptors into 16 DAC
+samples of 14 bits in every cycle of the 1.0 GHz sample clock, so one block
+feeds one 16 GS/s channel of the pattern generator. A descriptor says when an
+edge starts (to 1/1024 of a sample), how fast its phase advances, which of 32
+stored shapes it follows and which level it ends at. Between the old and the
+new level the block evaluates the shape as a piecewise cubic and interpolates,
+with exact integer arithmetic that the reference model (``model/eps_model.py``)
+reproduces bit for bit.
+
+The block is hierarchical in ASAP7. The top, ``eps_top``, holds five units and
+five SRAM macros. Eight identical hardened tiles, ``eps_tile``, each compute two
+of the 16 sample lanes. Ports, the descriptor format, the register ring and the
+register map are specified in the companion document "EPS interface". This
+document describes how the block works and derives its sizes and budgets.
+
+No synthesis, placement or timing run has been made at the time of writing.
+Every size, budget and margin below is an estimate from the cell counts of the
+requirements and the kit's macro sizes, and the SRAM views are typical only, so
+SRAM figures stay estimates even after the flow has run. The last section lists
+the figures that the flow will replace. The reference model and its self-test
+have been run (section Verification).
+
+
+Units and data flow
+===================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 10 50
+
+   * - Unit
+     - Modules
+     - Clock
+     - Function
+   * - Descriptor FIFO
+     - ``eps_desc_fifo``, two ``eps_rf_desc``
+     - clk
+     - 128 descriptors in two ``fakeregfile_128x64`` (low and high halves), and an
+       output queue of registers that holds the head and the next descriptor with
+       their start phase, clamped step, first lane and bank already computed
+   * - Sequencer
+     - ``eps_sequencer``
+     - clk
+     - 48-bit cycle counter, issue on equality, late drops, bank assignment,
+       rule checks, sticky errors and counts
+   * - Shape tables
+     - ``eps_shape_table``, ``eps_sram_coef``, two ``eps_sram_bp``
+     - clk
+     - coefficients in one ``fakeram_256x64``, breakpoints in two ``fakeram_32x46``
+   * - Shape loader
+     - ``eps_shape_loader``
+     - clk
+     - copies one shape into the free bank of every tile over 8 cycles
+   * - Ring interface
+     - ``eps_ring_node``, ``eps_reg_bank``
+     - ring_clk, clk
+     - 8-bit daisy-chained register ring and the registers behind it
+   * - Write guard
+     - ``eps_write_guard``
+     - clk
+     - blocks table SRAM writes during and just after scan shift
+   * - Tile (8 copies)
+     - ``eps_tile``, ``eps_phase``, ``eps_shape_bank``, ``eps_lane``,
+       ``eps_horner_step``, ``eps_interp``
+     - clk
+     - edge setup, phase accumulator, two lanes of partition detect, Horner
+       evaluation and interpolation, two shape banks, DAC output register
+
+A descriptor enters on the valid/ready link and is written into the FIFO. When
+it reaches the output queue its start phase is precomputed, and when the cycle
+counter equals its start cycle the sequencer issues it. The issue register
+broadcasts the edge to all eight tiles in one cycle. Each tile keeps its own
+copy of the phase accumulator, so the edge data (start phase, step, first
+lane, level and bank) crosses the block only once per edge. From the phase,
+each lane finds its segment against the breakpoints of the edge's bank,
+evaluates the cubic and interpolates between the old and new level. The tile's DAC register drives its 28 bits of ``dac_data``
+through one buffer at the top.
+
+Shape changes take a different path. At acceptance, a descriptor whose shape
+differs from its predecessor's is given the other bank and its shape number is
+queued for the loader. The loader reads the shape from the table SRAMs and
+writes it into that bank in every tile while the previous shape is still
+playing from the first bank. The register ring loads the tables and reads
+status. It runs on its own 100 MHz clock and reaches the sample domain through
+four-phase handshakes.
+
+
+Clocks and resets
+=================
+
+``clk`` (1.0 GHz) and ``ring_clk`` (100 MHz) are asynchronous to each other. A
+*cycle* is one period of ``clk``, and cycles are numbered by the value of the
+48-bit cycle counter during that period. The counter changes on rising edges
+and wraps modulo 2^48.
+
+Both resets are synchronous and active low, ``rst_n`` for the sample domain and
+``ring_rst_n`` for the ring domain. No flip-flop uses an asynchronous reset,
+because the ASAP7 scan flip-flops have none. All timing below counts rising
+edges of ``clk``.
+
+Sample domain
+-------------
+
+``rst_n`` is registered once at the top (``reset_q``), and that register resets
+all top logic. Each tile registers its ``rst_n`` port once more, so every tile
+enters and leaves reset one cycle after the top, all in the same cycle.
+
+Let edge r be the first edge at which ``rst_n`` is sampled low, and edge m the
+first edge after it at which ``rst_n`` is sampled high again.
+
+* ``desc_ready`` is a register whose next state sees the raw ``rst_n`` port. It
+  is 0 in the cycle that follows edge r and stays 0 up to edge m. No transfer
+  happens at an edge where ``rst_n`` is sampled low.
+* The top leaves reset at edge m. The counter reads 0 in the cycle after edge m
+  (cycle 0), 1 in the next, and so on. ``desc_ready`` is 1 in cycle 0, so the
+  first transfer can happen at the end of cycle 0.
+* The tiles are in reset from edge r + 1 to edge m + 1. A tile's DAC register is
+  cleared at edge r + 2 and stays zero while the tile is in reset. Afterwards the
+  lanes output 0 until the first edge after reset owns them.
+* The two cycles that begin at edges r and r + 1 still carry the old sample
+  stream (the samples of the two cycles that follow the last ones shown before
+  the reset). From edge r + 2 on, ``dac_data`` is zero until the first samples of
+  the first edge after reset arrive. No sample of an earlier edge appears after
+  edge r + 1, whatever the length of the reset.
+* Note that for a reset of one cycle (m = r + 1) the counter already reads 0 in
+  the second of those two cycles, so ``dac_data`` shows an old sample in cycle 0.
+  For any longer reset, ``dac_data`` is zero from cycle 0 on.
+
+The reset empties the FIFO, the output queue and the shape-change queue, clears
+the counter, the bank assignment, the tiles' bank valid bits, the levels (the
+old level of the first edge after reset is 0), the sticky error bits and the
+counts. The table SRAMs keep their contents. The ring node keeps running, and a
+ring access to the sample domain during the reset is answered with status RESET
+and never hangs.
+
+Ring domain
+-----------
+
+While ``ring_rst_n`` is sampled low, the node's parser is cleared and its forward
+pipeline outputs 0 (``ring_out_frame`` low, ``ring_out_data`` zero), so frames in
+flight through the node are lost. After release the node forwards bytes again
+but parses nothing until the next frame start (a rising ``ring_in_frame``).
+Edges keep running during a ring reset. A write whose request the sample side
+has already seen completes, because the sample side copies address and data in
+the cycle it sees the request.
+
+After a sample reset, the sample side ignores a request that was already high
+and waits for it to fall, so a request left over from before the reset is never
+served twice. The ring side learns that the sample domain is in reset through a
+synchronized copy of ``reset_q`` and answers RESET without raising a request.
+
+
+Sample arithmetic
+=================
+
+Every operation below is exact integer arithmetic. ``>>>`` is an arithmetic
+shift right (floor division by a power of two) and every product is kept at full
+width. The scales follow the integer piecewise-polynomial scheme of the slides
+"PACE-lite: Compact and Efficient Piecewise Polynomial Approximation for
+Transformer Nonlinearity Acceleration" (sections "iPwPA: Integer datapath for
+polynomial evaluation" and "iPwPA: Single partition polynomial fit"). The input
+x is scaled by 2^12, the output y and the coefficients by 2^14, and each Horner
+product is scaled back by 2^-12, so the polynomial is evaluated on integers
+exactly as the slides describe.
+
+Phase
+-----
+
+The descriptor gives the start cycle C, the sample offset s (0..15), the
+sub-sample fraction f (in 1/1024 sample) and the step D (unsigned 32 bits, phase
+per sample, where a phase of 2^32 is the end of the edge).
+
+The step is clamped to D' = min(D, 2^28), so an edge lasts at least 16 samples.
+A step above 2^28 sets the sticky error STEP. A step of 0 is legal, and such an
+edge never finishes but is ended by the next edge.
+
+With q = 1024 s + f (14 bits), the start phase is
+
+    P0 = -((q * D') >> 10)
+
+a 14 by 29 bit unsigned product, floored and negated, in the range (-2^32, 0].
+P0 is the phase of lane 0 in cycle C. Lane k of cycle c (global sample
+16c + k) has the phase
+
+    p = P0 + (16 (c - C) + k) * D'
+
+which equals (16 (c - C) + k - s) D' - floor(f D' / 1024).
+
+Ownership
+---------
+
+The edge issued in cycle C owns lane k of cycle C if k >= s_first, where
+s_first = s + (f != 0), and it owns every lane of every later cycle until the
+next edge takes over in the same way. Lanes of cycle C below s_first belong to
+the previous edge. When s = 15 and f > 0, s_first is 16 and the edge owns no
+lane of its start cycle. Before the first edge after reset every lane outputs 0.
+
+An owned lane never has a negative phase. For k >= s_first and f > 0 we have
+(k - s) D' >= D', while floor(f D' / 1024) < D'.
+
+The rule matters when an edge ends inside a sample. Take edge A with C = 100,
+s = 0, f = 512, D = 2^28 and edge B with C = 101 and the same offset and
+fraction. A's last sample, 1616 (cycle 101, lane 0), has phase
+2^32 - 2^27. B's phase there would be -2^27, so B starts at lane 1 and sample
+1616 belongs to A. With a linear full-scale shape and levels 0 to 8000 for A,
+lane 0 of cycle 101 reads 7750.
+
+An edge may also be cut short. If the next edge starts while the phase is still
+below 2^32, the next edge takes over its lanes and starts from the old edge's
+target level, not from the value reached.
+
+Partition and Horner evaluation
+-------------------------------
+
+For an owned lane with phase p below 2^32, x = p[31:20] (12 bits, unsigned).
+The segment index g is the number of breakpoints bp[i], i = 0 .. SEGMENTS-2,
+with x >= bp[i]. The rule holds for breakpoints in any order, and repeated
+breakpoints simply leave a segment empty. The coefficients a3, a2, a1, a0 of
+segment g are signed 16-bit numbers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Step
+     - Range
+     - Width
+   * - h1 = ((a3 * x) >>> 12) + a2
+     - -65528 .. 65526
+     - 17 bits signed
+   * - h2 = ((h1 * x) >>> 12) + a1
+     - -98281 .. 98277
+     - 18 bits signed
+   * - y = ((h2 * x) >>> 12) + a0
+     - -131026 .. 131020
+     - 19 bits signed (18 suffice)
+
+A value of 1.0 is 2^14 for y and the coefficients, and 2^12 for x. So a linear
+full-scale shape has a1 = 16384 and y = 4x, and the largest coefficient is just
+under 2.0.
+
+Interpolation
+-------------
+
+With O the old level (the previous edge's target, or 0 for the first edge after
+reset) and N the edge's own target, an owned lane outputs
+
+* N if p >= 2^32,
+* otherwise saturate(O + (((N - O) * y + 2^13) >>> 14)) to [-8192, 8191].
+
+The addition of 2^13 before the shift rounds half up, so 2.5 becomes 3 and
+-2.5 becomes -2. N - O needs 15 bits, the product fits 32 bits signed and the
+sum before saturation 19 bits.
+
+If the bank of the edge was not valid when the lane read its breakpoints, the
+lane outputs O while p < 2^32. This can only happen when the input rules are
+broken.
+
+Worked example
+--------------
+
+An edge has C = 100, s = 5, f = 300, D = 67,121,209 (just over 2^26), shape
+with uniform breakpoints 512, 1024, ..., 3584 and every segment (a3, a2, a1, a0)
+= (-31130, 16384, 31130, 0), old level -2000 and target 6000. This is the
+overshooting shape of the test vectors.
+
+1. q = 5 * 1024 + 300 = 5420, and q D' = 363,796,952,780. Shifted right by 10
+   this is 355,270,461, so P0 = -355,270,461.
+2. s_first = 6, so lanes 6 to 15 of cycle 100 belong to the edge.
+3. Lane 9 of cycle 102 is 41 samples after lane 0 of cycle 100, so
+   p = -355,270,461 + 41 * 67,121,209 = 2,396,699,108 and x = p >> 20 = 2285.
+4. 2285 is at or above four breakpoints, so g = 4.
+5. a3 x = -71,132,050, shifted gives -17,367, and h1 = -983.
+   h1 x = -2,246,155, shifted gives -549, and h2 = 30,581.
+   h2 x = 69,877,585, shifted gives 17,059, and y = 17,059 (1.041).
+6. (6000 - (-2000)) * 17,059 + 8192 = 136,480,192, shifted by 14 gives 8330,
+   and the lane outputs -2000 + 8330 = 6330, above the target because the shape
+   overshoots. With an old level of -8000 and a target of 8000 the same lane
+   would saturate at 8191.
+
+
+Pipeline and fixed latency
+==========================
+
+The fixed latency from issue to the DAC bus is L = 17 cycles, within the limit
+of 21. ``dac_data`` in the cycle in which the counter reads c + L carries the
+samples of cycle c, lane k being global sample 16c + k. It holds for every
+edge, and the model and testbench take it from the package constant
+``LATENCY``.
+
+The table gives the planned split. A row names the cycle, counted from issue,
+in which a stage's output register holds its result. The tile may move stages
+internally as long as L does not change and the bank reads keep the timing
+given in section Shape banks and the loader. The four spare cycles below the
+limit of 21 are kept for placed timing (a second broadcast stage or deeper
+multipliers).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 78
+
+   * - Cycle
+     - Level
+     - Stage
+   * - 0
+     - top
+     - issue register (start phase, clamped step, first lane, level and bank were
+       computed while the edge waited in the queue)
+   * - 1
+     - tile
+     - tile input register, after one cycle of broadcast wire
+   * - 2
+     - tile
+     - edge setup: lane start phases from the tile index, levels, bank select
+   * - 3
+     - tile
+     - phase accumulator (the single-cycle loop)
+   * - 4
+     - tile
+     - lane phases, breakpoint and valid-bit read
+   * - 5
+     - tile
+     - partition detect, segment index, coefficient read
+   * - 6
+     - tile
+     - coefficient select
+   * - 7 to 8
+     - tile
+     - Horner step 1
+   * - 9 to 10
+     - tile
+     - Horner step 2
+   * - 11 to 12
+     - tile
+     - Horner step 3
+   * - 13 to 15
+     - tile
+     - interpolation multiply (N - O) * y
+   * - 16
+     - tile
+     - round half up, saturate
+   * - 17
+     - tile
+     - DAC output register, to the port through one top-level buffer
+
+The accumulator loop is the critical path of the block. It is a 35-bit signed
+add of 16 D', an end-of-edge detect and a three-way select among advance, hold
+(once both lanes of the tile are at or past 2^32) and reload with the next edge.
+Its register drives only the loop. A second copy drives the lane adders and the
+partition detectors, and synthesis is told to keep both.
+
+
+Descriptor path
+===============
+
+Descriptors are accepted into the FIFO at up to one per cycle and issue at up
+to one per cycle, so back-to-back edges every cycle are sustained. The output
+queue computes P0 with a pipelined 14 by 29 bit multiply while a descriptor
+waits behind the head.
+
+In the cycle in which the counter equals the head's start cycle, the edge issues
+and the ISSUED count increases. A head whose start has passed (signed 48-bit
+difference C - counter below 0) is dropped without issuing. It increases the
+DROPPED count and sets the sticky error LATE. The head issues or drops one
+descriptor per cycle.
+
+A descriptor accepted in cycle a reaches the head and is compared no later than
+cycle max(a + 8, t + 1), where t is the cycle in which its predecessor left the
+head (issued or dropped), and never before a + 1. So a descriptor issues on time
+when C >= a + 8 (``LEAD_MIN``) and the descriptors ahead of it leave in time. It
+is dropped for certain when C <= a or when C is not after the start cycle of an
+issued predecessor. Between these bounds the outcome depends on the queue's
+timing and is not specified. The model's ``classify`` command applies exactly
+these bounds.
+
+When the FIFO or the shape-change queue is full, ``desc_ready`` holds the
+sender back (EPS interface, section Descriptor link).
+
+
+Shape banks and the loader
+==========================
+
+Banks and bank assignment
+-------------------------
+
+Each tile has two banks. A bank holds SEGMENTS coefficient words (64 bits,
+{a3, a2, a1, a0}), SEGMENTS - 1 breakpoints and a valid bit. SEGMENTS is 8 (the
+package allows 6 to 8), and coefficient words are addressed shape * 8 + segment
+whatever SEGMENTS is.
+
+The bank of a descriptor is decided at acceptance, in stream order. A descriptor
+is a *shape change* if it is the first accepted after reset or if its shape
+differs from that of the previously accepted descriptor, dropped ones included.
+A shape change takes the other bank than its predecessor, and any other
+descriptor takes its predecessor's bank. The first shape change after reset
+takes bank 0. The bank travels with the descriptor in its reserved bits.
+
+Every shape change pushes its shape number into the shape-change queue (16
+entries). ``desc_ready`` is low while this queue is full. That only happens when
+the sender is more than 16 shape changes ahead, which at the spacing of 12
+cycles is at least 192 cycles of lead.
+
+Loading
+-------
+
+The loader serves the queue in order, one shape at a time. A load takes 8
+cycles. The first word carries segment 0 together with the 84-bit breakpoint
+vector (which comes from the two breakpoint SRAMs in the same cycle), and the
+other seven carry segments 1 to 7. It reads the coefficient SRAM and both
+breakpoint SRAMs and broadcasts each word to all tiles.
+
+Inside a tile (cycles counted from the cycle e in which ``edge_valid`` is at
+the tile port, which is the start cycle C):
+
+* The lanes of cycle C, the new edge's and the previous edge's alike, read the
+  breakpoints in cycle e + 4 and the coefficients and the valid bit in e + 5,
+  and the lanes of every later cycle c do the same in c + 4 and c + 5.
+* A bank write with ``load_valid`` at the tile port in cycle w is seen by reads
+  from cycle w + 2 on.
+* The write of segment 0 clears the bank's valid bit and the write of segment
+  SEGMENTS-1 sets it.
+
+Write window
+------------
+
+Let shape change k issue in cycle e_k, and let change k + 1 go into bank b, the
+bank that change k - 1 and its same-shape followers used. Bank b is read for the
+last time by the lanes of cycle e_k that still belong to the old edge, and
+their coefficient read is in e_k + 5. Change k + 1 reads its valid bit and
+coefficients first in e_(k+1) + 5. Therefore the load of change k + 1 must put
+
+* its first word at the tile port no earlier than e_k + 4, and
+* its last word (segment SEGMENTS-1) at the tile port no later than
+  e_(k+1) + 3.
+
+For example, with changes issuing at 100 and 112 the eight words may occupy the
+tile port in any eight consecutive cycles from 104 to 115. The loader starts a
+load when the previous change has retired (issued or dropped) and the first
+bound is met, as early as both allow. The first change after reset may load at
+once. An entry is usable by the loader two cycles after acceptance.
+
+.. list-table:: Loader timing of the RTL
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Quantity
+     - Value
+   * - launch cycle u of the load of change k + 1
+     - max(a + 2, e_k + 1, previous launch + SEGMENTS), where a is the
+       acceptance cycle of change k + 1; a dropped change k in cycle x gives
+       x + 1 in place of e_k + 1
+   * - SRAM reads
+     - u + 1 to u + 8
+   * - tile port cycles of the eight words
+     - u + 3 to u + 10, so e_k + 4 to e_k + 11 after a retire, and a + 5 to
+       a + 12 after a late acceptance
+   * - margin to e_(k+1) + 3 at a spacing of 12 cycles
+     - 4 cycles
+   * - margin for a change accepted exactly 12 cycles ahead
+     - 3 cycles (last word at a + 12, deadline a + 15)
+
+Input rules
+-----------
+
+Two rules about shape changes keep every edge on its own shape.
+
+* A shape change must be accepted at least 12 cycles before its start
+  (C >= a + 12). The sequencer checks this at acceptance and sets LEAD when it
+  is broken.
+* Successive shape changes must start at least 12 cycles apart
+  (``SPACING_MIN``). Same-shape edges may follow each other every cycle. The
+  sequencer sets SPACING when a shape change issues less than 12 cycles after
+  the last shape change that issued.
+
+Start cycles must also increase in stream order (section Errors).
+
+The spacing rule exists because there is one loader and only two banks, and a
+load takes 8 cycles. The load of change k + 1 goes into the bank that is still
+read in the start cycle of change k, so its first word can reach the tiles only
+at e_k + 4, and its last word then arrives at e_k + 11, which the tiles must see
+by e_(k+1) + 2. A loader that starts exactly on time would therefore need 9
+cycles between changes. We use 12, the lead that the requirements give a shape
+change, which leaves 3 cycles of margin. Two changes one cycle apart would need
+a third bank or a loader that writes a whole shape in one cycle. The rule
+concerns only the spacing of shape changes. A change right behind a same-shape
+edge is fine, because the load waits for the previous change, not for the
+previous edge.
+
+With both rules met every edge plays its own shape. This includes a same-shape
+edge right after a shape change, a shape change right behind a same-shape edge
+while the other bank is idle, the first edge after reset with shape 0 or any
+other shape, and a change that lands in the bank whose old edge is still
+ramping in the start cycle of the next edge. When a rule is broken the edge
+still issues on time, but the samples of that edge and of the edges after it
+are not specified until the loader has caught up, which it does by the second
+following shape change that meets both rules. They are never unknown.
+
+Table rewrites
+--------------
+
+The loader has priority over the ring on the table SRAMs. A load holds them for
+all of its 8 cycles, and a ring access that meets it waits until the load is
+done. A ring write to the shape being loaded therefore reaches the table but not
+that bank, and it takes effect at the next load of that shape. A shape that is
+in use changes only when it is loaded again, and same-shape edges never reload,
+so the sender has to change to another shape and back to see a rewrite.
+
+
+Errors
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Case
+     - Effect
+     - Report
+   * - Start cycle already passed when the descriptor reaches the head
+     - dropped, never issues, still counts as a retired shape change
+     - LATE, DROPPED + 1
+   * - Start at or before the start of an earlier descriptor that issued
+       (overlap, out of order)
+     - the later one reaches the head after the earlier one left, so it is
+       dropped as late
+     - LATE, DROPPED + 1
+   * - Shape change accepted less than 12 cycles ahead
+     - issues on time, samples not specified until the loader catches up
+     - LEAD, at acceptance
+   * - Shape changes less than 12 cycles apart
+     - issues on time, samples not specified until the loader catches up
+     - SPACING, at issue
+   * - D > 2^28 (edge under 16 samples)
+     - plays with D' = 2^28
+     - STEP, at acceptance, also when the descriptor is later dropped
+   * - D = 0
+     - holds its first phase until the next edge
+     - none
+   * - Counter wrap
+     - compares are modulo 2^48, so a start more than 2^47 cycles ahead looks
+       late and is dropped
+     - LATE, DROPPED + 1
+   * - FIFO or shape-change queue full
+     - ``desc_ready`` low, the sender holds the descriptor
+     - none
+
+The error bits are sticky and are cleared by writing 1 to them (register
+ERRORS) or by a sample reset. An error that occurs in the cycle of a clearing
+write stays set.
+
+
+Scan and the SRAM write guard
+=============================
+
+The design has five scan chains. Chains 0 to 3 hold the ``clk`` flip-flops.
+Each runs from ``scan_in[k]`` through tiles 0 to 7 (four chains a tile) and the
+top's own ``clk`` flip-flops to ``scan_out[k]``. Chain 4 holds the ``ring_clk``
+flip-flops. The tile RTL ties ``scan_out`` low, and the layout's scan scripts
+replace the flip-flops by scan flip-flops and stitch the chains. No chain ends
+on the first stage of a synchronizer. Scan shift runs every clock at 100 MHz.
+
+During shift every scan flip-flop takes arbitrary values, including those that
+request a table write, so the first clocks after shift could overwrite the
+shape tables. The write guard prevents this. It is a counter of three
+non-scan flip-flops in its own module ``eps_write_guard``, so the scan scripts
+can leave it out by name. ``scan_en`` or ``reset_q`` sets it to 3, and it counts
+down to 0 in the following cycles. While ``scan_en`` is high or the counter is
+not 0, no write reaches the three table SRAMs. After ``scan_en`` falls the
+guard covers three cycles. By then ``reset_q`` has taken the value of the held
+``rst_n`` and the top logic is cleared, which is why the integration notes
+require both resets to be held low from before ``scan_en`` falls until both
+domains are cleared. A ring write that meets the guard in functional operation
+(the first three cycles after a sample reset) waits until the guard ends and is
+not lost.
+
+The descriptor FIFO is not under the counter. Its contents are discarded by
+the reset anyway, and a descriptor accepted in cycle 0 must be stored. Its
+writes are blocked only while ``scan_en`` is high. SRAM reads are harmless
+during shift, and the table contents survive a scan test.
+
+
+Sizes and margins
+=================
+
+Area
+----
+
+We size with about 0.12 um2 a cell including scan flip-flops (a tile has about
+3,300 flip-flops at 0.36 um2). The requirements give 24,000 cells a tile and
+14,000 at the top.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Region
+     - Cell area
+     - Utilization
+     - Region area
+   * - Tile (24,000 cells)
+     - 2,880 um2
+     - 58 %
+     - 4,966 um2
+   * - Central region (14,000 cells and 5 SRAMs)
+     - 1,680 + 1,400 um2
+     - 52 %
+     - 5,924 um2
+
+.. list-table:: SRAM macros (typical views, estimates)
+   :header-rows: 1
+   :widths: 30 10 25 15 20
+
+   * - Macro
+     - Count
+     - Size
+     - Area each
+     - Power each
+   * - ``fakeram_256x64``
+     - 1
+     - 16.72 x 42.0 um
+     - 702.2 um2
+     - 3.5 mW
+   * - ``fakeregfile_128x64``
+     - 2
+     - 8.36 x 33.6 um
+     - 280.9 um2
+     - 2.5 mW
+   * - ``fakeram_32x46``
+     - 2
+     - 6.08 x 11.2 um
+     - 68.1 um2
+     - 1.2 mW
+
+The five macros take 1,400 um2 and 10.9 mW. Top utilization is measured over
+the central region only, where the top's logic and SRAMs are placed.
+
+Outline
+-------
+
+The row of four tiles, the central region and four more tiles has one height h.
+Between the nine regions there are eight plain channels of 5 um (the limit is
+10 um), and the north and south strips are about 3 um each. The width is then
+W = (8 * 4,966 + 5,924) / h + 40 and the height H = h + 6. Asking for W = 6 H
+gives h = 87.6 um, so
+
+* each tile is about 56.7 x 87.6 um and the central region 67.7 x 87.6 um, and
+* the die is about 561 x 94 um, an aspect ratio of 6.0.
+
+This is an estimate. The first synthesis and placement replace it, and the
+outline is written into the limits at RTL freeze. In the central region the
+coefficient SRAM (16.72 x 42.0 um) stands beside the pair of register files
+(together 16.72 x 33.6 um) near the north edge. Stacked, they would need about
+76 um plus halos.
+
+The broadcast from the issue register to the far end of tile 0 or tile 7 is
+about 34 + 4 * 56.7 + 4 * 5 = 281 um. Each tile has about 240 pins on its north
+edge of 56.7 um, an average pitch of 0.23 um.
+
+Clock
+-----
+
+The insertion limit is 595 ps and the skew limit 100 ps across both levels.
+We budget about 250 ps for the trunk in the south strip and 250 ps inside a
+tile, and the central region's tree is balanced to the same 500 ps. Registers
+on port paths must sit within 50 ps of their level's mean arrival.
+
+The DAC output path is tighter than the insertion limit suggests. With an
+output delay of 400 ps and 30 ps of uncertainty, data must reach ``dac_data``
+570 ps after the clock edge at the ``clk`` port. Allowing about 50 ps for
+clock to output, 10 ps inside the tile and 30 ps for the top buffer and wire,
+the clock may reach the DAC registers no later than about 480 ps, so the tile
+can spend at most about 230 ps on them. The DAC registers therefore sit early
+in the tile tree, close to the clock pin on the tile's south edge, within the
+50 ps allowed below the mean.
+
+Port budgets
+------------
+
+The top's budgets come from the requirements. The tile's are derived from them
+with the clock budget above (all estimates at SS).
+
+* Tile inputs (``edge_*``, ``load_*``, ``rst_n``, ``tile_index``) are launched by
+  top registers whose clock arrives at about 500 ps. With 50 ps clock to output
+  and about 150 ps of buffered M6 and M7 wire, they reach the tile pin about
+  700 ps after the ``clk`` port edge, which is 450 ps after the tile's own clock
+  pin. We budget an input delay of 500 ps in the tile.
+* Tile output ``dac_lanes`` must be valid 570 - 30 - 250 = 290 ps after the
+  tile's clock pin, which is an output delay of 1000 - 290 - 30 = 680 ps in the
+  tile's constraints.
+* The descriptor link (500 ps each way) and the ring ports (4.0 ns) end at top
+  registers near the north pins. Their paths do not enter a tile.
+* In scan shift every port has 4.0 ns at 100 MHz.
+
+IR drop and power
+-----------------
+
+The static IR-drop limit of 3 % per rail is shared as 0.5 % inside a tile and
+2.5 % at the top, because the drops of the two levels add. A tile's own drop on
+a strapped M4 and M5 grid is a few tenths of a percent, while the top carries
+the path from the bumps. The central region holds 10.9 mW of SRAM in under
+6,000 um2 (1.8 W/mm2 from the macros alone), so the M6 to M9 straps are wider
+there. A first estimate of 65 mW for the block is to be replaced by the power
+report of the first placement.
+
+
+Floorplan
+=========
+
+The long edge runs east to west. Eight tiles stand in one row, four west and
+four east of the central region, tile 0 at the west end. The tiles are
+identical and not mirrored. Channels between regions are plain, at most 10 um
+wide, and hold only repeaters, port buffers and the clock trunk.
+
+* Tile pins: broadcast inputs, ``rst_n``, ``tile_index`` and ``scan_en`` on the
+  north edge, the 28 ``dac_lanes`` pins on the south edge above their
+  ``dac_data`` ports, the clock pin at the middle of the south edge, ``scan_in``
+  on the west edge and ``scan_out`` on the east edge.
+* Top pins: descriptor link, ``rst_n``, ring and scan on the north edge near the
+  centre, facing the sequencer neighbour. ``clk`` at the centre of the south
+  edge, and ``dac_data`` bits 28t to 28t + 27 under tile t.
+* Central region: the FIFO register files and the sequencer by the north pins,
+  the coefficient SRAM beside the FIFO pair, the breakpoint SRAMs and the loader
+  below, and the ring node at the north edge. SRAM pins face the logic that uses
+  them.
+* North strip: repeaters of the broadcast, whose wires run over the tiles on M6
+  and M7.
+* South strip: DAC output buffers and the clock trunk, a balanced
+  one-dimensional H-tree placed by script that feeds the eight tile clock pins
+  and the central tree with equal wire length. The tree builder works only below
+  the trunk taps, and SRAM clock pins hang on the register tree.
+* SRAMs are placed in R0 or MY only. Turned by 90 degrees, their M4 pins and
+  supply stripes would run along M5.
+* Layers: tiles use M1 to M5 (M1 and M2 rails, M4 and M5 straps, power pins on
+  M5). The top routes signals on M1 to M7, and M8 and M9 carry the power mesh,
+  fed from bump pads along the M9 straps. M6 and M7 straps join the mesh to the
+  tiles' M5 pins and the central rows.
+
+
+Verification
+============
+
+The reference model implements section Sample arithmetic and the descriptor
+rules. It runs on Python 3 with the standard library only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Command
+     - Result
+   * - ``python3 model/eps_model.py dac FILE [--first C --count N]``
+     - expected ``dac`` lines for the shapes and edges in FILE
+   * - ``python3 model/eps_model.py lanes FILE ...``
+     - the same window as decimal lane values
+   * - ``python3 model/eps_model.py check FILE``
+     - recomputes the ``dac`` lines of a vector file and reports mismatches
+   * - ``python3 model/eps_model.py classify FILE``
+     - fate (issue, drop or timing), shape change, bank and error bits of
+       every descriptor, for edge lines that carry an acceptance cycle
+   * - ``python3 model/gen_cases.py``
+     - rewrites the vector files in ``tests/cases``
+   * - ``python3 -m unittest discover -s model``
+     - self-test, including the doctests and the worked example above
+
+A vector file has these lines, the first being a comment that names the command
+that wrote it:
+
+* ``coef SHAPE SEGMENT HEX16``, a coefficient word {a3, a2, a1, a0}.
+* ``bp SHAPE HEX21``, the breakpoint vector with bp i in bits 12i+11:12i.
+* ``edge C S F D SHAPE LEVEL``, decimal, C counted from cycle 0 after reset,
+  with an optional acceptance cycle as a seventh field.
+* ``dac CYCLE HEX56``, the expected ``dac_data`` carrying the samples of cycle
+  CYCLE, seen L cycles later.
+* ``end``.
+
+``vectors_basic.txt`` covers the shapes (smoothstep-like, linear, overshooting,
+unsorted breakpoints, and shape 31 on uneven segments), all 16 offsets with
+and without a fraction, short, long and endless edges, back-to-back same-shape
+edges, shape changes exactly 12 cycles apart and negative levels.
+``vectors_transitions.txt`` starts with a shape other than 0 and runs the
+sequence of an edge Z, a change A at every offset and a change B 12 cycles
+after A, where B loads into the bank that Z still reads in A's start cycle.
+Edges start at cycle 200 or later. Loading five shapes through the ring takes
+about 50 writes of at least 13 ring cycles (130 ns) each, far more than 200
+cycles, so the testbench loads the tables before the sample reset that starts
+cycle 0 (the tables survive it).
+
+
+Measured results
+================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - Estimate
+     - Measured
+     - Run
+   * - Tile cells
+     - 24,000
+     - to be measured
+     - first synthesis
+   * - Top cells
+     - 14,000
+     - to be measured
+     - first synthesis
+   * - Tile utilization
+     - 58 %
+     - to be measured
+     - first placement
+   * - Central region utilization
+     - 52 %
+     - to be measured
+     - first placement
+   * - Die outline
+     - 561 x 94 um
+     - to be measured
+     - first floorplan
+   * - Accumulator loop slack per tile at SS
+     - positive
+     - to be measured
+     - first routed tile
+   * - Clock insertion, trunk and tile
+     - 250 + 250 ps
+     - to be measured
+     - first clock tree
+   * - Clock arrival at the DAC registers
+     - 480 ps at most
+     - to be measured
+     - first clock tree
+   * - Skew across the hierarchy
+     - under 100 ps
+     - to be measured
+     - first clock tree
+   * - Static IR drop, tile and top
+     - 0.5 % and 2.5 %
+     - to be measured
+     - first power grid
+   * - Block power
+     - 65 mW
+     - to be measured
+     - first placement
+   * - Latency and samples per cycle
+     - L cycles, 16 samples
+     - to be measured
+     - testbench workload run
