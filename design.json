@@ -6,33 +6,87 @@
     "rtl/eps_sync.sv",
     "rtl/eps_sram_coef.sv",
     "rtl/eps_sram_bp.sv",
-    "rtl/eps_rf_desc.sv"
+    "rtl/eps_rf_desc.sv",
+    "rtl/eps_horner_step.sv",
+    "rtl/eps_interp.sv",
+    "rtl/eps_lane.sv",
+    "rtl/eps_shape_bank.sv",
+    "rtl/eps_phase.sv",
+    "rtl/eps_tile.sv",
+    "rtl/eps_write_guard.sv",
+    "rtl/eps_desc_fifo.sv",
+    "rtl/eps_sequencer.sv",
+    "rtl/eps_shape_table.sv",
+    "rtl/eps_shape_loader.sv",
+    "rtl/eps_reg_bank.sv",
+    "rtl/eps_ring_node.sv",
+    "rtl/eps_top.sv"
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "ring_clk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "more_resets": [
-    {"port": "ring_rst_n", "active": "low", "sync": true}
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": true
+    }
   ],
   "bench": {
     "top": "eps_tb",
-    "files": ["tb/eps_tb.sv"],
-    "inc": ["tb"],
-    "data": ["tests/cases"],
+    "files": [
+      "tb/eps_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/eps_model.py",
-  "macros": ["eps_tile", "fakeram_256x64", "fakeram_32x46", "fakeregfile_128x64"],
+  "macros": [
+    "eps_tile",
+    "fakeram_256x64",
+    "fakeram_32x46",
+    "fakeregfile_128x64"
+  ],
   "platform": "asap7",
   "flow": {
     "config": "Makefile",
-    "sdc": ["constraints/eps_top_func.sdc", "constraints/eps_top_shift.sdc"]
+    "sdc": [
+      "constraints/eps_top_func.sdc",
+      "constraints/eps_top_shift.sdc"
+    ]
   },
-  "goal": {"figure": "bench_samples_per_cycle", "claimed": 16},
-  "lineage": {"kind": "own", "documents": ["PACE-lite: Compact and Efficient Piecewise Polynomial Approximation for Transformer Nonlinearity Acceleration (slides)"]}
+  "goal": {
+    "figure": "bench_samples_per_cycle",
+    "claimed": 16
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "PACE-lite: Compact and Efficient Piecewise Polynomial Approximation for Transformer Nonlinearity Acceleration (slides)"
+    ]
+  }
 }

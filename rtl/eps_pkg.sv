@@ -29,6 +29,11 @@ package eps_pkg;
   localparam int DESC_WIDTH = 128;
   localparam int COUNTER_WIDTH = 48;
 
+  // Descriptor storage: register-file FIFO, then the queue that holds precomputed edges
+  localparam int FIFO_DEPTH = 128;
+  localparam int QUEUE_DEPTH = 4;
+  localparam int CHANGE_QUEUE_DEPTH = 16;
+
   // Scan chains
   localparam int TOP_SCAN_CHAINS = 5;
   localparam int TILE_SCAN_CHAINS = 4;
@@ -50,6 +55,11 @@ package eps_pkg;
   localparam logic [15:0] REG_COEF_BASE = 16'h1000;
   localparam logic [15:0] REG_BP_BASE = 16'h2000;
   localparam logic [63:0] ID_VALUE = 64'h0000_0000_4550_5331;
+
+  // Shape table selected by a register access
+  localparam logic [1:0] TABLE_COEF = 2'd0;
+  localparam logic [1:0] TABLE_BP_LOW = 2'd1;
+  localparam logic [1:0] TABLE_BP_HIGH = 2'd2;
 
   // Sticky error bits
   localparam int ERR_LATE = 0;
