@@ -1,0 +1,217 @@
+# Edge pulse synthesizer: synthesis and layout of the tile and the top level
+
+SHELL := /bin/bash
+.DELETE_ON_ERROR:
+.SECONDARY:
+.SUFFIXES:
+
+THREADS := 4
+BUILD := build
+
+.DEFAULT_GOAL := all
+
+include tools/tools.mk
+
+# Platform
+export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+export TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+export SC_LEF := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+export MAKE_TRACKS := $(PLATFORM_DIR)/openRoad/make_tracks.tcl
+export PLACE_SITE := asap7sc7p5t
+export TAP_CELL_NAME := TAPCELL_ASAP7_75t_L
+export PHYSICAL_CELLS := TAPCELL*
+export THREADS
+
+# Cell libraries by corner
+# LVT comes first and gives the flip-flops and clock buffers. SLVT is free
+# for synthesis and repair up to a quarter of the cells.
+VT_FLAVOURS := LVT SLVT
+cell_libs = $(foreach vt,$(VT_FLAVOURS),\
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz)
+export LIB_FILES_SS := $(strip $(call cell_libs,SS))
+export LIB_FILES_FF := $(strip $(call cell_libs,FF))
+export LIB_FILES_TT := $(strip $(call cell_libs,TT))
+
+# Cells that synthesis and repair leave alone
+# Only flip-flops with a scan twin are used, since the swap needs one. The
+# thin x1p and xp cells are barred as the platform does, for routing.
+export DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4* DFFASRH* DHL* DLL*
+
+# Scan
+export SCAN_CELL_MAP := DFFHQNx SDFHx DFFLQNx SDFLx
+export SCAN_CELL_PREFIX := SDF
+export SCAN_ENABLE_PIN := SE
+export SCAN_IN_PIN := SI
+export SCAN_OUT_PIN := QN
+export SCAN_EXCLUDE := eps_sync*/stage1_q* eps_write_guard/*
+export MACRO_ORIENTATIONS := R0 MY
+
+# Routing layers of the tile
+export MIN_ROUTING_LAYER := M2
+export MIN_CLK_ROUTING_LAYER := M4
+export MAX_ROUTING_LAYER := M5
+export IO_PLACER_H := M4
+export IO_PLACER_V := M5
+
+# Content hash of a stage's inputs and settings, rewritten only when it
+# changes, so that a stage is redone for new content and never for a date
+define inputs_hash
+	@mkdir -p $(@D)
+	@{ echo '$(strip $(2))'; sha256sum $(1); } | sha256sum > $@.next
+	@if cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; echo "$(@F): inputs changed"; fi
+endef
+
+# One layout stage: $(call layout_stage,SCRIPT,SETTINGS,LOG), its log kept
+# in logs/ and its end shown on failure
+define layout_stage
+	@mkdir -p $(RESULTS)/logs $(RESULTS)/reports
+	@echo "$(3): $(1)"
+	@$(2) $(PNR) $(1) > $(RESULTS)/logs/$(3).log 2>&1 || { tail -30 $(RESULTS)/logs/$(3).log; exit 1; }
+endef
+
+RTL := rtl/eps_pkg.sv $(filter-out rtl/eps_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+# Scripts and tool options that every layout stage depends on
+FLOW_COMMON := $(wildcard flow/common/*.tcl) tools/tools.mk
+
+.PHONY: all tile synth-tile floorplan-tile place-tile views-tile ci-tile equiv-tile early-tile clean-tile vt-share FORCE
+
+all: tile
+
+# Tile
+
+TILE := $(BUILD)/eps_tile
+$(TILE)/%: RESULTS := $(TILE)
+TILE_SDC := constraints/eps_tile_func.sdc
+TILE_SHIFT_SDC := constraints/eps_tile_shift.sdc
+TILE_REQUIRED := phase_loop_q phase_lane_q
+
+# Floorplan
+# The core holds the synthesized cells at 58%. The height comes from the
+# top's outline of about 6:1, and the width follows.
+TILE_UTILIZATION := 58
+TILE_DIE_HEIGHT := 75.6
+TILE_DIE_STEP_X := 0.432
+TILE_CORE_MARGIN := 1.08
+TILE_TAP_DISTANCE := 25
+TILE_SCAN_CHAINS := 4
+
+# Placement
+TILE_PLACE_DENSITY := 0.68
+TILE_LOOP := *phase_loop_q*
+
+TILE_ENV = DESIGN_NAME=eps_tile RESULTS_DIR=$(TILE) SDC_FILE=$(TILE_SDC) \
+  SYNTH_NETLIST=$(TILE)/synth.v CORNERS="SS FF" ADDITIONAL_LEFS= ADDITIONAL_LIBS= \
+  ADDITIONAL_LIBS_SS= ADDITIONAL_LIBS_FF= ADDITIONAL_LIBS_TT=
+
+TILE_SYNTH_ENV = SYNTH_TOP=eps_tile SYNTH_RTL="$(RTL)" SYNTH_SDC=$(TILE_SDC) \
+  SYNTH_LIBS="$(LIB_FILES_SS)" SYNTH_DONT_USE="$(DONT_USE)" SYNTH_THREADS=$(THREADS) \
+  SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_STAGES=$(TILE)/synth_stages SYNTH_REPORTS=$(TILE)/reports \
+  SYNTH_KEEP_MODULES="eps_sync* eps_write_guard*" SYNTH_RESETS=rst_n SYNTH_REQUIRED="$(TILE_REQUIRED)" \
+  SYNTH_OUTPUT=$(TILE)/synth.v
+
+tile: $(TILE)/3_place.odb views-tile
+synth-tile: $(TILE)/synth.v
+floorplan-tile: $(TILE)/2_3_scan_swap.odb
+place-tile: $(TILE)/3_place.odb
+
+# Synthesis
+$(TILE)/synth.hash: FORCE
+	$(call inputs_hash,$(RTL) $(TILE_SDC) tools/synth.tcl tools/tools.mk,$(TILE_SYNTH_ENV))
+
+$(TILE)/synth.v: $(TILE)/synth.hash
+	@mkdir -p $(TILE)/logs $(TILE)/reports
+	@echo "synth.v: synthesis of eps_tile"
+	@$(TILE_SYNTH_ENV) $(SYNTH) > $(TILE)/logs/synth.log 2>&1 || { tail -30 $(TILE)/logs/synth.log; exit 1; }
+	@grep -E '^(cells|registers|area|worst slack)' $(TILE)/reports/synth_results.txt
+	@tclsh scripts/vt_share.tcl $(TILE)/reports/synth_cells.txt
+
+# Floorplan, grid and scan flip-flops
+TILE_FLOORPLAN_ENV = $(TILE_ENV) CORE_UTILIZATION=$(TILE_UTILIZATION) DIE_HEIGHT=$(TILE_DIE_HEIGHT) \
+  DIE_STEP_X=$(TILE_DIE_STEP_X) CORE_MARGIN=$(TILE_CORE_MARGIN) TAP_DISTANCE=$(TILE_TAP_DISTANCE) \
+  SCAN_CHAINS=$(TILE_SCAN_CHAINS)
+
+$(TILE)/2_1_floorplan.hash: $(TILE)/synth.v FORCE
+	$(call inputs_hash,$< $(TILE_SDC) flow/tile/floorplan.tcl $(FLOW_COMMON),$(TILE_FLOORPLAN_ENV))
+
+$(TILE)/2_1_floorplan.odb: $(TILE)/2_1_floorplan.hash
+	$(call layout_stage,flow/tile/floorplan.tcl,$(TILE_FLOORPLAN_ENV),2_1_floorplan)
+
+$(TILE)/2_2_pdn.hash: $(TILE)/2_1_floorplan.odb FORCE
+	$(call inputs_hash,$< flow/tile/pdn.tcl $(FLOW_COMMON),$(TILE_ENV))
+
+$(TILE)/2_2_pdn.odb: $(TILE)/2_2_pdn.hash
+	$(call layout_stage,flow/tile/pdn.tcl,$(TILE_ENV),2_2_pdn)
+
+$(TILE)/2_3_scan_swap.hash: $(TILE)/2_2_pdn.odb FORCE
+	$(call inputs_hash,$< $(TILE)/synth.v flow/tile/scan_swap.tcl $(FLOW_COMMON),$(TILE_ENV))
+
+$(TILE)/2_3_scan_swap.odb: $(TILE)/2_3_scan_swap.hash
+	$(call layout_stage,flow/tile/scan_swap.tcl,$(TILE_ENV),2_3_scan_swap)
+
+# Global placement and scan chains
+TILE_PLACE_ENV = $(TILE_ENV) PLACE_DENSITY=$(TILE_PLACE_DENSITY) SCAN_CHAINS=$(TILE_SCAN_CHAINS) \
+  LOOP_REGISTER="$(TILE_LOOP)"
+
+$(TILE)/3_1_place_gp.hash: $(TILE)/2_3_scan_swap.odb FORCE
+	$(call inputs_hash,$< $(TILE_SDC) flow/tile/place_global.tcl $(FLOW_COMMON),$(TILE_PLACE_ENV))
+
+$(TILE)/3_1_place_gp.odb: $(TILE)/3_1_place_gp.hash
+	$(call layout_stage,flow/tile/place_global.tcl,$(TILE_PLACE_ENV),3_1_place_gp)
+
+$(TILE)/3_2_place_scan.hash: $(TILE)/3_1_place_gp.odb FORCE
+	$(call inputs_hash,$< $(TILE_SDC) flow/tile/scan_stitch.tcl $(FLOW_COMMON),$(TILE_PLACE_ENV))
+
+$(TILE)/3_2_place_scan.odb: $(TILE)/3_2_place_scan.hash
+	$(call layout_stage,flow/tile/scan_stitch.tcl,$(TILE_PLACE_ENV),3_2_place_scan)
+
+# Repair and detailed placement, then the shift mode on the result
+$(TILE)/3_place.hash: $(TILE)/3_2_place_scan.odb FORCE
+	$(call inputs_hash,$< $(TILE_SDC) $(TILE_SHIFT_SDC) flow/tile/place.tcl $(FLOW_COMMON),$(TILE_PLACE_ENV))
+
+$(TILE)/3_place.odb: $(TILE)/3_place.hash
+	$(call layout_stage,flow/tile/place.tcl,$(TILE_PLACE_ENV),3_place)
+	$(call layout_stage,flow/common/report_mode.tcl,$(TILE_ENV) SDC_FILE=$(TILE_SHIFT_SDC) REPORT_STAGE=3_place,3_place_shift)
+
+# Abstract views for the top: LEF, and Liberty from one session a corner
+views-tile: $(TILE)/views/views.done
+
+$(TILE)/views/views.hash: $(TILE)/3_place.odb FORCE
+	$(call inputs_hash,$< $(TILE_SDC) flow/tile/views.tcl $(FLOW_COMMON),$(TILE_ENV))
+
+$(TILE)/views/views.done: $(TILE)/views/views.hash
+	$(call layout_stage,flow/tile/views.tcl,$(TILE_ENV) CORNERS=SS VIEW_STAGE=3_place,views_SS)
+	$(call layout_stage,flow/tile/views.tcl,$(TILE_ENV) CORNERS=FF VIEW_STAGE=3_place,views_FF)
+	$(call layout_stage,flow/tile/views.tcl,$(TILE_ENV) CORNERS=TT VIEW_STAGE=3_place,views_TT)
+	@touch $@
+
+# Continuous integration: through global placement with chains stitched,
+# then equivalence of that netlist and the early sign-off on its DEF
+ci-tile: $(TILE)/3_2_place_scan.odb
+
+equiv-tile: $(TILE)/3_2_place_scan.odb
+	@echo "equivalence of 3_2_place_scan.v with the RTL"
+	@EQ_DIR=$(TILE)/equivalence EQ_TOP=eps_tile EQ_RTL="$(RTL)" EQ_NETLIST=$(TILE)/3_2_place_scan.v \
+	  EQ_LIBS="$(LIB_FILES_SS)" EQ_CLOCKS=clk EQ_CONSTANTS="scan_en=0" EQ_REMOVE_PORTS=scan_out \
+	  EQ_STAGES=$(TILE)/synth_stages EQ_THREADS=$(THREADS) EQ_BUDGET=$(EQUIV_BUDGET) $(EQUIV)
+
+early-tile: $(TILE)/3_2_place_scan.odb
+	signoff run signoff/eps_tile.toml --early $(TILE)/3_2_place_scan.def
+
+clean-tile:
+	rm -rf $(TILE)
+
+FORCE:
+
+# Top level, floorplan onwards
+-include flow/top.mk
+
+# Threshold mix over the whole hierarchy: the top and eight tiles
+TOP ?= $(BUILD)/eps_top
+
+vt-share: $(TOP)/synth.v $(TILE)/synth.v
+	@tclsh scripts/vt_share.tcl $(TOP)/reports/synth_cells.txt '$(TILE)/reports/synth_cells.txt*8'

@@ -1,0 +1,176 @@
+# Top level: synthesis with the tile as a black box, floorplan, pins, grid, scan and placement
+
+.PHONY: top synth-top floorplan-top place-top ci-top early-top image-top image-tile \
+  check-floorplan-top check-floorplan-tile check-floorplan-bad clean-top
+
+TOP := $(BUILD)/eps_top
+$(TOP)/%: RESULTS := $(TOP)
+TOP_SDC := constraints/eps_top_func.sdc
+TOP_SHIFT_SDC := constraints/eps_top_shift.sdc
+
+SRAMS := fakeram_256x64 fakeram_32x46 fakeregfile_128x64
+SRAM_LEFS := $(foreach sram,$(SRAMS),$(PLATFORM_DIR)/lef/$(sram).lef)
+SRAM_LIBS := $(foreach sram,$(SRAMS),$(LIB_DIR)/$(sram).lib)
+
+# The tile as placed and its views, from the tile's flow unless given
+TILE_VIEWS ?= $(TILE)/views
+TILE_PLACED ?= $(TILE)/3_place
+TILE_NETLIST ?= $(TILE)/synth.v
+TILE_LEF := $(TILE_VIEWS)/eps_tile.lef
+TILE_LIBS := $(foreach corner,SS FF TT,$(TILE_VIEWS)/eps_tile_$(corner).lib)
+TILE_VIEWS_BUILT := $(if $(filter $(TILE)/views,$(TILE_VIEWS)),$(TILE)/views/views.done)
+TILE_PLACED_BUILT := $(if $(filter $(TILE)/3_place,$(TILE_PLACED)),$(TILE)/3_place.odb)
+
+# Floorplan
+# The central region takes the top's cells and SRAMs at 52% over the full
+# die height, and the tile's view gives the rest of the outline. Steps are
+# the least common multiples of the site and M5 track pitches in x, and of
+# the row and M4 track pitches in y.
+TOP_UTILIZATION := 52
+TOP_CHANNEL_MIN := 2.0
+TOP_CHANNEL_MAX := 10.0
+TOP_NORTH_STRIP := 4.32
+TOP_SOUTH_STRIP := 4.32
+TOP_SRAM_HALO := 1.08
+TOP_NORTH_CLEARANCE := 6.48
+TOP_FIFO_COLUMN := 12.96
+TOP_SEQUENCER_COLUMN := 6.48
+TOP_RING_HEIGHT := 28.08
+TOP_STEP_X := 0.432
+TOP_STEP_Y := 2.16
+TOP_TAP_DISTANCE := 25
+
+# Power grid
+TOP_BUMP_PITCH := 50
+TOP_BUMP_SIZE := 16
+
+# Placement
+TOP_PLACE_DENSITY := 0.62
+TOP_SCAN_CHAINS := 5
+
+TOP_ENV = DESIGN_NAME=eps_top RESULTS_DIR=$(TOP) SDC_FILE=$(TOP_SDC) \
+  SYNTH_NETLIST=$(TOP)/synth.v CORNERS="SS FF" \
+  ADDITIONAL_LEFS="$(SRAM_LEFS) $(TILE_LEF)" ADDITIONAL_LIBS="$(SRAM_LIBS)" \
+  ADDITIONAL_LIBS_SS=$(TILE_VIEWS)/eps_tile_SS.lib ADDITIONAL_LIBS_FF=$(TILE_VIEWS)/eps_tile_FF.lib \
+  ADDITIONAL_LIBS_TT=$(TILE_VIEWS)/eps_tile_TT.lib \
+  MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 MIN_CLK_ROUTING_LAYER=M4 \
+  TILE_SCAN_CHAINS=$(TILE_SCAN_CHAINS) SCAN_CHAINS=$(TOP_SCAN_CHAINS) \
+  SRAM_HALO=$(TOP_SRAM_HALO)
+
+TOP_SYNTH_ENV = SYNTH_TOP=eps_top SYNTH_RTL="$(RTL)" SYNTH_SDC=$(TOP_SDC) \
+  SYNTH_LIBS="$(LIB_FILES_SS)" SYNTH_MACRO_LIBS="$(SRAM_LIBS)" SYNTH_BLACKBOXES=eps_tile \
+  SYNTH_DONT_USE="$(DONT_USE)" SYNTH_THREADS=$(THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) \
+  SYNTH_STAGES=$(TOP)/synth_stages SYNTH_REPORTS=$(TOP)/reports \
+  SYNTH_KEEP_MODULES="eps_sync* eps_write_guard*" SYNTH_OUTPUT=$(TOP)/synth.v
+
+top: $(TOP)/3_place.odb image-top
+synth-top: $(TOP)/synth.v
+floorplan-top: $(TOP)/2_4_scan_swap.odb
+place-top: $(TOP)/3_place.odb
+
+# Synthesis
+$(TOP)/synth.hash: FORCE
+	$(call inputs_hash,$(RTL) $(TOP_SDC) tools/synth.tcl tools/tools.mk,$(TOP_SYNTH_ENV))
+
+$(TOP)/synth.v: $(TOP)/synth.hash
+	@mkdir -p $(TOP)/logs $(TOP)/reports
+	@echo "synth.v: synthesis of eps_top"
+	@$(TOP_SYNTH_ENV) $(SYNTH) > $(TOP)/logs/synth.log 2>&1 || { tail -30 $(TOP)/logs/synth.log; exit 1; }
+	@grep -E '^(cells|registers|area|worst slack)' $(TOP)/reports/synth_results.txt
+	@tclsh scripts/vt_share.tcl $(TOP)/reports/synth_cells.txt
+
+# Floorplan, pins, grid and scan flip-flops
+TOP_FLOORPLAN_ENV = $(TOP_ENV) CENTRAL_UTILIZATION=$(TOP_UTILIZATION) \
+  CHANNEL_MIN=$(TOP_CHANNEL_MIN) CHANNEL_MAX=$(TOP_CHANNEL_MAX) \
+  NORTH_STRIP=$(TOP_NORTH_STRIP) SOUTH_STRIP=$(TOP_SOUTH_STRIP) NORTH_CLEARANCE=$(TOP_NORTH_CLEARANCE) \
+  FIFO_COLUMN=$(TOP_FIFO_COLUMN) SEQUENCER_COLUMN=$(TOP_SEQUENCER_COLUMN) RING_HEIGHT=$(TOP_RING_HEIGHT) \
+  STEP_X=$(TOP_STEP_X) STEP_Y=$(TOP_STEP_Y) TAP_DISTANCE=$(TOP_TAP_DISTANCE)
+
+$(TOP)/2_1_floorplan.hash: $(TOP)/synth.v $(TILE_VIEWS_BUILT) FORCE
+	$(call inputs_hash,$< $(TILE_LEF) $(TILE_LIBS) $(TOP_SDC) flow/top/floorplan.tcl $(FLOW_COMMON),$(TOP_FLOORPLAN_ENV))
+
+$(TOP)/2_1_floorplan.odb: $(TOP)/2_1_floorplan.hash
+	$(call layout_stage,flow/top/floorplan.tcl,$(TOP_FLOORPLAN_ENV),2_1_floorplan)
+
+$(TOP)/2_2_pins.hash: $(TOP)/2_1_floorplan.odb FORCE
+	$(call inputs_hash,$< flow/top/pins.tcl $(FLOW_COMMON),$(TOP_ENV))
+
+$(TOP)/2_2_pins.odb: $(TOP)/2_2_pins.hash
+	$(call layout_stage,flow/top/pins.tcl,$(TOP_ENV),2_2_pins)
+
+TOP_PDN_ENV = $(TOP_ENV) BUMP_PITCH=$(TOP_BUMP_PITCH) BUMP_SIZE=$(TOP_BUMP_SIZE)
+
+$(TOP)/2_3_pdn.hash: $(TOP)/2_2_pins.odb FORCE
+	$(call inputs_hash,$< flow/top/pdn.tcl $(FLOW_COMMON),$(TOP_PDN_ENV))
+
+$(TOP)/2_3_pdn.odb: $(TOP)/2_3_pdn.hash
+	$(call layout_stage,flow/top/pdn.tcl,$(TOP_PDN_ENV),2_3_pdn)
+
+$(TOP)/2_4_scan_swap.hash: $(TOP)/2_3_pdn.odb FORCE
+	$(call inputs_hash,$< $(TOP)/synth.v flow/top/scan_swap.tcl $(FLOW_COMMON),$(TOP_ENV))
+
+$(TOP)/2_4_scan_swap.odb: $(TOP)/2_4_scan_swap.hash
+	$(call layout_stage,flow/top/scan_swap.tcl,$(TOP_ENV),2_4_scan_swap)
+
+# Global placement and scan chains
+TOP_PLACE_ENV = $(TOP_ENV) PLACE_DENSITY=$(TOP_PLACE_DENSITY)
+
+$(TOP)/3_1_place_gp.hash: $(TOP)/2_4_scan_swap.odb FORCE
+	$(call inputs_hash,$< $(TOP_SDC) flow/top/place_global.tcl $(FLOW_COMMON),$(TOP_PLACE_ENV))
+
+$(TOP)/3_1_place_gp.odb: $(TOP)/3_1_place_gp.hash
+	$(call layout_stage,flow/top/place_global.tcl,$(TOP_PLACE_ENV),3_1_place_gp)
+
+$(TOP)/3_2_place_scan.hash: $(TOP)/3_1_place_gp.odb FORCE
+	$(call inputs_hash,$< $(TOP_SDC) flow/top/scan_stitch.tcl $(FLOW_COMMON),$(TOP_PLACE_ENV))
+
+$(TOP)/3_2_place_scan.odb: $(TOP)/3_2_place_scan.hash
+	$(call layout_stage,flow/top/scan_stitch.tcl,$(TOP_PLACE_ENV),3_2_place_scan)
+
+# Repair and detailed placement, then the shift mode on the result
+$(TOP)/3_place.hash: $(TOP)/3_2_place_scan.odb FORCE
+	$(call inputs_hash,$< $(TOP_SDC) $(TOP_SHIFT_SDC) flow/top/place.tcl $(FLOW_COMMON),$(TOP_PLACE_ENV))
+
+$(TOP)/3_place.odb: $(TOP)/3_place.hash
+	$(call layout_stage,flow/top/place.tcl,$(TOP_PLACE_ENV),3_place)
+	$(call layout_stage,flow/common/report_mode.tcl,$(TOP_ENV) SDC_FILE=$(TOP_SHIFT_SDC) REPORT_STAGE=3_place,3_place_shift)
+
+# Continuous integration: the top through placement, whose legal result the
+# floorplan check needs
+ci-top: check-floorplan-top
+
+early-top: $(TOP)/3_2_place_scan.odb
+	signoff run signoff/eps_top.toml --early $(TOP)/3_2_place_scan.def
+
+# Floorplan and scan check of each placed level, and of a known bad tile
+CHECK_FLOORPLAN = openroad -python -no_splash -exit scripts/check_floorplan.py
+
+check-floorplan-top: $(TOP)/3_place.odb $(TILE_PLACED_BUILT)
+	$(TOP_ENV) $(CHECK_FLOORPLAN) --level top --def $(TOP)/3_place.def --lef $(TILE_LEF) \
+	  --tile-def $(TILE_PLACED).def --netlist $(TOP)/synth.v
+
+check-floorplan-tile: $(TILE_PLACED_BUILT)
+	$(CHECK_FLOORPLAN) --level tile --def $(TILE_PLACED).def --netlist $(TILE_NETLIST)
+
+check-floorplan-bad:
+	@mkdir -p $(BUILD)/check_floorplan
+	@if MAX_ROUTING_LAYER=M6 SCAN_EXCLUDE= $(CHECK_FLOORPLAN) --level tile \
+	    --def tests/cases/bad_tile.def > $(BUILD)/check_floorplan/bad_tile.log 2>&1; then \
+	  echo "check_floorplan passed a bad tile"; exit 1; fi
+	@grep '^FAIL' $(BUILD)/check_floorplan/bad_tile.log | sed 's/ \+/ /g' > $(BUILD)/check_floorplan/bad_tile.found
+	@diff tests/cases/bad_tile.expected $(BUILD)/check_floorplan/bad_tile.found
+	@echo "check_floorplan failed the bad tile on each planted fault"
+
+# Pictures of the placed levels
+IMAGE = QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/top/image.tcl
+
+image-top: $(TOP)/3_place.odb
+	IMAGE_DEF=$(TOP)/3_place.def IMAGE_EXTRA_LEFS="$(TILE_LEF)" IMAGE_PNG=$(TOP)/3_place.png \
+	  IMAGE_WIDTH=2400 IMAGE_LAYERS="" $(IMAGE)
+
+image-tile: $(TILE_PLACED_BUILT)
+	IMAGE_DEF=$(TILE_PLACED).def IMAGE_EXTRA_LEFS= IMAGE_PNG=$(TILE)/3_place.png \
+	  IMAGE_WIDTH=1200 IMAGE_LAYERS="" $(IMAGE)
+
+clean-top:
+	rm -rf $(TOP)
