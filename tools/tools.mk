@@ -21,7 +21,9 @@ EQUIV = EQCHECK=$(EQCHECK) GATESYN=$(GATESYN) tools/eqcheck.sh
 EQUIV_BUDGET ?= 1200
 
 # Simulation
-SIM = $(POPPY) sim
+# The project's scripts call the simulator through its front end.
+export POPPY
+SIM = tools/simulate.sh
 
 # Tools present on the machine
 .PHONY: tools-check
