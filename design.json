@@ -50,6 +50,7 @@
   "bench": {
     "top": "eps_tb",
     "files": [
+      "tb/eps_tb_model.sv",
       "tb/eps_tb.sv"
     ],
     "inc": [
@@ -59,8 +60,20 @@
       "tests/cases"
     ],
     "seconds": 40,
+    "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=transitions",
+      "+test=loader_window",
+      "+test=reset_sample",
+      "+test=reset_ring",
+      "+test=errors",
+      "+test=ring_access",
+      "+test=ring_frames",
+      "+test=table_rewrite",
+      "+test=scan_guard",
+      "+test=vectors",
+      "+test=random +seed=2"
     ]
   },
   "spec": "doc/spec.rst",

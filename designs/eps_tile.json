@@ -38,6 +38,7 @@
       "rtl/eps_reg_bank.sv",
       "rtl/eps_ring_node.sv",
       "rtl/eps_top.sv",
+      "tb/eps_tb_model.sv",
       "tb/eps_tb.sv"
     ],
     "inc": [
@@ -47,10 +48,22 @@
       "tests/cases"
     ],
     "seconds": 40,
-    "instance": "dut.g_tile[0].u_tile",
+    "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
-    ]
+      "+test=workload",
+      "+test=transitions",
+      "+test=loader_window",
+      "+test=reset_sample",
+      "+test=reset_ring",
+      "+test=errors",
+      "+test=ring_access",
+      "+test=ring_frames",
+      "+test=table_rewrite",
+      "+test=scan_guard",
+      "+test=vectors",
+      "+test=random +seed=2"
+    ],
+    "instance": "dut.g_tile[0].u_tile"
   },
   "spec": "doc/spec.rst",
   "model": "model/eps_model.py",

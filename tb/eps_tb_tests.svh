@@ -1,0 +1,1107 @@
+// Test scenarios of the edge pulse synthesizer testbench
+
+  // ------------------------------------------------------------------
+  // Edge streams
+
+  // Random edges that keep the input rules, with shape changes at the spacing limit
+  task automatic queue_stream(longint first, longint span, int shapes[$], int change_percent = 45,
+                              int max_gap = 80);
+    longint start;
+    longint not_before;
+    longint last_not_before;
+    longint last_change;
+    int shape;
+    int streak;
+    int lead;
+    int lead_min;
+    bit change;
+    int samples;
+    longint step;
+
+    start = first;
+    last_not_before = now();
+    last_change = -1000;
+    shape = last_shape;
+    streak = 0;
+    while (start < first + span) begin
+      change = (shape < 0);
+      if (!change && start - last_change >= SPACING_MIN) begin
+        change = (streak > 0) || chance(change_percent);
+      end
+      if (change) begin
+        int other;
+        other = shapes[pick(0, shapes.size() - 1)];
+        while (shapes.size() > 1 && other == shape) begin
+          other = shapes[pick(0, shapes.size() - 1)];
+        end
+        shape = other;
+      end
+
+      if (change) begin
+        lead_min = CHANGE_LEAD_MIN;
+        lead = chance(50) ? CHANGE_LEAD_MIN : int'(pick(CHANGE_LEAD_MIN, 40));
+      end else begin
+        lead_min = LEAD_MIN;
+        lead = chance(30) ? LEAD_MIN : int'(pick(LEAD_MIN, 40));
+      end
+      not_before = start - lead;
+      if (not_before <= last_not_before) begin
+        not_before = last_not_before + 1;
+        if (start - not_before < lead_min) begin
+          start = not_before + lead_min;
+        end
+      end
+
+      case (pick(0, 9))
+        0, 1: samples = 16;
+        2, 3, 4: samples = int'(pick(17, 64));
+        5, 6, 7: samples = int'(pick(64, 1024));
+        8: samples = int'(pick(1024, 8192));
+        default: samples = 0;
+      endcase
+      step = (samples == 0) ? (chance(20) ? 0 : longint'(pick(1, 1 << 20))) : step_for(samples);
+      if (samples == 16 && chance(30)) begin
+        step = longint'(STEP_MAX) - longint'(pick(0, 3));
+      end
+
+      queue_edge(start, int'(pick(0, 15)), random_fraction(), step, shape, random_level(), not_before, 1'b1);
+      last_not_before = not_before;
+      if (change) begin
+        last_change = start;
+        if (streak > 0) begin
+          streak--;
+        end else if (chance(12)) begin
+          streak = int'(pick(2, 5));
+        end
+      end
+
+      if (streak > 0) begin
+        start += SPACING_MIN;
+      end else begin
+        case (pick(0, 9))
+          0, 1, 2, 3: start += 1;
+          4, 5, 6: start += longint'(pick(2, 11));
+          7, 8: start += longint'(pick(12, 16));
+          default: start += longint'(pick(17, max_gap));
+        endcase
+      end
+    end
+  endtask
+
+  task automatic start_run(int shapes[$], int kinds[$]);
+    reset_both();
+    foreach (shapes[i]) begin
+      write_random_shape(shapes[i], kinds[i]);
+    end
+    wait_tables();
+  endtask
+
+  task automatic expect_quiet_status();
+    ring_expect(REG_STATUS, 64'h0, 64'h1fff);
+  endtask
+
+  // ------------------------------------------------------------------
+  // Sustained workload: throughput, latency and activity for power
+
+  task automatic test_workload();
+    int shapes[$];
+    longint first;
+    shapes = '{0, 1, 2, 3, 4};
+    start_run(shapes, '{0, -1, 1, 2, 0});
+
+    first = now() + 40;
+    window_from = first + LATENCY;
+    queue_stream(first, 3000, shapes, 50, 40);
+    wait_settled(40);
+    window_to = now() - 1;
+
+    expect_registers();
+    expect_quiet_status();
+
+    if (window_cycles > 0) begin
+      if (window_lanes == window_cycles * LANES) begin
+        $display("FIGURE samples_per_cycle %0d", LANES);
+      end else begin
+        $display("FIGURE samples_per_cycle %0.3f", real'(window_lanes) / real'(window_cycles));
+      end
+    end else begin
+      fail("workload measured no cycles");
+    end
+    report_latency();
+    $display("FIGURE workload_start_ns %0d", longint'(window_start_time));
+    $display("FIGURE workload_end_ns %0d", longint'(window_end_time));
+    $display("workload: %0d edges over %0d cycles, %0d cycles with mismatches",
+             issued_count, window_cycles, mismatch_cycles);
+  endtask
+
+  // Issue to DAC bus, from the first sample that leaves zero
+  task automatic report_latency();
+    if (first_bus_nonzero < 0 || first_model_nonzero < 0) begin
+      fail("latency not measured: no nonzero sample");
+      return;
+    end
+    $display("FIGURE latency_cycles %0d", first_bus_nonzero - first_model_nonzero);
+    if (first_bus_nonzero - first_model_nonzero != LATENCY) begin
+      fail($sformatf("latency %0d cycles, specified %0d", first_bus_nonzero - first_model_nonzero, LATENCY));
+    end
+  endtask
+
+  // ------------------------------------------------------------------
+  // Transition cycles at every offset
+
+  task automatic test_transitions();
+    int shapes[$];
+    longint start;
+    int shape;
+    int index;
+    shapes = '{1, 2, 3, 4};
+    start_run(shapes, '{-1, 0, 2, 1});
+
+    // Each edge mid-ramp when the next takes over, with and without a shape change
+    start = now() + 40;
+    shape = 1;
+    index = 0;
+    for (int with_fraction = 0; with_fraction < 2; with_fraction++) begin
+      for (int offset = 0; offset < 16; offset++) begin
+        for (int change = 0; change < 2; change++) begin
+          if (change == 1) begin
+            index = (index + 1) % 4;
+            shape = shapes[index];
+          end
+          queue_edge(start, offset, with_fraction ? int'(pick(1, 1023)) : 0, step_for(int'(pick(200, 400))),
+                     shape, random_level(), start - CHANGE_LEAD_MIN, 1'b1);
+          start += SPACING_MIN;
+        end
+      end
+    end
+    wait_settled();
+    report_latency();
+
+    // Edges that end before the next one starts, at every offset
+    start = now() + 40;
+    for (int offset = 0; offset < 16; offset++) begin
+      shape = shapes[offset % 4];
+      queue_edge(start, offset, (offset % 2) ? 0 : int'(pick(1, 1023)), longint'(STEP_MAX), shape,
+                 random_level(), start - CHANGE_LEAD_MIN, 1'b1);
+      start += SPACING_MIN + 4;
+    end
+    wait_settled();
+
+    // Same-shape edges on consecutive cycles at every offset and fraction
+    start = now() + 40;
+    for (int offset = 0; offset < 16; offset++) begin
+      for (int with_fraction = 0; with_fraction < 2; with_fraction++) begin
+        queue_edge(start, offset, with_fraction ? random_fraction() : 0, step_for(int'(pick(16, 200))),
+                   2, random_level(), start - ((offset == 0 && with_fraction == 0) ? CHANGE_LEAD_MIN : LEAD_MIN), 1'b1);
+        start += 1;
+      end
+    end
+    wait_settled();
+
+    // Sample 16 * (C + 1) still belongs to an edge that started at C with f = 512
+    start = now() + 40;
+    queue_edge(start, 0, 512, longint'(1) << 28, 1, 8000, start - 20, 1'b1);
+    queue_edge(start + 1, 0, 512, longint'(1) << 28, 1, -8000, start - 19, 1'b1);
+    wait_settled();
+    expect_registers();
+  endtask
+
+  // ------------------------------------------------------------------
+  // Loader window
+
+  task automatic test_loader_window();
+    int shapes[$];
+    longint start;
+    longint base;
+    shapes = '{0, 1, 2, 3, 5, 7};
+    start_run(shapes, '{0, 2, 0, -1, 1, 0});
+
+    // First edge after reset with shape 0, accepted in cycle 0
+    sample_reset(3);
+    queue_edge(CHANGE_LEAD_MIN, 3, 100, longint'(1) << 24, 0, 6000, 0, 1'b1);
+    queue_edge(CHANGE_LEAD_MIN + 1, 9, 0, longint'(1) << 26, 0, -6000, 1, 1'b1);
+    wait_settled();
+    report_latency();
+
+    // First edge after reset with another shape
+    sample_reset(3);
+    queue_edge(CHANGE_LEAD_MIN, 0, 0, longint'(1) << 24, 7, -5000, 0, 1'b1);
+    wait_settled();
+
+    // Slow edge, then a shape change accepted exactly 12 cycles ahead
+    base = now() + 40;
+    queue_edge(base, 0, 0, longint'(1) << 20, 1, 7000, base - 30, 1'b1);
+    queue_edge(base + 1000, 4, 300, longint'(1) << 25, 2, -7000, base + 1000 - CHANGE_LEAD_MIN, 1'b1);
+    queue_edge(base + 1030, 0, 0, longint'(1) << 22, 1, 3000, base + 1030 - CHANGE_LEAD_MIN, 1'b1);
+    queue_edge(base + 1042, 11, 0, longint'(1) << 27, 0, -1000, base + 1042 - CHANGE_LEAD_MIN, 1'b1);
+    wait_settled();
+
+    // Z, A, B with A at every offset and B exactly 12 cycles after A
+    start = now() + 40;
+    for (int with_fraction = 0; with_fraction < 2; with_fraction++) begin
+      for (int offset = 0; offset < 16; offset++) begin
+        int sign;
+        sign = (offset % 2) ? -1 : 1;
+        queue_edge(start, 0, 0, 21474836, 1, 6000 * sign, start - CHANGE_LEAD_MIN, 1'b1);
+        queue_edge(start + 12, offset, with_fraction ? int'(pick(1, 1023)) : 0, longint'(1) << 26, 2,
+                   -7500 * sign, start, 1'b1);
+        queue_edge(start + 24, 15 - offset, 0, longint'(1) << 27, 3, 3000 * sign, start + 12, 1'b1);
+        start += 36;
+      end
+    end
+    wait_settled();
+
+    // Same-shape edge right after a shape change
+    base = now() + 20;
+    queue_edge(base + 100, 5, 0, longint'(1) << 23, 1, 4000, base + 60, 1'b1);
+    queue_edge(base + 112, 8, 17, longint'(1) << 25, 2, -4000, base + 61, 1'b1);
+    queue_edge(base + 113, 2, 0, longint'(1) << 28, 2, 8000, base + 62, 1'b1);
+    wait_settled();
+
+    // Shape change right behind a same-shape edge while the other bank is idle
+    base = now() + 20;
+    queue_edge(base + 1000, 0, 0, longint'(1) << 23, 3, 5000, base + 880, 1'b1);
+    queue_edge(base + 1100, 6, 0, longint'(1) << 22, 3, -5000, base + 890, 1'b1);
+    queue_edge(base + 1101, 13, 700, longint'(1) << 27, 5, 7000, base + 900, 1'b1);
+    wait_settled();
+
+    // Back-to-back shape changes at the limit, accepted exactly 12 ahead
+    start = now() + 40;
+    for (int i = 0; i < 24; i++) begin
+      queue_edge(start, int'(pick(0, 15)), random_fraction(), step_for(int'(pick(100, 300))), shapes[i % 6],
+                 random_level(), start - CHANGE_LEAD_MIN, 1'b1);
+      start += SPACING_MIN;
+    end
+    wait_settled();
+    expect_registers();
+  endtask
+
+  // ------------------------------------------------------------------
+  // Sample-domain reset alone
+
+  task automatic test_reset_sample();
+    int shapes[$];
+    longint first;
+    logic [63:0] old_word;
+    shapes = '{0, 1, 2, 3};
+    start_run(shapes, '{0, -1, 2, 0});
+
+    // One-cycle reset in the middle of a ramp from 0 to 8000
+    first = now() + 30;
+    queue_stream(first, 300, shapes);
+    queue_edge(first + 400, 0, 0, longint'(1) << 28, 2, 0, first + 380, 1'b0);
+    queue_edge(first + 420, 0, 0, longint'(1) << 24, 2, 8000, first + 400, 1'b0);
+    wait_until(first + 420 + 9);
+    ghost_in_reset = 1'b1;
+    sample_reset(1);
+    queue_edge(CHANGE_LEAD_MIN, 5, 0, longint'(1) << 25, 1, -3000, 0, 1'b1);
+    wait_settled();
+    expect_registers();
+
+    // Long reset in heavy traffic, with ring accesses while it lasts
+    first = now() + 30;
+    queue_stream(first, 600, shapes, 60, 12);
+    wait_until(first + 200);
+    old_word = table_coef[3][63:0];
+    fork
+      begin
+        sample_reset(1200);
+        queue_edge(CHANGE_LEAD_MIN + 3, 15, 1, longint'(1) << 28, 3, 8191, 0, 1'b1);
+      end
+      begin
+        wait_cycles(60);
+        ring_expect(REG_ID, ID_VALUE, '1, RING_RESET);
+        ring_write(coef_address(3, 0), ~old_word, RING_RESET, 1'b0);
+        ring_expect(REG_ISSUED, 64'h0, '1, RING_RESET);
+      end
+    join
+    wait_cycles(80);
+    ring_expect(coef_address(3, 0), old_word);
+    expect_registers();
+    expect_quiet_status();
+    wait_settled();
+
+    // Reset while the loader and the queue are busy, then a transfer in cycle 0
+    first = now() + 30;
+    queue_stream(first, 400, shapes, 90, 14);
+    wait_until(first + 100);
+    sample_reset(2);
+    queue_edge(CHANGE_LEAD_MIN, 0, 0, longint'(1) << 27, 2, 2000, 0, 1'b1);
+    queue_edge(CHANGE_LEAD_MIN + 12, 7, 3, longint'(1) << 26, 0, -2000, 1, 1'b1);
+    wait_settled();
+    first = now() + 30;
+    queue_stream(first, 300, shapes);
+    wait_settled();
+    ghost_in_reset = 1'b0;
+    expect_registers();
+
+    // Ring writes overlapping the start and the end of a sample reset
+    for (int trial = 0; trial < 12; trial++) begin
+      reset_write_trial(trial);
+    end
+    first = now() + 30;
+    queue_stream(first, 200, shapes);
+    wait_settled();
+    expect_registers();
+  endtask
+
+  // Write done completely or not at all: OK means done, RESET means not done
+  task automatic reset_write_trial(int trial);
+    int id;
+    int address;
+    logic [63:0] value;
+    logic [63:0] old_value;
+    logic [63:0] data;
+    logic [7:0] status;
+    address = int'(coef_address(5, trial % 8));
+    old_value = {$urandom, $urandom};
+    ring_write(16'(address), old_value, RING_OK, 1'b0);
+    wait_cycles(20);
+    value = ~old_value;
+    id = ring_frame(0, 1'b1, 16'(address), value);
+    while (frames[id].start_edge < 0 || ring_edges < frames[id].start_edge + 4) begin
+      @(negedge ring_clk);
+    end
+    if (trial < 6) begin
+      // Start of the reset from 2 ring cycles before the request to 6 after it
+      repeat (50 + 16 * trial) @(negedge clk);
+      sample_reset(200);
+    end else begin
+      // End of the reset from 4 ring cycles before the request to 4 after it
+      @(negedge clk);
+      rst_request = 1'b0;
+      repeat (30 + 16 * (trial - 6)) @(negedge clk);
+      rst_request = 1'b1;
+    end
+    ring_wait(id);
+    wait_cycles(300);
+    ring_read(16'(address), data, status);
+    if (status !== RING_OK) begin
+      fail($sformatf("read after a reset overlap: status %h", status));
+    end
+    if (frames[id].status === RING_OK && data !== value) begin
+      fail($sformatf("write answered OK across a sample reset (trial %0d) left %h, expected %h", trial, data, value));
+    end else if (frames[id].status === RING_RESET && data !== old_value) begin
+      fail($sformatf("write answered RESET across a sample reset (trial %0d) changed the word to %h", trial, data));
+    end else if (data !== value && data !== old_value) begin
+      fail($sformatf("write across a sample reset (trial %0d, status %h) left %h", trial, frames[id].status, data));
+    end else if (frames[id].status !== RING_OK && frames[id].status !== RING_RESET && frames[id].status !== RING_BUSY) begin
+      fail($sformatf("write across a sample reset (trial %0d): status %h", trial, frames[id].status));
+    end
+    if (trace) begin
+      $display("reset overlap trial %0d: status %h, word %s", trial, frames[id].status,
+               (data === value) ? "written" : "unchanged");
+    end
+    commit_write(address, data);
+  endtask
+
+  // ------------------------------------------------------------------
+  // Ring-domain reset alone
+
+  task automatic test_reset_ring();
+    int shapes[$];
+    longint first;
+    int id;
+    logic [63:0] value;
+    logic [63:0] word_zero;
+    logic [63:0] data;
+    logic [7:0] status;
+    shapes = '{0, 1, 2, 3};
+    start_run(shapes, '{0, -1, 2, 0});
+    write_random_shape(5, 0);
+    wait_tables();
+    word_zero = table_coef[0][63:0];
+
+    // Edges run on through ring resets
+    first = now() + 30;
+    queue_stream(first, 4000, shapes, 90, 14);
+    wait_until(first + 100);
+    ring_reset(6);
+
+    // Access in the first ring cycle after the reset ends
+    @(negedge ring_clk);
+    ring_rst_request = 1'b0;
+    repeat (3) @(negedge ring_clk);
+    ring_rst_request = 1'b1;
+    id = ring_frame(0, 1'b0, REG_ID, '0, 1, ring_edges + 2);
+    ring_wait(id);
+    if (frames[id].status !== RING_OK || frames[id].data !== ID_VALUE) begin
+      fail($sformatf("read right after ring reset: status %h data %h", frames[id].status, frames[id].data));
+    end
+
+    // Ring reset right after a write request, while the loader is busy
+    for (int delay = 1; delay <= 4; delay++) begin
+      value = {$urandom, $urandom};
+      id = ring_frame(0, 1'b1, coef_address(5, 2), value);
+      while (frames[id].start_edge < 0 || ring_edges < frames[id].start_edge + 10 + delay) begin
+        @(negedge ring_clk);
+      end
+      ring_rst_request = 1'b0;
+      repeat (3) @(negedge ring_clk);
+      ring_rst_request = 1'b1;
+      repeat (4) @(negedge ring_clk);
+      ring_read(coef_address(5, 2), data, status);
+      if (status !== RING_OK) begin
+        fail($sformatf("read back after ring reset: status %h", status));
+      end else if (data === value) begin
+        note_write(coef_address(5, 2), value, $realtime);
+      end else if (delay >= 3 || data !== table_coef[5][2*64 +: 64]) begin
+        fail($sformatf("write cut by a ring reset %0d cycles after its data: word holds %h, expected %h",
+                       delay, data, value));
+      end
+      ring_expect(coef_address(0, 0), word_zero);
+    end
+
+    // Ring reset in the middle of a read's handshake, then an access at once
+    for (int delay = 1; delay <= 6; delay++) begin
+      id = ring_frame(0, 1'b0, REG_ID, '0);
+      while (frames[id].start_edge < 0 || ring_edges < frames[id].start_edge + 2 + delay) begin
+        @(negedge ring_clk);
+      end
+      ring_rst_request = 1'b0;
+      @(negedge ring_clk);
+      ring_rst_request = 1'b1;
+      id = ring_frame(0, 1'b0, coef_address(0, 0), '0, 1, ring_edges + 2);
+      ring_wait(id);
+      if (frames[id].status === RING_OK) begin
+        if (frames[id].data !== word_zero) begin
+          fail($sformatf("read after a cut read gives %h, expected %h", frames[id].data, word_zero));
+        end
+      end else if (frames[id].status !== RING_BUSY) begin
+        fail($sformatf("read after a cut read: status %h", frames[id].status));
+      end
+      ring_expect(coef_address(0, 0), word_zero);
+    end
+    wait_settled();
+    expect_registers();
+  endtask
+
+  // ------------------------------------------------------------------
+  // Error rules, counts and flow control
+
+  task automatic test_errors();
+    int shapes[$];
+    longint start;
+    longint accepted_before;
+    int capacity;
+    logic [63:0] data;
+    logic [7:0] status;
+    shapes = '{1, 2, 3};
+    start_run(shapes, '{-1, 0, 2});
+
+    start = now() + 30;
+    queue_stream(start, 200, shapes);
+    wait_settled();
+    expect_registers();
+
+    // Late descriptor of the same shape: dropped, counted, never issued
+    start = now() + 20;
+    queue_edge(start, 3, 0, longint'(1) << 25, last_shape, 4000, start - 12, 1'b1);
+    wait_settled();
+    queue_edge(now() - 5, 0, 0, longint'(1) << 28, last_shape, -8000, now() + 2, 1'b1);
+    wait_cycles(60);
+    ring_expect(REG_ERRORS, 64'h1 << ERR_LATE);
+    expect_registers();
+    clear_errors();
+
+    // A start at or before the start of the edge ahead of it is dropped as late
+    start = now() + 40;
+    queue_edge(start, 5, 0, longint'(1) << 25, last_shape, 2000, start - 30, 1'b1);
+    queue_edge(start, 9, 0, longint'(1) << 25, last_shape, -2000, start - 29, 1'b1);
+    queue_edge(start - 4, 0, 0, longint'(1) << 25, last_shape, -4000, start - 28, 1'b1);
+    queue_edge(start + 10, 1, 1, longint'(1) << 25, last_shape, 5000, start - 27, 1'b1);
+    wait_settled();
+    ring_expect(REG_ERRORS, 64'h1 << ERR_LATE);
+    expect_registers();
+    clear_errors();
+
+    // Late shape change: also breaks its lead, and the samples behind it are unspecified until
+    // the loader has caught up
+    queue_edge(now() - 3, 0, 0, longint'(1) << 28, (last_shape == 1) ? 2 : 1, -8000, now() + 2, 1'b1);
+    start = now() + 40;
+    queue_edge(start, 6, 40, longint'(1) << 24, (last_shape == 1) ? 2 : 1, 6000, now() + 3, 1'b1);
+    wait_settled();
+    ring_expect(REG_ERRORS, (64'h1 << ERR_LATE) | (64'h1 << ERR_LEAD));
+    expect_registers();
+    clear_errors();
+
+    // Shape change accepted 10 cycles ahead: flagged, issues on time
+    start = now() + 20;
+    queue_edge(start, 0, 0, longint'(1) << 28, 3, -6000, start - 10, 1'b1);
+    wait_settled(60);
+    ring_expect(REG_ERRORS, 64'h1 << ERR_LEAD);
+    expect_registers();
+    clear_errors();
+
+    // Shape changes 11 cycles apart: flagged, on time; 12 apart: clean
+    start = now() + 30;
+    queue_edge(start, 2, 0, longint'(1) << 24, 1, 5000, start - 20, 1'b1);
+    queue_edge(start + 11, 0, 0, longint'(1) << 28, 2, -5000, start - 19, 1'b1);
+    wait_settled(60);
+    ring_expect(REG_ERRORS, 64'h1 << ERR_SPACING);
+    expect_registers();
+    clear_errors();
+    start = now() + 30;
+    queue_edge(start, 2, 0, longint'(1) << 24, 1, 5000, start - 20, 1'b1);
+    queue_edge(start + 12, 0, 0, longint'(1) << 28, 2, -5000, start - 19, 1'b1);
+    queue_edge(start + 24, 9, 99, longint'(1) << 25, 3, 1000, start - 18, 1'b1);
+    wait_settled(60);
+    ring_expect(REG_ERRORS, 64'h0);
+    expect_registers();
+
+    // Steps above 2^28 are clamped
+    start = now() + 30;
+    queue_edge(start, 1, 0, (longint'(1) << 28) + 1, 3, 8191, start - 20, 1'b1);
+    queue_edge(start + 3, 7, 513, 64'hffff_ffff, 3, -8192, start - 19, 1'b1);
+    queue_edge(start + 6, 0, 0, longint'(1) << 28, 3, 0, start - 18, 1'b1);
+    wait_settled();
+    ring_expect(REG_ERRORS, 64'h1 << ERR_STEP);
+    expect_registers();
+
+    // Write 1 to clear, bit by bit
+    queue_edge(now() - 2, 0, 0, longint'(1) << 28, 3, 100, now() + 2, 1'b1);
+    wait_cycles(60);
+    ring_expect(REG_ERRORS, (64'h1 << ERR_LATE) | (64'h1 << ERR_STEP));
+    ring_write(REG_ERRORS, 64'h0, RING_OK, 1'b0);
+    ring_expect(REG_ERRORS, (64'h1 << ERR_LATE) | (64'h1 << ERR_STEP));
+    ring_write(REG_ERRORS, 64'h1 << ERR_LATE, RING_OK, 1'b0);
+    ring_expect(REG_ERRORS, 64'h1 << ERR_STEP);
+    ring_write(REG_ERRORS, ~(64'h1 << ERR_STEP), RING_OK, 1'b0);
+    ring_expect(REG_ERRORS, 64'h1 << ERR_STEP);
+    ring_write(REG_ERRORS, 64'h1 << ERR_STEP, RING_OK, 1'b0);
+    error_bits = '0;
+    ring_expect(REG_ERRORS, 64'h0);
+    expect_registers();
+
+    // An error that follows a clearing write, with no ring access between them, stays set
+    ring_write(REG_ERRORS, 64'h1 << ERR_LATE, RING_OK, 1'b0);
+    queue_edge(now() - 2, 0, 0, longint'(1) << 28, 3, 100, now() + 2, 1'b1);
+    wait_cycles(60);
+    ring_expect(REG_ERRORS, 64'h1 << ERR_LATE);
+    expect_registers();
+    clear_errors();
+
+    // desc_ready low while the FIFO is full; edges then issue on consecutive cycles
+    start = now() + 1000;
+    accepted_before = accepted_total;
+    for (int i = 0; i < 150; i++) begin
+      queue_edge(start + i, int'(pick(0, 15)), random_fraction(), step_for(int'(pick(16, 64))), 3,
+                 random_level(), now() + 1, 1'b0);
+    end
+    while (!(desc_valid === 1'b1 && desc_ready === 1'b0) && now() < start - 100) begin
+      @(negedge clk);
+    end
+    wait_cycles(20);
+    capacity = int'(accepted_total - accepted_before);
+    $display("FIGURE fifo_capacity %0d", capacity);
+    if (capacity < 128) begin
+      fail($sformatf("FIFO took only %0d descriptors", capacity));
+    end
+    ring_read(REG_STATUS, data, status);
+    if (status !== RING_OK || data[7:0] !== 8'(capacity) || data[12:8] > 1) begin
+      fail($sformatf("STATUS with a full FIFO: %h (status %h), %0d held", data, status, capacity));
+    end
+    wait_settled();
+    expect_registers();
+
+    // desc_ready low while the shape-change queue is full
+    start = now() + 900;
+    accepted_before = accepted_total;
+    for (int i = 0; i < 24; i++) begin
+      queue_edge(start + SPACING_MIN * i, int'(pick(0, 15)), random_fraction(), step_for(int'(pick(100, 200))),
+                 (i % 2) ? 1 : 2, random_level(), now() + 1, 1'b0);
+    end
+    while (!(desc_valid === 1'b1 && desc_ready === 1'b0) && now() < start - 100) begin
+      @(negedge clk);
+    end
+    wait_cycles(20);
+    capacity = int'(accepted_total - accepted_before);
+    $display("FIGURE shape_queue_capacity %0d", capacity);
+    if (capacity < 16 || capacity > 17) begin
+      fail($sformatf("shape-change queue took %0d changes", capacity));
+    end
+    ring_read(REG_STATUS, data, status);
+    if (status !== RING_OK || data[12:8] < 15 || data[7:0] !== 8'(capacity)) begin
+      fail($sformatf("STATUS with a full shape-change queue: %h (status %h)", data, status));
+    end
+    wait_settled();
+    expect_registers();
+    expect_quiet_status();
+
+    // Counts and errors clear with the sample reset
+    sample_reset(4);
+    wait_cycles(60);
+    expect_registers();
+    expect_quiet_status();
+  endtask
+
+  // ------------------------------------------------------------------
+  // Register ring
+
+  task automatic test_ring_access();
+    logic [63:0] value;
+    int id;
+    int hops[$];
+    int addresses[$];
+    logic [63:0] values[$];
+    reset_both();
+
+    // Read-only registers
+    ring_expect(REG_ID, ID_VALUE);
+    ring_write(REG_ID, 64'h0123_4567_89ab_cdef, RING_OK, 1'b0);
+    ring_expect(REG_ID, ID_VALUE);
+    ring_expect(REG_STATUS, 64'h0);
+    ring_expect(REG_ERRORS, 64'h0);
+    ring_expect(REG_ISSUED, 64'h0);
+    ring_expect(REG_DROPPED, 64'h0);
+    ring_write(REG_STATUS, '1, RING_OK, 1'b0);
+    ring_write(REG_ISSUED, '1, RING_OK, 1'b0);
+    ring_write(REG_DROPPED, '1, RING_OK, 1'b0);
+    ring_write(REG_ERRORS, '1, RING_OK, 1'b0);
+    ring_expect(REG_STATUS, 64'h0);
+    ring_expect(REG_ISSUED, 64'h0);
+    ring_expect(REG_DROPPED, 64'h0);
+    ring_expect(REG_ERRORS, 64'h0);
+
+    // Coefficient words: every shape, every segment of two shapes, both ends of the range
+    for (int shape = 0; shape < 32; shape++) begin
+      addresses.push_back(int'(coef_address(shape, shape % 8)));
+      values.push_back({$urandom, $urandom});
+    end
+    for (int segment = 0; segment < 8; segment++) begin
+      addresses.push_back(int'(coef_address(6, segment)));
+      values.push_back({$urandom, $urandom});
+      addresses.push_back(int'(coef_address(31, segment)));
+      values.push_back({$urandom, $urandom});
+    end
+    ring_write_burst(addresses, values);
+    wait_tables();
+    foreach (addresses[i]) begin
+      ring_expect(16'(addresses[i]), table_coef[(addresses[i] - REG_COEF_BASE) / 8][64*((addresses[i] - REG_COEF_BASE) % 8) +: 64]);
+    end
+
+    // Breakpoint words keep bits 41:0 only
+    addresses.delete();
+    values.delete();
+    for (int shape = 0; shape < 32; shape += 5) begin
+      addresses.push_back(int'(bp_address(shape, 0)));
+      values.push_back({$urandom, $urandom});
+      addresses.push_back(int'(bp_address(shape, 1)));
+      values.push_back({$urandom, $urandom});
+    end
+    addresses.push_back(int'(bp_address(6, 0)));
+    values.push_back({$urandom, $urandom});
+    addresses.push_back(int'(bp_address(6, 1)));
+    values.push_back({$urandom, $urandom});
+    addresses.push_back(int'(bp_address(31, 0)));
+    values.push_back({$urandom, $urandom});
+    addresses.push_back(int'(bp_address(31, 1)));
+    values.push_back({$urandom, $urandom});
+    ring_write_burst(addresses, values);
+    foreach (addresses[i]) begin
+      ring_expect(16'(addresses[i]), {22'h0, values[i][41:0]});
+    end
+
+    // Addresses outside the map
+    addresses = '{'h0005, 'h0fff, 'h0100, 'h1100, 'h1fff, 'h2040, 'h3000, 'h8000, 'hffff};
+    foreach (addresses[i]) begin
+      ring_expect(16'(addresses[i]), 64'h0, '1, RING_ADDRESS);
+      ring_write(16'(addresses[i]), {$urandom, $urandom}, RING_ADDRESS, 1'b0);
+    end
+    ring_expect(REG_ID, ID_VALUE);
+
+    // Frames for other nodes pass with their hop count one less
+    hops = '{1, 2, 3, 128, 255};
+    foreach (hops[i]) begin
+      id = ring_frame(hops[i], 1'b1, coef_address(6, 3), {$urandom, $urandom});
+      ring_wait_forwarded(id);
+      id = ring_frame(hops[i], 1'b0, REG_ID, {$urandom, $urandom});
+      ring_wait_forwarded(id);
+    end
+    ring_expect(coef_address(6, 3), table_coef[6][3*64 +: 64]);
+
+    // Frames back to back with longer and shorter gaps, and quiet idle bytes
+    ring_idle_random = 1'b0;
+    id = ring_frame(0, 1'b0, REG_ID, '0, 1);
+    id = ring_frame(2, 1'b0, REG_ID, '0, 5);
+    id = ring_frame(0, 1'b0, coef_address(31, 7), '0, 1);
+    ring_wait(id);
+    if (frames[id].status !== RING_OK || frames[id].data !== table_coef[31][7*64 +: 64]) begin
+      fail($sformatf("read in a frame train: status %h data %h", frames[id].status, frames[id].data));
+    end
+    ring_idle_random = 1'b1;
+
+    // Command bits 6:0 are ignored
+    frame_command_low = 7'h7f;
+    ring_expect(coef_address(6, 1), table_coef[6][1*64 +: 64]);
+    value = {$urandom, $urandom};
+    ring_write(coef_address(6, 1), value);
+    frame_command_low = 7'h00;
+    wait_tables();
+    ring_expect(coef_address(6, 1), value);
+
+    // The written shapes play
+    begin
+      longint start;
+      start = now() + 30;
+      queue_edge(start, 3, 0, longint'(1) << 24, 6, 7000, start - 20, 1'b1);
+      queue_edge(start + 20, 0, 9, longint'(1) << 25, 31, -7000, start - 19, 1'b1);
+      wait_settled();
+    end
+    expect_registers();
+  endtask
+
+  // ------------------------------------------------------------------
+  // Frames shorter and longer than 13 bytes
+
+  task automatic test_ring_frames();
+    int id;
+    logic [63:0] value;
+    reset_both();
+    value = {$urandom, $urandom};
+    ring_write(coef_address(6, 2), value);
+    wait_tables();
+
+    // A frame that ends before its 13th byte starts no write
+    for (int length = 4; length <= 12; length++) begin
+      id = ring_frame(0, 1'b1, coef_address(6, 2), ~value, 1, 0, length);
+      ring_wait(id);
+      repeat (4) @(negedge ring_clk);
+      ring_expect(coef_address(6, 2), value);
+    end
+
+    // Bytes after the 13th are forwarded but not parsed
+    for (int length = 14; length <= RING_MAX_BYTES; length++) begin
+      id = ring_frame(0, 1'b0, REG_ID, '0, 2, 0, length);
+      ring_wait(id);
+      if (frames[id].status !== RING_OK || frames[id].data !== ID_VALUE) begin
+        fail($sformatf("read in a %0d-byte frame: status %h data %h", length, frames[id].status, frames[id].data));
+      end
+      ring_wait_forwarded(id);
+    end
+    ring_expect(REG_ID, ID_VALUE);
+    ring_expect(coef_address(6, 2), value);
+  endtask
+
+  // ------------------------------------------------------------------
+  // Shape tables rewritten during traffic
+
+  task automatic test_table_rewrite();
+    int shapes[$];
+    longint start;
+    shape_coef_t coef;
+    shape_bp_t bp;
+    int addresses[$];
+    logic [63:0] values[$];
+    shapes = '{1, 2};
+    start_run(shapes, '{0, 2});
+
+    // A rewrite whose bits differ from the old word
+    for (int g = 0; g < 8; g++) begin
+      coef[64*g +: 64] = (g % 2) ? coef_word(0, 0, 16384, 0) : 64'h0001_0002_0003_0004;
+    end
+    bp = uniform_breakpoints();
+    write_shape(6, coef, bp);
+    wait_tables();
+    start = now() + 30;
+    for (int i = 0; i < 4; i++) begin
+      queue_edge(start + 40 * i, 4 * i, 0, longint'(1) << 24, (i % 2) ? 6 : 1, (i % 2) ? 8000 : -8000,
+                 start + 40 * i - 20, 1'b1);
+    end
+    wait_settled();
+    for (int g = 0; g < 8; g++) begin
+      addresses.push_back(int'(coef_address(6, g)));
+      values.push_back((g % 2) ? coef_word(0, 0, -16384, 16384) : 64'h0010_0020_0030_0040);
+    end
+    ring_write_burst(addresses, values);
+    wait_tables();
+    foreach (addresses[i]) begin
+      ring_expect(16'(addresses[i]), values[i]);
+    end
+    start = now() + 30;
+    for (int i = 0; i < 4; i++) begin
+      queue_edge(start + 40 * i, 4 * i + 1, 0, longint'(1) << 24, (i % 2) ? 6 : 1, (i % 2) ? 8000 : -8000,
+                 start + 40 * i - 20, 1'b1);
+    end
+    wait_settled();
+
+    // Rewrite of a shape in use: edges of that shape keep the bank they have
+    start = now() + 30;
+    for (int i = 0; i < 100; i++) begin
+      queue_edge(start + 6 * i, int'(pick(0, 15)), random_fraction(), step_for(int'(pick(16, 80))), 2,
+                 random_level(), start + 6 * i - 20, 1'b1);
+    end
+    wait_until(start + 150);
+    write_random_shape(2, 0);
+    wait_settled();
+    start = now() + 30;
+    queue_edge(start, 0, 0, longint'(1) << 24, 1, 1000, start - 20, 1'b1);
+    queue_edge(start + 30, 5, 5, longint'(1) << 24, 2, -7000, start + 10, 1'b1);
+    wait_settled();
+
+    // Ring writes to a shape while shape changes keep the loader busy
+    start = now() + 30;
+    for (int i = 0; i < 140; i++) begin
+      queue_edge(start + SPACING_MIN * i, int'(pick(0, 15)), random_fraction(), step_for(int'(pick(100, 300))),
+                 (i % 2) ? 1 : 2, random_level(), start + SPACING_MIN * i - CHANGE_LEAD_MIN, 1'b1);
+    end
+    wait_until(start + 100);
+    for (int g = 0; g < 8; g += 2) begin
+      ring_write(coef_address(1, g), {$urandom, $urandom});
+      ring_expect(coef_address(2, g), table_coef[2][64*g +: 64]);
+      wait_tables();
+    end
+    wait_settled();
+    for (int g = 0; g < 8; g++) begin
+      ring_expect(coef_address(1, g), table_coef[1][64*g +: 64]);
+    end
+    expect_registers();
+  endtask
+
+  // ------------------------------------------------------------------
+  // SRAM write guard around scan
+
+  // Scan shift with both resets held, as the integration notes require
+  task automatic scan_shift(int cycles);
+    @(negedge clk);
+    rst_request = 1'b0;
+    ring_rst_request = 1'b0;
+    wait_cycles(5);
+    scan_en_request = 1'b1;
+    for (int i = 0; i < cycles; i++) begin
+      scan_in_request = 5'($urandom);
+      @(negedge clk);
+    end
+    scan_en_request = 1'b0;
+    scan_in_request = '0;
+    repeat (10) @(negedge ring_clk);
+  endtask
+
+  // A ring write meeting the guard after scan waits for it and is not lost
+  task automatic scan_write_trial(int offset);
+    int id;
+    int address;
+    logic [63:0] value;
+    logic [63:0] old_value;
+    logic [63:0] data;
+    logic [7:0] status;
+    address = int'(coef_address(9, 4 + (offset / 4) % 4));
+    old_value = table_coef[9][64*(4 + (offset / 4) % 4) +: 64];
+    value = ~old_value;
+    scan_shift(40);
+    ring_rst_request = 1'b1;
+    id = ring_frame(0, 1'b1, 16'(address), value, 1, ring_edges + 3);
+    while (ring_edges < frames[id].start_edge + 9) begin
+      @(negedge ring_clk);
+    end
+    repeat (offset + 20) @(negedge clk);
+    rst_request = 1'b1;
+    ring_wait(id);
+    wait_cycles(100);
+    ring_read(16'(address), data, status);
+    if (status !== RING_OK) begin
+      fail($sformatf("read after scan: status %h", status));
+    end else if (frames[id].status === RING_OK && data !== value) begin
+      fail($sformatf("write answered OK at the end of scan (offset %0d) left %h, expected %h", offset, data, value));
+    end else if (frames[id].status === RING_RESET && data !== old_value) begin
+      fail($sformatf("write answered RESET at the end of scan (offset %0d) changed the word to %h", offset, data));
+    end else if (data !== value && data !== old_value) begin
+      fail($sformatf("write at the end of scan (offset %0d, status %h) left %h", offset, frames[id].status, data));
+    end else if (frames[id].status !== RING_OK && frames[id].status !== RING_RESET && frames[id].status !== RING_BUSY) begin
+      fail($sformatf("write at the end of scan (offset %0d): status %h", offset, frames[id].status));
+    end
+    if (trace) begin
+      $display("scan trial %0d: status %h, word %s", offset, frames[id].status, (data === value) ? "written" : "unchanged");
+    end
+    commit_write(address, data);
+  endtask
+
+  task automatic test_scan_guard();
+    int shapes[$];
+    longint base;
+    shapes = '{1, 2, 3, 9};
+    start_run(shapes, '{-1, 0, 1, 0});
+
+    // The tables survive a shift and play afterwards
+    scan_shift(300);
+    rst_request = 1'b1;
+    ring_rst_request = 1'b1;
+    wait_cycles(40);
+    foreach (shapes[i]) begin
+      for (int g = 0; g < 8; g++) begin
+        ring_expect(coef_address(shapes[i], g), table_coef[shapes[i]][64*g +: 64]);
+      end
+      ring_expect(bp_address(shapes[i], 0), {22'h0, table_bp[shapes[i]][41:0]});
+      ring_expect(bp_address(shapes[i], 1), {22'h0, table_bp[shapes[i]][83:42]});
+    end
+    base = now() + 30;
+    queue_stream(base, 300, shapes);
+    wait_settled();
+
+    // Writes whose request meets the release of the sample reset after scan
+    for (int offset = -44; offset <= 4; offset += 4) begin
+      scan_write_trial(offset);
+    end
+    base = now() + 30;
+    queue_stream(base, 300, shapes);
+    wait_settled();
+    expect_registers();
+  endtask
+
+  // ------------------------------------------------------------------
+  // Reference vectors
+
+  task automatic run_vectors(string path);
+    int file;
+    string line;
+    string word;
+    int shape;
+    int segment;
+    logic [63:0] value;
+    logic [83:0] vector;
+    longint start;
+    int offset;
+    int fraction;
+    longint step;
+    int level;
+    longint cycle;
+    logic [BUS_WIDTH-1:0] bus;
+    longint not_before;
+    longint last_not_before;
+    longint last_cycle;
+    int addresses[$];
+    logic [63:0] values[$];
+    send_t stream[$];
+    logic [BUS_WIDTH-1:0] file_dac[longint];
+    bit ended;
+
+    file = $fopen(path, "r");
+    if (file == 0) begin
+      fail($sformatf("vector file %s not found", path));
+      return;
+    end
+    vector_dac.delete();
+    ended = 1'b0;
+    last_cycle = -1;
+    while (!$feof(file)) begin
+      line = "";
+      void'($fgets(line, file));
+      if (line.len() == 0 || line.substr(0, 0) == "#" || line.substr(0, 0) == "\n") begin
+        continue;
+      end
+      void'($sscanf(line, "%s", word));
+      case (word)
+        "coef": begin
+          void'($sscanf(line, "%s %d %d %h", word, shape, segment, value));
+          addresses.push_back(int'(coef_address(shape, segment)));
+          values.push_back(value);
+        end
+        "bp": begin
+          void'($sscanf(line, "%s %d %h", word, shape, vector));
+          addresses.push_back(int'(bp_address(shape, 0)));
+          values.push_back({22'h0, vector[41:0]});
+          addresses.push_back(int'(bp_address(shape, 1)));
+          values.push_back({22'h0, vector[83:42]});
+        end
+        "edge": begin
+          send_t item;
+          longint accepted;
+          item.exact = ($sscanf(line, "%s %d %d %d %d %d %d %d", word, start, offset, fraction, step, shape, level,
+                                accepted) == 8);
+          item.not_before = item.exact ? accepted : -1;
+          item.start = start;
+          item.offset = offset;
+          item.fraction = fraction;
+          item.step = step;
+          item.shape = shape;
+          item.level = level;
+          stream.push_back(item);
+        end
+        "dac": begin
+          void'($sscanf(line, "%s %d %h", word, cycle, bus));
+          file_dac[cycle] = bus;
+          if (cycle > last_cycle) begin
+            last_cycle = cycle;
+          end
+        end
+        "end": ended = 1'b1;
+        default: fail($sformatf("%s: line not understood: %s", path, line));
+      endcase
+    end
+    $fclose(file);
+    if (!ended || stream.size() == 0 || file_dac.num() == 0) begin
+      fail($sformatf("%s is incomplete", path));
+      return;
+    end
+
+    ring_write_burst(addresses, values);
+    wait_tables();
+    sample_reset(4);
+    vector_dac = file_dac;
+
+    // Each descriptor as early as the stream allows, at most 100 cycles ahead
+    last_not_before = -1;
+    foreach (stream[i]) begin
+      not_before = stream[i].start - 100;
+      if (not_before <= last_not_before) begin
+        not_before = last_not_before + 1;
+      end
+      if (not_before < 0) begin
+        not_before = 0;
+      end
+      if (stream[i].start - not_before < CHANGE_LEAD_MIN) begin
+        fail($sformatf("%s: edge at %0d comes too early after reset", path, stream[i].start));
+      end
+      queue_edge(stream[i].start, stream[i].offset, stream[i].fraction, stream[i].step, stream[i].shape,
+                 stream[i].level, not_before, 1'b0);
+      last_not_before = not_before;
+    end
+    vector_checked = 0;
+    vector_model_checked = 0;
+    wait_until(last_cycle + LATENCY + 4);
+    if (vector_checked != vector_dac.num() || vector_model_checked != vector_dac.num()) begin
+      fail($sformatf("%s: %0d of %0d dac lines checked on the bus, %0d against the model", path,
+                     vector_checked, vector_dac.num(), vector_model_checked));
+    end
+    $display("%s: %0d edges, %0d cycles checked", path, stream.size(), vector_checked);
+    vector_dac.delete();
+  endtask
+
+  task automatic test_vectors();
+    reset_both();
+    run_vectors("tests/cases/vectors_basic.txt");
+    run_vectors("tests/cases/vectors_transitions.txt");
+    expect_registers();
+  endtask
+
+  // ------------------------------------------------------------------
+  // Random traffic with ring activity alongside
+
+  task automatic test_random();
+    int shapes[$];
+    longint first;
+    shapes = '{0, 1, 2, 3, 4, 5};
+    start_run(shapes, '{int'(pick(0, 2)), -1, 1, 2, 0, int'(pick(0, 2))});
+    first = now() + 30;
+    queue_stream(first, 2500, shapes, int'(pick(20, 80)), int'(pick(14, 200)));
+    fork
+      begin
+        while (now() < first + 2400) begin
+          case (pick(0, 3))
+            0: ring_expect(REG_ID, ID_VALUE);
+            1: begin
+              int shape;
+              int segment;
+              shape = shapes[pick(0, shapes.size() - 1)];
+              segment = int'(pick(0, 7));
+              ring_expect(coef_address(shape, segment), table_coef[shape][64*segment +: 64]);
+            end
+            2: ring_expect(REG_ERRORS, 64'h0);
+            default: ring_reset(int'(pick(1, 4)));
+          endcase
+        end
+      end
+    join
+    wait_settled();
+    expect_registers();
+  endtask
