@@ -1,0 +1,150 @@
+# Own checks across the hierarchy: scan shift through every chain, and flat timing
+
+
+.PHONY: reset-xcheck reset-xcheck-bad
+.PHONY: own-checks scan-shift scan-shift-tile scan-shift-top scan-shift-bad \
+  flat-timing flat-timing-SS flat-timing-FF flat-parasitics flat-timing-bad
+
+OWN_CHECKS ?= $(BUILD)/own_checks
+
+# Every check runs, and the target fails after the last if any failed.
+OWN_CHECK_TARGETS := reset-xcheck reset-xcheck-bad scan-shift-tile scan-shift-top scan-shift-bad \
+  flat-timing-SS flat-timing-FF flat-timing-bad
+
+own-checks:
+	@failed=""; for check in $(OWN_CHECK_TARGETS); do \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
+	  [ -z "$$failed" ] || { echo "own checks failed:$$failed"; exit 1; }
+
+# Each check takes a level's final layout once the flow has written it, and
+# its placed stage until then.
+final_or = $(if $(wildcard $(1)/final.$(2)),$(1)/final.$(2),$(1)/$(3))
+
+# Scan shift
+# Every chain of a level shifts a walking one and a pseudo-random pattern
+# with scan_en high and both clocks at 100 MHz. The top runs with the tile's
+# gate netlist in each instance.
+TILE_SCAN_NETLIST = $(call final_or,$(TILE),v,3_2_place_scan.v)
+TOP_SCAN_NETLIST = $(call final_or,$(TOP),v,3_2_place_scan.v)
+SCAN_SHIFT = python3 scripts/scan_shift.py --sim "$(SIM)" \
+  --kit-models $(PLATFORM_DIR)/verilog/stdcell --own-models tb/models
+
+scan-shift: scan-shift-tile scan-shift-top
+
+scan-shift-tile:
+	$(SCAN_SHIFT) --work $(OWN_CHECKS)/scan_tile --top eps_tile \
+	  --netlist $(TILE_SCAN_NETLIST) --chains $(TILE)/scan_chains.txt
+
+scan-shift-top:
+	$(SCAN_SHIFT) --work $(OWN_CHECKS)/scan_top --top eps_top \
+	  --netlist $(TILE_SCAN_NETLIST) $(TOP_SCAN_NETLIST) \
+	  --chains $(TOP)/scan_chains.txt --block-chains $(TILE)/scan_chains.txt
+
+# A copy of the tile's netlist with the faults of the case file must fail
+# on exactly the chains that the expected file lists.
+scan-shift-bad:
+	@mkdir -p $(OWN_CHECKS)/scan_bad
+	@if $(SCAN_SHIFT) --work $(OWN_CHECKS)/scan_bad --top eps_tile \
+	    --netlist $(TILE_SCAN_NETLIST) --chains $(TILE)/scan_chains.txt \
+	    --faults tests/cases/scan_shift_faults.txt > $(OWN_CHECKS)/scan_bad/result.log 2>&1; then \
+	  cat $(OWN_CHECKS)/scan_bad/result.log; echo "scan shift passed a tile with broken chains"; exit 1; fi
+	@cat $(OWN_CHECKS)/scan_bad/result.log
+	@awk '$$1 ~ /^[0-9]+$$/ && $$NF ~ /^(PASS|FAIL)$$/ {print $$1, $$NF}' \
+	  $(OWN_CHECKS)/scan_bad/result.log > $(OWN_CHECKS)/scan_bad/found.txt
+	@diff tests/cases/scan_shift_faults.expected $(OWN_CHECKS)/scan_bad/found.txt
+	@echo "scan shift failed the planted chains and passed the others"
+
+# Flat timing
+# A level's netlist and parasitics are taken, in this order, from sign-off's
+# extraction of its final layout, from the flow's final netlist and SPEF, or
+# else written here from its last DEF with parasitics estimated from
+# placement. Files older than the final DEF are passed over.
+FLAT := $(OWN_CHECKS)/flat
+FLAT_TIMER ?= $(PNR)
+
+not_older = $(shell for file in $(1); do [ -f $$file ] && [ ! $(2) -nt $$file ] || exit 0; done; echo yes)
+signoff_out = $(BUILD)/signoff/$(notdir $(1))
+signoff_files = $(addprefix $(call signoff_out,$(1))/,layout/final.v parasitics/SS.spef parasitics/FF.spef)
+flat_kind = $(if $(wildcard $(1)/final.def),$\
+  $(if $(call not_older,$(call signoff_files,$(1)),$(1)/final.def),signoff,$\
+  $(if $(call not_older,$(1)/final.v $(1)/final.spef,$(1)/final.def),flow,estimated)),estimated)
+flat_def = $(firstword $(wildcard $(foreach stage,final 5_2_route 4_cts 3_place,$(1)/$(stage).def)))
+
+# $(call flat_netlist,LEVEL_FOLDER,KIND) and $(call flat_spef,LEVEL_FOLDER,KIND,CORNER)
+flat_netlist = $(if $(filter signoff,$(2)),$(call signoff_out,$(1))/layout/final.v,$\
+  $(if $(filter flow,$(2)),$(1)/final.v,$(FLAT)/$(notdir $(1)).v))
+flat_spef = $(if $(filter signoff,$(2)),$(call signoff_out,$(1))/parasitics/$(3).spef,$\
+  $(if $(filter flow,$(2)),$(1)/final.spef,$(FLAT)/$(notdir $(1)).spef))
+flat_source = $(if $(filter estimated,$(2)),estimated from placement in $(call flat_def,$(1)),$\
+  extracted ($(call flat_spef,$(1),$(2),$(3))))
+
+TILE_FLAT = $(call flat_kind,$(TILE))
+TOP_FLAT = $(call flat_kind,$(TOP))
+
+# $(call estimate,LEVEL_FOLDER,LEVEL_ENV)
+define estimate
+	@echo "$(notdir $(1)): parasitics estimated from $(call flat_def,$(1))"
+	@$(2) CORNERS=SS PARASITICS_DEF=$(call flat_def,$(1)) PARASITICS_SPEF=$(FLAT)/$(notdir $(1)).spef \
+	  PARASITICS_NETLIST=$(FLAT)/$(notdir $(1)).v $(PNR) scripts/estimate_parasitics.tcl \
+	  > $(FLAT)/parasitics_$(notdir $(1)).log 2>&1 \
+	  || { tail -20 $(FLAT)/parasitics_$(notdir $(1)).log; exit 1; }
+endef
+
+flat-parasitics:
+	@mkdir -p $(FLAT)
+	$(if $(filter estimated,$(TILE_FLAT)),$(call estimate,$(TILE),$(TILE_ENV)))
+	$(if $(filter estimated,$(TOP_FLAT)),$(call estimate,$(TOP),$(TOP_ENV)))
+
+# Limits of the targets, which a planted case tightens
+FLAT_SKEW_LIMIT_PS := 100
+FLAT_INSERTION_LIMIT_PS := 595
+FLAT_PORT_OFFSET_LIMIT_PS := 50
+FLAT_MIN_SLACK_PS := 0
+
+FLAT_ENV = FLAT_TOP=eps_top FLAT_BLOCK=eps_tile FLAT_SDC=$(TOP_SDC) FLAT_MACROS="$(SRAMS)" \
+  LOOP_REGISTER="$(TILE_LOOP)" FLAT_SLOW_CORNER=SS \
+  FLAT_SKEW_LIMIT_PS=$(FLAT_SKEW_LIMIT_PS) FLAT_INSERTION_LIMIT_PS=$(FLAT_INSERTION_LIMIT_PS) \
+  FLAT_PORT_OFFSET_LIMIT_PS=$(FLAT_PORT_OFFSET_LIMIT_PS) FLAT_MIN_SLACK_PS=$(FLAT_MIN_SLACK_PS)
+
+FLAT_SOURCES = tile $(call flat_source,$(TILE),$(TILE_FLAT),$*), top $(call flat_source,$(TOP),$(TOP_FLAT),$*)
+
+# Both corners run even when the first fails.
+flat-timing:
+	@status=0; for corner in SS FF; do \
+	  $(MAKE) --no-print-directory flat-timing-$$corner || status=1; done; exit $$status
+
+flat-timing-SS flat-timing-FF: flat-timing-%: flat-parasitics
+	@$(FLAT_ENV) FLAT_CORNER=$* FLAT_LIBS="$(LIB_FILES_$*) $(SRAM_LIBS)" \
+	  FLAT_BLOCK_NETLIST=$(call flat_netlist,$(TILE),$(TILE_FLAT)) \
+	  FLAT_TOP_NETLIST=$(call flat_netlist,$(TOP),$(TOP_FLAT)) \
+	  FLAT_BLOCK_SPEF=$(call flat_spef,$(TILE),$(TILE_FLAT),$*) \
+	  FLAT_TOP_SPEF=$(call flat_spef,$(TOP),$(TOP_FLAT),$*) \
+	  FLAT_PARASITICS="$(FLAT_SOURCES)" \
+	  $(FLAT_TIMER) scripts/flat_timing.tcl > $(FLAT)/flat_timing_$*.log 2>&1; \
+	  status=$$?; sed -n '/^Flat timing of/,$$p' $(FLAT)/flat_timing_$*.log; \
+	  [ $$status -eq 0 ] || { grep -q '^Flat timing of' $(FLAT)/flat_timing_$*.log \
+	    || tail -20 $(FLAT)/flat_timing_$*.log; exit 1; }
+
+# Tightened limits must fail the checks that the case file names.
+flat-timing-bad:
+	@mkdir -p $(FLAT)
+	@if $(MAKE) --no-print-directory flat-timing-SS \
+	    $$(grep -v '^#' tests/cases/flat_timing_tight.txt | grep '=') > $(FLAT)/flat_timing_bad.log 2>&1; then \
+	  cat $(FLAT)/flat_timing_bad.log; echo "flat timing passed tightened limits"; exit 1; fi
+	@cat $(FLAT)/flat_timing_bad.log
+	@for check in $$(grep '^fails ' tests/cases/flat_timing_tight.txt | cut -d' ' -f2-); do \
+	  grep -q "^$${check//_/ } .* FAIL" $(FLAT)/flat_timing_bad.log \
+	    || { echo "no failure of $$check"; exit 1; }; done
+	@echo "flat timing failed the tightened limits"
+
+# Four-state reset
+# From unknown values, both resets leave no control output unknown. With
+# either reset held off the check must fail.
+reset-xcheck:
+	SIM=$(SIM) scripts/reset_xcheck.sh
+
+reset-xcheck-bad:
+	@for hold in sample ring; do \
+	  if SIM=$(SIM) scripts/reset_xcheck.sh +hold_off=$$hold > /dev/null 2>&1; then \
+	    echo "reset check passed with the $$hold reset held off"; exit 1; fi; \
+	  echo "reset check failed with the $$hold reset held off, as it must"; done

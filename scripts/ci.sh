@@ -1,0 +1,50 @@
+#!/usr/bin/env bash
+# Continuous integration steps, each run to the end, with a count at the close
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+out=${CI_OUT:-build/ci}
+mkdir -p "$out"
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  echo "=== $name"
+  local start=$SECONDS
+  if "$@" > "$out/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "pass $name ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "FAIL $name ($((SECONDS - start)) s)"
+  fi
+  grep -E '^(PASS|FAIL|ERROR|OPEN|N/A) |^SIGNOFF|^pass|^fail|EQUIVALENT|misses' "$out/$name.log" | tail -n 20
+}
+
+# Function: lock, design file, testbench and mutants on the RTL
+step top-function signoff run signoff/eps_top.toml --only lock,design,bench,mutants --out "$out/eps_top_function"
+step tile-function signoff run signoff/eps_tile.toml --only lock,design,bench --out "$out/eps_tile_function"
+
+# Tile through global placement with its chains, and its netlist against the RTL
+step tile-place make ci-tile
+step tile-equivalence make equiv-tile
+step tile-early signoff run signoff/eps_tile.toml --early build/eps_tile/3_2_place_scan.def --out "$out/eps_tile_early"
+
+# Top through global placement on the tile's placed views
+step top-place make ci-top
+step top-early signoff run signoff/eps_top.toml --early build/eps_top/3_2_place_scan.def --out "$out/eps_top_early"
+
+# Floorplan and scan targets, and the check's own planted faults
+step floorplan-tile make check-floorplan-tile
+step floorplan-top make check-floorplan-top
+step floorplan-bad make check-floorplan-bad
+
+for name in "${failures[@]}"; do
+  echo "failed: $name (log $out/$name.log)"
+done
+echo "ci: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]

@@ -1,0 +1,303 @@
+# Flat timing of the top with every hardened tile, one corner a session
+
+set corner $::env(FLAT_CORNER)
+set block $::env(FLAT_BLOCK)
+set clock_name clk
+set failed 0
+
+proc value_or {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+
+set skew_limit [value_or FLAT_SKEW_LIMIT_PS 100]
+set insertion_limit [value_or FLAT_INSERTION_LIMIT_PS 595]
+set offset_limit [value_or FLAT_PORT_OFFSET_LIMIT_PS 50]
+set slack_limit [value_or FLAT_MIN_SLACK_PS 0]
+
+# Libraries and netlists
+foreach lib $::env(FLAT_LIBS) {
+  read_liberty $lib
+}
+read_verilog $::env(FLAT_BLOCK_NETLIST)
+read_verilog $::env(FLAT_TOP_NETLIST)
+link_design $::env(FLAT_TOP)
+
+# Parasitics, the top's own and one copy of the tile's for each instance
+set tile_cells [dict create]
+foreach cell [get_cells -filter "ref_name == $block" *] {
+  dict set tile_cells [get_full_name $cell] $cell
+}
+set tiles [lsort -dictionary [dict keys $tile_cells]]
+if {![llength $tiles]} {
+  puts "FAIL: no instance of $block in $::env(FLAT_TOP)"
+  exit 1
+}
+read_spef $::env(FLAT_TOP_SPEF)
+foreach tile $tiles {
+  read_spef -path $tile $::env(FLAT_BLOCK_SPEF)
+}
+
+# Register clock pins by name, SRAMs aside, and the register of each cell
+set macros $::env(FLAT_MACROS)
+proc register_clock_pins {args} {
+  set found [dict create]
+  foreach pin [all_registers {*}$args -clock_pins -edge_triggered] {
+    set cell [get_cells -of_objects $pin]
+    if {[get_property $cell ref_name] in $::macros} {
+      continue
+    }
+    set name [get_full_name $pin]
+    dict set found $name $pin
+    dict set ::register_of [get_full_name $cell] $name
+  }
+  return $found
+}
+
+# Level of a hierarchical name: its tile instance, or top
+proc level_of {name} {
+  foreach tile $::tiles {
+    if {[string first "$tile/" $name] == 0} {
+      return $tile
+    }
+  }
+  return top
+}
+
+# Clock tree
+# Until the tree is built, registers hang straight on a level's clock input.
+# Clocks then stay ideal, and insertion, skew and port register arrivals
+# can't be measured.
+set registers [register_clock_pins]
+set bare 0
+set clock_nets [list [get_nets $clock_name]]
+foreach tile $tiles {
+  lappend clock_nets [get_nets "$tile/$clock_name"]
+}
+foreach net $clock_nets {
+  foreach pin [get_pins -of_objects $net] {
+    if {[dict exists $registers [get_full_name $pin]]} {
+      incr bare
+    }
+  }
+}
+set ::clock_tree_built [expr {$bare == 0}]
+
+# Functional constraints of the top
+read_sdc $::env(FLAT_SDC)
+if {$::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+set registers [register_clock_pins -rise_clock $clock_name]
+
+puts ""
+puts "Flat timing of $::env(FLAT_TOP) with [llength $tiles] instances of $block at $corner"
+puts "parasitics: $::env(FLAT_PARASITICS)"
+if {$::clock_tree_built} {
+  puts "clocks: propagated through the built tree"
+} else {
+  puts "clocks: ideal, since $bare register clock pins sit on a level's clock input (no tree yet)"
+}
+
+# Clock arrival of each register, midway between early and late. The
+# derates are symmetric, so this is the underated insertion delay. A rising
+# arrival at a clock pin of a rising-edge register comes from the clock's
+# rising edge.
+proc clock_arrival {pin} {
+  expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}
+}
+
+set arrivals [dict create]
+set members [dict create top {}]
+foreach tile $tiles {
+  dict set members $tile {}
+}
+dict for {name pin} $registers {
+  dict set arrivals $name [expr {$::clock_tree_built ? [clock_arrival $pin] : 0.0}]
+  dict lappend members [level_of $name] $name
+}
+
+# Registers on port paths of each level: the tile's own pins, and the top's
+# ports. Scan and clock pins carry no functional path.
+proc path_registers {level side paths} {
+  set found {}
+  foreach path $paths {
+    set pin [get_property $path $side]
+    if {[get_property $pin is_port]} {
+      continue
+    }
+    set cell [get_full_name [get_cells -of_objects $pin]]
+    if {[dict exists $::register_of $cell]} {
+      set name [dict get $::register_of $cell]
+      if {[dict exists $::registers $name] && [level_of $name] eq $level} {
+        lappend found $name
+      }
+    }
+  }
+  lsort -unique $found
+}
+
+proc functional {pins direction} {
+  set kept {}
+  foreach pin $pins {
+    set name [get_full_name $pin]
+    if {[get_property $pin direction] eq $direction
+        && ![regexp {(^|/)(clk|ring_clk|scan_en|scan_in\[\d+\]|scan_out\[\d+\])$} $name]} {
+      lappend kept $pin
+    }
+  }
+  return $kept
+}
+
+set many 1000000
+set port_registers [dict create]
+set inputs [functional [all_inputs -no_clocks] input]
+set outputs [functional [all_outputs] output]
+dict set port_registers top [lsort -unique [concat \
+  [path_registers top endpoint [find_timing_paths -from $inputs -path_delay max \
+    -group_path_count $many -endpoint_path_count 1]] \
+  [path_registers top startpoint [find_timing_paths -to $outputs -path_delay max \
+    -group_path_count $many -endpoint_path_count 64]]]]
+foreach tile $tiles {
+  set pins [get_pins -of_objects [dict get $tile_cells $tile]]
+  set tile_inputs [functional $pins input]
+  set tile_outputs [functional $pins output]
+  dict set port_registers $tile [lsort -unique [concat \
+    [path_registers $tile endpoint [find_timing_paths -through $tile_inputs -path_delay max \
+      -group_path_count $many -endpoint_path_count 1]] \
+    [path_registers $tile startpoint [find_timing_paths -through $tile_outputs -path_delay max \
+      -group_path_count $many -endpoint_path_count 64]]]]
+}
+
+# Loop of each tile's phase accumulator, back to itself
+proc loop_slack {tile} {
+  set loop [get_cells "$tile/$::env(LOOP_REGISTER)"]
+  if {![llength $loop]} {
+    return ""
+  }
+  set paths [find_timing_paths -from $loop -to $loop -path_delay max \
+    -group_path_count 1 -endpoint_path_count 1]
+  if {![llength $paths]} {
+    return ""
+  }
+  get_property [lindex $paths 0] slack
+}
+
+# Table by level
+set slow [expr {$corner eq [value_or FLAT_SLOW_CORNER SS]}]
+set offset_worst 0.0
+set loop_worst ""
+set loop_missing 0
+puts ""
+set heading [format "%-18s %9s %8s %8s %8s %9s %10s" level registers "mean ps" "min ps" "max ps" \
+  "port regs" "offset ps"]
+puts [expr {$slow ? [format "%s %10s" $heading "loop ps"] : $heading}]
+foreach level [concat top $tiles] {
+  set times {}
+  foreach name [dict get $members $level] {
+    lappend times [dict get $arrivals $name]
+  }
+  if {![llength $times]} {
+    puts "FAIL: no register of $clock_name in $level"
+    incr failed
+    continue
+  }
+  set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  set offset 0.0
+  foreach name [dict get $port_registers $level] {
+    set offset [expr {max($offset, abs([dict get $arrivals $name] - $mean))}]
+  }
+  set offset_worst [expr {max($offset_worst, $offset)}]
+  set loop ""
+  if {$slow && $level ne "top"} {
+    set loop [loop_slack $level]
+    if {$loop eq ""} {
+      set loop_missing 1
+      set loop "none"
+    } else {
+      set loop_worst [expr {$loop_worst eq "" ? $loop : min($loop_worst, $loop)}]
+      set loop [format %.1f $loop]
+    }
+  }
+  if {$::clock_tree_built} {
+    set row [format "%-18s %9d %8.1f %8.1f %8.1f %9d %10.1f" $level [llength $times] $mean \
+      [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] \
+      [llength [dict get $port_registers $level]] $offset]
+  } else {
+    set row [format "%-18s %9d %8s %8s %8s %9d %10s" $level [llength $times] - - - \
+      [llength [dict get $port_registers $level]] -]
+  }
+  puts [expr {$slow ? [format "%s %10s" $row $loop] : $row}]
+}
+
+# Checks against the targets
+set all_times [dict values $arrivals]
+set earliest [tcl::mathfunc::min {*}$all_times]
+set insertion [tcl::mathfunc::max {*}$all_times]
+set skew [expr {$insertion - $earliest}]
+set mean [expr {[tcl::mathop::+ {*}$all_times] / [llength $all_times]}]
+
+proc worst_path {delay} {
+  set worst ""
+  foreach path [find_timing_paths -path_delay $delay -group_path_count 1 -endpoint_path_count 1] {
+    if {$worst eq "" || [get_property $path slack] < [get_property $worst slack]} {
+      set worst $path
+    }
+  }
+  return $worst
+}
+
+proc verdict {name value limit ok {note ""}} {
+  puts [format "%-22s %10s %10s  %s%s" $name $value $limit [expr {$ok ? "PASS" : "FAIL"}] $note]
+  if {!$ok} {
+    incr ::failed
+  }
+}
+
+puts ""
+puts [format "%-22s %10s %10s  %s" check "value ps" "limit ps" result]
+foreach {name delay} {"setup slack" max "hold slack" min} {
+  set path [worst_path $delay]
+  if {$path eq ""} {
+    verdict $name none ">= $slack_limit" 0 "  (no constrained path)"
+    continue
+  }
+  set slack [get_property $path slack]
+  verdict $name [format %.1f $slack] ">= $slack_limit" [expr {$slack >= $slack_limit}] \
+    "  ([get_full_name [get_property $path endpoint]])"
+}
+if {$::clock_tree_built} {
+  puts [format "%-22s %10.1f" "insertion min" $earliest]
+  puts [format "%-22s %10.1f" "insertion mean" $mean]
+  if {$slow} {
+    verdict "insertion max" [format %.1f $insertion] "<= $insertion_limit" \
+      [expr {$insertion <= $insertion_limit}]
+  } else {
+    puts [format "%-22s %10.1f" "insertion max" $insertion]
+  }
+  verdict "skew" [format %.1f $skew] "<= $skew_limit" [expr {$skew <= $skew_limit}]
+  verdict "port register offset" [format %.1f $offset_worst] "<= $offset_limit" \
+    [expr {$offset_worst <= $offset_limit}]
+} else {
+  foreach {name limit} [list "insertion max" "<= $insertion_limit" skew "<= $skew_limit" \
+      "port register offset" "<= $offset_limit"] {
+    verdict $name none $limit 0 "  (no clock tree)"
+  }
+}
+if {$slow} {
+  if {$loop_missing || $loop_worst eq ""} {
+    verdict "loop slack" none ">= $slack_limit" 0 "  (no path of $::env(LOOP_REGISTER) in some tile)"
+  } else {
+    verdict "loop slack" [format %.1f $loop_worst] ">= $slack_limit" [expr {$loop_worst >= $slack_limit}]
+  }
+}
+
+puts ""
+if {$failed} {
+  puts "FAIL: $failed checks of flat timing at $corner"
+  exit 1
+}
+puts "PASS: flat timing at $corner"
+exit 0
