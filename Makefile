@@ -78,7 +78,7 @@ RTL := rtl/eps_pkg.sv $(filter-out rtl/eps_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 # Scripts and tool options that every layout stage depends on
 FLOW_COMMON := $(wildcard flow/common/*.tcl) tools/tools.mk
 
-.PHONY: all tile synth-tile floorplan-tile place-tile views-tile ci-tile equiv-tile early-tile clean-tile vt-share FORCE
+.PHONY: all tile synth-tile floorplan-tile place-tile cts-tile route-tile final-tile gds-tile views-tile ci-tile equiv-tile early-tile clean-tile vt-share FORCE
 
 all: tile
 
@@ -114,10 +114,14 @@ TILE_SYNTH_ENV = SYNTH_TOP=eps_tile SYNTH_RTL="$(RTL)" SYNTH_SDC=$(TILE_SDC) \
   SYNTH_KEEP_MODULES="eps_sync* eps_write_guard*" SYNTH_RESETS=rst_n SYNTH_REQUIRED="$(TILE_REQUIRED)" \
   SYNTH_OUTPUT=$(TILE)/synth.v
 
-tile: $(TILE)/3_place.odb views-tile
+tile: $(TILE)/final.gds views-tile
 synth-tile: $(TILE)/synth.v
 floorplan-tile: $(TILE)/2_3_scan_swap.odb
 place-tile: $(TILE)/3_place.odb
+cts-tile: $(TILE)/4_cts.odb
+route-tile: $(TILE)/5_2_route.odb
+final-tile: $(TILE)/final.odb
+gds-tile: $(TILE)/final.gds
 
 # Synthesis
 $(TILE)/synth.hash: FORCE
@@ -177,16 +181,83 @@ $(TILE)/3_place.odb: $(TILE)/3_place.hash
 	$(call layout_stage,flow/tile/place.tcl,$(TILE_PLACE_ENV),3_place)
 	$(call layout_stage,flow/common/report_mode.tcl,$(TILE_ENV) SDC_FILE=$(TILE_SHIFT_SDC) REPORT_STAGE=3_place,3_place_shift)
 
-# Abstract views for the top: LEF, and Liberty from one session a corner
+# Clock tree
+# A tree of BUFx12 in LVT from the clock pin, its wires estimated on M5, then
+# setup and hold repair against the tree at both corners. The hold margin
+# covers the few picoseconds by which flat timing across the hierarchy reads
+# hold inside the tile worse than the tile alone.
+TILE_CTS_BUFFER := BUFx12_ASAP7_75t_L
+TILE_CLOCK_WIRE_LAYER := M5
+TILE_SETUP_MARGIN := 10
+TILE_HOLD_MARGIN := 10
+
+TILE_CTS_ENV = $(TILE_PLACE_ENV) CTS_BUFFER=$(TILE_CTS_BUFFER) CLOCK_WIRE_LAYER=$(TILE_CLOCK_WIRE_LAYER) \
+  SETUP_MARGIN=$(TILE_SETUP_MARGIN) HOLD_MARGIN=$(TILE_HOLD_MARGIN)
+TILE_FLOW := flow/tile/clocks.tcl flow/tile/parasitics.tcl flow/tile/report_mode.tcl
+
+$(TILE)/4_cts.hash: $(TILE)/3_place.odb FORCE
+	$(call inputs_hash,$< $(TILE_SDC) $(TILE_SHIFT_SDC) flow/tile/cts.tcl $(TILE_FLOW) $(FLOW_COMMON),$(TILE_CTS_ENV))
+
+$(TILE)/4_cts.odb: $(TILE)/4_cts.hash
+	$(call layout_stage,flow/tile/cts.tcl,$(TILE_CTS_ENV),4_cts)
+	$(call layout_stage,flow/tile/report_mode.tcl,$(TILE_CTS_ENV) SDC_FILE=$(TILE_SHIFT_SDC) REPORT_STAGE=4_cts PARASITICS=placement,4_cts_shift)
+
+# Global and detailed routing on M2 to M5
+TILE_ROUTING_ADJUSTMENT := 0.25
+TILE_ROUTE_ENV = $(TILE_CTS_ENV) ROUTING_ADJUSTMENT=$(TILE_ROUTING_ADJUSTMENT)
+
+$(TILE)/5_1_grt.hash: $(TILE)/4_cts.odb FORCE
+	$(call inputs_hash,$< $(TILE_SDC) $(TILE_SHIFT_SDC) flow/tile/global_route.tcl $(TILE_FLOW) $(FLOW_COMMON),$(TILE_ROUTE_ENV))
+
+$(TILE)/5_1_grt.odb: $(TILE)/5_1_grt.hash
+	$(call layout_stage,flow/tile/global_route.tcl,$(TILE_ROUTE_ENV),5_1_grt)
+	$(call layout_stage,flow/tile/report_mode.tcl,$(TILE_ROUTE_ENV) SDC_FILE=$(TILE_SHIFT_SDC) REPORT_STAGE=5_1_grt PARASITICS=global_routing,5_1_grt_shift)
+
+$(TILE)/5_2_route.hash: $(TILE)/5_1_grt.odb FORCE
+	$(call inputs_hash,$< $(TILE_SDC) $(TILE_SHIFT_SDC) flow/tile/detail_route.tcl $(TILE_FLOW) $(FLOW_COMMON),$(TILE_ROUTE_ENV))
+
+$(TILE)/5_2_route.odb: $(TILE)/5_2_route.hash
+	$(call layout_stage,flow/tile/detail_route.tcl,$(TILE_ROUTE_ENV),5_2_route)
+	$(call layout_stage,flow/tile/report_mode.tcl,$(TILE_ROUTE_ENV) SDC_FILE=$(TILE_SHIFT_SDC) REPORT_STAGE=5_2_route PARASITICS=extraction,5_2_route_shift)
+
+# Fill, final database, netlist and parasitics
+# Plain fillers of both flavours fill every row.
+TILE_FILL_CELLS := FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
+TILE_FINAL_ENV = $(TILE_ROUTE_ENV) FILL_CELLS="$(TILE_FILL_CELLS)"
+
+$(TILE)/final.hash: $(TILE)/5_2_route.odb FORCE
+	$(call inputs_hash,$< $(TILE_SDC) $(TILE_SHIFT_SDC) flow/tile/final.tcl $(TILE_FLOW) $(FLOW_COMMON),$(TILE_FINAL_ENV))
+
+$(TILE)/final.odb: $(TILE)/final.hash
+	$(call layout_stage,flow/tile/final.tcl,$(TILE_FINAL_ENV),final)
+	$(call layout_stage,flow/tile/report_mode.tcl,$(TILE_FINAL_ENV) SDC_FILE=$(TILE_SHIFT_SDC) REPORT_STAGE=final PARASITICS=extraction,final_shift)
+	@cat $(TILE)/reports/final.txt
+	@tclsh scripts/vt_share.tcl $(TILE)/reports/final_cells.txt
+
+# GDS: the final DEF merged with the cell layouts of both flavours, through
+# the platform's layer map
+TILE_CELL_GDS := $(foreach vt,L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+TILE_GDS_ARGS = -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lef_files="$(TECH_LEF) $(SC_LEF)" \
+  -rd def_file=$(TILE)/final.def -rd gds_files="$(TILE_CELL_GDS)" -rd design=eps_tile -rd out_file=$(TILE)/final.gds
+
+$(TILE)/final_gds.hash: $(TILE)/final.odb FORCE
+	$(call inputs_hash,$(TILE)/final.def flow/tile/gds.py,$(TILE_GDS_ARGS))
+
+$(TILE)/final.gds: $(TILE)/final_gds.hash
+	@echo "final.gds: flow/tile/gds.py"
+	@klayout -zz -r flow/tile/gds.py $(TILE_GDS_ARGS) > $(TILE)/logs/gds.log 2>&1 || { tail -30 $(TILE)/logs/gds.log; exit 1; }
+
+# Abstract views for the top from the routed tile: LEF, and Liberty from one
+# session a corner
 views-tile: $(TILE)/views/views.done
 
-$(TILE)/views/views.hash: $(TILE)/3_place.odb FORCE
-	$(call inputs_hash,$< $(TILE_SDC) flow/tile/views.tcl $(FLOW_COMMON),$(TILE_ENV))
+$(TILE)/views/views.hash: $(TILE)/final.odb FORCE
+	$(call inputs_hash,$< $(TILE)/final.spef $(TILE_SDC) flow/tile/views.tcl flow/tile/parasitics.tcl $(FLOW_COMMON),$(TILE_ENV))
 
 $(TILE)/views/views.done: $(TILE)/views/views.hash
-	$(call layout_stage,flow/tile/views.tcl,$(TILE_ENV) CORNERS=SS VIEW_STAGE=3_place,views_SS)
-	$(call layout_stage,flow/tile/views.tcl,$(TILE_ENV) CORNERS=FF VIEW_STAGE=3_place,views_FF)
-	$(call layout_stage,flow/tile/views.tcl,$(TILE_ENV) CORNERS=TT VIEW_STAGE=3_place,views_TT)
+	$(call layout_stage,flow/tile/views.tcl,$(TILE_ENV) CORNERS=SS VIEW_STAGE=final,views_SS)
+	$(call layout_stage,flow/tile/views.tcl,$(TILE_ENV) CORNERS=FF VIEW_STAGE=final,views_FF)
+	$(call layout_stage,flow/tile/views.tcl,$(TILE_ENV) CORNERS=TT VIEW_STAGE=final,views_TT)
 	@touch $@
 
 # Continuous integration: through global placement with chains stitched,
@@ -215,3 +286,11 @@ TOP ?= $(BUILD)/eps_top
 
 vt-share: $(TOP)/synth.v $(TILE)/synth.v
 	@tclsh scripts/vt_share.tcl $(TOP)/reports/synth_cells.txt '$(TILE)/reports/synth_cells.txt*8'
+
+# Own checks across the hierarchy: scan shift, flat timing, targets
+-include flow/checks.mk
+
+# Continuous integration, the README's test command
+.PHONY: ci
+ci: tools-check
+	scripts/ci.sh

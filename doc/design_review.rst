@@ -4,7 +4,8 @@ Design review
 
 The plan was reviewed before design work by reviewers who had only the
 requirements and the plan, and who worked concrete cases through it. R1 to R9
-are the faults they showed. C1 to C4 were found in the same way when the
+are the faults they showed. C1 to C4 came from a second reading of the plan
+against the requirements, in the same way, when the
 architecture changed later. The fixes are part of the specification "Edge
 pulse synthesizer: the design" and of "EPS interface". The last column names
 the testbench runs and flow runs that cover each case.
@@ -36,7 +37,7 @@ the testbench runs and flow runs that cover each case.
      - high
      - Breakpoints travel with segment 0. The specification states the write
        window at the tile port, first word no earlier than e_k + 4 and last no
-       later than e_(k+1) + 2.
+       later than e_(k+1) + 3.
      - transitions, loader_window, vectors
    * - R3
      - ``rst_n`` falls just before an edge while descriptors stream. The link

@@ -481,10 +481,10 @@ Start cycles must also increase in stream order (section Errors).
 The spacing rule exists because there is one loader and only two banks, and a
 load takes 8 cycles. The load of change k + 1 goes into the bank that is still
 read in the start cycle of change k, so its first word can reach the tiles only
-at e_k + 4, and its last word then arrives at e_k + 11, which the tiles must see
-by e_(k+1) + 2. A loader that starts exactly on time would therefore need 9
-cycles between changes. We use 12, the lead that the requirements give a shape
-change, which leaves 3 cycles of margin. Two changes one cycle apart would need
+at e_k + 4, and its last word then arrives at e_k + 11, which must be at the
+tile port by e_(k+1) + 3. A loader that starts exactly on time would therefore
+need 8 cycles between changes. We use 12, the lead that the requirements give a
+shape change, which leaves 4 cycles of margin. Two changes one cycle apart would need
 a third bank or a loader that writes a whole shape in one cycle. The rule
 concerns only the spacing of shape changes. A change right behind a same-shape
 edge is fine, because the load waits for the previous change, not for the

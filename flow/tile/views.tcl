@@ -2,6 +2,7 @@
 
 set flow [file dirname [file dirname [file normalize [info script]]]]
 source $flow/common/setup.tcl
+source $flow/tile/parasitics.tcl
 
 load_stage $::env(VIEW_STAGE)
 set corner [lindex $corners 0]
@@ -16,10 +17,12 @@ close $channel
 set channel [open $views/$design.sdc w]
 puts $channel $constraints
 close $channel
-read_constraints $views/$design.sdc
-
 set_layers
-estimate_parasitics -placement
+read_stage_spef $::env(VIEW_STAGE)
+set ::clock_tree_built 1
+read_constraints $views/$design.sdc
+read_stage_spef $::env(VIEW_STAGE)
+
 write_timing_model -corner $corner -library_name ${design}_$corner -cell_name $design $views/${design}_$corner.lib
 
 if {$corner eq "SS"} {
