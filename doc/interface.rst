@@ -332,7 +332,7 @@ a frame that a node does not take pass unchanged.
 
 For a frame that it takes, the node starts a read when the address is complete
 (byte 3) and sends the value read in place of bytes 4 to 11. It starts a write
-when the data is complete (byte 11) and forwards the data bytes unchanged. In
+when byte 12 arrives and forwards the data bytes unchanged. In
 both cases it replaces byte 12 with the status of the access. Reads have no
 side effects. A frame that ends before its 13th byte starts no write, and bytes
 after the 13th are forwarded but not parsed.
@@ -376,7 +376,7 @@ byte at ``ring_in_data``::
     ring_out_frame                                               1    1    1    1    1  ..   1    1
     ring_out_data                                               FF   00   AH   AL   R7  ..  R0   ST
 
-A write has 80 in byte 1 and its data in bytes 4 to 11. It starts in cycle 11,
+A write has 80 in byte 1 and its data in bytes 4 to 11. It starts in cycle 12,
 its data leaves unchanged in cycles 20 to 27 and its status in cycle 28. A
 write with status OK has been copied by the sample side and completes there a
 few ``clk`` cycles later, even if the ring domain is reset afterwards.

@@ -2,9 +2,10 @@
 //
 // Every byte and frame bit passes a 16-stage pipeline, so it leaves exactly 16 cycles after it
 // arrives. A parser at the first stage takes frames whose hop count is 0 and starts the access
-// towards the register bank, through a four-phase handshake, as soon as the address (read) or the
-// data (write) is complete. A second parser at stage 14 decrements every hop count and fills the
-// data and status bytes of taken frames from one of two result slots, which taken frames use in turn.
+// towards the register bank, through a four-phase handshake, as soon as the address is complete
+// (read) or the status byte arrives (write). A second parser at stage 14 decrements every hop count
+// and fills the data and status bytes of taken frames from one of two result slots, which taken
+// frames use in turn.
 module eps_ring_node
   import eps_pkg::*;
 (
@@ -39,18 +40,17 @@ module eps_ring_node
   } state_t;
 
   // Frame start
-  // A frame starts on a rising frame bit, or right after the last byte of a parsed frame when
-  // frames follow each other without a gap. The frame bit before is sampled also during reset,
-  // so that a frame that is already running when the reset ends is not taken for a new one.
+  // A frame starts on a rising frame bit only, so bytes after the 13th pass unparsed until the
+  // frame bit falls. The frame bit before is sampled also during reset, so that a frame that is
+  // already running when the reset ends is not taken for a new one.
   logic frame_before;
   logic frame_start;
-  logic last_byte_in;
 
   always_ff @(posedge ring_clk) begin
     frame_before <= ring_in_frame;
   end
 
-  assign frame_start = ring_in_frame && (!frame_before || last_byte_in);
+  assign frame_start = ring_in_frame && !frame_before;
 
   // Forward pipeline
   // It is cleared by the raw reset port, like desc_ready on the sample side, so the ring output
@@ -97,7 +97,6 @@ module eps_ring_node
 
   assign new_taken = stage_start[0] && stage_data[0] == 8'd0;
   assign in_collect = stage_frame[0] && in_parsing && in_taken && !stage_start[0];
-  assign last_byte_in = stage_frame[0] && in_parsing && !stage_start[0] && in_count == LAST_BYTE;
 
   always_ff @(posedge ring_clk) begin
     if (reset) begin
@@ -151,7 +150,9 @@ module eps_ring_node
 
   // Access waiting to start
   // An access that has not started when the next taken frame arrives is given up, and its frame
-  // leaves with status BUSY.
+  // leaves with status BUSY. A write is ready when byte 11 is at stage 0 and the frame bit at the
+  // input is still high, that is when byte 12 arrives, so a frame that ends after its data starts
+  // no write.
   state_t state;
   logic   sample_in_reset;
   logic   acknowledge_sync;
@@ -162,7 +163,8 @@ module eps_ring_node
   logic   refuse;
 
   assign access_ready = in_collect
-                        && ((in_count == 4'd3 && !command_write) || (in_count == 4'd11 && command_write));
+                        && ((in_count == 4'd3 && !command_write)
+                            || (in_count == 4'd11 && command_write && ring_in_frame));
   assign start = state == IDLE && pending && !sample_in_reset;
   assign refuse = state == IDLE && pending && sample_in_reset;
 
