@@ -1,6 +1,7 @@
-# Top level: synthesis with the tile as a black box, floorplan, pins, grid, scan and placement
+# Top level: synthesis with the tile as a black box, then the layout through to a routed GDS
 
-.PHONY: top synth-top floorplan-top place-top ci-top early-top image-top image-tile \
+.PHONY: top synth-top floorplan-top place-top cts-top route-top final-top ci-top early-top image-top image-tile \
+  image-top-routed image-tile-routed \
   check-floorplan-top check-floorplan-tile check-floorplan-bad clean-top
 
 TOP := $(BUILD)/eps_top
@@ -32,7 +33,7 @@ TOP_CHANNEL_MAX := 10.0
 TOP_NORTH_STRIP := 4.32
 TOP_SOUTH_STRIP := 4.32
 TOP_SRAM_HALO := 1.08
-TOP_NORTH_CLEARANCE := 6.48
+TOP_NORTH_CLEARANCE := 10.8
 TOP_FIFO_COLUMN := 12.96
 TOP_SEQUENCER_COLUMN := 6.48
 TOP_RING_HEIGHT := 28.08
@@ -63,10 +64,13 @@ TOP_SYNTH_ENV = SYNTH_TOP=eps_top SYNTH_RTL="$(RTL)" SYNTH_SDC=$(TOP_SDC) \
   SYNTH_STAGES=$(TOP)/synth_stages SYNTH_REPORTS=$(TOP)/reports \
   SYNTH_KEEP_MODULES="eps_sync* eps_write_guard*" SYNTH_OUTPUT=$(TOP)/synth.v
 
-top: $(TOP)/3_place.odb image-top
+top: $(TOP)/final.gds image-top-routed
 synth-top: $(TOP)/synth.v
 floorplan-top: $(TOP)/2_4_scan_swap.odb
 place-top: $(TOP)/3_place.odb
+cts-top: $(TOP)/4_cts.odb
+route-top: $(TOP)/5_2_route.odb
+final-top: $(TOP)/final.gds
 
 # Synthesis
 $(TOP)/synth.hash: FORCE
@@ -135,6 +139,108 @@ $(TOP)/3_place.odb: $(TOP)/3_place.hash
 	$(call layout_stage,flow/top/place.tcl,$(TOP_PLACE_ENV),3_place)
 	$(call layout_stage,flow/common/report_mode.tcl,$(TOP_ENV) SDC_FILE=$(TOP_SHIFT_SDC) REPORT_STAGE=3_place,3_place_shift)
 
+# Clock trunk
+# An H-tree in the south strip from the clk pin to the tile clock pins and
+# the central region's tap, with equal wire length to each
+TOP_TRUNK_ROOT_BUFFER := BUFx24_ASAP7_75t_L
+TOP_TRUNK_BUFFER := BUFx16f_ASAP7_75t_L
+TOP_TRUNK_ROW := 4
+
+TOP_TRUNK_ENV = $(TOP_ENV) TRUNK_ROOT_BUFFER=$(TOP_TRUNK_ROOT_BUFFER) TRUNK_BUFFER=$(TOP_TRUNK_BUFFER) \
+  TRUNK_ROW=$(TOP_TRUNK_ROW)
+
+$(TOP)/4_1_trunk.hash: $(TOP)/3_place.odb FORCE
+	$(call inputs_hash,$< $(TOP_SDC) flow/top/trunk.tcl $(FLOW_COMMON),$(TOP_TRUNK_ENV))
+
+$(TOP)/4_1_trunk.odb: $(TOP)/4_1_trunk.hash
+	$(call layout_stage,flow/top/trunk.tcl,$(TOP_TRUNK_ENV),4_1_trunk)
+
+# Clock trees below the taps, balance to the tiles and repair
+# The central register tree is built with LVT buffers on M5's wire values,
+# with no skew on purpose (a limit of 0), which also keeps the repairs from
+# reshaping it. Its mean arrival is brought to the tiles' registers by
+# buffers after the tap, while the gap is over half a buffer's delay.
+TOP_CTS_BUFFERS := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+TOP_CTS_ROOT_BUFFER := BUFx12f_ASAP7_75t_L
+TOP_CTS_MAX_SKEW := 0
+TOP_CLOCK_WIRE_LAYER := M5
+TOP_SRAM_CLOCK_BUFFER := BUFx12f_ASAP7_75t_L
+TOP_BALANCE_BUFFER := BUFx4_ASAP7_75t_L
+TOP_BALANCE_TOLERANCE := 12
+TOP_BALANCE_BUFFERS_MAX := 16
+TOP_SETUP_MARGIN := 10
+TOP_HOLD_MARGIN := 5
+
+TOP_CTS_ENV = $(TOP_ENV) CTS_BUFFERS="$(TOP_CTS_BUFFERS)" CTS_ROOT_BUFFER=$(TOP_CTS_ROOT_BUFFER) \
+  CTS_MAX_SKEW=$(TOP_CTS_MAX_SKEW) CLOCK_WIRE_LAYER=$(TOP_CLOCK_WIRE_LAYER) SRAM_CLOCK_BUFFER=$(TOP_SRAM_CLOCK_BUFFER) \
+  BALANCE_BUFFER=$(TOP_BALANCE_BUFFER) \
+  BALANCE_TOLERANCE=$(TOP_BALANCE_TOLERANCE) BALANCE_BUFFERS_MAX=$(TOP_BALANCE_BUFFERS_MAX) \
+  SETUP_MARGIN=$(TOP_SETUP_MARGIN) HOLD_MARGIN=$(TOP_HOLD_MARGIN)
+
+$(TOP)/4_cts.hash: $(TOP)/4_1_trunk.odb FORCE
+	$(call inputs_hash,$< $(TOP_SDC) flow/top/cts.tcl flow/top/figures.tcl $(FLOW_COMMON),$(TOP_CTS_ENV))
+
+$(TOP)/4_cts.odb: $(TOP)/4_cts.hash
+	$(call layout_stage,flow/top/cts.tcl,$(TOP_CTS_ENV),4_cts)
+
+# Global and detailed route
+# Signals on M2 to M7, clocks on M4 to M7, with a quarter of each layer's
+# tracks kept back for vias and pin access. On the routes hold is repaired
+# only where it is missed. The tree's stage has padded every end to its
+# margin, and at any margin of 0 or more the repair pads again each end
+# that meets hold narrowly (1,240 buffers in the first run), so the margin
+# is set just under 0.
+TOP_ROUTING_ADJUSTMENT := 0.25
+TOP_ROUTE_HOLD_MARGIN := -0.1
+
+TOP_ROUTE_ENV = $(TOP_ENV) CLOCK_WIRE_LAYER=$(TOP_CLOCK_WIRE_LAYER) ROUTING_ADJUSTMENT=$(TOP_ROUTING_ADJUSTMENT) \
+  SETUP_MARGIN=$(TOP_SETUP_MARGIN) HOLD_MARGIN=$(TOP_ROUTE_HOLD_MARGIN)
+
+$(TOP)/5_1_grt.hash: $(TOP)/4_cts.odb FORCE
+	$(call inputs_hash,$< $(TOP_SDC) flow/top/global_route.tcl flow/top/figures.tcl $(FLOW_COMMON),$(TOP_ROUTE_ENV))
+
+$(TOP)/5_1_grt.odb: $(TOP)/5_1_grt.hash
+	$(call layout_stage,flow/top/global_route.tcl,$(TOP_ROUTE_ENV),5_1_grt)
+
+$(TOP)/5_2_route.hash: $(TOP)/5_1_grt.odb FORCE
+	$(call inputs_hash,$< $(TOP_SDC) flow/top/detail_route.tcl flow/top/figures.tcl $(FLOW_COMMON),$(TOP_ROUTE_ENV))
+
+$(TOP)/5_2_route.odb: $(TOP)/5_2_route.hash
+	$(call layout_stage,flow/top/detail_route.tcl,$(TOP_ROUTE_ENV),5_2_route)
+
+# Fill, final database, netlist and parasitics
+TOP_FILL_CELLS := $(foreach vt,L SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
+TOP_ROUTED_STAGE := 5_2_route
+
+TOP_FINAL_ENV = $(TOP_ENV) FILL_CELLS="$(TOP_FILL_CELLS)" ROUTED_STAGE=$(TOP_ROUTED_STAGE)
+
+$(TOP)/final.hash: $(TOP)/$(TOP_ROUTED_STAGE).odb FORCE
+	$(call inputs_hash,$< $(TOP_SDC) flow/top/final.tcl flow/top/figures.tcl $(FLOW_COMMON),$(TOP_FINAL_ENV))
+
+$(TOP)/final.odb: $(TOP)/final.hash
+	$(call layout_stage,flow/top/final.tcl,$(TOP_FINAL_ENV),final)
+
+# GDS
+# The DEF's wires with the cells' layouts: the platform's libraries, the
+# SRAMs' where the platform has any, and the tile's own GDS. The SRAMs
+# without a layout stay empty cells, black boxes to the checks.
+TILE_GDS ?= $(TILE)/final.gds
+TILE_GDS_BUILT := $(if $(filter $(TILE)/final.gds,$(TILE_GDS)),$(TILE)/final.gds)
+SRAM_GDS := $(wildcard $(foreach sram,$(SRAMS),$(PLATFORM_DIR)/gds/$(sram).gds))
+MERGE_GDS = klayout -zz -r flow/top/merge_gds.py
+
+TOP_GDS_ENV = DESIGN_NAME=eps_top GDS_DEF=$(TOP)/final.def GDS_OUT=$(TOP)/final.gds \
+  GDS_TECH=$(PLATFORM_DIR)/KLayout/asap7.lyt GDS_LEFS="$(TECH_LEF) $(SC_LEF) $(SRAM_LEFS) $(TILE_LEF)" \
+  GDS_FILES="$(foreach vt,L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) $(SRAM_GDS) $(TILE_GDS)" \
+  GDS_ALLOW_EMPTY="^(fakeram|fakeregfile)"
+
+$(TOP)/final_gds.hash: $(TOP)/final.odb $(TILE_GDS_BUILT) FORCE
+	$(call inputs_hash,$(TOP)/final.def $(TILE_GDS) $(SRAM_GDS) flow/top/merge_gds.py,$(TOP_GDS_ENV))
+
+$(TOP)/final.gds: $(TOP)/final_gds.hash
+	@echo "final.gds: flow/top/merge_gds.py"
+	@$(TOP_GDS_ENV) $(MERGE_GDS) > $(TOP)/logs/final_gds.log 2>&1 || { tail -20 $(TOP)/logs/final_gds.log; exit 1; }
+
 # Continuous integration: the top through placement, whose legal result the
 # floorplan check needs
 ci-top: check-floorplan-top
@@ -171,6 +277,15 @@ image-top: $(TOP)/3_place.odb
 image-tile: $(TILE_PLACED_BUILT)
 	IMAGE_DEF=$(TILE_PLACED).def IMAGE_EXTRA_LEFS= IMAGE_PNG=$(TILE)/3_place.png \
 	  IMAGE_WIDTH=1200 IMAGE_LAYERS="" $(IMAGE)
+
+# Pictures of the routed levels, signal wires only
+image-top-routed: $(TOP)/final.odb
+	IMAGE_DEF=$(TOP)/final.def IMAGE_EXTRA_LEFS="$(TILE_LEF)" IMAGE_PNG=$(TOP)/final.png \
+	  IMAGE_WIDTH=1200 IMAGE_LAYERS="M2 M3 M4 M5 M6 M7" IMAGE_SUPPLIES=0 $(IMAGE)
+
+image-tile-routed:
+	IMAGE_DEF=$(TILE)/final.def IMAGE_EXTRA_LEFS= IMAGE_PNG=$(TILE)/final.png \
+	  IMAGE_WIDTH=400 IMAGE_LAYERS="M4 M5" IMAGE_SUPPLIES=0 $(IMAGE)
 
 clean-top:
 	rm -rf $(TOP)

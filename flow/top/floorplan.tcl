@@ -125,7 +125,14 @@ foreach tile $tiles x $tile_x {
 # FIFO halves under the descriptor pins
 # The SRAMs have their pins on the west edge, so the west half is mirrored
 # and both face the column of FIFO logic between them.
+#
+# The pins are 24 nm squares on M4 at the edge. Unmirrored on the step grid,
+# their centres lie right under M5 tracks, and the router then drops every
+# pin's via into one track and shorts its neighbours (375 violations along
+# the east half's edge). SRAMs in R0 are set half an M5 pitch east, so their
+# pins lie between tracks as the mirrored half's do.
 set halo $::env(SRAM_HALO)
+set track_shift [expr {[[[ord::get_db_tech] findLayer M5] getPitch] / 2.0 / $dbu}]
 set fifo [instances_of fakeregfile_128x64]
 lassign [size_of fakeregfile_128x64] fifo_width fifo_height
 set macro_top [snap_down [expr {$die_height - $::env(NORTH_CLEARANCE)}] $step_y]
@@ -133,7 +140,8 @@ set fifo_y [expr {$macro_top - $fifo_height}]
 set fifo_west [snap_up [expr {$central_left + $halo}] $step_x]
 set fifo_east [snap_up [expr {$fifo_west + $fifo_width + $::env(FIFO_COLUMN)}] $step_x]
 place_macro -macro_name [[lindex $fifo 0] getName] -location [list $fifo_west $fifo_y] -orientation MY -exact
-place_macro -macro_name [[lindex $fifo 1] getName] -location [list $fifo_east $fifo_y] -orientation R0 -exact
+place_macro -macro_name [[lindex $fifo 1] getName] -location [list [expr {$fifo_east + $track_shift}] $fifo_y] \
+  -orientation R0 -exact
 
 # Coefficient table on the east wall, beside the FIFO pair, and the two
 # breakpoint tables under it, all facing the loader to their west
@@ -145,14 +153,15 @@ set sequencer_column [expr {$coef_x - $fifo_east - $fifo_width - 2 * $halo}]
 if {$sequencer_column < $::env(SEQUENCER_COLUMN)} {
   error "the column between the FIFO pair and the coefficient table is $sequencer_column um wide"
 }
-place_macro -macro_name [$coef getName] -location [list $coef_x $coef_y] -orientation R0 -exact
+place_macro -macro_name [$coef getName] -location [list [expr {$coef_x + $track_shift}] $coef_y] -orientation R0 -exact
 
 lassign [size_of fakeram_32x46] breakpoint_width breakpoint_height
 set breakpoint_x [snap_down [expr {$central_right - $halo - $breakpoint_width}] $step_x]
 set breakpoint_y $coef_y
 foreach inst [instances_of fakeram_32x46] {
   set breakpoint_y [snap_down [expr {$breakpoint_y - 2 * $halo - $breakpoint_height}] $step_y]
-  place_macro -macro_name [$inst getName] -location [list $breakpoint_x $breakpoint_y] -orientation R0 -exact
+  place_macro -macro_name [$inst getName] -location [list [expr {$breakpoint_x + $track_shift}] $breakpoint_y] \
+    -orientation R0 -exact
 }
 
 foreach inst [$block getInsts] {

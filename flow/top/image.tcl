@@ -1,4 +1,4 @@
-# Layout picture of a placed level, drawn from its DEF
+# Layout picture of a level, drawn from its DEF
 
 read_lef $::env(TECH_LEF)
 foreach lef $::env(SC_LEF) {
@@ -16,6 +16,9 @@ read_def $::env(IMAGE_DEF)
 set options {}
 foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8} {
   lappend options -display_option [list Layers/$layer [expr {$layer in $::env(IMAGE_LAYERS)}]]
+}
+if {[info exists ::env(IMAGE_SUPPLIES)] && !$::env(IMAGE_SUPPLIES)} {
+  lappend options -display_option {Nets/Power false} -display_option {Nets/Ground false}
 }
 set area {}
 if {[info exists ::env(IMAGE_AREA)]} {

@@ -72,12 +72,15 @@ add_pdn_connect -grid tile -layers {M5 M6}
 pdngen
 
 # Feed points for sign-off
-# Points every 4 um along each M9 strap of a pad's net that runs under the pad.
-set sources [dict create VDD {} VSS {}]
+# Points every 4 um along each M9 strap of a pad's net that runs under the
+# pad, written as TOML lines, a pad at a time and a strap a line.
+set lines [dict create VDD {} VSS {}]
+set counts [dict create VDD 0 VSS 0]
 set m9 [[ord::get_db_tech] findLayer M9]
 foreach bump $bumps {
   lassign $bump net_name x y
   set half [expr {$bump_size / 2.0}]
+  dict lappend lines $net_name [format "  # pad at %.3f, %.3f" $x $y]
   foreach swire [[$block findNet $net_name] getSWires] {
     foreach sbox [$swire getWires] {
       if {[$sbox isVia] || [$sbox getTechLayer] ne $m9} {
@@ -87,25 +90,28 @@ foreach bump $bumps {
       if {abs($strap_x - $x) > $half} {
         continue
       }
+      set points {}
       for {set point [expr {$y - $half + 2.0}]} {$point < $y + $half} {set point [expr {$point + 4.0}]} {
-        dict lappend sources $net_name [format {["M9", %.3f, %.3f]} $strap_x $point]
+        lappend points [format {["M9", %.3f, %.3f]} $strap_x $point]
+        dict incr counts $net_name
       }
+      dict lappend lines $net_name "  [join $points {, }],"
     }
   }
 }
 set channel [open $results/power_sources.toml w]
 puts $channel "\[power\]"
 foreach net_name {VDD VSS} {
-  if {![llength [dict get $sources $net_name]]} {
+  if {![dict get $counts $net_name]} {
     error "no M9 strap of $net_name runs under its bumps"
   }
   puts $channel "sources.$net_name = \["
-  puts $channel "  [join [dict get $sources $net_name] ",\n  "],"
+  puts $channel [join [dict get $lines $net_name] \n]
   puts $channel "\]"
 }
 close $channel
 puts "pdn: $columns x $rows bumps at $bump_pitch um,\
-  [llength [dict get $sources VDD]] VDD and [llength [dict get $sources VSS]] VSS feed points"
+  [dict get $counts VDD] VDD and [dict get $counts VSS] VSS feed points"
 
 check_supplies {VDD VSS} floorplan
 save_stage 2_3_pdn
