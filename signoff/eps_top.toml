@@ -118,3 +118,47 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in and chains stitched after the floorplan"
+
+# Descriptor bits 14:0 are reserved: the specification has them written as
+# zero and ignored, so nothing reads them.
+[[allow]]
+what = "unread_input"
+names = ["desc_data[0]", "desc_data[1]", "desc_data[2]", "desc_data[3]", "desc_data[4]", "desc_data[5]", "desc_data[6]", "desc_data[7]", "desc_data[8]", "desc_data[9]", "desc_data[10]", "desc_data[11]", "desc_data[12]", "desc_data[13]", "desc_data[14]"]
+reason = "reserved descriptor bits, ignored by the specification"
+
+# Crossings between the register ring and the sample domain
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.request"]
+reason = "four-phase request of the ring side, held until acknowledged"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_bank.acknowledge"]
+reason = "four-phase acknowledge of the sample side, held until the request falls"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["reset_q"]
+reason = "the sample domain's reset state, which the ring side synchronizes to answer RESET"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.request_address", "u_ring_node.request_data", "u_ring_node.request_write"]
+reason = "held while the request is high; the sample side copies them after its synchronized request rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_bank.response_data", "u_reg_bank.response_address_error"]
+reason = "held while the acknowledge is high; the ring side takes them after its synchronized acknowledge rises"
+
+# The specification budgets the scan ports only in the shift mode. In the
+# functional mode scan_en is held low, and the chains' ports take the
+# descriptor link's budget (scan_in[4] and scan_out[4], on ring_clk, keep the
+# ring's 4 ns in the constraints, which this bound also covers).
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]

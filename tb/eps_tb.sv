@@ -724,6 +724,9 @@ module eps_tb;
     return count;
   endfunction
 
+  localparam int SCAN_QUIET_CYCLES = 4;
+  int scan_quiet = 0;
+
   always @(posedge clk) begin
     logic rst_sampled;
     logic valid_sampled;
@@ -739,13 +742,23 @@ module eps_tb;
     valid_sampled = desc_valid;
     ready_sampled = desc_ready;
     bus_sampled = dac_data;
+
+    // Scan shift
+    // In a gate netlist the flip-flops shift test data while scan_en is high,
+    // so the outputs carry it. Checks of the outputs resume once both resets,
+    // held through the shift, have cleared the pipeline to the DAC register.
+    if (scan_en !== 1'b0) begin
+      scan_quiet = SCAN_QUIET_CYCLES;
+    end else if (scan_quiet != 0) begin
+      scan_quiet--;
+    end
     ending = count_now;
     ending_valid = count_valid;
     ending_kind = kind_now;
     ending_old = old_index_now;
 
     // The ending cycle
-    if (armed) begin
+    if (armed && scan_quiet == 0) begin
       check_bus(ending_kind, ending_old, ending, bus_sampled);
       if (previous_low || first_reset_done) begin
         if ($isunknown(ready_sampled)) begin
@@ -926,6 +939,9 @@ module eps_tb;
     end
   endfunction
 
+  localparam int RING_SCAN_QUIET_CYCLES = 2;
+  int ring_scan_quiet = 0;
+
   always @(posedge ring_clk) begin
     int slot;
     logic ring_rst_sampled;
@@ -937,7 +953,14 @@ module eps_tb;
     ring_id_history[slot] = (ring_in_frame === 1'b1) ? drive_id : -1;
     ring_pos_history[slot] = drive_pos;
 
-    if (ring_armed) begin
+    // Scan shift moves test data through the forward pipeline of a netlist
+    if (scan_en !== 1'b0) begin
+      ring_scan_quiet = RING_SCAN_QUIET_CYCLES;
+    end else if (ring_scan_quiet != 0) begin
+      ring_scan_quiet--;
+    end
+
+    if (ring_armed && ring_scan_quiet == 0) begin
       ring_check_byte(ring_edges, ring_out_data, ring_out_frame);
     end
 
