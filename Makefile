@@ -287,6 +287,16 @@ TOP ?= $(BUILD)/eps_top
 vt-share: $(TOP)/synth.v $(TILE)/synth.v
 	@tclsh scripts/vt_share.tcl $(TOP)/reports/synth_cells.txt '$(TILE)/reports/synth_cells.txt*8'
 
+# The same share over the final layouts, and a block that must fail it
+.PHONY: vt-share-final vt-share-bad
+vt-share-final: $(TOP)/final.def $(TILE)/final.def
+	@python3 scripts/vt_share_def.py $(TOP)/final.def '$(TILE)/final.def*8'
+
+vt-share-bad:
+	@if python3 scripts/vt_share_def.py tests/cases/slvt_heavy.def; then \
+	  echo "SLVT check passed a block of 75% SLVT"; exit 1; fi
+	@echo "SLVT check failed the planted block, as it must"
+
 # Own checks across the hierarchy: scan shift, flat timing, targets
 -include flow/checks.mk
 
@@ -294,3 +304,12 @@ vt-share: $(TOP)/synth.v $(TILE)/synth.v
 .PHONY: ci
 ci: tools-check
 	scripts/ci.sh
+
+# Sign-off of every level from the sources, then the own checks
+# The tile's whole run comes first, because the top's levels check reads it.
+.PHONY: signoff
+signoff: tile top
+	signoff run signoff/eps_tile.toml
+	signoff run signoff/eps_top.toml
+	$(MAKE) --no-print-directory own-checks vt-share-final vt-share-bad \
+	  check-floorplan-tile check-floorplan-top check-floorplan-bad

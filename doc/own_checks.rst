@@ -2,9 +2,15 @@
 Own checks
 ==========
 
-Sign-off judges each level alone, so two checks of our own cover the hierarchy. Both take a level's
-final netlist once the flow has written it, and its placed stage until then. ``make own-checks`` runs
-both, with the seen-to-fail cases ``scan-shift-bad`` and ``flat-timing-bad`` from ``tests/cases``.
+Sign-off judges each level alone, so checks of our own cover the hierarchy and the targets that the
+sign-off command does not measure. The scan and timing checks take a level's final netlist once the
+flow has written it, and its placed stage until then. ``make own-checks`` runs the reset, scan and
+timing checks with their seen-to-fail cases (``reset-xcheck-bad``, ``scan-shift-bad`` and
+``flat-timing-bad``, the last two from ``tests/cases``).
+
+``make reset-xcheck`` runs the top in four states from unknown values, applies both resets, and fails
+if ``desc_ready``, ``ring_out_frame``, ``ring_out_data`` or ``scan_out`` is unknown afterwards, or if
+``dac_data`` is not zero from the second edge after reset. With either reset held off it must fail.
 
 ``make scan-shift`` simulates the tile, then the top with the tile's netlist in every instance, with
 ``scan_en`` high and both clocks at 100 MHz. Each chain shifts a walking one, then pseudo-random bits,
@@ -17,5 +23,15 @@ placement (the output says which). It fails on negative setup or hold slack, ins
 595 ps at SS, skew over 100 ps, a register on a port path more than 50 ps from its level's mean
 arrival, or negative slack of a tile's accumulator loop at SS. Arrivals are taken midway between early
 and late, and before the clock tree is built the clock checks fail as not measured.
+
+OpenSTA does the flat timing. The layout tool's own timer read one path of tile 0 that starts at a
+register of the tied ``tile_index`` 98 ps worse when flat than in the tile alone, where OpenSTA reads
+the two within a picosecond, so its flat figures are not used.
+
+``make vt-share-final`` counts SLVT cells over the final layouts (the tile eight times, fill and taps
+left out) against the limit of 25%, and ``make vt-share-bad`` shows it failing a planted block. The
+floorplan and scan targets (utilization, pin sides, macro orientation and halos, channels, chains and
+routing layers) are held by ``scripts/check_floorplan.py`` through ``make check-floorplan-tile`` and
+``check-floorplan-top``, and ``check-floorplan-bad`` fails a planted tile.
 
 Capture in test mode, shift timing, clock crossings and the SRAMs' clock pins are not checked here.

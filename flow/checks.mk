@@ -60,7 +60,11 @@ scan-shift-bad:
 # else written here from its last DEF with parasitics estimated from
 # placement. Files older than the final DEF are passed over.
 FLAT := $(OWN_CHECKS)/flat
-FLAT_TIMER ?= $(PNR)
+
+# OpenSTA times the flat hierarchy. The layout tool's own timer read one tied
+# path of tile 0 (tile_index_q into setup_start_s2) 98 ps worse flat than in
+# the tile alone, where OpenSTA reads the two equal, so it is not used here.
+FLAT_TIMER ?= sta -no_splash -exit
 
 not_older = $(shell for file in $(1); do [ -f $$file ] && [ ! $(2) -nt $$file ] || exit 0; done; echo yes)
 signoff_out = $(BUILD)/signoff/$(notdir $(1))

@@ -1,4 +1,10 @@
 name,figure,value
+eps_tile,bench_fifo_capacity,132
+eps_tile,bench_latency_cycles,17
+eps_tile,bench_samples_per_cycle,16
+eps_tile,bench_shape_queue_capacity,17
+eps_tile,bench_workload_end_ns,11033
+eps_tile,bench_workload_start_ns,7999
 eps_tile,cell_area_um2,2365.47
 eps_tile,core_area_um2,3775.4
 eps_tile,die_area_um2,4049.74
