@@ -1,6 +1,6 @@
 # Top level: synthesis with the tile as a black box, then the layout through to a routed GDS
 
-.PHONY: top synth-top floorplan-top place-top cts-top route-top final-top ci-top early-top image-top image-tile \
+.PHONY: top synth-top floorplan-top place-top cts-top route-top final-top views-top ci-top early-top image-top image-tile \
   image-top-routed image-tile-routed \
   check-floorplan-top check-floorplan-tile check-floorplan-bad clean-top
 
@@ -64,13 +64,14 @@ TOP_SYNTH_ENV = SYNTH_TOP=eps_top SYNTH_RTL="$(RTL)" SYNTH_SDC=$(TOP_SDC) \
   SYNTH_STAGES=$(TOP)/synth_stages SYNTH_REPORTS=$(TOP)/reports \
   SYNTH_KEEP_MODULES="eps_sync* eps_write_guard*" SYNTH_OUTPUT=$(TOP)/synth.v
 
-top: $(TOP)/final.gds image-top-routed
+top: $(TOP)/final.gds views-top image-top-routed
 synth-top: $(TOP)/synth.v
 floorplan-top: $(TOP)/2_4_scan_swap.odb
 place-top: $(TOP)/3_place.odb
 cts-top: $(TOP)/4_cts.odb
 route-top: $(TOP)/5_2_route.odb
 final-top: $(TOP)/final.gds
+views-top: $(TOP)/views/views.done
 
 # Synthesis
 $(TOP)/synth.hash: FORCE
@@ -240,6 +241,17 @@ $(TOP)/final_gds.hash: $(TOP)/final.odb $(TILE_GDS_BUILT) FORCE
 $(TOP)/final.gds: $(TOP)/final_gds.hash
 	@echo "final.gds: flow/top/merge_gds.py"
 	@$(TOP_GDS_ENV) $(MERGE_GDS) > $(TOP)/logs/final_gds.log 2>&1 || { tail -20 $(TOP)/logs/final_gds.log; exit 1; }
+
+# Abstract views from the routed top: LEF, and Liberty from one session a
+# corner. The model holds the tiles' own, so their Liberty is an input.
+$(TOP)/views/views.hash: $(TOP)/final.odb FORCE
+	$(call inputs_hash,$< $(TOP)/final.spef $(TILE_LIBS) $(TOP_SDC) flow/top/views.tcl $(FLOW_COMMON),$(TOP_ENV))
+
+$(TOP)/views/views.done: $(TOP)/views/views.hash
+	$(call layout_stage,flow/top/views.tcl,$(TOP_ENV) CORNERS=SS,views_SS)
+	$(call layout_stage,flow/top/views.tcl,$(TOP_ENV) CORNERS=FF,views_FF)
+	$(call layout_stage,flow/top/views.tcl,$(TOP_ENV) CORNERS=TT,views_TT)
+	@touch $@
 
 # Continuous integration: the top through placement, whose legal result the
 # floorplan check needs

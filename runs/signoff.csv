@@ -12,6 +12,7 @@ eps_tile,excepted_endpoints,0
 eps_tile,exceptions,2
 eps_tile,hold_slack_ns,0.008535
 eps_tile,period_ns,1
+eps_tile,power_mw,4.57335
 eps_tile,setup_slack_ns,0.039752
 eps_tile,synth_cells,11405
 eps_tile,timed_endpoints,14212

@@ -25,8 +25,8 @@ step() {
   grep -E '^(PASS|FAIL|ERROR|OPEN|N/A) |^SIGNOFF|^pass|^fail|EQUIVALENT|misses' "$out/$name.log" | tail -n 20
 }
 
-# Function: lock, design file, testbench and mutants on the RTL
-step top-function signoff run signoff/eps_top.toml --only lock,design,bench,mutants --out "$out/eps_top_function"
+# Function: lock, design file, testbench, coverage and mutants on the RTL
+step top-function signoff run signoff/eps_top.toml --only lock,design,bench,coverage,mutants --out "$out/eps_top_function"
 step tile-function signoff run signoff/eps_tile.toml --only lock,design,bench --out "$out/eps_tile_function"
 
 # Tile through global placement with its chains, and its netlist against the RTL
