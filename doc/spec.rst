@@ -17,12 +17,10 @@ of the 16 sample lanes. Ports, the descriptor format, the register ring and the
 register map are specified in the companion document "EPS interface". This
 document describes how the block works and derives its sizes and budgets.
 
-No synthesis, placement or timing run has been made at the time of writing.
-Every size, budget and margin below is an estimate from the cell counts of the
-requirements and the kit's macro sizes, and the SRAM views are typical only, so
-SRAM figures stay estimates even after the flow has run. The last section lists
-the figures that the flow will replace. The reference model and its self-test
-have been run (section Verification).
+Sizes and budgets below are derived from the first synthesis and placement,
+and the last section gives the measured figures with the runs that made them.
+The SRAM views are typical only, so figures that rest on them (SRAM timing and
+power, and so the top's power and drop) are estimates.
 
 
 Units and data flow
@@ -589,11 +587,15 @@ Sizes and margins
 Area
 ----
 
-We size with about 0.12 um2 a cell including scan flip-flops (a tile has about
-3,300 flip-flops at 0.36 um2). The requirements give 24,000 cells a tile and
-14,000 at the top.
+The plan sized the block at about 0.12 um2 a cell, 24,000 cells a tile and
+14,000 at the top. The first synthesis replaced that estimate, and the
+outline below is derived from its areas. A tile holds 3,529 flip-flops, close
+to the plan's 3,300, but the logic between them is smaller than estimated, so
+the block comes out at about half the planned cell count (run record "Size
+and the number of segments"). SEGMENTS stays at 8, the largest value the
+requirements accept.
 
-.. list-table::
+.. list-table:: Areas at the first synthesis (flip-flops counted at their scan twin's size)
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -601,16 +603,16 @@ We size with about 0.12 um2 a cell including scan flip-flops (a tile has about
      - Cell area
      - Utilization
      - Region area
-   * - Tile (24,000 cells)
-     - 2,880 um2
+   * - Tile (11,405 cells)
+     - 2,176 um2
      - 58 %
-     - 4,966 um2
-   * - Central region (14,000 cells and 5 SRAMs)
-     - 1,680 + 1,400 um2
+     - 3,775 um2 core
+   * - Central region (7,838 cells and 5 SRAMs)
+     - 1,318 + 1,400 um2
      - 52 %
-     - 5,924 um2
+     - 5,228 um2
 
-.. list-table:: SRAM macros (typical views, estimates)
+.. list-table:: SRAM macros (typical views, so timing and power are estimates)
    :header-rows: 1
    :widths: 30 10 25 15 20
 
@@ -641,70 +643,122 @@ the central region only, where the top's logic and SRAMs are placed.
 Outline
 -------
 
-The row of four tiles, the central region and four more tiles has one height h.
-Between the nine regions there are eight plain channels of 5 um (the limit is
-10 um), and the north and south strips are about 3 um each. The width is then
-W = (8 * 4,966 + 5,924) / h + 40 and the height H = h + 6. Asking for W = 6 H
-gives h = 87.6 um, so
+The outline is fixed at RTL freeze as follows. The tile's core holds its cells
+at 58 %, with its height chosen so that the row of eight tiles and the central
+region come to about 6:1. The central region takes the top's cells and the
+SRAMs at 52 % over the full die height. Widths are multiples of 0.432 um (the
+least common multiple of the site width and the M5 track pitch), so every tile
+copy keeps its pins and rails on the top's grid, and heights are multiples of
+2.16 um for the rows and M4 tracks.
 
-* each tile is about 56.7 x 87.6 um and the central region 67.7 x 87.6 um, and
-* the die is about 561 x 94 um, an aspect ratio of 6.0.
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 44
 
-This is an estimate. The first synthesis and placement replace it, and the
-outline is written into the limits at RTL freeze. In the central region the
-coefficient SRAM (16.72 x 42.0 um) stands beside the pair of register files
-(together 16.72 x 33.6 um) near the north edge. Stacked, they would need about
-76 um plus halos.
+   * - Figure
+     - Value
+     - Derivation
+   * - Tile core
+     - 51.408 x 73.44 um
+     - 2,176 um2 / 0.58 at the chosen height
+   * - Tile die
+     - 53.568 x 75.6 um (4,049.7 um2)
+     - core plus 1.08 um margins
+   * - North and south strips
+     - 4.32 um each
+     - repeaters; DAC buffers and the clock trunk
+   * - Die height
+     - 84.24 um
+     - 4.32 + 75.6 + 4.32
+   * - Central region
+     - 62.208 x 84.24 um (5,240 um2)
+     - 5,228 um2 / 84.24 um, on 0.432 um
+   * - Tile pitch and channel
+     - 55.728 um, 2.16 um
+     - tile width plus a 2.16 um plain channel
+   * - Die
+     - 508.032 x 84.24 um (42,796.6 um2)
+     - 2 x 2.16 + 8 x 53.568 + 6 x 2.16 + 62.208
+   * - Aspect
+     - 6.03
+     - 508.032 / 84.24
 
-The broadcast from the issue register to the far end of tile 0 or tile 7 is
-about 34 + 4 * 56.7 + 4 * 5 = 281 um. Each tile has about 240 pins on its north
-edge of 56.7 um, an average pitch of 0.23 um.
+The tile stands at x = 2.16 + 55.728 t for t = 0 to 3 and at
+x = 285.12 + 55.728 (t - 4) for t = 4 to 7, all at y = 4.32 um. After the
+clock tree, hold repair and routing, the tile's core is 63.3 % full and the
+central region 56.8 %, because the hold buffers (1,045 in a tile, 1,109 at the
+top, most of them on scan and SRAM input paths) come after the sizing.
+
+The broadcast from the issue register to the far end of tile 0 or tile 7 runs
+about 250 um over the tiles on M6 and M7, with repeaters in the north strip.
 
 Clock
 -----
 
 The insertion limit is 595 ps and the skew limit 100 ps across both levels.
-We budget about 250 ps for the trunk in the south strip and 250 ps inside a
-tile, and the central region's tree is balanced to the same 500 ps. Registers
-on port paths must sit within 50 ps of their level's mean arrival.
+The trunk in the south strip brings the clock to the eight tile pins and the
+central tap in 113 to 124 ps at SS (227 to 231 um of wire each), and the tile's
+own tree adds about 170 ps. Registers on port paths sit within 50 ps of their
+level's mean arrival by the plan, and within 30 ps by the sign-off's rule for
+ASAP7.
 
-The DAC output path is tighter than the insertion limit suggests. With an
-output delay of 400 ps and 30 ps of uncertainty, data must reach ``dac_data``
-570 ps after the clock edge at the ``clk`` port. Allowing about 50 ps for
-clock to output, 10 ps inside the tile and 30 ps for the top buffer and wire,
-the clock may reach the DAC registers no later than about 480 ps, so the tile
-can spend at most about 230 ps on them. The DAC registers therefore sit early
-in the tile tree, close to the clock pin on the tile's south edge, within the
-50 ps allowed below the mean.
+Port budgets count from the mean clock arrival at the registers of a level
+(``at_mean_arrival`` in the constraints), so the insertion delay does not eat
+into them. The DAC output budget of 400 ps therefore leaves the DAC register
+600 ps for its clock-to-output, the tile's output wire and the top's buffer.
 
 Port budgets
 ------------
 
-The top's budgets come from the requirements. The tile's are derived from them
-with the clock budget above (all estimates at SS).
+The top's budgets come from the requirements: the descriptor link and
+``rst_n`` 500 ps each way, the DAC bus an output delay of 400 ps, the ring
+ports 4.0 ns, and in scan shift every port 4.0 ns at 100 MHz. The
+specification sets no budget for the scan ports in the functional mode, where
+``scan_en`` is held low; they take the descriptor link's 500 ps.
 
-* Tile inputs (``edge_*``, ``load_*``, ``rst_n``, ``tile_index``) are launched by
-  top registers whose clock arrives at about 500 ps. With 50 ps clock to output
-  and about 150 ps of buffered M6 and M7 wire, they reach the tile pin about
-  700 ps after the ``clk`` port edge, which is 450 ps after the tile's own clock
-  pin. We budget an input delay of 500 ps in the tile.
-* Tile output ``dac_lanes`` must be valid 570 - 30 - 250 = 290 ps after the
-  tile's clock pin, which is an output delay of 1000 - 290 - 30 = 680 ps in the
-  tile's constraints.
-* The descriptor link (500 ps each way) and the ring ports (4.0 ns) end at top
-  registers near the north pins. Their paths do not enter a tile.
-* In scan shift every port has 4.0 ns at 100 MHz.
+The tile's budgets are derived from the top's:
+
+* Inputs (``edge_*``, ``load_*``, ``rst_n``, ``tile_index``) are launched by top
+  registers. Their clock-to-output (about 60 ps), up to 150 ps of buffered M6
+  and M7 wire, 10 ps of derate and 75 ps of skew between the levels give an
+  input delay of 300 ps (minimum 30 ps).
+* Outputs (``dac_lanes``) go to the DAC port through one top buffer: the DAC's
+  400 ps, 25 ps for the buffer and 75 ps of skew give an output delay of
+  500 ps.
+* In scan shift every tile port has 4.0 ns.
 
 IR drop and power
 -----------------
 
 The static IR-drop limit of 3 % per rail is shared as 0.5 % inside a tile and
-2.5 % at the top, because the drops of the two levels add. A tile's own drop on
-a strapped M4 and M5 grid is a few tenths of a percent, while the top carries
-the path from the bumps. The central region holds 10.9 mW of SRAM in under
-6,000 um2 (1.8 W/mm2 from the macros alone), so the M6 to M9 straps are wider
-there. A first estimate of 65 mW for the block is to be replaced by the power
-report of the first placement.
+2.5 % at the top, because the drops of the two levels add. A tile's grid is
+M1 and M2 rails with M5 straps every 5.4 um, which are also its power pins.
+M4 runs only as a ring along the north and south core edges, because M4
+straps over the rows cut the via stacks from the rails to M5. The top joins the
+tiles' M5 pins with M6 and M7 straps, and a 1.6 um M8 and M9 mesh at 6.25 um
+pitch is fed from 16 um bump pads at 50 um pitch, VDD and VSS alternating, at
+points along the M9 straps under each pad.
+
+.. list-table:: Power and drop on the sustained workload (TT, sign-off runs of the final layouts)
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Level
+     - Power
+     - Drop, VDD
+     - Drop, VSS
+   * - Tile
+     - 4.57 mW
+     - 0.26 % (1.8 mV)
+     - 0.26 % (1.8 mV)
+   * - Top, with the tiles and SRAMs as stated by their views
+     - 70.8 mW, of which 36.6 mW in the tiles and 10.9 mW in the SRAMs
+     - 2.21 % (15.5 mV)
+     - 1.29 % (9.0 mV)
+
+The SRAMs count with the power of the specification and the tiles with their
+own run's power, so the top's figures are estimates. The plan's first estimate
+of 65 mW for the block is replaced by these figures.
 
 
 Floorplan
@@ -734,10 +788,11 @@ wide, and hold only repeaters, port buffers and the clock trunk.
   the trunk taps, and SRAM clock pins hang on the register tree.
 * SRAMs are placed in R0 or MY only. Turned by 90 degrees, their M4 pins and
   supply stripes would run along M5.
-* Layers: tiles use M1 to M5 (M1 and M2 rails, M4 and M5 straps, power pins on
-  M5). The top routes signals on M1 to M7, and M8 and M9 carry the power mesh,
-  fed from bump pads along the M9 straps. M6 and M7 straps join the mesh to the
-  tiles' M5 pins and the central rows.
+* Layers: tiles use M1 to M5 (M1 and M2 rails, M5 straps that are also the
+  power pins, and an M4 ring along the north and south core edges). The top
+  routes signals on M2 to M7, and M8 and M9 carry the power mesh, fed from bump
+  pads along the M9 straps. M6 and M7 straps join the mesh to the tiles' M5
+  pins and the central rows.
 
 
 Verification
@@ -793,59 +848,96 @@ cycle 0 (the tables survive it).
 Measured results
 ================
 
+Figures are at SS for setup and FF for hold, with 5 % OCV and the
+specification's uncertainty. The run records under ``runs/`` give the reports.
+
 .. list-table::
    :header-rows: 1
-   :widths: 40 20 20 20
+   :widths: 36 18 22 24
 
    * - Figure
-     - Estimate
+     - Plan
      - Measured
      - Run
-   * - Tile cells
+   * - Cells, tile
      - 24,000
-     - to be measured
-     - first synthesis
-   * - Top cells
+     - 11,405 synthesized, 13,197 routed
+     - first synthesis, tile sign-off
+   * - Cells, top
      - 14,000
-     - to be measured
-     - first synthesis
-   * - Tile utilization
-     - 58 %
-     - to be measured
-     - first placement
-   * - Central region utilization
-     - 52 %
-     - to be measured
-     - first placement
+     - 7,838 synthesized, 12,689 routed
+     - first synthesis, top sign-off
+   * - Utilization, tile and central region
+     - 58 % and 52 %
+     - 60.1 % and 54.2 % placed, 63.3 % and 56.8 % routed
+     - placement, final layouts
    * - Die outline
      - 561 x 94 um
-     - to be measured
-     - first floorplan
-   * - Accumulator loop slack per tile at SS
-     - positive
-     - to be measured
-     - first routed tile
-   * - Clock insertion, trunk and tile
-     - 250 + 250 ps
-     - to be measured
-     - first clock tree
-   * - Clock arrival at the DAC registers
-     - 480 ps at most
-     - to be measured
-     - first clock tree
+     - 508.032 x 84.24 um (6.03:1)
+     - top floorplan
+   * - Setup and hold slack, tile
+     - >= 0
+     - +39.8 ps (SS), +8.5 ps (FF)
+     - tile sign-off
+   * - Setup and hold slack, top
+     - >= 0
+     - +89 ps (SS), +4.9 ps (FF)
+     - top sign-off
+   * - Setup and hold slack, flat hierarchy
+     - >= 0
+     - +39.8 ps (SS), +16.9 ps (SS hold)
+     - ``make flat-timing``
+   * - Clock insertion delay
+     - 250 + 250 ps, at most 595 ps
+     - 278 to 302 ps (SS), 113 to 124 ps of it in the trunk
+     - ``make flat-timing``, top record
    * - Skew across the hierarchy
      - under 100 ps
-     - to be measured
-     - first clock tree
+     - 23.8 ps (SS)
+     - ``make flat-timing``
+   * - Port registers to their level's mean
+     - within 50 ps
+     - 13.5 ps top, 4.9 ps tiles
+     - ``make flat-timing``
+   * - SLVT share
+     - at most 25 %
+     - 9.5 % of 118,265 cells
+     - ``make vt-share-final``
    * - Static IR drop, tile and top
      - 0.5 % and 2.5 %
-     - to be measured
-     - first power grid
-   * - Block power
+     - tile 0.26 %; top 2.21 % VDD, 1.29 % VSS
+     - tile and top sign-off
+   * - Power on the workload (TT)
      - 65 mW
-     - to be measured
-     - first placement
+     - tile 4.57 mW; block 70.8 mW
+     - tile and top sign-off
    * - Latency and samples per cycle
      - L cycles, 16 samples
-     - to be measured
+     - 17 cycles, 16 samples
      - testbench workload run
+
+.. list-table:: Accumulator loop slack at SS, flat across the hierarchy (``make flat-timing``)
+   :header-rows: 1
+   :widths: 20 10 10 10 10 10 10 10 10
+
+   * - Tile
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+   * - Slack (ps)
+     - 76.7
+     - 76.7
+     - 76.7
+     - 76.7
+     - 76.7
+     - 76.7
+     - 76.7
+     - 76.7
+
+The loop's worst path is the same in every tile, because the tiles are copies
+of one layout and their clocks arrive within 6 ps of each other.
