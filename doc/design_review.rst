@@ -28,7 +28,7 @@ the testbench runs and flow runs that cover each case.
      - Banks carry valid bits that reset clears. The first descriptor after
        reset is always a shape change. The loader starts when the previous
        change has retired and the entry is usable, two cycles after acceptance.
-     - first_edge, transitions, vectors
+     - loader_window, transitions, vectors
    * - R2
      - Z (shape 1, bank 0) still ramps in cycle 100, A (shape 2) starts there at
        offset 8 and B (shape 3, bank 0) at 112. Breakpoints of shape 3 reached
@@ -104,7 +104,7 @@ the testbench runs and flow runs that cover each case.
      - high
      - Ownership starts at s_first = s + (f != 0), so an owned lane never has a
        negative phase and sample 1616 stays with A.
-     - vectors, workload
+     - transitions, vectors
    * - C2
      - The plan let an edge keep its predecessor's bank only if that bank was
        valid and tagged with its shape. While the change's load ran the bank
@@ -131,4 +131,5 @@ the testbench runs and flow runs that cover each case.
        ``scan_en`` is high and for three cycles after it falls, and both
        resets are held low from before ``scan_en`` falls until both domains are
        cleared.
-     - scan_guard
+     - scan_guard, on the RTL and on the final netlist with its chains
+       shifting

@@ -845,6 +845,54 @@ cycles, so the testbench loads the tables before the sample reset that starts
 cycle 0 (the tables survive it).
 
 
+Testbench
+---------
+
+The top-level testbench (``tb/eps_tb.sv``) carries its own model of the sample
+arithmetic and of the error rules, written from this document, and checks all
+16 lanes of ``dac_data`` 17 cycles after every cycle. Its runs:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Run
+     - What it drives and checks
+   * - workload
+     - about 3,000 cycles of back-to-back edges, shape changes 12 cycles apart
+       and some accepted exactly 12 cycles ahead, every offset and fraction;
+       prints the samples per cycle (16) and the latency (17), and gives the
+       activity for power
+   * - transitions
+     - takeover at every offset with and without a fraction and a shape
+       change, including the split inside one tile and case C1
+   * - loader_window
+     - R1, R2 at every offset and fraction, C2, C3, and 24 changes at the limit
+   * - reset_sample, reset_ring
+     - each reset alone in mid-traffic (R3, R4, R5), the ready rules, a transfer
+       in the first cycle after the sample reset, a ring access in the first
+       ring cycle after the ring reset, RESET answers and edges running through
+       a ring reset
+   * - errors
+     - LATE, LEAD, SPACING at 11 and 12 cycles, STEP, write one to clear, the
+       counts, and ``desc_ready`` while the FIFO or the shape-change queue is full
+   * - ring_access, ring_frames
+     - every register kind, bad addresses, forwarding at several hop counts,
+       frames that are too short or too long
+   * - table_rewrite
+     - R6, a rewrite of a shape in use and writes while the loader is busy
+   * - scan_guard
+     - C4: tables intact and played after a scan shift with both resets held
+   * - vectors
+     - both vector files of the reference model, so that the two models are
+       compared on the same cases
+   * - random
+     - random traffic with ring reads and ring resets alongside
+
+Counter wrap at 2^48 cycles is not reachable in a short run; the model's
+tests cover the modulo compare. With ``scan_en`` high outside scan shift the
+banks are not protected, so the bench raises it only with both resets held.
+
 Measured results
 ================
 

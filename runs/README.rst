@@ -1,0 +1,143 @@
+Runs
+====
+
+One row per run that decided something. Figures are at SS for setup and FF
+for hold, with 5% OCV and the specification's uncertainty. A record of the
+run, where one was written, has the run's name. WNS and hold are in ns,
+area is the standard-cell area in um2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 8 8 8 9 6 12 13
+
+   * - Run
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+     - Record
+   * - eps_tile synthesis 1
+     - synthesis
+     - -0.050
+     - -0.904
+     - n/a
+     - n/a
+     - n/a
+     - 1,918.7
+     - size
+   * - eps_tile placement 1
+     - placed, scan
+     - +0.043
+     - 0
+     - +0.012
+     - n/a
+     - n/a
+     - 2,268.3
+     - size
+   * - eps_top synthesis 1
+     - synthesis
+     - +0.023
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 1,160
+     - size
+   * - eps_top placement 1
+     - placed, scan
+     - +0.085
+     - 0
+     - -0.012
+     - 154 (estimate)
+     - n/a
+     - n/a
+     - size
+   * - eps_tile routed 1 (flow)
+     - GDS, views
+     - +0.033
+     - 0
+     - +0.009
+     - 0
+     - 0
+     - 2,365.5
+     - eps_tile_routed_1
+   * - eps_tile routed 1 (sign-off)
+     - whole run
+     - +0.040
+     - 0
+     - +0.0085
+     - 0
+     - 0
+     - 2,365.5
+     - eps_tile_routed_1
+   * - eps_top clock 1
+     - 4_cts, stand-in tile views
+     - -0.001
+     - -0.001
+     - -0.056
+     - n/a
+     - n/a
+     - n/a
+     - eps_top_clock_1
+   * - eps_top route 1
+     - 5_1_grt, stopped after limit repair
+     - +0.051
+     - 0
+     - +0.006
+     - 205
+     - n/a
+     - n/a
+     - eps_top_routed_1
+   * - eps_top route 2
+     - 5_2_route, FIFO pin shorts
+     - +0.047
+     - 0
+     - +0.007
+     - 192
+     - 378
+     - n/a
+     - eps_top_routed_1
+   * - eps_top route 3
+     - final, one slew miss
+     - +0.074
+     - 0
+     - +0.005
+     - 381
+     - 0
+     - n/a
+     - eps_top_routed_1
+   * - eps_top routed 1 (sign-off)
+     - whole run, OPEN
+     - +0.089
+     - 0
+     - +0.005
+     - 126
+     - 0
+     - 1,783.5
+     - eps_top_routed_1
+   * - eps_tile routed 1 (sign-off 2)
+     - whole run, bench built, PASS
+     - +0.040
+     - 0
+     - +0.0085
+     - 0
+     - 0
+     - 2,365.5
+     - signoff_pass_1
+   * - eps_top routed 1 (sign-off 2)
+     - whole run, all checks pass
+     - +0.089
+     - 0
+     - +0.005
+     - 126
+     - 0
+     - 1,783.5
+     - signoff_pass_1
+
+Synthesis slack is the synthesis tool's own figure with ideal clocks and
+fan-out wires, before any repair. Placement figures use ideal clocks and
+wires estimated from placement. The top's placement hold figure is before
+the clock tree and its hold repair.
