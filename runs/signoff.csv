@@ -31,7 +31,7 @@ eps_top,exceptions,10
 eps_top,hold_slack_ns,0.004856
 eps_top,max_delays_ns,1
 eps_top,period_ns,1
-eps_top,power_mw,34.1991
+eps_top,power_mw,70.7859
 eps_top,setup_slack_ns,0.089184
 eps_top,synth_cells,7792
 eps_top,timed_endpoints,13662
