@@ -933,19 +933,19 @@ specification's uncertainty. The run records under ``runs/`` give the reports.
      - top sign-off
    * - Setup and hold slack, flat hierarchy
      - >= 0
-     - +39.8 ps (SS), +16.9 ps (SS hold)
+     - +39.8 ps (SS), +14.1 ps (SS hold)
      - ``make flat-timing``
    * - Clock insertion delay
      - 250 + 250 ps, at most 595 ps
-     - 278 to 302 ps (SS), 113 to 124 ps of it in the trunk
+     - 276 to 299 ps (SS), 113 to 124 ps of it in the trunk
      - ``make flat-timing``, top record
    * - Skew across the hierarchy
      - under 100 ps
-     - 23.8 ps (SS)
+     - 22.7 ps (SS)
      - ``make flat-timing``
    * - Port registers to their level's mean
      - within 50 ps
-     - 13.5 ps top, 4.9 ps tiles
+     - 13.4 ps top, 4.9 ps tiles
      - ``make flat-timing``
    * - SLVT share
      - at most 25 %

@@ -1,0 +1,102 @@
+# Schooner-EPS: edge pulse synthesizer
+
+The edge pulse synthesizer turns a stream of edge descriptors into 16 DAC
+samples of 14 bits in every cycle of a 1.0 GHz sample clock, for one channel
+of a 16 GS/s pulse pattern generator. Each edge follows one of 32 stored
+shapes, a piecewise cubic evaluated with exact integer arithmetic, and
+interpolates from the previous level to its target. The block is hierarchical
+in ASAP7: a top level, `eps_top`, with the descriptor FIFO, the sequencer, the
+shape tables, the shape loader, the register ring node and five SRAMs, and
+eight hardened sample-slice tiles, `eps_tile`, that compute two lanes each.
+
+![Routed top level: eight tiles in a row with the central region between tiles 3 and 4](runs/eps_top_routed.png)
+
+**Status: signed off.** A clean checkout rebuilt with `make signoff` gives
+SIGNOFF PASS at both levels (`eps_tile` and `eps_top`), and the own checks
+pass; see [runs/signoff_pass_1.rst](runs/signoff_pass_1.rst). Nothing stands in
+the pending list. The RTL is frozen at commit `c935bf4`
+([runs/rtl_freeze.rst](runs/rtl_freeze.rst)).
+
+## Targets and measured results
+
+Figures are at SS for setup and FF for hold, with 5% OCV and the
+specification's uncertainty, from the runs named in the last column (records
+in [runs/](runs/README.rst)). SRAM timing and power rest on typical-only
+views and are estimates.
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Sample clock at SS, tile | 1.0 GHz, slack >= 0 | setup +39.8 ps, hold +8.5 ps | tile sign-off, final layout |
+| Sample clock at SS, top | 1.0 GHz, slack >= 0 | setup +89.2 ps, hold +4.9 ps | top sign-off, final layout |
+| Flat timing across the hierarchy | slack >= 0 | setup +39.8 ps, hold +14.1 ps (SS) | `make flat-timing`, final layouts |
+| Accumulator loop slack, each tile | deliverable | +76.7 ps in all eight tiles | `make flat-timing`, SS |
+| Ring clock | 100 MHz | met (top sign-off, all modes) | top sign-off |
+| Scan shift | 100 MHz | met, both levels | sign-off, shift mode |
+| Clock insertion delay | at most 595 ps | 276 to 299 ps (SS) | `make flat-timing` |
+| Clock skew across the hierarchy | at most 100 ps | 22.7 ps (SS) | `make flat-timing` |
+| Port registers to their level's mean | within 50 ps | 13.4 ps (top), 4.9 ps (tiles) | `make flat-timing` |
+| SLVT share | at most 25% of cells | 9.5% of 118,265 cells | `make vt-share-final` |
+| Utilization at sizing | 58% tile, 52% central region | 60.1%, 54.2% placed; 63.3%, 56.8% routed | placement and final layouts |
+| Aspect ratio | about 6:1 | 6.03 (508.032 x 84.24 um) | top floorplan |
+| Channels between tiles | plain, at most 10 um | 2.16 um, no cells | `make check-floorplan-top` |
+| Static IR drop, tile | 0.5% | 0.26% (1.8 mV) | tile sign-off |
+| Static IR drop, top | 2.5% per rail | 2.21% on VDD, 1.29% on VSS | top sign-off |
+| Latency, issue to DAC bus | fixed, at most 21 cycles | 17 cycles on every edge | testbench workload run |
+| Throughput | 16 samples per cycle sustained | 16 | testbench workload run |
+| Cells | about 206,000 placed | 118,265 routed (8 x 13,197 + 12,689) | final layouts, see runs/size.rst |
+| DRC, router violations | none | 0 and 0 at both levels | sign-off runs |
+
+## Interpretations of the requirements
+
+- A sample belongs to the edge whose start time (cycle, offset and fraction)
+  it has reached, so when an edge starts at a fraction, its first lane is
+  `s + 1`. The previous edge keeps lane `s`.
+- One loader and two banks cannot follow a shape change on every cycle. We
+  read the requirement that a shape change arrives at least 12 cycles before
+  its edge, together with the plan, as two input rules: a shape change is
+  accepted at least 12 cycles before it starts, and successive shape changes
+  start at least 12 cycles apart. Same-shape edges may follow every cycle.
+  The sequencer flags a broken rule and still issues the edge on time.
+- The block is about half the planned cell count with 8 segments, the largest
+  number the requirements accept. No logic was added to reach a size.
+- The specification sets no budget for the scan ports in the functional mode;
+  they take the descriptor link's 500 ps.
+
+## Repository
+
+| Folder | Contents |
+|---|---|
+| `doc/` | the specification (`spec.rst`), the interface (`interface.rst`), the design review table, the own checks |
+| `rtl/` | SystemVerilog, one module per file; SRAMs, clock gates and synchronizers behind wrappers |
+| `model/` | the bit-exact reference model in Python, its tests and the vector generator |
+| `tb/` | the self-checking testbench, the four-state reset bench, and simulation models of the SRAMs and the clock gate |
+| `constraints/` | SDC for each level and mode |
+| `flow/` | the layout stages of each level as OpenROAD scripts, and the make includes |
+| `scripts/` | own checks: floorplan and scan targets, scan shift, flat timing, SLVT share, CI driver |
+| `signoff/` | sign-off configurations, the locked limits and the pending list |
+| `tools/` | everything that names the tools, with their versions |
+| `runs/` | the runs table, run records, report excerpts and layout pictures |
+| `tests/cases/` | vectors from the model and planted bad inputs for the own checks |
+
+## Tools
+
+The project needs the installed sign-off command `signoff` (its verdict is the
+project's sign-off), the synthesis, layout, simulation and equivalence tools
+listed with their versions in [tools/README.rst](tools/README.rst), OpenROAD
+and OpenSTA, KLayout, Verilator, Python 3 and GNU make, and the ASAP7 platform
+of OpenROAD-flow-scripts under `$FLOW_HOME`.
+
+## Commands
+
+| Command | What it does |
+|---|---|
+| `make ci` | the test command: function checks (lock, design file, testbench, coverage, mutants), the tile through global placement with its chains, equivalence of that netlist with the RTL, both levels' early sign-off, and the floorplan and scan checks |
+| `make tile`, `make top` | each level from RTL to GDS and views, stage by stage; a stage reruns only when the content of its inputs changes |
+| `make signoff` | both levels to GDS, the tile's and the top's whole sign-off, and the own checks |
+| `make own-checks` | four-state reset, scan shift through every chain, flat timing at SS and FF, with their seen-to-fail cases |
+| `python3 -m unittest discover -s model` | the reference model's self-test |
+
+`build/` holds every result and is never committed. The hand-off views are
+`build/eps_tile/final.{gds,def,v}`, `build/eps_tile/views/eps_tile.lef`,
+`build/eps_tile/views/eps_tile_{SS,TT,FF}.lib`, `build/eps_top/final.{gds,def,v}`,
+the SPEF of each level written by the flow, and the SDC in `constraints/`.
