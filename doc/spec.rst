@@ -752,7 +752,7 @@ points along the M9 straps under each pad.
      - 0.26 % (1.8 mV)
      - 0.26 % (1.8 mV)
    * - Top, with the tiles and SRAMs as stated by their views
-     - 70.8 mW, of which 36.6 mW in the tiles and 10.9 mW in the SRAMs
+     - 70.8 mW: 36.6 mW in the eight tiles, 30.4 mW in the SRAMs (their Liberty power and the specification's figures) and 3.8 mW in the top's own cells
      - 2.21 % (15.5 mV)
      - 1.29 % (9.0 mV)
 
