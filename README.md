@@ -44,7 +44,7 @@ views and are estimates.
 | Latency, issue to DAC bus | fixed, at most 21 cycles | 17 cycles on every edge | testbench workload run |
 | Throughput | 16 samples per cycle sustained | 16 | testbench workload run |
 | Cells | about 206,000 placed | 118,265 routed (8 x 13,197 + 12,689) | final layouts, see runs/size.rst |
-| DRC, router violations | none | 0 and 0 at both levels | sign-off runs |
+| DRC, router violations | none | 0 and 0 at both levels (DRC on the sign-off's sample of windows) | sign-off runs |
 
 ## Interpretations of the requirements
 
