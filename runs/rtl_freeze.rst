@@ -13,16 +13,29 @@ CI runs coverage with the testbench and mutants. A later RTL change needs a
 reason from a report, a review finding or a failing test, and reopens the
 whole sign-off of both levels.
 
-Known weaknesses that the freeze leaves as they are:
+Mutants that survive, and why the runs cannot see them (the ring framing run
+gained a check after the freeze that now catches a seventh, a result slot's
+status taken on the wrong byte):
 
-* Two mutants survive the top's draw. One holds the test enable of a clock
-  gate at 1, which only gates a clock less often. The other inverts a bit of
-  the scan write guard's count, which the testbench cannot reach at the ports
-  in RTL, because for about two ring cycles after a reset release the ring
-  side still answers RESET, so no ring write meets the guard.
-* In the tile's draw, three control mutants survive (a stuck sign term of the
-  end-of-edge detect, a load valid bit held through reset, and the current
-  bank register loaded every cycle); each changes nothing that the runs can
-  see, and we have not proved them equivalent.
-* Counter wrap at 2^48 cycles is not reachable in a short run. The model's
-  tests cover the modulo compare.
+* Top, a clock gate's test enable held at 1 in the ring node: the register
+  bank copies the request within about 4 ns of its rise, and the gated
+  command registers change only when the next frame's bytes arrive, at least
+  40 ns later, so the extra loads never reach the copy.
+* Top, a bit of the scan write guard's count: the sample reset also sets the
+  guard, and after any reset the register bank needs four cycles before it
+  can ask for a table write, so one cycle of guard blocks the same writes as
+  three. The case the guard exists for, a capture with scrambled state, needs
+  stitched chains, which the RTL does not have; the final netlist's scan
+  guard run covers it.
+* Top, the ring node's active slot toggled while its handshake is idle: the
+  next start reloads it before any use.
+* Tile, the sign term of the end-of-edge detect: the loop register is never
+  negative once an edge has loaded it.
+* Tile, the load valid register held through reset: the top's loader is reset
+  one cycle earlier, so the input is already 0.
+* Tile, the current bank loaded every cycle: the top changes the edge's bank
+  only with an issue, which the sign-off tool itself proves equivalent at the
+  top.
+
+Counter wrap at 2^48 cycles is not reachable in a short run. The model's
+tests cover the modulo compare.

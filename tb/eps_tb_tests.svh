@@ -756,6 +756,8 @@
 
   task automatic test_ring_frames();
     int id;
+    int first;
+    int second;
     logic [63:0] value;
     reset_both();
     value = {$urandom, $urandom};
@@ -779,6 +781,28 @@
       end
       ring_wait_forwarded(id);
     end
+
+    // Result slot taken again while a read leaves
+    // A one-byte frame for this node moves the slot order on, so the read behind it takes the
+    // first read's slot while that read's data bytes are still leaving. The first read had
+    // finished in time, so it keeps its data and status OK.
+    for (int gap = 3; gap <= 9; gap++) begin
+      first = ring_frame(0, 1'b0, REG_ID, '0, 1);
+      id = ring_frame(0, 1'b0, REG_ID, '0, gap, 0, 1);
+      second = ring_frame(0, 1'b0, coef_address(6, 2), '0, 1);
+      ring_wait(first);
+      ring_wait(second);
+      if (frames[first].status !== RING_OK || frames[first].data !== ID_VALUE) begin
+        fail($sformatf("read with its slot taken again after %0d idle cycles: status %h data %h", gap,
+                       frames[first].status, frames[first].data));
+      end
+      if (frames[second].status !== RING_OK || frames[second].data !== value) begin
+        fail($sformatf("read in the reused slot after %0d idle cycles: status %h data %h", gap,
+                       frames[second].status, frames[second].data));
+      end
+      ring_wait_forwarded(second);
+    end
+
     ring_expect(REG_ID, ID_VALUE);
     ring_expect(coef_address(6, 2), value);
   endtask
