@@ -683,6 +683,10 @@ copy keeps its pins and rails on the top's grid, and heights are multiples of
      - 6.03
      - 508.032 / 84.24
 
+The specification's limits hold both die areas as sign-off goals, at most
+4,049.75 um2 for the tile and 42,796.7 um2 for the top, so a layout that grows
+past this outline fails sign-off.
+
 The tile stands at x = 2.16 + 55.728 t for t = 0 to 3 and at
 x = 285.12 + 55.728 (t - 4) for t = 4 to 7, all at y = 4.32 um. After the
 clock tree, hold repair and routing, the tile's core is 63.3 % full and the

@@ -23,3 +23,8 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# Outline fixed at RTL freeze: 53.568 x 75.6 um, the cells at 58% of the core
+[[goal]]
+figure = "die_area_um2"
+max = 4049.75

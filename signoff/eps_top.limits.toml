@@ -79,3 +79,8 @@ min = 16
 [[goal]]
 figure = "bench_latency_cycles"
 max = 21
+
+# Outline fixed at RTL freeze: 508.032 x 84.24 um, about 6:1, the central region at 52%
+[[goal]]
+figure = "die_area_um2"
+max = 42796.7
