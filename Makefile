@@ -76,9 +76,11 @@ endef
 
 RTL := rtl/eps_pkg.sv $(filter-out rtl/eps_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 # Scripts and tool options that every layout stage depends on
-FLOW_COMMON := $(wildcard flow/common/*.tcl) tools/tools.mk
+FLOW_COMMON := $(filter-out flow/common/eco%,$(wildcard flow/common/*.tcl)) tools/tools.mk
+# Scripts of the post-route ECO, which only that stage depends on
+FLOW_ECO := flow/common/eco.tcl flow/common/eco_check.tcl
 
-.PHONY: all tile synth-tile floorplan-tile place-tile cts-tile route-tile final-tile gds-tile views-tile ci-tile equiv-tile early-tile clean-tile vt-share FORCE
+.PHONY: all tile synth-tile floorplan-tile place-tile cts-tile route-tile eco-tile final-tile gds-tile views-tile ci-tile equiv-tile early-tile clean-tile vt-share FORCE
 
 all: tile
 
@@ -120,6 +122,7 @@ floorplan-tile: $(TILE)/2_3_scan_swap.odb
 place-tile: $(TILE)/3_place.odb
 cts-tile: $(TILE)/4_cts.odb
 route-tile: $(TILE)/5_2_route.odb
+eco-tile: $(TILE)/5_3_eco.odb
 final-tile: $(TILE)/final.odb
 gds-tile: $(TILE)/final.gds
 
@@ -220,12 +223,31 @@ $(TILE)/5_2_route.odb: $(TILE)/5_2_route.hash
 	$(call layout_stage,flow/tile/detail_route.tcl,$(TILE_ROUTE_ENV),5_2_route)
 	$(call layout_stage,flow/tile/report_mode.tcl,$(TILE_ROUTE_ENV) SDC_FILE=$(TILE_SHIFT_SDC) REPORT_STAGE=5_2_route PARASITICS=extraction,5_2_route_shift)
 
+# Post-route ECO
+# Both modes are timed at both corners on the routed stage's extraction, and
+# only what misses is repaired and routed again. The check afterwards times
+# the saved stage afresh, and any miss or router violation left stops the
+# flow before fill. Where hold is repaired, the endpoints within 3 ps of a
+# miss are padded too, since sign-off's timer reads hold up to half a
+# picosecond apart from the flow's.
+TILE_ECO_HOLD_MARGIN := 3
+TILE_ECO_ENV = $(TILE_ROUTE_ENV) SHIFT_SDC_FILE=$(TILE_SHIFT_SDC) ECO_HOLD_MARGIN=$(TILE_ECO_HOLD_MARGIN)
+
+$(TILE)/5_3_eco.hash: $(TILE)/5_2_route.odb FORCE
+	$(call inputs_hash,$< $(TILE)/5_2_route.spef $(TILE_SDC) $(TILE_SHIFT_SDC) flow/tile/eco.tcl $(TILE_FLOW) $(FLOW_ECO) $(FLOW_COMMON),$(TILE_ECO_ENV))
+
+$(TILE)/5_3_eco.odb: $(TILE)/5_3_eco.hash
+	$(call layout_stage,flow/tile/eco.tcl,$(TILE_ECO_ENV),5_3_eco)
+	$(call layout_stage,flow/common/eco_check.tcl,$(TILE_ECO_ENV),5_3_eco_check)
+	@cat $(TILE)/reports/5_3_eco.txt
+
 # Fill, final database, netlist and parasitics
 # Plain fillers of both flavours fill every row.
 TILE_FILL_CELLS := FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
-TILE_FINAL_ENV = $(TILE_ROUTE_ENV) FILL_CELLS="$(TILE_FILL_CELLS)"
+TILE_ROUTED_STAGE := 5_3_eco
+TILE_FINAL_ENV = $(TILE_ROUTE_ENV) FILL_CELLS="$(TILE_FILL_CELLS)" ROUTED_STAGE=$(TILE_ROUTED_STAGE)
 
-$(TILE)/final.hash: $(TILE)/5_2_route.odb FORCE
+$(TILE)/final.hash: $(TILE)/$(TILE_ROUTED_STAGE).odb FORCE
 	$(call inputs_hash,$< $(TILE_SDC) $(TILE_SHIFT_SDC) flow/tile/final.tcl $(TILE_FLOW) $(FLOW_COMMON),$(TILE_FINAL_ENV))
 
 $(TILE)/final.odb: $(TILE)/final.hash

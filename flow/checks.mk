@@ -152,3 +152,34 @@ reset-xcheck-bad:
 	  if SIM=$(SIM) scripts/reset_xcheck.sh +hold_off=$$hold > /dev/null 2>&1; then \
 	    echo "reset check passed with the $$hold reset held off"; exit 1; fi; \
 	  echo "reset check failed with the $$hold reset held off, as it must"; done
+
+# ECO stage on planted misses
+# A copy of the tile's routed stage, timed under constraints whose hold
+# uncertainty is raised, must be repaired and then pass. Another, with a
+# setup miss that sizing cannot close, must stop the stage.
+.PHONY: eco-planted eco-planted-hold eco-planted-bad
+ECO_PLANTED := $(BUILD)/eco_planted
+
+# $(call eco_copy,FOLDER,CONSTRAINTS) runs both steps of the stage on a copy
+define eco_copy
+rm -rf $(1) && mkdir -p $(1)/reports $(1)/logs && cp $(TILE)/5_2_route.odb $(TILE)/5_2_route.spef $(1)/ && \
+  $(TILE_ECO_ENV) RESULTS_DIR=$(1) SDC_FILE=$(2) $(PNR) flow/tile/eco.tcl > $(1)/logs/5_3_eco.log 2>&1 && \
+  $(TILE_ECO_ENV) RESULTS_DIR=$(1) SDC_FILE=$(2) $(PNR) flow/common/eco_check.tcl > $(1)/logs/5_3_eco_check.log 2>&1
+endef
+
+eco-planted: eco-planted-hold eco-planted-bad
+
+eco-planted-hold: $(TILE)/5_2_route.odb
+	@$(call eco_copy,$(ECO_PLANTED)/hold,tests/cases/eco_hold_tight.sdc) \
+	  || { tail -20 $(ECO_PLANTED)/hold/logs/5_3_eco*.log; exit 1; }
+	@cat $(ECO_PLANTED)/hold/reports/5_3_eco.txt
+	@awk '/ hold / && $$(NF-1) < 0 {found = 1} END {exit !found}' $(ECO_PLANTED)/hold/reports/5_3_eco.txt \
+	  || { echo "the planted constraints gave no hold miss"; exit 1; }
+	@echo "the ECO stage repaired the planted hold misses"
+
+eco-planted-bad: $(TILE)/5_2_route.odb
+	@if $(call eco_copy,$(ECO_PLANTED)/bad,tests/cases/eco_setup_unreachable.sdc); then \
+	  cat $(ECO_PLANTED)/bad/reports/5_3_eco.txt; echo "the ECO stage passed a miss that it cannot repair"; exit 1; fi
+	@grep -h '^Error: .*ECO: misses left after repair' $(ECO_PLANTED)/bad/logs/5_3_eco_check.log \
+	  || { tail -20 $(ECO_PLANTED)/bad/logs/5_3_eco*.log; exit 1; }
+	@echo "the ECO stage stopped on the miss that it cannot repair, as it must"

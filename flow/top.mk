@@ -1,6 +1,6 @@
 # Top level: synthesis with the tile as a black box, then the layout through to a routed GDS
 
-.PHONY: top synth-top floorplan-top place-top cts-top route-top final-top views-top ci-top early-top image-top image-tile \
+.PHONY: top synth-top floorplan-top place-top cts-top route-top eco-top final-top views-top ci-top early-top image-top image-tile \
   image-top-routed image-tile-routed \
   check-floorplan-top check-floorplan-tile check-floorplan-bad clean-top
 
@@ -70,6 +70,7 @@ floorplan-top: $(TOP)/2_4_scan_swap.odb
 place-top: $(TOP)/3_place.odb
 cts-top: $(TOP)/4_cts.odb
 route-top: $(TOP)/5_2_route.odb
+eco-top: $(TOP)/5_3_eco.odb
 final-top: $(TOP)/final.gds
 views-top: $(TOP)/views/views.done
 
@@ -209,9 +210,21 @@ $(TOP)/5_2_route.hash: $(TOP)/5_1_grt.odb FORCE
 $(TOP)/5_2_route.odb: $(TOP)/5_2_route.hash
 	$(call layout_stage,flow/top/detail_route.tcl,$(TOP_ROUTE_ENV),5_2_route)
 
+# Post-route ECO, as in the tile
+TOP_ECO_HOLD_MARGIN := 3
+TOP_ECO_ENV = $(TOP_ROUTE_ENV) SHIFT_SDC_FILE=$(TOP_SHIFT_SDC) ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN)
+
+$(TOP)/5_3_eco.hash: $(TOP)/5_2_route.odb FORCE
+	$(call inputs_hash,$< $(TOP)/5_2_route.spef $(TOP_SDC) $(TOP_SHIFT_SDC) flow/top/eco.tcl flow/top/figures.tcl $(FLOW_ECO) $(FLOW_COMMON),$(TOP_ECO_ENV))
+
+$(TOP)/5_3_eco.odb: $(TOP)/5_3_eco.hash
+	$(call layout_stage,flow/top/eco.tcl,$(TOP_ECO_ENV),5_3_eco)
+	$(call layout_stage,flow/common/eco_check.tcl,$(TOP_ECO_ENV),5_3_eco_check)
+	@cat $(TOP)/reports/5_3_eco.txt
+
 # Fill, final database, netlist and parasitics
 TOP_FILL_CELLS := $(foreach vt,L SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
-TOP_ROUTED_STAGE := 5_2_route
+TOP_ROUTED_STAGE := 5_3_eco
 
 TOP_FINAL_ENV = $(TOP_ENV) FILL_CELLS="$(TOP_FILL_CELLS)" ROUTED_STAGE=$(TOP_ROUTED_STAGE)
 

@@ -5,7 +5,7 @@ source $flow/common/setup.tcl
 source $flow/common/checks.tcl
 source $flow/tile/parasitics.tcl
 
-load_stage 5_2_route
+load_stage $::env(ROUTED_STAGE)
 
 # Fill
 # Only plain fillers go in, of both threshold flavours to match their
@@ -37,12 +37,18 @@ check_supplies {VDD VSS}
 save_stage final
 write_verilog -remove_cells [concat $::env(PHYSICAL_CELLS) $::env(FILL_CELLS)] $results/final.v
 
-# Cell usage without taps and fillers, for the threshold mix
+# Cell usage without taps and fillers, for the threshold mix, and the
+# utilization of the core by every cell but the fillers, as the stages
+# before report it
 set dbu [$block getDbUnitsPerMicron]
 set counts {}
 set areas {}
+set used_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[$master getType] ne "CORE_SPACER"} {
+    set used_area [expr {$used_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  }
   if {[$master getType] in {CORE_WELLTAP CORE_SPACER}} {
     continue
   }
@@ -71,5 +77,7 @@ foreach corner $corners {
   puts $channel "hold_wns_${corner}_ns [format_ns [worst_slack -min -corner $corner]]"
 }
 puts $channel "loop_slack_ns [format_ns [loop_slack $::env(LOOP_REGISTER)]]"
+set core [$block getCoreArea]
+puts $channel "utilization_pct [format %.1f [expr {100.0 * $used_area * $dbu * $dbu / ([$core dx] * double([$core dy]))}]]"
 close $channel
 report_clock_figures $results/reports/final_clock.txt clk
