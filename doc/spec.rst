@@ -688,10 +688,48 @@ The specification's limits hold both die areas as sign-off goals, at most
 past this outline fails sign-off.
 
 The tile stands at x = 2.16 + 55.728 t for t = 0 to 3 and at
-x = 285.12 + 55.728 (t - 4) for t = 4 to 7, all at y = 4.32 um. After the
-clock tree, hold repair and routing, the tile's core is 63.3 % full and the
-central region 56.8 %, because the hold buffers (1,045 in a tile, 1,109 at the
-top, most of them on scan and SRAM input paths) come after the sizing.
+x = 285.12 + 55.728 (t - 4) for t = 4 to 7, all at y = 4.32 um. 
+
+The 58 % and 52 % are held at synthesis, where they size the outline. The
+tile's core and the central region are chosen so that the synthesized cells,
+with every flip-flop counted at its scan twin's size, fill them to those
+shares. The floorplan check (``make check-floorplan-tile`` and
+``check-floorplan-top``) then holds the placed layout within 5 points of each
+target. It sums the area of every cell inside the tile's core or the central
+region (taps, repair buffers and SRAMs included, tiles left out) and divides
+by the region's area. The clock tree and the hold buffers (1,045 in a tile,
+1,109 at the top, most of them on scan and SRAM input paths) come after the
+sizing, so the later figures stand above the targets. They are reported
+there, not bounded.
+
+.. list-table:: Utilization by stage (build of commit 9a67084, stage reports)
+   :header-rows: 1
+   :widths: 28 18 18 36
+
+   * - Stage
+     - Tile core
+     - Central region
+     - Source
+   * - Synthesis (sizing)
+     - 57.6 %
+     - 52.0 %
+     - areas at the first synthesis above
+   * - Placement
+     - 60.1 %
+     - 54.5 %
+     - floorplan check on ``3_place``
+   * - Clock tree
+     - 62.8 %
+     - 56.8 %
+     - ``4_cts`` reports
+   * - Detailed route
+     - 63.3 %
+     - 56.8 %
+     - ``5_2_route`` and ``5_1_grt`` reports
+   * - Final, fillers left out
+     - 63.3 %
+     - 56.8 %
+     - ``final`` reports
 
 The broadcast from the issue register to the far end of tile 0 or tile 7 runs
 about 250 um over the tiles on M6 and M7, with repeaters in the north strip.
@@ -921,8 +959,8 @@ specification's uncertainty. The run records under ``runs/`` give the reports.
      - first synthesis, top sign-off
    * - Utilization, tile and central region
      - 58 % and 52 %
-     - 60.1 % and 54.2 % placed, 63.3 % and 56.8 % routed
-     - placement, final layouts
+     - 60.1 % and 54.5 % placed, 63.3 % and 56.8 % final
+     - floorplan check and final reports, commit 9a67084
    * - Die outline
      - 561 x 94 um
      - 508.032 x 84.24 um (6.03:1)
