@@ -13,8 +13,8 @@ design", which is cited below by section.
 
 Budgets are maximum input or output delays relative to the port's clock in the
 functional mode, at the SS corner. The tile's budgets are derived in the
-specification, section Port budgets, and are estimates until the first clock
-tree has been built.
+specification, section Port budgets, and count from the tile's mean clock
+arrival at its registers.
 
 
 Ports of eps_top
@@ -150,72 +150,72 @@ the tile before use.
      - in
      - 1
      - the top's registered reset, active low
-     - input 500 ps
+     - input 300 ps
    * - ``tile_index``
      - in
      - 3
      - tile number t, tied at the top
-     - input 500 ps
+     - input 300 ps
    * - ``edge_valid``
      - in
      - 1
      - an edge issues (one-cycle pulse in its start cycle)
-     - input 500 ps
+     - input 300 ps
    * - ``edge_phase``
      - in
      - 35
      - start phase P0, signed
-     - input 500 ps
+     - input 300 ps
    * - ``edge_step``
      - in
      - 29
      - clamped step D', at most 2^28
-     - input 500 ps
+     - input 300 ps
    * - ``edge_first_lane``
      - in
      - 5
      - s_first, 0 to 16
-     - input 500 ps
+     - input 300 ps
    * - ``edge_level``
      - in
      - 14
      - target level N
-     - input 500 ps
+     - input 300 ps
    * - ``edge_bank``
      - in
      - 1
      - bank of the edge
-     - input 500 ps
+     - input 300 ps
    * - ``load_valid``
      - in
      - 1
      - a bank write
-     - input 500 ps
+     - input 300 ps
    * - ``load_bank``
      - in
      - 1
      - bank written
-     - input 500 ps
+     - input 300 ps
    * - ``load_segment``
      - in
      - 3
      - segment written
-     - input 500 ps
+     - input 300 ps
    * - ``load_coef``
      - in
      - 64
      - coefficient word {a3, a2, a1, a0}
-     - input 500 ps
+     - input 300 ps
    * - ``load_breakpoints``
      - in
      - 84
      - breakpoint vector, valid with segment 0
-     - input 500 ps
+     - input 300 ps
    * - ``dac_lanes``
      - out
      - 28
      - lane 2t in bits 13:0, lane 2t+1 in bits 27:14
-     - output 680 ps
+     - output 500 ps
    * - ``scan_en``
      - in
      - 1
