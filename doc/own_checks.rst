@@ -24,9 +24,11 @@ placement (the output says which). It fails on negative setup or hold slack, ins
 arrival, or negative slack of a tile's accumulator loop at SS. Arrivals are taken midway between early
 and late, and before the clock tree is built the clock checks fail as not measured.
 
-OpenSTA does the flat timing. The layout tool's own timer read one path of tile 0 that starts at a
-register of the tied ``tile_index`` 98 ps worse when flat than in the tile alone, where OpenSTA reads
-the two within a picosecond, so its flat figures are not used.
+OpenSTA does the flat timing. The layout tool's own timer adds delay where it takes several inputs
+of a gate to switch together, and that term grows with the constants that the top ties to
+``tile_index``, although the registers behind it never switch. It therefore reads tile 0's paths from
+those registers up to 102 ps worse than OpenSTA, and its flat figures are not used. With that model
+off the two timers agree within 0.1 ps (run record "Flat timing in two timers").
 
 ``make vt-share-final`` counts SLVT cells over the final layouts (the tile eight times, fill and taps
 left out) against the limit of 25%, and ``make vt-share-bad`` shows it failing a planted block. The

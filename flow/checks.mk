@@ -61,9 +61,10 @@ scan-shift-bad:
 # placement. Files older than the final DEF are passed over.
 FLAT := $(OWN_CHECKS)/flat
 
-# OpenSTA times the flat hierarchy. The layout tool's own timer read one tied
-# path of tile 0 (tile_index_q into setup_start_s2) 98 ps worse flat than in
-# the tile alone, where OpenSTA reads the two equal, so it is not used here.
+# OpenSTA times the flat hierarchy. The layout tool's own timer adds delay
+# where it takes a gate's inputs to switch together, and that term grows
+# with the constants tied to tile_index. It put tile 0's paths from
+# tile_index_q up to 102 ps behind OpenSTA's, so its figures are not used.
 FLAT_TIMER ?= sta -no_splash -exit
 
 not_older = $(shell for file in $(1); do [ -f $$file ] && [ ! $(2) -nt $$file ] || exit 0; done; echo yes)
@@ -105,8 +106,15 @@ FLAT_INSERTION_LIMIT_PS := 595
 FLAT_PORT_OFFSET_LIMIT_PS := 50
 FLAT_MIN_SLACK_PS := 0
 
+# The run at SS writes the table of each tile's accumulator loop, with the
+# commit that it was built from, once it has measured every check on
+# extracted parasitics.
+LOOP_TABLE ?= runs/loop_slack.rst
+FLAT_COMMIT ?= $(shell commit=$$(git rev-parse --short HEAD 2>/dev/null) \
+  && { git diff --quiet HEAD -- || commit=$$commit-dirty; echo $$commit; })
+
 FLAT_ENV = FLAT_TOP=eps_top FLAT_BLOCK=eps_tile FLAT_SDC=$(TOP_SDC) FLAT_MACROS="$(SRAMS)" \
-  LOOP_REGISTER="$(TILE_LOOP)" FLAT_SLOW_CORNER=SS \
+  LOOP_REGISTER="$(TILE_LOOP)" FLAT_SLOW_CORNER=SS FLAT_LOOP_TABLE=$(LOOP_TABLE) FLAT_COMMIT=$(FLAT_COMMIT) \
   FLAT_SKEW_LIMIT_PS=$(FLAT_SKEW_LIMIT_PS) FLAT_INSERTION_LIMIT_PS=$(FLAT_INSERTION_LIMIT_PS) \
   FLAT_PORT_OFFSET_LIMIT_PS=$(FLAT_PORT_OFFSET_LIMIT_PS) FLAT_MIN_SLACK_PS=$(FLAT_MIN_SLACK_PS)
 
@@ -123,16 +131,17 @@ flat-timing-SS flat-timing-FF: flat-timing-%: flat-parasitics
 	  FLAT_TOP_NETLIST=$(call flat_netlist,$(TOP),$(TOP_FLAT)) \
 	  FLAT_BLOCK_SPEF=$(call flat_spef,$(TILE),$(TILE_FLAT),$*) \
 	  FLAT_TOP_SPEF=$(call flat_spef,$(TOP),$(TOP_FLAT),$*) \
-	  FLAT_PARASITICS="$(FLAT_SOURCES)" \
+	  FLAT_PARASITICS="$(FLAT_SOURCES)" FLAT_PARASITIC_KINDS="$(TILE_FLAT) $(TOP_FLAT)" \
 	  $(FLAT_TIMER) scripts/flat_timing.tcl > $(FLAT)/flat_timing_$*.log 2>&1; \
 	  status=$$?; sed -n '/^Flat timing of/,$$p' $(FLAT)/flat_timing_$*.log; \
 	  [ $$status -eq 0 ] || { grep -q '^Flat timing of' $(FLAT)/flat_timing_$*.log \
 	    || tail -20 $(FLAT)/flat_timing_$*.log; exit 1; }
 
-# Tightened limits must fail the checks that the case file names.
+# Tightened limits must fail the checks that the case file names. Its loop
+# table goes beside its log.
 flat-timing-bad:
 	@mkdir -p $(FLAT)
-	@if $(MAKE) --no-print-directory flat-timing-SS \
+	@if $(MAKE) --no-print-directory flat-timing-SS LOOP_TABLE=$(FLAT)/loop_slack_tight.rst \
 	    $$(grep -v '^#' tests/cases/flat_timing_tight.txt | grep '=') > $(FLAT)/flat_timing_bad.log 2>&1; then \
 	  cat $(FLAT)/flat_timing_bad.log; echo "flat timing passed tightened limits"; exit 1; fi
 	@cat $(FLAT)/flat_timing_bad.log
