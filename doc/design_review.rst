@@ -6,9 +6,10 @@ The plan was reviewed before design work by reviewers who had only the
 requirements and the plan, and who worked concrete cases through it. R1 to R9
 are the faults they showed. C1 to C4 came from a second reading of the plan
 against the requirements, in the same way, when the
-architecture changed later. The fixes are part of the specification "Edge
-pulse synthesizer: the design" and of "EPS interface". The last column names
-the testbench runs and flow runs that cover each case.
+architecture changed later. L1 to L5 came from reading the signed-off
+layouts, their reports and the documents. The fixes are part of the
+specification "Edge pulse synthesizer: the design" and of "EPS interface".
+The last column names the testbench runs and flow runs that cover each case.
 
 .. list-table::
    :header-rows: 1
@@ -133,3 +134,28 @@ the testbench runs and flow runs that cover each case.
        cleared.
      - scan_guard, on the RTL and on the final netlist with its chains
        shifting
+   * - L1
+     - The layout tool's own timer read tile 0's path from ``tile_index_q[0]``
+       into ``setup_start_s2[34]`` at -10.4 ps at SS flat, where OpenSTA reads
+       +91.6 ps. It adds delay for gate inputs that it takes to switch
+       together and sizes it by the constants tied to ``tile_index``.
+     - low
+     - No change to the design or the session. Flat timing stays on OpenSTA,
+       and with that term off the two timers agree within 0.1 ps.
+     - ``make flat-timing-SS``, run record "Flat timing in two timers"
+   * - L2
+     - The routed utilization (tile 63.3 %, central region 56.8 %) stood above
+       the 58 % and 52 % targets, and no document said at which stage the
+       targets hold.
+     - low
+     - The specification, section Outline, says that the targets size the
+       outline at synthesis and that the floorplan check holds the placed
+       layout within 5 points, and gives the figure at each stage.
+     - ``make check-floorplan-tile``, ``check-floorplan-top`` (CI)
+   * - L3
+     - The README's targets table named runs but no commit, so a figure could
+       not be traced to the build that gave it.
+     - low
+     - Every figure in the README, and its status line, names the commit
+       whose build gave it.
+     - README, release record
