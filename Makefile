@@ -76,8 +76,9 @@ endef
 
 RTL := rtl/eps_pkg.sv $(filter-out rtl/eps_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 # Scripts and tool options that every layout stage depends on
-FLOW_COMMON := $(filter-out flow/common/eco%,$(wildcard flow/common/*.tcl)) tools/tools.mk
-# Scripts of the post-route ECO, which only that stage depends on
+FLOW_COMMON := $(filter-out flow/common/eco% flow/common/handoff%,$(wildcard flow/common/*.tcl)) tools/tools.mk
+# Scripts of the post-route ECO, which only that stage depends on (the
+# hand-off's scripts are hashed by its own rules)
 FLOW_ECO := flow/common/eco.tcl flow/common/eco_check.tcl
 
 .PHONY: all tile synth-tile floorplan-tile place-tile cts-tile route-tile eco-tile final-tile gds-tile views-tile ci-tile equiv-tile early-tile clean-tile vt-share FORCE
@@ -335,3 +336,6 @@ signoff: tile top
 	signoff run signoff/eps_top.toml
 	$(MAKE) --no-print-directory own-checks vt-share-final vt-share-bad \
 	  check-floorplan-tile check-floorplan-top check-floorplan-bad
+
+# Hand-off views for chip integration
+-include flow/handoff.mk

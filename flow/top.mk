@@ -255,8 +255,9 @@ $(TOP)/final.gds: $(TOP)/final_gds.hash
 	@echo "final.gds: flow/top/merge_gds.py"
 	@$(TOP_GDS_ENV) $(MERGE_GDS) > $(TOP)/logs/final_gds.log 2>&1 || { tail -20 $(TOP)/logs/final_gds.log; exit 1; }
 
-# Abstract views from the routed top: LEF, and Liberty from one session a
-# corner. The model holds the tiles' own, so their Liberty is an input.
+# Timing models of the routed top, one session a corner. The model holds the
+# tiles' own, so their Liberty is an input. The top's LEF is written with the
+# hand-off views.
 $(TOP)/views/views.hash: $(TOP)/final.odb FORCE
 	$(call inputs_hash,$< $(TOP)/final.spef $(TILE_LIBS) $(TOP_SDC) flow/top/views.tcl $(FLOW_COMMON),$(TOP_ENV))
 

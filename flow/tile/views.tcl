@@ -25,6 +25,36 @@ read_stage_spef $::env(VIEW_STAGE)
 
 write_timing_model -corner $corner -library_name ${design}_$corner -cell_name $design $views/${design}_$corner.lib
 
+# LEF from the SS session
+# The abstract blocks every layer in use over the die, the threshold
+# implants too. Only the routing layers are kept in its obstructions, as
+# the top and the chip route against them.
+proc keep_routing_obstructions {abstract lef} {
+  set tech [ord::get_db_tech]
+  set channel [open $abstract]
+  set lines [split [read -nonewline $channel] \n]
+  close $channel
+  set channel [open $lef w]
+  set in_obs 0
+  set keep 1
+  foreach line $lines {
+    if {[regexp {^\s*OBS\s*$} $line]} {
+      set in_obs 1
+    } elseif {$in_obs && [regexp {^\s*END\s*$} $line]} {
+      set in_obs 0
+      set keep 1
+    } elseif {$in_obs && [regexp {^\s*LAYER\s+(\S+)} $line -> name]} {
+      set keep [expr {[[$tech findLayer $name] getType] eq "ROUTING"}]
+    }
+    if {$keep} {
+      puts $channel $line
+    }
+  }
+  close $channel
+}
+
 if {$corner eq "SS"} {
-  write_abstract_lef -bloat_occupied_layers $views/$design.lef
+  write_abstract_lef -bloat_occupied_layers $views/$design.abstract.lef
+  keep_routing_obstructions $views/$design.abstract.lef $views/$design.lef
+  file delete $views/$design.abstract.lef
 }

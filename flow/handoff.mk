@@ -1,0 +1,186 @@
+# Hand-off views of both levels for the chip, and their read-back
+
+.PHONY: handoff handoff-tile handoff-top handoff-bad handoff-readback handoff-readback-bad
+
+HANDOFF := $(BUILD)/handoff
+HANDOFF_SIGNOFF := $(BUILD)/handoff_signoff
+MANIFEST = python3 scripts/manifest.py
+HANDOFF_FLOW := $(sort $(wildcard flow/common/handoff*.tcl) $(FLOW_COMMON))
+
+handoff: handoff-tile handoff-top
+handoff-tile: $(HANDOFF)/eps_tile/MANIFEST.txt
+handoff-top: $(HANDOFF)/eps_top/MANIFEST.txt
+
+# Sign-off's extraction and slack of a final layout
+# The sign-off extracts once with the kit's rule file and reads the result at
+# SS, FF and TT. Its parasitics are the hand-off's, and its slack is what the
+# read-back must meet. The configuration is copied with this build's paths.
+define handoff_signoff
+	@mkdir -p $(HANDOFF_SIGNOFF)
+	@sed 's#"build/#"$(BUILD)/#g' signoff/$(1).toml > $(HANDOFF_SIGNOFF)/$(1).toml
+	@echo "$(1): sign-off extraction and slack"
+	@signoff run $(HANDOFF_SIGNOFF)/$(1).toml --only slack -j $(THREADS) --out $(HANDOFF_SIGNOFF)/$(1) \
+	  > $(HANDOFF_SIGNOFF)/$(1).log 2>&1 || { tail -20 $(HANDOFF_SIGNOFF)/$(1).log; exit 1; }
+	@grep '^figures:' $(HANDOFF_SIGNOFF)/$(1).log
+endef
+
+$(TILE)/handoff_signoff.hash: $(TILE)/final.gds FORCE
+	$(call inputs_hash,$(TILE)/final.def $(TILE)/synth.v $(TILE_SDC) $(TILE_SHIFT_SDC) \
+	  signoff/eps_tile.toml signoff/eps_tile.limits.toml,$(BUILD))
+
+$(HANDOFF_SIGNOFF)/eps_tile/report.json: $(TILE)/handoff_signoff.hash
+	$(call handoff_signoff,eps_tile)
+
+$(TOP)/handoff_signoff.hash: $(TOP)/final.gds $(TILE_VIEWS_BUILT) FORCE
+	$(call inputs_hash,$(TOP)/final.def $(TOP)/synth.v $(TOP_SDC) $(TOP_SHIFT_SDC) $(TILE_LEF) $(TILE_LIBS) \
+	  signoff/eps_top.toml signoff/eps_top.limits.toml,$(BUILD))
+
+$(HANDOFF_SIGNOFF)/eps_top/report.json: $(TOP)/handoff_signoff.hash
+	$(call handoff_signoff,eps_top)
+
+# Stand-alone constraints of a mode: written from the final timing session,
+# then read in a session of their own, which must give the same worst slacks
+# $(call handoff_mode,LEVEL_ENV,SDC,MODE)
+define handoff_mode
+	$(call layout_stage,flow/common/handoff_sdc.tcl,$(1) MODE_SDC=$(2) HANDOFF_SDC=$(@D)/$(DESIGN)_$(3).sdc \
+	  HANDOFF_SLACKS=$(RESULTS)/reports/handoff_$(3)_slacks.txt,handoff_sdc_$(3))
+	$(call layout_stage,flow/common/handoff_check.tcl,$(1) HANDOFF_SDC=$(@D)/$(DESIGN)_$(3).sdc \
+	  HANDOFF_SLACKS=$(RESULTS)/reports/handoff_$(3)_slacks.txt HANDOFF_REPORT=$(RESULTS)/reports/handoff_$(3).txt,handoff_check_$(3))
+	@sed 's/^/  $(3): /' $(RESULTS)/reports/handoff_$(3).txt
+endef
+
+# The sign-off's one extraction under each corner's name
+define handoff_parasitics
+	@for corner in SS TT FF; do \
+	  cmp -s $(HANDOFF_SIGNOFF)/$(DESIGN)/parasitics/SS.spef $(HANDOFF_SIGNOFF)/$(DESIGN)/parasitics/$$corner.spef \
+	    || { echo "the sign-off's $$corner parasitics differ from its SS parasitics"; exit 1; }; \
+	  cp $(HANDOFF_SIGNOFF)/$(DESIGN)/parasitics/$$corner.spef $(@D)/$(DESIGN)_$$corner.spef; done
+endef
+
+# Notes of the manifests
+HANDOFF_NOTES = --note "The three SPEF files are one extraction of the final layout, the sign-off's own with" \
+  --note "the kit's single rule file, which the sign-off reads at SS, FF and TT." \
+  --note "The SDC files stand alone. Their port budgets count from reference pins of the final layout." \
+  --note "In scan shift OpenSTA passes no clock through a clock gate whose SE pin is held at 1, and" \
+  --note "leaves the registers behind it untimed. set_logic_dc on those SE pins times them as the" \
+  --note "sign-off does."
+TILE_HANDOFF_NOTES = --note "The Liberty files are the views that the top was built and signed off with. They rest" \
+  --note "on the layout tool's extraction." $(HANDOFF_NOTES)
+TOP_HANDOFF_NOTES = --note "The Liberty files are written on the sign-off's extraction, which the SPEF files carry." \
+  $(HANDOFF_NOTES)
+
+handoff_files = $(1).gds $(1).lef $(1)_SS.lib $(1)_TT.lib $(1)_FF.lib $(1).v $(1).pg.v \
+  $(1)_SS.spef $(1)_TT.spef $(1)_FF.spef $(1)_func.sdc $(1)_shift.sdc
+
+# Tile
+# GDS, LEF, Liberty and the logical netlist are the flow's own files.
+$(HANDOFF)/eps_tile/%: RESULTS := $(TILE)
+$(HANDOFF)/eps_tile/%: DESIGN := eps_tile
+
+$(TILE)/handoff.hash: $(TILE)/final.gds $(TILE)/views/views.done $(HANDOFF_SIGNOFF)/eps_tile/report.json FORCE
+	$(call inputs_hash,$(TILE)/final.odb $(TILE)/final.spef $(TILE)/final.v $(TILE)/final.gds \
+	  $(wildcard $(TILE)/views/*.lef $(TILE)/views/*.lib) $(HANDOFF_SIGNOFF)/eps_tile/parasitics/SS.spef \
+	  $(TILE_SDC) $(TILE_SHIFT_SDC) $(HANDOFF_FLOW) scripts/manifest.py,$(TILE_ENV))
+
+$(HANDOFF)/eps_tile/MANIFEST.txt: $(TILE)/handoff.hash
+	@rm -rf $(@D) && mkdir -p $(@D)
+	@cp $(TILE)/final.gds $(@D)/eps_tile.gds
+	@cp $(TILE)/views/eps_tile.lef $(TILE)/views/eps_tile_SS.lib $(TILE)/views/eps_tile_TT.lib \
+	  $(TILE)/views/eps_tile_FF.lib $(@D)/
+	@cp $(TILE)/final.v $(@D)/eps_tile.v
+	$(call layout_stage,flow/common/handoff_netlist.tcl,$(TILE_ENV) HANDOFF_NETLIST=$(@D)/eps_tile.pg.v,handoff_netlist)
+	$(handoff_parasitics)
+	$(call handoff_mode,$(TILE_ENV),$(TILE_SDC),func)
+	$(call handoff_mode,$(TILE_ENV),$(TILE_SHIFT_SDC),shift)
+	@$(MANIFEST) --folder $(@D) --design eps_tile --source "final.def=$(TILE)/final.def" $(TILE_HANDOFF_NOTES) \
+	  $(call handoff_files,eps_tile)
+
+# Top
+# The LEF is written here, since it needs the bump pads of the grid stage.
+# The Liberty is written here too, one session a corner, on the sign-off's
+# extraction that the hand-off carries. The views of the flow rest on the
+# layout tool's extraction, whose clock latencies at the top differ from it
+# by about 5 ps.
+define handoff_model
+	$(call layout_stage,flow/top/handoff_lib.tcl,$(TOP_ENV) CORNERS=$(1) HANDOFF_SDC=$(@D)/eps_top_func.sdc \
+	  HANDOFF_SPEF=$(@D)/eps_top_$(1).spef HANDOFF_LIB=$(@D)/eps_top_$(1).lib,handoff_lib_$(1))
+endef
+
+TOP_HANDOFF_ENV = $(TOP_ENV) BUMP_PITCH=$(TOP_BUMP_PITCH) BUMP_SIZE=$(TOP_BUMP_SIZE)
+$(HANDOFF)/eps_top/%: RESULTS := $(TOP)
+$(HANDOFF)/eps_top/%: DESIGN := eps_top
+
+$(TOP)/handoff.hash: $(TOP)/final.gds $(TILE_VIEWS_BUILT) $(HANDOFF_SIGNOFF)/eps_top/report.json FORCE
+	$(call inputs_hash,$(TOP)/final.odb $(TOP)/final.spef $(TOP)/final.v $(TOP)/final.gds \
+	  $(TILE_LEF) $(TILE_LIBS) $(HANDOFF_SIGNOFF)/eps_top/parasitics/SS.spef $(TOP_SDC) $(TOP_SHIFT_SDC) \
+	  flow/top/handoff_lef.tcl flow/top/handoff_lib.tcl $(HANDOFF_FLOW) scripts/manifest.py,$(TOP_HANDOFF_ENV))
+
+$(HANDOFF)/eps_top/MANIFEST.txt: $(TOP)/handoff.hash
+	@rm -rf $(@D) && mkdir -p $(@D)
+	@cp $(TOP)/final.gds $(@D)/eps_top.gds
+	$(call layout_stage,flow/top/handoff_lef.tcl,$(TOP_HANDOFF_ENV) HANDOFF_LEF=$(@D)/eps_top.lef,handoff_lef)
+	@cp $(TOP)/final.v $(@D)/eps_top.v
+	$(call layout_stage,flow/common/handoff_netlist.tcl,$(TOP_ENV) HANDOFF_NETLIST=$(@D)/eps_top.pg.v,handoff_netlist)
+	$(handoff_parasitics)
+	$(call handoff_mode,$(TOP_ENV),$(TOP_SDC),func)
+	$(call handoff_mode,$(TOP_ENV),$(TOP_SHIFT_SDC),shift)
+	$(call handoff_model,SS)
+	$(call handoff_model,FF)
+	$(call handoff_model,TT)
+	@$(MANIFEST) --folder $(@D) --design eps_top --source "final.def=$(TOP)/final.def" $(TOP_HANDOFF_NOTES) \
+	  $(call handoff_files,eps_top)
+
+# Planted faults of the constraints check: the mode's own constraints, which
+# load the sign-off command's procedures, and a hand-off SDC without its
+# propagated clocks must each fail it.
+HANDOFF_BAD := $(BUILD)/handoff_bad
+
+handoff-bad: $(HANDOFF)/eps_tile/MANIFEST.txt
+	@mkdir -p $(HANDOFF_BAD)
+	@grep -v '^set_propagated_clock' $(HANDOFF)/eps_tile/eps_tile_func.sdc > $(HANDOFF_BAD)/unpropagated.sdc
+	@for case in $(TILE_SDC):procedures $(HANDOFF_BAD)/unpropagated.sdc:differ; do \
+	  sdc=$${case%%:*}; $(TILE_ENV) HANDOFF_SDC=$$sdc HANDOFF_SLACKS=$(TILE)/reports/handoff_func_slacks.txt \
+	    HANDOFF_REPORT=$(HANDOFF_BAD)/$$(basename $$sdc .sdc).txt $(PNR) flow/common/handoff_check.tcl \
+	    > $(HANDOFF_BAD)/$$(basename $$sdc .sdc).log 2>&1 \
+	    && { echo "the constraints check passed $$sdc"; exit 1; }; \
+	  grep -q "$${case##*:}" $(HANDOFF_BAD)/$$(basename $$sdc .sdc).log \
+	    || { tail -5 $(HANDOFF_BAD)/$$(basename $$sdc .sdc).log; exit 1; }; \
+	  echo "the constraints check failed $$sdc, as it must"; done
+
+# Read-back of the hand-off in fresh sessions, as the chip's team reads it:
+# the LEFs in OpenROAD, and each level's netlist with Liberty, SPEF and SDC in
+# OpenSTA against the sign-off's slack, with the top's own Liberty against its
+# flat paths. Not part of CI.
+HANDOFF_READBACK := $(BUILD)/handoff_readback
+CLOCK_GATE_CELLS := ICG*
+READBACK = python3 scripts/handoff_readback.py --kit-lef $(TECH_LEF) $(SC_LEF) \
+  --libs-SS "$(LIB_FILES_SS)" --libs-FF "$(LIB_FILES_FF)" --macro-libs "$(SRAM_LIBS)" \
+  --power signoff/eps_top.toml --clock-gates '$(CLOCK_GATE_CELLS)' --threads $(THREADS)
+
+handoff-readback: $(HANDOFF)/eps_tile/MANIFEST.txt $(HANDOFF)/eps_top/MANIFEST.txt
+	@$(READBACK) --handoff $(HANDOFF) --signoff $(HANDOFF_SIGNOFF) --work $(HANDOFF_READBACK)
+
+# Planted faults of the read-back, in a copy of the hand-off: the top's LEF
+# without its M8 obstruction and with desc_ready on the south edge, its
+# functional SDC with the budgets counted from the clocks' sources, and its
+# SS Liberty from the flow's views, which rest on the layout tool's
+# extraction. Each must fail the checks that the case file names.
+HANDOFF_READBACK_BAD := $(BUILD)/handoff_readback_bad
+
+handoff-readback-bad: $(HANDOFF)/eps_tile/MANIFEST.txt $(HANDOFF)/eps_top/MANIFEST.txt $(TOP)/views/views.done
+	@rm -rf $(HANDOFF_READBACK_BAD) && mkdir -p $(HANDOFF_READBACK_BAD)/handoff
+	@cp -rs $(abspath $(HANDOFF))/eps_tile $(abspath $(HANDOFF))/eps_top $(HANDOFF_READBACK_BAD)/handoff/
+	@cd $(HANDOFF_READBACK_BAD)/handoff/eps_top && rm eps_top.lef eps_top_func.sdc eps_top_SS.lib \
+	  && awk '/^    LAYER M8 ;$$/ {skip = 1; next} skip && /^    LAYER/ {skip = 0} !skip' \
+	    $(abspath $(HANDOFF))/eps_top/eps_top.lef \
+	  | awk '/^  PIN desc_ready$$/ {pin = 1} pin && /^ +RECT / {$$0 = "        RECT  239.184 0 239.208 0.168 ;"; pin = 0} 1' \
+	    > eps_top.lef \
+	  && sed 's/ -reference_pin \[get_pins {[^}]*}\]//' $(abspath $(HANDOFF))/eps_top/eps_top_func.sdc > eps_top_func.sdc \
+	  && cp $(abspath $(TOP))/views/eps_top_SS.lib eps_top_SS.lib
+	@if $(READBACK) --handoff $(HANDOFF_READBACK_BAD)/handoff --signoff $(HANDOFF_SIGNOFF) \
+	    --work $(HANDOFF_READBACK_BAD)/work > $(HANDOFF_READBACK_BAD)/readback.log 2>&1; then \
+	  cat $(HANDOFF_READBACK_BAD)/readback.log; echo "the read-back passed a faulty hand-off"; exit 1; fi
+	@grep -v '^#' tests/cases/handoff_readback_bad.expected | while read -r check; do \
+	  grep -E "^$$check.*FAIL$$" $(HANDOFF_READBACK_BAD)/readback.log > /dev/null \
+	    || { echo "no failure of: $$check"; exit 1; }; done
+	@echo "the read-back failed the planted faults, as it must"

@@ -94,9 +94,16 @@ of OpenROAD-flow-scripts under `$FLOW_HOME`.
 | `make tile`, `make top` | each level from RTL to GDS and views, stage by stage; a stage reruns only when the content of its inputs changes |
 | `make signoff` | both levels to GDS, the tile's and the top's whole sign-off, and the own checks |
 | `make own-checks` | four-state reset, scan shift through every chain, flat timing at SS and FF, with their seen-to-fail cases |
+| `make handoff` | the hand-off views of both levels from their final layouts; `make handoff-bad` shows their constraints check failing on planted faults |
+| `make handoff-readback` | the hand-off read back in fresh sessions against the sign-off; `make handoff-readback-bad` shows it failing on planted faults |
 | `python3 -m unittest discover -s model` | the reference model's self-test |
 
-`build/` holds every result and is never committed. The hand-off views are
-`build/eps_tile/final.{gds,def,v}`, `build/eps_tile/views/eps_tile.lef`,
-`build/eps_tile/views/eps_tile_{SS,TT,FF}.lib`, `build/eps_top/final.{gds,def,v}`,
-the SPEF of each level written by the flow, and the SDC in `constraints/`.
+`build/` holds every result and is never committed. `make handoff` writes
+the views for chip integration into `build/handoff/eps_tile/` and
+`build/handoff/eps_top/`: the GDS, LEF, Liberty at SS, TT and FF, the logical
+netlist and the netlist with supplies for LVS, the sign-off's extraction as
+SPEF, and SDC for each mode that needs no other file. A manifest in each
+folder lists every file with its checksum and the commit it was built from.
+`make handoff-readback` reads the views back in OpenROAD and OpenSTA and
+compares them with the sign-off's figures of the same layout (run record
+"Hand-off views read back").
