@@ -6,7 +6,7 @@ The plan was reviewed before design work by reviewers who had only the
 requirements and the plan, and who worked concrete cases through it. R1 to R9
 are the faults they showed. C1 to C4 came from a second reading of the plan
 against the requirements, in the same way, when the
-architecture changed later. L1 to L5 came from reading the signed-off
+architecture changed later. L1 to L7 came from reading the signed-off
 layouts, their reports and the documents. The fixes are part of the
 specification "Edge pulse synthesizer: the design" and of "EPS interface".
 The last column names the testbench runs and flow runs that cover each case.
@@ -159,3 +159,37 @@ The last column names the testbench runs and flow runs that cover each case.
      - Every figure in the README, and its status line, names the commit
        whose build gave it.
      - README, release record
+   * - L4
+     - The top's LEF had no supply pins and no obstructions on M8 and M9, so
+       the chip would see the supply mesh as free routing space and have
+       nothing to connect the block's supplies to.
+     - high
+     - The hand-off LEF has VDD and VSS pins on the M9 straps under each
+       supply pad and obstructions on M1 to M9 that leave only those pins
+       open.
+     - ``make handoff-readback``, ``handoff-readback-bad``, run record
+       "Hand-off views read back"
+   * - L5
+     - The SDC of the views was a copy of the constraints, which load the
+       sign-off command's procedures by an absolute path of the build
+       machine, so the chip could not read it.
+     - medium
+     - The hand-off SDC is written from the final timing session with every
+       reference pin resolved and the comments kept, and a fresh session
+       must read the same worst slacks from it.
+     - ``make handoff``, ``handoff-bad``
+   * - L6
+     - The flow's extraction reads the tile's worst setup 6.6 ps worse than
+       the sign-off's extraction with the same rule file, so views written
+       on it do not match the sign-off within 1 ps.
+     - low
+     - The hand-off carries the sign-off's extraction as SPEF, and the top's
+       hand-off Liberty is written on it. The tile's views stay as the top
+       was built and signed off with them, on the more pessimistic reading.
+     - ``make handoff-readback``
+   * - L7
+     - The specification put the tile's ``scan_in`` and ``scan_out`` on the
+       west and east edges, where the layout has them on the north edge.
+     - low
+     - The specification, section Floorplan, now gives the layout's places.
+     - LEF read-back, pins by edge

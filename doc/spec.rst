@@ -813,8 +813,9 @@ wide, and hold only repeaters, port buffers and the clock trunk.
 
 * Tile pins: broadcast inputs, ``rst_n``, ``tile_index`` and ``scan_en`` on the
   north edge, the 28 ``dac_lanes`` pins on the south edge above their
-  ``dac_data`` ports, the clock pin at the middle of the south edge, ``scan_in``
-  on the west edge and ``scan_out`` on the east edge.
+  ``dac_data`` ports, the clock pin at the middle of the south edge. Chain k's
+  ``scan_in`` and ``scan_out`` are on the north edge above the k-th quarter of
+  the tile, so each chain leaves toward the next tile along the north strip.
 * Top pins: descriptor link, ``rst_n``, ring and scan on the north edge near the
   centre, facing the sequencer neighbour. ``clk`` at the centre of the south
   edge, and ``dac_data`` bits 28t to 28t + 27 under tile t.
