@@ -1,0 +1,711 @@
+=====================
+EPS integration notes
+=====================
+
+The edge pulse synthesizer is delivered as one hard block, ``eps_top``, of
+508.032 x 84.24 um in ASAP7. Eight copies of the hardened tile ``eps_tile``
+stand in a row, four on each side of a central region that holds the
+descriptor FIFO, the sequencer, the shape tables and their loader, the
+register ring node and five SRAM macros. The block takes edge descriptors on
+a valid/ready link and drives 16 samples of 14 bits onto the DAC bus in every
+cycle of the 1.0 GHz sample clock ``clk``. Its shape tables are loaded over
+an 8-bit register ring that runs on a separate 100 MHz clock, ``ring_clk``.
+The function is described in the specification ("Edge pulse synthesizer: the
+design") and in "EPS interface".
+
+Both levels passed the whole sign-off when rebuilt from a clean checkout of
+commit ``2ccc1f7`` (run record "Sign-off from a clean checkout"), and the RTL
+is frozen at commit ``c935bf4`` (run record "RTL freeze"). Figures are at SS
+for setup and FF for hold with 5 % OCV unless a row says otherwise, and each
+names the run record it comes from.
+
+
+Views
+=====
+
+``make handoff`` writes the views of both levels from their final databases,
+into one folder per level.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - View
+     - Content
+   * - GDS
+     - The final layout with the standard cells' layouts merged in by KLayout.
+       The top's GDS carries the tile's GDS in its eight instances. The five
+       SRAMs are empty cells under their macro names, and the chip's GDS merge
+       must supply their layouts.
+   * - LEF
+     - The tile's LEF has the signal pins, VDD and VSS pins on the M5
+       straps, and obstructions over M1 to M5. The top's LEF has its signal pins on M5
+       at the die edge, VDD and VSS pins on M9 at the supply feed points
+       (section Power), and obstructions over M1 to M9 on the rest of the
+       die. The chip therefore routes nothing over the block and connects its
+       supplies at the feed points only.
+   * - Liberty SS, TT, FF
+     - Timing models of the final layout on its extracted parasitics, one
+       session per corner, under the functional constraints. They hold no
+       shift arcs, because ``scan_en`` is held low in that mode. The tile's
+       models are the ones the top was built and signed off with, on the
+       flow's extraction. The top's are written on the sign-off's extraction
+       that the SPEF carries, and rest on the SRAMs' typical views (section
+       SRAMs).
+   * - Logical netlist
+     - Cells and nets of the final layout without supplies, for simulation
+       and equivalence.
+   * - Physical netlist
+     - The same netlist with VDD and VSS connected, for the chip's LVS.
+   * - SPEF
+     - The sign-off's extraction of the final layout, with the kit's single
+       rule file. The sign-off reads it at SS, FF and TT, and the hand-off
+       carries it under each of those names.
+   * - SDC
+     - One file per mode (func and shift), written from the final timing
+       session. The sign-off command's SDC procedures are replaced by the
+       values they returned (the mean clock arrival at the level's
+       registers), so the file can be read without the sign-off command.
+       OpenSTA passes no clock through a clock gate whose SE pin is held at
+       1, so in the shift mode it leaves the registers behind the top's
+       eight clock gates untimed unless ``set_logic_dc`` is put on those SE
+       pins, as the read-back does.
+   * - Manifest
+     - Generated with the views. It lists the size and checksum of every file
+       and the commit the views were built from.
+
+The GDS merge runs in KLayout. The LEF, Liberty, netlists and SDC are written
+by the layout tool from OpenROAD scripts, and the SPEF comes from the
+sign-off's extraction, which ``make handoff`` runs for each level. The
+read-back of every view in fresh sessions is recorded in the run record
+"Hand-off views read back". The tools and the versions that made the views are
+listed in the document "Tools", section Versions, whose section Steps names
+the tool of each step.
+
+.. list-table:: Hand-off files
+   :header-rows: 1
+   :widths: 18 41 41
+
+   * - View
+     - ``eps_tile``
+     - ``eps_top``
+   * - Folder
+     - ``build/handoff/eps_tile/``
+     - ``build/handoff/eps_top/``
+   * - GDS
+     - ``eps_tile.gds``
+     - ``eps_top.gds``
+   * - LEF
+     - ``eps_tile.lef``
+     - ``eps_top.lef``
+   * - Liberty
+     - ``eps_tile_SS.lib``, ``eps_tile_TT.lib``, ``eps_tile_FF.lib``
+     - ``eps_top_SS.lib``, ``eps_top_TT.lib``, ``eps_top_FF.lib``
+   * - Logical netlist
+     - ``eps_tile.v``
+     - ``eps_top.v``
+   * - Physical netlist
+     - ``eps_tile.pg.v``
+     - ``eps_top.pg.v``
+   * - SPEF
+     - ``eps_tile_SS.spef``, ``eps_tile_TT.spef``, ``eps_tile_FF.spef``
+     - ``eps_top_SS.spef``, ``eps_top_TT.spef``, ``eps_top_FF.spef``
+   * - SDC
+     - ``eps_tile_func.sdc``, ``eps_tile_shift.sdc``
+     - ``eps_top_func.sdc``, ``eps_top_shift.sdc``
+   * - Manifest
+     - ``MANIFEST.txt``
+     - ``MANIFEST.txt``
+
+
+Floorplan and pins
+==================
+
+The long edge runs east to west. Tile t stands at x = 2.16 + 55.728 t um for
+t = 0 to 3 and at x = 285.12 + 55.728 (t - 4) um for t = 4 to 7, all at
+y = 4.32 um, unmirrored, each 53.568 x 75.6 um (specification, section
+Outline). The central region lies between tiles 3 and 4. Every signal pin is
+on M5 at the die edge, and the west and east edges have none.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 40 50
+
+   * - Edge
+     - Pins
+     - Position
+   * - North
+     - ``desc_valid``, ``desc_ready``, ``desc_data[127:0]``, ``rst_n``
+     - Over the two FIFO register files of the central region. Each
+       descriptor bit stands over the half that stores it, with the handshake
+       and the reset between the halves.
+   * - North
+     - ``ring_clk``, ``ring_rst_n``, ``ring_in_frame``, ``ring_in_data[7:0]``,
+       ``ring_out_data[7:0]``, ``ring_out_frame``, ``scan_en``,
+       ``scan_in[4:0]``, ``scan_out[4:0]``
+     - East of the descriptor pins, over the sequencer and the coefficient
+       table, up to the east edge of the central region.
+   * - South
+     - ``clk``
+     - Middle of the edge, at x = 254.0 um (run record "Top, clock trunk and
+       trees").
+   * - South
+     - ``dac_data[223:0]``
+     - Bits 28t to 28t + 27 below tile t, each straight under the tile pin
+       that drives it.
+
+Tile t drives lanes 2t and 2t + 1. Lane k is ``dac_data`` bits 14k + 13 to
+14k in two's complement, lane 0 being the earliest sample. The samples of
+cycle c appear when the cycle counter reads c + 17 (specification, section
+Pipeline and fixed latency). The testbench's workload run in the sign-off
+measured 17 cycles (run record "Sign-off from a clean checkout").
+
+Port budgets
+------------
+
+A budget is the time the chip may take outside the block, set as the maximum
+input or output delay at the pin. It counts from the mean clock arrival at the
+block's registers of the port's clock, so the block's insertion delay is not
+part of it (section Clocks). Every minimum delay is 0. The constraints drive
+every input with a BUFx4 and load every output with 4 fF. The figures are
+those of the top's functional and shift constraints.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 36 12 16 16
+
+   * - Interface
+     - Ports
+     - Clock
+     - func
+     - shift
+   * - Descriptor link, in
+     - ``desc_valid``, ``desc_data``
+     - clk
+     - input 500 ps
+     - input 4.0 ns
+   * - Descriptor link, out
+     - ``desc_ready``
+     - clk
+     - output 500 ps
+     - output 4.0 ns
+   * - Sample reset
+     - ``rst_n``
+     - clk
+     - input 500 ps
+     - input 4.0 ns
+   * - DAC bus
+     - ``dac_data``
+     - clk
+     - output 400 ps
+     - output 4.0 ns
+   * - Ring, in
+     - ``ring_rst_n``, ``ring_in_data``, ``ring_in_frame``
+     - ring_clk
+     - input 4.0 ns
+     - input 4.0 ns
+   * - Ring, out
+     - ``ring_out_data``, ``ring_out_frame``
+     - ring_clk
+     - output 4.0 ns
+     - output 4.0 ns
+   * - Scan chains 0 to 3
+     - ``scan_in[3:0]``, ``scan_out[3:0]``
+     - clk
+     - 500 ps each way
+     - 4.0 ns each way
+   * - Scan chain 4
+     - ``scan_in[4]``, ``scan_out[4]``
+     - ring_clk
+     - 4.0 ns each way
+     - 4.0 ns each way
+   * - Scan enable
+     - ``scan_en``
+     - none
+     - constant 0
+     - constant 1
+
+In the functional mode ``clk`` has a period of 1.0 ns and ``ring_clk`` 10 ns.
+In shift both run at 10 ns (100 MHz). The uncertainty is 30 ps for setup and
+8 ps for hold on ``clk``, and 300 ps and 8 ps on ``ring_clk``. The SRAMs'
+delays take a 10 % derate on top of the 5 % OCV. ``scan_en`` is a constant in
+both sets of constraints, so no path from it is timed.
+
+Inside the block, the tile's constraints give its inputs 300 ps (30 ps
+minimum) and its outputs 500 ps in the functional mode, and every tile port
+4.0 ns in shift. They are derived in the specification, section Port budgets,
+and replace the earlier estimates in "EPS interface", section Ports of
+eps_tile.
+
+
+Clocks
+======
+
+``clk`` enters at the middle of the south edge. A one-dimensional H-tree in
+the south strip brings it to the eight tile clock pins and to a tap under the
+central region, and the tile's tree and the central tree take it on to the
+registers. ``ring_clk`` enters on the north edge with the ring pins and drives
+only the ring interface in the central region.
+
+The two clocks are asynchronous, and the chip needs no relation between them.
+Requests and acknowledges cross through two-flop synchronizers in a
+four-phase handshake, and the words they qualify are held until taken. The
+constraints bound the crossing wires to one sample period (1.0 ns without
+clock latency) in both directions and give them no hold relation.
+
+Because the port budgets count from the mean arrival at the block's
+registers, the chip's clock tree must balance the DAC's capture clock, and
+the descriptor sender's launch clock, against the block's insertion delay
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 17 17 28
+
+   * - Figure
+     - SS
+     - FF
+     - Source
+   * - ``clk`` insertion, pin to registers, whole hierarchy
+     - 276.0 to 298.6 ps
+     - 168.5 to 189.5 ps
+     - flat timing
+   * - ``clk`` skew, whole hierarchy
+     - 22.7 ps
+     - 21.1 ps
+     - flat timing
+   * - Port registers from the top's mean arrival
+     - 13.4 ps
+     - 9.1 ps
+     - flat timing
+   * - Trunk, ``clk`` pin to the tile clock pins
+     - 117.9 to 123.6 ps
+     - not reported
+     - run record "Top, clock trunk and trees"
+   * - ``ring_clk`` mean insertion, pin to registers
+     - 109.3 ps
+     - 66.4 ps
+     - the top's final reports
+   * - ``ring_clk`` skew
+     - 13.1 ps
+     - 15.5 ps
+     - the top's final reports
+
+The flat timing and the top's final reports are those of the release build
+(run record "Release 1.0").
+
+The specification's limits are 595 ps of insertion and 100 ps of skew across
+both levels.
+
+.. list-table:: Slack at the final layouts
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure
+     - ``eps_tile``
+     - ``eps_top``
+     - Flat hierarchy
+   * - Setup, SS
+     - +39.8 ps
+     - +89.2 ps
+     - +39.8 ps
+   * - Hold, FF
+     - +8.5 ps
+     - +4.9 ps
+     - +5.9 ps
+
+All figures of this table are from the run record "Sign-off from a clean
+checkout". The sign-off times the top with the tile's Liberty views, and the
+flat timing across the hierarchy is our own check on OpenSTA (document "Own
+checks").
+
+
+Resets
+======
+
+Both resets are synchronous and active low. ``rst_n`` resets the sample domain
+and ``ring_rst_n`` the ring domain, and no flip-flop has an asynchronous
+reset. ``rst_n`` must come from the chip's reset synchronizer that is shared
+by the four channel blocks and the descriptor sender, and must reach the pin
+within the link's 500 ps. Every channel's cycle counter then reads 0 in the
+same cycle, so a start cycle means the same time on every channel, and the
+sender is in reset exactly when the link is. ``ring_rst_n`` is synchronous to
+``ring_clk`` with the ring's 4.0 ns. Either reset may be applied alone at any
+time.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Reset alone
+     - Effect
+   * - ``rst_n``
+     - ``desc_ready`` is 0 from the cycle after ``rst_n`` is first sampled
+       low, and nothing is transferred at an edge where it is sampled low. The
+       FIFO, the queues, the cycle counter, the bank assignment, the levels,
+       the sticky errors and the counts are cleared. ``dac_data`` is zero from
+       the second edge after ``rst_n`` is sampled low until the first edge
+       after reset reaches the bus. After release the counter reads 0 in the
+       next cycle (cycle 0), and ``desc_ready`` is 1 in that cycle. The table
+       SRAMs keep their contents, and a ring access during the reset is
+       answered with status RESET.
+   * - ``ring_rst_n``
+     - The node's parser is cleared and its outputs are zero with
+       ``ring_out_frame`` low, so frames in flight through the node are lost.
+       Edges keep running. A write that the sample side has already copied
+       completes. After release the node forwards bytes again and parses from
+       the next frame start.
+
+Note that after a reset of one cycle ``dac_data`` still shows an old sample
+in cycle 0 (specification, section Clocks and resets).
+
+Around scan, both resets must be held low from before ``scan_en`` falls until
+both domains are cleared, which takes at least 8 rising edges of each clock
+after ``scan_en`` falls. The write guard of the shape tables relies on this
+(section Scan).
+
+
+Input rules
+===========
+
+A descriptor is transferred at a rising edge of ``clk`` where ``desc_valid``
+and ``desc_ready`` are both 1 and ``rst_n`` is sampled high, at most one per
+cycle. The sender holds ``desc_valid`` and ``desc_data`` until the transfer.
+Descriptors are handled in the order of transfer, and bits 14:0 of
+``desc_data`` are reserved, written as zero and ignored.
+
+``desc_ready`` is a register. It is 0 while the FIFO and its output queue
+hold as many descriptors as they can (at least 128), while 16 shape changes
+wait for the loader, and in reset. The shape-change queue fills only when the
+sender is more than 16 shape changes ahead, which at the spacing of 12 cycles
+means at least 192 cycles of lead.
+
+In the table, C is a descriptor's start cycle and a the cycle of its
+transfer. A shape change is the first descriptor after reset or one whose
+shape differs from that of the previous one, and same-shape edges may follow
+every cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 32 20
+
+   * - Rule
+     - Limit
+     - When broken
+     - Error bit
+   * - Order
+     - start cycles increase in transfer order
+     - the later descriptor is dropped
+     - LATE
+   * - Lead of a descriptor
+     - C >= a + 8 issues on time, if the descriptors ahead leave in time
+     - dropped for certain when C <= a, and in between the outcome depends
+       on the queue
+     - LATE when dropped
+   * - Lead of a shape change
+     - C >= a + 12
+     - issues on time, samples not specified until the loader catches up
+     - LEAD, at acceptance
+   * - Spacing of shape changes
+     - starts at least 12 cycles apart
+     - issues on time, samples not specified until the loader catches up
+     - SPACING, at issue
+   * - Step
+     - D <= 2^28
+     - plays with the step clamped to 2^28
+     - STEP, at acceptance
+   * - Horizon
+     - start less than 2^47 cycles ahead
+     - looks late and is dropped
+     - LATE
+
+The loader catches up by the second shape change after the fault that meets
+both rules, and the samples are never unknown. A dropped descriptor also
+increases the DROPPED count. The reasons for the 12-cycle rules are given in
+the specification, section Input rules.
+
+The error bits are sticky. Writing 1 to a bit over the ring clears it, and so
+does a sample reset. An error that occurs in the cycle of a clearing write
+stays set.
+
+.. list-table:: Status registers on the ring
+   :header-rows: 1
+   :widths: 14 14 16 56
+
+   * - Address
+     - Name
+     - Access
+     - Content
+   * - 0x0001
+     - STATUS
+     - read
+     - bits 7:0 descriptors held, bits 12:8 shape changes waiting
+   * - 0x0002
+     - ERRORS
+     - read, write 1 to clear
+     - bit 0 LATE, bit 1 SPACING, bit 2 LEAD, bit 3 STEP
+   * - 0x0003
+     - ISSUED
+     - read
+     - issued edges, 32 bits, wraps
+   * - 0x0004
+     - DROPPED
+     - read
+     - dropped descriptors, 32 bits, wraps
+
+The table SRAMs are unknown after power-up, so every shape that a descriptor
+will use must be written over the ring first ("EPS interface", section
+Register map).
+
+
+Power
+=====
+
+The block takes its supplies from bump pads over it and has no other supply
+connection. The grid was designed and signed off for pads of 16 um at a 50 um
+pitch, VDD and VSS alternating in a checkerboard centred on the die. The
+sign-off's IR-drop analysis feeds each pad's net at points every 4 um along the M9 straps of that
+net under the pad, two VDD straps or three VSS straps a pad, and the top's
+LEF has its supply pins at these points. The M8 and M9 mesh is 1.6 um wide at
+a 6.25 um pitch, and M6 and M7 straps join it to the tiles' M5 pins and to the
+central rows (specification, section IR drop and power). A chip that feeds
+the block at other points or from fewer pads must repeat the IR-drop
+analysis.
+
+.. list-table:: Pad centres in um (sign-off configuration of the top, as the grid stage wrote them for the runs of "Sign-off from a clean checkout")
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Row, y
+     - VDD pads, x
+     - VSS pads, x
+   * - 17.120
+     - 29.016, 129.016, 229.016, 329.016, 429.016
+     - 79.016, 179.016, 279.016, 379.016, 479.016
+   * - 67.120
+     - 79.016, 179.016, 279.016, 379.016, 479.016
+     - 29.016, 129.016, 229.016, 329.016, 429.016
+
+The specification's limit of 3 % static drop per rail is shared as 0.5 %
+inside a tile and 2.5 % at the top, because the drops of the two levels add.
+
+.. list-table:: Power and drop on the sustained workload at TT
+   :header-rows: 1
+   :widths: 34 32 12 22
+
+   * - Figure
+     - Value
+     - Limit
+     - Run record
+   * - Static drop in a tile, VDD and VSS
+     - 0.26 % (1.8 mV)
+     - 0.5 %
+     - "Sign-off from a clean checkout"
+   * - Static drop at the top, VDD
+     - 2.21 % (15.5 mV)
+     - 2.5 %
+     - "Sign-off from a clean checkout"
+   * - Static drop at the top, VSS
+     - 1.29 % (9.0 mV)
+     - 2.5 %
+     - "Sign-off from a clean checkout"
+   * - Power of a tile
+     - 4.57 mW
+     - none
+     - "Sign-off from a clean checkout"
+   * - Power of the block (estimate)
+     - 70.8 mW
+     - none
+     - "Sign-off from a clean checkout"
+
+The drops in millivolts and the split of the block's power come from the
+same runs as given in the specification, section IR drop and power. Of the
+70.8 mW, 36.6 mW are in the eight tiles, 30.4 mW in the SRAMs and 3.8 mW in
+the top's own cells. The workload is the testbench's run of about 3,000
+cycles of back-to-back edges with shape changes 12 cycles apart.
+
+The SRAMs have typical views only. Their power is taken from those views and
+the specification's figures, and the tiles count at their own sign-off's
+power, so the top's power and its drop are estimates.
+
+
+Scan
+====
+
+The block has five scan chains, stitched in the layout. Chains 0 to 3 hold
+the ``clk`` flip-flops. Chain k runs from ``scan_in[k]`` through chain k of
+tiles 0 to 7 and then through the top's own ``clk`` flip-flops to
+``scan_out[k]``. Chain 4 holds the ``ring_clk`` flip-flops of the top. The
+first stage of every synchronizer and the three flip-flops of the write guard
+are on no chain. Shift runs with ``scan_en`` high and both clocks at 100 MHz.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 12 30 50
+
+   * - Chain
+     - Clock
+     - Ports
+     - Length in flip-flops (floorplan check, commit 9a67084)
+   * - 0
+     - clk
+     - ``scan_in[0]``, ``scan_out[0]``
+     - 7,474 (8 x 882 in the tiles, 418 at the top)
+   * - 1
+     - clk
+     - ``scan_in[1]``, ``scan_out[1]``
+     - 7,474 (8 x 882 in the tiles, 418 at the top)
+   * - 2
+     - clk
+     - ``scan_in[2]``, ``scan_out[2]``
+     - 7,474 (8 x 882 in the tiles, 418 at the top)
+   * - 3
+     - clk
+     - ``scan_in[3]``, ``scan_out[3]``
+     - 7,482 (8 x 883 in the tiles, 418 at the top)
+   * - 4
+     - ring_clk
+     - ``scan_in[4]``, ``scan_out[4]``
+     - 488, all at the top
+
+The chains pass through QN outputs and inverters, so the data at a chain's
+output is inverted once for each of them. Our scan-shift check shifted a
+walking one and pseudo-random bits through all five chains of the final
+netlist and saw each come out after its stitched length (run record
+"Sign-off from a clean checkout"). In the shift mode the top met setup by
++0.821 ns and hold by +0.005 ns (run record "Top, first routed layout"), and
+the tile met setup by +5.844 ns (run record "Tile, first routed layout").
+
+During shift every scan flip-flop takes arbitrary values, including some that
+request a table write, so the first clocks after shift could overwrite the
+shape tables. The write guard, a counter of three non-scan flip-flops, blocks
+every write to the three table SRAMs while ``scan_en`` is high and for three
+``clk`` cycles after it falls. The FIFO's writes are blocked while
+``scan_en`` is high. When the guard ends, the held ``rst_n`` has cleared the
+top logic, which is why both resets must be held low from before ``scan_en``
+falls until both domains are cleared. The tables then survive a scan test,
+and the testbench run scan_guard checked this on the final netlist with its
+chains shifting (document "Design review", case C4). In functional operation
+``scan_en`` is tied low, and ``scan_in`` may be tied low when scan is not
+used.
+
+
+SRAMs
+=====
+
+The five SRAMs are the kit's placeholder macros, each behind a wrapper in the
+RTL. The platform has no layout of them, so they are black boxes in the GDS,
+in DRC and in LVS. Their Liberty views are typical only, and the constraints
+derate their delays by 10 % at every corner. Timing and power that involve
+them are estimates.
+
+.. list-table:: SRAM macros (specification, section Area)
+   :header-rows: 1
+   :widths: 38 20 22 20
+
+   * - Instance
+     - Macro
+     - Use
+     - Size (um)
+   * - ``u_desc_fifo.u_rf_low.u_rf``
+     - ``fakeregfile_128x64``
+     - FIFO, low half
+     - 8.36 x 33.6
+   * - ``u_desc_fifo.u_rf_high.u_rf``
+     - ``fakeregfile_128x64``
+     - FIFO, high half
+     - 8.36 x 33.6
+   * - ``u_shape_table.u_coef.u_ram``
+     - ``fakeram_256x64``
+     - coefficients
+     - 16.72 x 42.0
+   * - ``u_shape_table.u_breakpoint_low.u_ram``
+     - ``fakeram_32x46``
+     - breakpoints, low
+     - 6.08 x 11.2
+   * - ``u_shape_table.u_breakpoint_high.u_ram``
+     - ``fakeram_32x46``
+     - breakpoints, high
+     - 6.08 x 11.2
+
+The macros stand in R0 or MY, never turned, with a 1.08 um halo and 10.8 um
+below the north edge. Their signal pins are 24 nm squares on M4 at a 144 nm
+pitch along one vertical edge (the west edge in R0), facing the logic that
+uses them. M5 straps at 2.16 um pitch meet their M4 supply stripes. The
+macros in R0 stand half an M5 pitch (24 nm) east of the placement step, so
+that their pins fall between M5 tracks, which cleared the pin-access
+violations of the first route (run record "Top, first routed layout"). Each
+SRAM clock pin has a BUFx12f of its own, fed from the register tree (run
+record "Top, clock trunk and trees").
+
+A memory that replaces one of them must match the following.
+
+* The outline and the pin side, with signal pins and supply stripes on M4
+  along one vertical edge. Otherwise the top must be floorplanned and routed
+  again.
+* The ports and behaviour of the testbench's simulation models. Read data is
+  registered at the clock edge that takes the address, a write replaces the
+  word (the kit's own models of the 256x64 and 32x46 macros store the OR of
+  the old and new word), and the register file has one write and one read
+  port on the same clock.
+* Contents that survive both resets and scan. The array has no reset and no
+  test mode that writes it, because the write guard gates only the write
+  enables.
+* Timing within the derated typical views that the top closed with.
+  Otherwise the top must be timed again at SS and FF, and its hold repair on
+  the SRAM inputs revisited.
+* Power close to the specification's figures (3.5 mW for
+  ``fakeram_256x64``, 2.5 mW for each ``fakeregfile_128x64`` and 1.2 mW for
+  each ``fakeram_32x46``). Otherwise the IR-drop analysis must be repeated.
+
+
+Accumulator loop
+================
+
+The phase accumulator of each tile (``u_phase.phase_loop_q`` back to itself)
+is the block's critical path, a 35-bit add, an end-of-edge detect and a
+three-way select in one cycle. The table below gives its worst slack at SS in
+every tile instance, timed flat across the hierarchy. The run record
+"Sign-off from a clean checkout" read +76.7 ps in all eight tiles.
+
+.. include:: ../runs/loop_slack.rst
+
+
+What was not checked
+====================
+
+* DRC ran on the sign-off's sample of windows, 36 of the tile's 48 and 92 of
+  the top's 459. Other windows were not checked, and the kit has no antenna
+  rules (run record "Sign-off from a clean checkout").
+* ASAP7 has no LVS deck. The GDS's metal and vias were traced to the cells'
+  pins, and no device was extracted.
+* Capture in test mode was not checked. Only shift was simulated through the
+  chains.
+* The SRAMs have no layout, typical-only timing and the specification's
+  power, so the top's SRAM paths, power and drop are estimates.
+* The sign-off times the top with the tile's Liberty views. The flat timing
+  across the hierarchy is our own check.
+* Counter wrap at 2^48 cycles is not reachable in simulation. The reference
+  model's tests cover the modulo compare.
+
+
+Interpretations of the requirements
+===================================
+
+The project overview ("Schooner-EPS: edge pulse synthesizer", section
+Interpretations of the requirements) reads the requirements as follows, and
+the chip's sender and software must follow the same reading.
+
+* A sample belongs to the edge whose start time (cycle, offset and fraction)
+  it has reached. When an edge starts at a fraction, its first lane is s + 1,
+  and the previous edge keeps lane s.
+* One loader and two banks cannot follow a shape change on every cycle. A
+  shape change is therefore accepted at least 12 cycles before it starts, and
+  successive shape changes start at least 12 cycles apart. Same-shape edges
+  may follow every cycle. The sequencer flags a broken rule and still issues
+  the edge on time.
+* The block has about half the planned cell count with 8 segments, the
+  largest number the requirements accept. No logic was added to reach a size.
+* The specification sets no budget for the scan ports in the functional
+  mode, so they take the descriptor link's 500 ps (chain 4 keeps the ring's
+  4.0 ns on ``ring_clk``).
