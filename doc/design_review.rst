@@ -6,7 +6,7 @@ The plan was reviewed before design work by reviewers who had only the
 requirements and the plan, and who worked concrete cases through it. R1 to R9
 are the faults they showed. C1 to C4 came from a second reading of the plan
 against the requirements, in the same way, when the
-architecture changed later. L1 to L7 came from reading the signed-off
+architecture changed later. L1 to L8 came from reading the signed-off
 layouts, their reports and the documents. The fixes are part of the
 specification "Edge pulse synthesizer: the design" and of "EPS interface".
 The last column names the testbench runs and flow runs that cover each case.
@@ -193,3 +193,11 @@ The last column names the testbench runs and flow runs that cover each case.
      - low
      - The specification, section Floorplan, now gives the layout's places.
      - LEF read-back, pins by edge
+   * - L8
+     - The top's M5 supply straps end 23 nm past its north and south edges,
+       where they enclose the vias onto the rails on those edges, while the
+       LEF's size and obstructions stop at the edge.
+     - low
+     - No change, since the rows and the outline are frozen. The integration
+       notes ask the chip to keep its M5 shapes that far from those edges.
+     - hand-off GDS, integration notes

@@ -685,6 +685,10 @@ What was not checked
   power, so the top's SRAM paths, power and drop are estimates.
 * The sign-off times the top with the tile's Liberty views. The flat timing
   across the hierarchy is our own check.
+* The top's M5 supply straps end 23 nm past its north and south edges,
+  where they enclose the vias onto the rails that lie on those edges. The
+  LEF's size and obstructions stop at the die edge, so the chip must keep its
+  own M5 shapes at least the M5 spacing from those edges.
 * Counter wrap at 2^48 cycles is not reachable in simulation. The reference
   model's tests cover the modulo compare.
 

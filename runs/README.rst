@@ -136,6 +136,60 @@ area is the standard-cell area in um2.
      - 0
      - 1,783.5
      - signoff_pass_1
+   * - eps_tile ECO 1 (flow)
+     - 5_3_eco, no change
+     - +0.033
+     - 0
+     - +0.009
+     - n/a
+     - 0
+     - 2,365.5
+     - eco_1
+   * - eps_tile ECO 1, planted hold miss
+     - 5_3_eco on a copy, repaired
+     - +0.033
+     - 0
+     - +0.003
+     - n/a
+     - 0
+     - n/a
+     - eco_1
+   * - eps_top ECO 1 (flow)
+     - 5_3_eco, no change
+     - +0.083
+     - 0
+     - +0.005
+     - n/a
+     - 0
+     - 1,783.5
+     - eco_1
+   * - eps_tile release 1.0 (sign-off)
+     - whole run and --release, PASS
+     - +0.040
+     - 0
+     - +0.0085
+     - n/a
+     - 0
+     - 2,365.5
+     - release_1_0
+   * - eps_top release 1.0 (sign-off)
+     - whole run and --release, PASS
+     - +0.089
+     - 0
+     - +0.0049
+     - n/a
+     - 0
+     - 1,783.5
+     - release_1_0
+   * - hand-off read-back 1 (release build)
+     - hand-off views, both levels
+     - +0.089
+     - n/a
+     - +0.0048
+     - n/a
+     - n/a
+     - n/a
+     - handoff_readback_1
 
 Synthesis slack is the synthesis tool's own figure with ideal clocks and
 fan-out wires, before any repair. Placement figures use ideal clocks and

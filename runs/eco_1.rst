@@ -13,7 +13,8 @@ before-and-after table to ``reports/5_3_eco.txt`` and stops the flow on any
 miss or router violation left, so a bad ECO never reaches fill.
 
 All figures here come from ``make tile top`` and ``make eco-planted`` on the
-build of commit 9a67084.
+build of commit 9a67084. The release build (a fresh clone of commit
+``322dd8e``) gave the same tables at both levels and in both planted cases.
 
 Today's layouts
 ---------------

@@ -11,40 +11,56 @@ eight hardened sample-slice tiles, `eps_tile`, that compute two lanes each.
 
 ![Routed top level: eight tiles in a row with the central region between tiles 3 and 4](runs/eps_top_routed.png)
 
-**Status: signed off.** A clean checkout rebuilt with `make signoff` gives
-SIGNOFF PASS at both levels (`eps_tile` and `eps_top`), and the own checks
-pass; see [runs/signoff_pass_1.rst](runs/signoff_pass_1.rst). Nothing stands in
-the pending list. The RTL is frozen at commit `c935bf4`
+**Status: release 1.0, signed off at commit `322dd8e`** (tag `v1.0`). A fresh
+clone of that commit rebuilt with `make signoff` gave SIGNOFF PASS at both
+levels (`eps_tile` and `eps_top`) and every own check passed, and
+`signoff run --release` then passed at both levels with nothing open
+([runs/release_1_0.rst](runs/release_1_0.rst)). Nothing stands in the
+pending list. The RTL is frozen at commit `c935bf4`
 ([runs/rtl_freeze.rst](runs/rtl_freeze.rst)).
+
+Closed: function, timing at SS and FF in both modes, clock, power grid and
+IR drop, DRC and routing, the outline goals, scan, and the hand-off views
+with their read-back. Open, and accepted as they stand: the SRAMs are black
+boxes with typical-only views, so the top's SRAM timing and power are
+estimates; DRC ran on the sign-off's sample of windows; ASAP7 has no device
+LVS; capture in test mode is not checked; six mutants survive with written
+reasons; the top's M5 straps end 23 nm past its north and south edges. The
+integration notes ([doc/integration.rst](doc/integration.rst)) give the
+details.
 
 ## Targets and measured results
 
-Figures are at SS for setup and FF for hold, with 5% OCV and the
-specification's uncertainty, from the runs named in the last column (records
-in [runs/](runs/README.rst)). SRAM timing and power rest on typical-only
-views and are estimates.
+Every figure below comes from the build of commit `322dd8e` in a fresh clone
+(`make signoff`, then `make handoff handoff-readback`), recorded in
+[runs/release_1_0.rst](runs/release_1_0.rst). Setup is at SS and hold at FF,
+with 5% OCV and the specification's uncertainty. SRAM timing and power rest
+on typical-only views and are estimates.
 
-| Target | Specification | Measured | Run |
+| Target | Specification | Measured at `322dd8e` | Run |
 |---|---|---|---|
-| Sample clock at SS, tile | 1.0 GHz, slack >= 0 | setup +39.8 ps, hold +8.5 ps | tile sign-off, final layout |
-| Sample clock at SS, top | 1.0 GHz, slack >= 0 | setup +89.2 ps, hold +4.9 ps | top sign-off, final layout |
-| Flat timing across the hierarchy | slack >= 0 | setup +39.8 ps, hold +14.1 ps (SS) | `make flat-timing`, final layouts |
-| Accumulator loop slack, each tile | deliverable | +76.7 ps in all eight tiles | `make flat-timing`, SS |
-| Ring clock | 100 MHz | met (top sign-off, all modes) | top sign-off |
-| Scan shift | 100 MHz | met, both levels | sign-off, shift mode |
-| Clock insertion delay | at most 595 ps | 276 to 299 ps (SS) | `make flat-timing` |
-| Clock skew across the hierarchy | at most 100 ps | 22.7 ps (SS) | `make flat-timing` |
-| Port registers to their level's mean | within 50 ps | 13.4 ps (top), 4.9 ps (tiles) | `make flat-timing` |
+| Sample clock at SS, tile | 1.0 GHz, slack >= 0 | setup +39.8 ps, hold +8.5 ps | tile sign-off |
+| Sample clock at SS, top | 1.0 GHz, slack >= 0 | setup +89.2 ps, hold +4.9 ps | top sign-off |
+| Flat timing across the hierarchy | slack >= 0 | setup +39.8 ps (SS), hold +5.9 ps (FF) | `make flat-timing` |
+| Accumulator loop slack, each tile | deliverable | +76.7 ps in all eight tiles ([runs/loop_slack.rst](runs/loop_slack.rst)) | `make flat-timing-SS` |
+| Ring clock | 100 MHz | met in both modes | top sign-off |
+| Scan shift | 100 MHz | setup +5.84 ns tile, +0.82 ns top; hold as above | sign-off, shift mode |
+| Clock insertion delay | at most 595 ps | 276 to 299 ps (SS), 169 to 190 ps (FF) | `make flat-timing` |
+| Clock skew across the hierarchy | at most 100 ps | 22.7 ps (SS), 21.1 ps (FF) | `make flat-timing` |
+| Port registers to their level's mean | within 50 ps | 13.4 ps (top), 4.9 ps (tiles) | `make flat-timing`, tile sign-off |
 | SLVT share | at most 25% of cells | 9.5% of 118,265 cells | `make vt-share-final` |
-| Utilization at sizing | 58% tile, 52% central region | 60.1%, 54.2% placed; 63.3%, 56.8% routed | placement and final layouts |
-| Aspect ratio | about 6:1 | 6.03 (508.032 x 84.24 um) | top floorplan |
+| Utilization | 58% tile, 52% central region, at sizing | 60.1%, 54.5% placed; 63.3%, 56.8% final | floorplan check, final reports |
+| Outline | about 6:1, fixed at RTL freeze | 508.032 x 84.24 um (6.03:1); tile 53.568 x 75.6 um; both die-area goals met | sign-off goals |
 | Channels between tiles | plain, at most 10 um | 2.16 um, no cells | `make check-floorplan-top` |
 | Static IR drop, tile | 0.5% | 0.26% (1.8 mV) | tile sign-off |
-| Static IR drop, top | 2.5% per rail | 2.21% on VDD, 1.29% on VSS | top sign-off |
+| Static IR drop, top | 2.5% per rail | 2.21% (15.5 mV) | top sign-off |
+| Power on the workload | none set | 4.57 mW a tile, 70.8 mW the block (SRAMs estimated) | sign-off power |
 | Latency, issue to DAC bus | fixed, at most 21 cycles | 17 cycles on every edge | testbench workload run |
 | Throughput | 16 samples per cycle sustained | 16 | testbench workload run |
-| Cells | about 206,000 placed | 118,265 routed (8 x 13,197 + 12,689) | final layouts, see runs/size.rst |
-| DRC, router violations | none | 0 and 0 at both levels (DRC on the sign-off's sample of windows) | sign-off runs |
+| Cells | about 206,000 placed | 118,265 (8 x 13,197 + 12,689) | sign-off placement, see runs/size.rst |
+| DRC, router violations | none | 0 and 0 at both levels (DRC on the sign-off's sample of windows) | sign-off |
+| Post-route ECO | misses repaired | nothing missed, no change at either level | `5_3_eco` stage, runs/eco_1.rst |
+| Hand-off read-back | within 1 ps of sign-off | 16 of 16 slacks within 0.5 ps | `make handoff-readback` |
 
 ## Interpretations of the requirements
 
@@ -66,13 +82,13 @@ views and are estimates.
 
 | Folder | Contents |
 |---|---|
-| `doc/` | the specification (`spec.rst`), the interface (`interface.rst`), the design review table, the own checks |
+| `doc/` | the specification (`spec.rst`), the interface (`interface.rst`), the integration notes (`integration.rst`), the design review table, the own checks |
 | `rtl/` | SystemVerilog, one module per file; SRAMs, clock gates and synchronizers behind wrappers |
 | `model/` | the bit-exact reference model in Python, its tests and the vector generator |
 | `tb/` | the self-checking testbench, the four-state reset bench, and simulation models of the SRAMs and the clock gate |
 | `constraints/` | SDC for each level and mode |
-| `flow/` | the layout stages of each level as OpenROAD scripts, and the make includes |
-| `scripts/` | own checks: floorplan and scan targets, scan shift, flat timing, SLVT share, CI driver |
+| `flow/` | the layout stages of each level as OpenROAD scripts (the post-route ECO stage among them), the hand-off scripts, and the make includes |
+| `scripts/` | own checks: floorplan and scan targets, scan shift, flat timing, SLVT share; the hand-off manifest and read-back; CI driver |
 | `signoff/` | sign-off configurations, the locked limits and the pending list |
 | `tools/` | everything that names the tools, with their versions |
 | `runs/` | the runs table, run records, report excerpts and layout pictures |
@@ -91,7 +107,8 @@ of OpenROAD-flow-scripts under `$FLOW_HOME`.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: function checks (lock, design file, testbench, coverage, mutants), the tile through global placement with its chains, equivalence of that netlist with the RTL, both levels' early sign-off, and the floorplan and scan checks |
-| `make tile`, `make top` | each level from RTL to GDS and views, stage by stage; a stage reruns only when the content of its inputs changes |
+| `make tile`, `make top` | each level from RTL to GDS and views, stage by stage, with the post-route ECO stage between detailed routing and fill; a stage reruns only when the content of its inputs changes |
+| `make eco-planted` | the ECO stage on copies of the tile's routed stage: it must repair planted hold misses and stop on a setup miss it cannot close |
 | `make signoff` | both levels to GDS, the tile's and the top's whole sign-off, and the own checks |
 | `make own-checks` | four-state reset, scan shift through every chain, flat timing at SS and FF, with their seen-to-fail cases |
 | `make handoff` | the hand-off views of both levels from their final layouts; `make handoff-bad` shows their constraints check failing on planted faults |
