@@ -13,8 +13,9 @@ an 8-bit register ring that runs on a separate 100 MHz clock, ``ring_clk``.
 The function is described in the specification ("Edge pulse synthesizer: the
 design") and in "EPS interface".
 
-Both levels passed the whole sign-off when rebuilt from a clean checkout of
-commit ``2ccc1f7`` (run record "Sign-off from a clean checkout"), and the RTL
+Release 1.0 is commit ``322dd8e`` (tag ``v1.0``). Both levels passed the
+whole sign-off, and the release sign-off, when rebuilt from a clean checkout
+of that commit (run record "Release 1.0"), and the RTL
 is frozen at commit ``c935bf4`` (run record "RTL freeze"). Figures are at SS
 for setup and FF for hold with 5 % OCV unless a row says otherwise, and each
 names the run record it comes from.
@@ -158,7 +159,7 @@ Tile t drives lanes 2t and 2t + 1. Lane k is ``dac_data`` bits 14k + 13 to
 14k in two's complement, lane 0 being the earliest sample. The samples of
 cycle c appear when the cycle counter reads c + 17 (specification, section
 Pipeline and fixed latency). The testbench's workload run in the sign-off
-measured 17 cycles (run record "Sign-off from a clean checkout").
+measured 17 cycles (run record "Release 1.0").
 
 Port budgets
 ------------
@@ -314,8 +315,7 @@ both levels.
      - +4.9 ps
      - +5.9 ps
 
-All figures of this table are from the run record "Sign-off from a clean
-checkout". The sign-off times the top with the tile's Liberty views, and the
+All figures of this table are from the run record "Release 1.0". The sign-off times the top with the tile's Liberty views, and the
 flat timing across the hierarchy is our own check on OpenSTA (document "Own
 checks").
 
@@ -472,7 +472,7 @@ central rows (specification, section IR drop and power). A chip that feeds
 the block at other points or from fewer pads must repeat the IR-drop
 analysis.
 
-.. list-table:: Pad centres in um (sign-off configuration of the top, as the grid stage wrote them for the runs of "Sign-off from a clean checkout")
+.. list-table:: Pad centres in um (sign-off configuration of the top, as the grid stage wrote them for the runs of "Release 1.0")
    :header-rows: 1
    :widths: 16 42 42
 
@@ -500,23 +500,23 @@ inside a tile and 2.5 % at the top, because the drops of the two levels add.
    * - Static drop in a tile, VDD and VSS
      - 0.26 % (1.8 mV)
      - 0.5 %
-     - "Sign-off from a clean checkout"
+     - "Release 1.0"
    * - Static drop at the top, VDD
      - 2.21 % (15.5 mV)
      - 2.5 %
-     - "Sign-off from a clean checkout"
+     - "Release 1.0"
    * - Static drop at the top, VSS
      - 1.29 % (9.0 mV)
      - 2.5 %
-     - "Sign-off from a clean checkout"
+     - "Release 1.0"
    * - Power of a tile
      - 4.57 mW
      - none
-     - "Sign-off from a clean checkout"
+     - "Release 1.0"
    * - Power of the block (estimate)
      - 70.8 mW
      - none
-     - "Sign-off from a clean checkout"
+     - "Release 1.0"
 
 The drops in millivolts and the split of the block's power come from the
 same runs as given in the specification, section IR drop and power. Of the
@@ -546,7 +546,7 @@ are on no chain. Shift runs with ``scan_en`` high and both clocks at 100 MHz.
    * - Chain
      - Clock
      - Ports
-     - Length in flip-flops (floorplan check, commit 9a67084)
+     - Length in flip-flops (floorplan check, release build)
    * - 0
      - clk
      - ``scan_in[0]``, ``scan_out[0]``
@@ -572,9 +572,8 @@ The chains pass through QN outputs and inverters, so the data at a chain's
 output is inverted once for each of them. Our scan-shift check shifted a
 walking one and pseudo-random bits through all five chains of the final
 netlist and saw each come out after its stitched length (run record
-"Sign-off from a clean checkout"). In the shift mode the top met setup by
-+0.821 ns and hold by +0.005 ns (run record "Top, first routed layout"), and
-the tile met setup by +5.844 ns (run record "Tile, first routed layout").
+"Release 1.0"). In the shift mode the top met setup by +0.821 ns and hold by
++0.005 ns, and the tile met setup by +5.844 ns (same record).
 
 During shift every scan flip-flop takes arbitrary values, including some that
 request a table write, so the first clocks after shift could overwrite the
@@ -666,7 +665,7 @@ The phase accumulator of each tile (``u_phase.phase_loop_q`` back to itself)
 is the block's critical path, a 35-bit add, an end-of-edge detect and a
 three-way select in one cycle. The table below gives its worst slack at SS in
 every tile instance, timed flat across the hierarchy. The run record
-"Sign-off from a clean checkout" read +76.7 ps in all eight tiles.
+"Release 1.0" read +76.7 ps in all eight tiles.
 
 .. include:: ../runs/loop_slack.rst
 
@@ -676,7 +675,7 @@ What was not checked
 
 * DRC ran on the sign-off's sample of windows, 36 of the tile's 48 and 92 of
   the top's 459. Other windows were not checked, and the kit has no antenna
-  rules (run record "Sign-off from a clean checkout").
+  rules (run record "Release 1.0").
 * ASAP7 has no LVS deck. The GDS's metal and vias were traced to the cells'
   pins, and no device was extracted.
 * Capture in test mode was not checked. Only shift was simulated through the
