@@ -940,7 +940,9 @@ Measured results
 ================
 
 Figures are at SS for setup and FF for hold, with 5 % OCV and the
-specification's uncertainty. The run records under ``runs/`` give the reports.
+specification's uncertainty. They come from the release build of commit
+322dd8e (run record "Release 1.0"), except where the last column names an
+earlier run. The run records under ``runs/`` give the reports.
 
 .. list-table::
    :header-rows: 1
@@ -956,12 +958,12 @@ specification's uncertainty. The run records under ``runs/`` give the reports.
      - first synthesis, tile sign-off
    * - Cells, top
      - 14,000
-     - 7,838 synthesized, 12,689 routed
-     - first synthesis, top sign-off
+     - 7,838 at the first synthesis, 7,792 at release, 12,689 routed
+     - first synthesis, release sign-off
    * - Utilization, tile and central region
      - 58 % and 52 %
      - 60.1 % and 54.5 % placed, 63.3 % and 56.8 % final
-     - floorplan check and final reports, commit 9a67084
+     - floorplan check and final reports
    * - Die outline
      - 561 x 94 um
      - 508.032 x 84.24 um (6.03:1)
@@ -972,11 +974,11 @@ specification's uncertainty. The run records under ``runs/`` give the reports.
      - tile sign-off
    * - Setup and hold slack, top
      - >= 0
-     - +89 ps (SS), +4.9 ps (FF)
+     - +89.2 ps (SS), +4.9 ps (FF)
      - top sign-off
    * - Setup and hold slack, flat hierarchy
      - >= 0
-     - +39.8 ps (SS), +14.1 ps (SS hold)
+     - +39.8 ps (SS), +5.9 ps (FF)
      - ``make flat-timing``
    * - Clock insertion delay
      - 250 + 250 ps, at most 595 ps
