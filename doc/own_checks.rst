@@ -36,4 +36,18 @@ floorplan and scan targets (utilization, pin sides, macro orientation and halos,
 routing layers) are held by ``scripts/check_floorplan.py`` through ``make check-floorplan-tile`` and
 ``check-floorplan-top``, and ``check-floorplan-bad`` fails a planted tile.
 
+The flat-timing run at SS on extracted parasitics also writes the accumulator loop's worst path in
+each tile instance to ``runs/loop_slack.rst``, a deliverable that names the commit it was built from.
+It is not written from estimated parasitics, and a tile without a loop path fails the check.
+
+The post-route ECO stage stops the flow itself when a miss or a router violation is left.
+``make eco-planted`` shows it at work on copies of the tile's routed stage: it must repair the hold
+misses of raised hold uncertainty and must stop on a setup miss that sizing cannot close (run record
+"Post-route ECO stage 1").
+
+``make handoff`` checks each stand-alone SDC in a fresh session against the mode's own constraints,
+and ``make handoff-bad`` shows that check failing. ``make handoff-readback`` reads the hand-off views
+back as the chip's team would and compares them with the sign-off, and ``handoff-readback-bad`` fails
+a hand-off with planted faults (run record "Hand-off views read back"). Neither is part of CI.
+
 Capture in test mode, shift timing, clock crossings and the SRAMs' clock pins are not checked here.
