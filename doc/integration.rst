@@ -13,7 +13,7 @@ an 8-bit register ring that runs on a separate 100 MHz clock, ``ring_clk``.
 The function is described in the specification ("Edge pulse synthesizer: the
 design") and in "EPS interface".
 
-Release 1.0 is commit ``322dd8e`` (tag ``v1.0``). Both levels passed the
+Release 1.0 is commit ``322dd8e``. Both levels passed the
 whole sign-off, and the release sign-off, when rebuilt from a clean checkout
 of that commit (run record "Release 1.0"), and the RTL
 is frozen at commit ``c935bf4`` (run record "RTL freeze"). Figures are at SS

@@ -1,7 +1,7 @@
 Release 1.0
 ===========
 
-Release 1.0 is commit ``322dd8e``, tagged ``v1.0``. In a fresh clone of that
+Release 1.0 is commit ``322dd8e``. In a fresh clone of that
 commit we ran ``make signoff``: synthesis, both levels to GDS with the
 post-route ECO stage in the chain, the tile's and the top's whole sign-off,
 and every own check. It ended with exit 0 after 25 min on 4 layout threads.

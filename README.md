@@ -11,7 +11,7 @@ eight hardened sample-slice tiles, `eps_tile`, that compute two lanes each.
 
 ![Routed top level: eight tiles in a row with the central region between tiles 3 and 4](runs/eps_top_routed.png)
 
-**Status: release 1.0, signed off at commit `322dd8e`** (tag `v1.0`). A fresh
+**Status: release 1.0, signed off at commit `322dd8e`**. A fresh
 clone of that commit rebuilt with `make signoff` gave SIGNOFF PASS at both
 levels (`eps_tile` and `eps_top`) and every own check passed, and
 `signoff run --release` then passed at both levels with nothing open
