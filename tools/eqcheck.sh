@@ -17,11 +17,15 @@ removed=()
 for port in $EQ_REMOVE_PORTS; do
   removed+=(--remove-port "$port")
 done
+boxes=()
+for module in ${EQ_BLACKBOXES:-}; do
+  boxes+=(--blackbox "$module")
+done
 rtl=()
 for file in $EQ_RTL; do
   rtl+=("$(realpath "$file")")
 done
-"$GATESYN" ref --top "$EQ_TOP" "${libs[@]}" "${removed[@]}" \
+"$GATESYN" ref --top "$EQ_TOP" "${libs[@]}" "${boxes[@]}" "${removed[@]}" \
   --findings "$work/in/ref.findings" -o "$work/in/ref.v" "${rtl[@]}"
 
 # Netlist copy: each removed port becomes a plain wire
@@ -46,6 +50,13 @@ quoted() {
   echo "[${items[*]}]"
 }
 
+# Both designs read the black boxes' ports from the file that the
+# reference was written with.
+inputs="input_paths: ['in/ref.v', 'in/net.v']"
+if [ ${#boxes[@]} -gt 0 ]; then
+  inputs=$(printf "input_paths:\n  - ['in/ref.v', 'in/ref.v.boxes']\n  - ['in/net.v', 'in/ref.v.boxes']")
+fi
+
 liberty=()
 for lib in $EQ_LIBS; do
   liberty+=("$(realpath "$lib")")
@@ -55,15 +66,24 @@ for item in $EQ_CONSTANTS; do
   constants="${constants:+$constants, }${item%%=*}: ${item#*=}"
 done
 
-cat > "$work/job.yaml" <<JOB
-input_paths: ['in/ref.v', 'in/net.v']
+# The checker takes several clocks only with its control rule off. Pulses
+# on clocks and clears that the RTL lacks then go unseen, as do crossings.
+read -r -a clocks <<< "$EQ_CLOCKS"
+controls=""
+if [ ${#clocks[@]} -gt 1 ]; then
+  controls="control_rule: off"
+fi
+
+grep -v '^$' > "$work/job.yaml" <<JOB
+$inputs
 verilog_design1_top: '$EQ_TOP'
 verilog_design2_top: '$EQ_TOP'
 liberty_files: $(quoted "${liberty[@]}")
 mode: replace
 golden_x: free
 coarse_cells: true
-clock: $(quoted $EQ_CLOCKS)
+clock: $(quoted "${clocks[@]}")
+$controls
 constants: {$constants}
 $stages
 threads: ${EQ_THREADS:-4}
@@ -73,4 +93,42 @@ log_file: 'eqcheck.log'
 JOB
 
 cd "$work"
-"$EQCHECK" --config job.yaml
+status=0
+"$EQCHECK" --config job.yaml || status=$?
+
+# Result from the report. Only the checker's exit 0 passes, and a pass
+# that compared nothing is taken as a failure.
+if [ ! -f report.json ]; then
+  echo "no report from the checker in $work (exit $status)"
+  exit $(( status ? status : 1 ))
+fi
+summary=0
+python3 - "$status" <<'REPORT' || summary=$?
+import json
+import sys
+
+status = int(sys.argv[1])
+report = json.load(open("report.json"))
+comparison = report.get("comparison") or {}
+counted = report.get("counted") or {}
+compared = comparison.get("compare_points_compared", 0)
+wall = (report.get("resources") or {}).get("wall_s") or 0
+points = (f"{compared} compare points ({counted.get('outputs_compared', 0)} outputs, "
+          f"{counted.get('box_pins_compared', 0)} box pins), {wall:.0f} s")
+differences = comparison.get("differences") or []
+if status == 0 and compared > 0:
+    print(f"equivalent: {points}")
+elif status == 0:
+    print(f"no compare point was proved: {points}")
+    sys.exit(1)
+elif status == 1 and differences:
+    first = differences[0]
+    print(f"different: {first.get('golden')} in frame {first.get('frames')}, "
+          f"{comparison.get('differences_found')} found, {points}")
+else:
+    print(f"no answer: {report.get('verdict')} (exit {status}) {report.get('why', '')}")
+REPORT
+if [ $status -eq 0 ]; then
+  status=$summary
+fi
+exit $status
