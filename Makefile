@@ -287,11 +287,15 @@ $(TILE)/views/views.done: $(TILE)/views/views.hash
 # then equivalence of that netlist and the early sign-off on its DEF
 ci-tile: $(TILE)/3_2_place_scan.odb
 
+# The tile's settings for the equivalence checker, which the final netlist's
+# proof and its planted case share
+EQUIV_TILE_ENV = EQ_TOP=eps_tile EQ_RTL="$(RTL)" EQ_LIBS="$(LIB_FILES_SS)" EQ_CLOCKS=clk \
+  EQ_CONSTANTS="scan_en=0" EQ_REMOVE_PORTS=scan_out EQ_STAGES=$(TILE)/synth_stages \
+  EQ_THREADS=$(THREADS) EQ_BUDGET=$(EQUIV_BUDGET)
+
 equiv-tile: $(TILE)/3_2_place_scan.odb
 	@echo "equivalence of 3_2_place_scan.v with the RTL"
-	@EQ_DIR=$(TILE)/equivalence EQ_TOP=eps_tile EQ_RTL="$(RTL)" EQ_NETLIST=$(TILE)/3_2_place_scan.v \
-	  EQ_LIBS="$(LIB_FILES_SS)" EQ_CLOCKS=clk EQ_CONSTANTS="scan_en=0" EQ_REMOVE_PORTS=scan_out \
-	  EQ_STAGES=$(TILE)/synth_stages EQ_THREADS=$(THREADS) EQ_BUDGET=$(EQUIV_BUDGET) $(EQUIV)
+	@EQ_DIR=$(TILE)/equivalence EQ_NETLIST=$(TILE)/3_2_place_scan.v $(EQUIV_TILE_ENV) $(EQUIV)
 
 early-tile: $(TILE)/3_2_place_scan.odb
 	signoff run signoff/eps_tile.toml --early $(TILE)/3_2_place_scan.def
@@ -320,6 +324,28 @@ vt-share-bad:
 	  echo "SLVT check passed a block of 75% SLVT"; exit 1; fi
 	@echo "SLVT check failed the planted block, as it must"
 
+# Equivalence of each level's final netlist with the RTL
+# The final netlists have no rule of their own, so these targets never start
+# a layout stage. The top's proof takes the tile and the SRAMs as black boxes
+# compared at their pins, and lists both clocks.
+.PHONY: equiv-final equiv-final-tile equiv-final-top
+EQUIV_TOP_ENV = EQ_TOP=eps_top EQ_RTL="$(RTL)" EQ_LIBS="$(LIB_FILES_SS) $(SRAM_LIBS)" \
+  EQ_BLACKBOXES=eps_tile EQ_CLOCKS="clk ring_clk" EQ_CONSTANTS="scan_en=0" EQ_REMOVE_PORTS=scan_out \
+  EQ_STAGES=$(TOP)/synth_stages EQ_THREADS=$(THREADS) EQ_BUDGET=$(EQUIV_BUDGET)
+
+# Both levels run even when the first fails.
+equiv-final:
+	@status=0; for level in tile top; do \
+	  $(MAKE) --no-print-directory equiv-final-$$level || status=1; done; exit $$status
+
+equiv-final-tile: $(TILE)/final.v
+	@echo "equivalence of eps_tile's final.v with the RTL"
+	@EQ_DIR=$(TILE)/equivalence_final EQ_NETLIST=$< $(EQUIV_TILE_ENV) $(EQUIV)
+
+equiv-final-top: $(TOP)/final.v
+	@echo "equivalence of eps_top's final.v with the RTL"
+	@EQ_DIR=$(TOP)/equivalence_final EQ_NETLIST=$< $(EQUIV_TOP_ENV) $(EQUIV)
+
 # Own checks across the hierarchy: scan shift, flat timing, targets
 -include flow/checks.mk
 
@@ -336,6 +362,7 @@ signoff: tile top
 	signoff run signoff/eps_top.toml
 	$(MAKE) --no-print-directory own-checks vt-share-final vt-share-bad \
 	  check-floorplan-tile check-floorplan-top check-floorplan-bad
+	$(MAKE) --no-print-directory equiv-final equiv-final-bad
 
 # Hand-off views for chip integration
 -include flow/handoff.mk

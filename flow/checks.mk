@@ -192,3 +192,36 @@ eco-planted-bad: $(TILE)/5_2_route.odb
 	@grep -h '^Error: .*ECO: misses left after repair' $(ECO_PLANTED)/bad/logs/5_3_eco_check.log \
 	  || { tail -20 $(ECO_PLANTED)/bad/logs/5_3_eco*.log; exit 1; }
 	@echo "the ECO stage stopped on the miss that it cannot repair, as it must"
+
+# Equivalence on a planted netlist
+# A copy of the tile's final netlist has the gate before the D pin of one
+# sample register swapped for its dual (OAI21 for AOI21, OR2 for AND2 and so
+# on), at the first bit whose gate has one. The proof must end in a
+# difference, and a refused or undecided run fails the target too.
+.PHONY: equiv-final-bad
+EQUIV_BAD := $(TILE)/equivalence_bad
+EQUIV_BAD_REGISTER := g_lane[0].u_lane.u_interp.sample
+
+# Perl reads the swap as written here, since make leaves it unexpanded.
+define equiv_swap
+BEGIN { $register = shift; %dual = qw(AOI21 OAI21 OAI21 AOI21 AOI22 OAI22 OAI22 AOI22 AND2 OR2 OR2 AND2 XOR2 XNOR2 XNOR2 XOR2) }
+@bits = /^ \S+ \\(\Q$register\E\[\d+\]\S*) +\([^;]*?\.D\(([^)]+)\)/mg;
+while (my ($bit, $net) = splice @bits, 0, 2) {
+  next unless s/^ (AOI21|OAI21|AOI22|OAI22|AND2|OR2|XOR2|XNOR2)(x\w+) (\S+) (\([^;]*?\.Y\(\Q$net\E\)\);)/ $dual{$1}$2 $3 $4/m;
+  print STDERR "planted: $3 from $1$2 to $dual{$1}$2, before the D pin of $bit\n";
+  $planted = 1;
+  last;
+}
+$planted or die "no gate to swap before $register\n";
+endef
+
+equiv-final-bad: export EQUIV_SWAP := $(value equiv_swap)
+equiv-final-bad: $(TILE)/final.v
+	@rm -rf $(EQUIV_BAD) && mkdir -p $(EQUIV_BAD)
+	@perl -0777 -pe "$$EQUIV_SWAP" '$(EQUIV_BAD_REGISTER)' $< > $(EQUIV_BAD)/planted.v
+	@EQ_DIR=$(EQUIV_BAD)/proof EQ_NETLIST=$(EQUIV_BAD)/planted.v $(EQUIV_TILE_ENV) $(EQUIV) \
+	    > $(EQUIV_BAD)/check.log 2>&1; status=$$?; tail -1 $(EQUIV_BAD)/check.log; \
+	  if [ $$status -eq 0 ]; then echo "equivalence passed the planted netlist"; exit 1; fi; \
+	  if [ $$status -ne 1 ] || ! tail -1 $(EQUIV_BAD)/check.log | grep -q '^different:'; then \
+	    tail -20 $(EQUIV_BAD)/check.log; echo "equivalence gave no answer on the planted netlist"; exit 1; fi
+	@echo "equivalence failed the planted netlist, as it must"
