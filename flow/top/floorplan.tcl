@@ -112,9 +112,11 @@ for {set index 0} {$index < 4} {incr index} {
 }
 set die_width [snap_up [expr {[lindex $tile_x 7] + $tile_width + $end_margin}] $step_x]
 
+set margin_x $::env(CORE_MARGIN_X)
+set margin_y $::env(CORE_MARGIN_Y)
 initialize_floorplan -site $::env(PLACE_SITE) \
   -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list 0 0 $die_width $die_height]
+  -core_area [list $margin_x $margin_y [expr {$die_width - $margin_x}] [expr {$die_height - $margin_y}]]
 source $::env(MAKE_TRACKS)
 
 # Tiles, identical and unmirrored

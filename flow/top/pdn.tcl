@@ -36,16 +36,28 @@ for {set row 0} {$row < $rows} {incr row} {
 }
 
 # Core grid
+# Stripe offsets count from the core's corner, which lies inside the die.
+# Each is given here from the die's corner, so that the straps keep their
+# places on the tiles' pins and under the pads.
+set core [$block getCoreArea]
+set core_x [expr {[$core xMin] / double($dbu)}]
+set core_y [expr {[$core yMin] / double($dbu)}]
+proc core_offset {from_die origin pitch} {
+  set offset [expr {fmod($from_die - $origin, $pitch)}]
+  expr {$offset < 0 ? $offset + $pitch : $offset}
+}
+
 define_pdn_grid -name top -voltage_domains CORE -starts_with POWER
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid top -layer M6 -width 0.544 -spacing 0.32 -pitch 5.4 -offset 1.0
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.32 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing [expr {$mesh_pitch / 2 - 1.6}] -pitch $mesh_pitch -offset 1.0
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset [core_offset 0.3 $core_x 5.4]
+add_pdn_stripe -grid top -layer M6 -width 0.544 -spacing 0.32 -pitch 5.4 -offset [core_offset 1.0 $core_y 5.4]
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.32 -pitch 10.8 -offset [core_offset 2.0 $core_x 10.8]
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing [expr {$mesh_pitch / 2 - 1.6}] -pitch $mesh_pitch \
+  -offset [core_offset 1.0 $core_y $mesh_pitch]
 # Each pad's column has a VDD strap a quarter pitch west of its centre
 add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing [expr {$mesh_pitch / 2 - 1.6}] -pitch $mesh_pitch \
-  -offset [expr {fmod([lindex $bumps 0 1] - $mesh_pitch / 4 - 0.8, $mesh_pitch)}]
+  -offset [core_offset [expr {[lindex $bumps 0 1] - $mesh_pitch / 4 - 0.8}] $core_x $mesh_pitch]
 
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
@@ -71,12 +83,23 @@ add_pdn_connect -grid tile -layers {M5 M6}
 
 pdngen
 
-# Feed points for sign-off
-# Points every 4 um along each M9 strap of a pad's net that runs under the
-# pad, written as TOML lines, a pad at a time and a strap a line.
+# Supply pins and feed points for sign-off
+# Each M9 strap of a pad's net gets a pin as long as the pad, since the
+# grid no longer reaches the die's edges, and a feed point every 4 um. The
+# points are written as TOML lines, a pad at a time and a strap a line.
 set lines [dict create VDD {} VSS {}]
 set counts [dict create VDD 0 VSS 0]
 set m9 [[ord::get_db_tech] findLayer M9]
+foreach net_name {VDD VSS} {
+  set net [$block findNet $net_name]
+  set bterm [$block findBTerm $net_name]
+  if {$bterm eq "NULL"} {
+    set bterm [odb::dbBTerm_create $net $net_name]
+  }
+  $bterm setSigType [$net getSigType]
+  $bterm setIoType INOUT
+  $bterm setSpecial
+}
 foreach bump $bumps {
   lassign $bump net_name x y
   set half [expr {$bump_size / 2.0}]
@@ -90,6 +113,10 @@ foreach bump $bumps {
       if {abs($strap_x - $x) > $half} {
         continue
       }
+      set bpin [odb::dbBPin_create [$block findBTerm $net_name]]
+      odb::dbBox_create $bpin $m9 [$sbox xMin] [expr {max([$sbox yMin], round(($y - $half) * $dbu))}] \
+        [$sbox xMax] [expr {min([$sbox yMax], round(($y + $half) * $dbu))}]
+      $bpin setPlacementStatus FIRM
       set points {}
       for {set point [expr {$y - $half + 2.0}]} {$point < $y + $half} {set point [expr {$point + 4.0}]} {
         lappend points [format {["M9", %.3f, %.3f]} $strap_x $point]
