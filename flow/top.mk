@@ -128,20 +128,20 @@ $(TOP)/2_4_scan_swap.odb: $(TOP)/2_4_scan_swap.hash
 TOP_PLACE_ENV = $(TOP_ENV) PLACE_DENSITY=$(TOP_PLACE_DENSITY)
 
 $(TOP)/3_1_place_gp.hash: $(TOP)/2_4_scan_swap.odb FORCE
-	$(call inputs_hash,$< $(TOP_SDC) flow/top/place_global.tcl $(FLOW_COMMON),$(TOP_PLACE_ENV))
+	$(call inputs_hash,$< $(TILE_LIBS) $(TOP_SDC) flow/top/place_global.tcl $(FLOW_COMMON),$(TOP_PLACE_ENV))
 
 $(TOP)/3_1_place_gp.odb: $(TOP)/3_1_place_gp.hash
 	$(call layout_stage,flow/top/place_global.tcl,$(TOP_PLACE_ENV),3_1_place_gp)
 
 $(TOP)/3_2_place_scan.hash: $(TOP)/3_1_place_gp.odb FORCE
-	$(call inputs_hash,$< $(TOP_SDC) flow/top/scan_stitch.tcl $(FLOW_COMMON),$(TOP_PLACE_ENV))
+	$(call inputs_hash,$< $(TILE_LIBS) $(TOP_SDC) flow/top/scan_stitch.tcl $(FLOW_COMMON),$(TOP_PLACE_ENV))
 
 $(TOP)/3_2_place_scan.odb: $(TOP)/3_2_place_scan.hash
 	$(call layout_stage,flow/top/scan_stitch.tcl,$(TOP_PLACE_ENV),3_2_place_scan)
 
 # Repair and detailed placement, then the shift mode on the result
 $(TOP)/3_place.hash: $(TOP)/3_2_place_scan.odb FORCE
-	$(call inputs_hash,$< $(TOP_SDC) $(TOP_SHIFT_SDC) flow/top/place.tcl $(FLOW_COMMON),$(TOP_PLACE_ENV))
+	$(call inputs_hash,$< $(TILE_LIBS) $(TOP_SDC) $(TOP_SHIFT_SDC) flow/top/place.tcl $(FLOW_COMMON),$(TOP_PLACE_ENV))
 
 $(TOP)/3_place.odb: $(TOP)/3_place.hash
 	$(call layout_stage,flow/top/place.tcl,$(TOP_PLACE_ENV),3_place)
@@ -158,7 +158,7 @@ TOP_TRUNK_ENV = $(TOP_ENV) TRUNK_ROOT_BUFFER=$(TOP_TRUNK_ROOT_BUFFER) TRUNK_BUFF
   TRUNK_ROW=$(TOP_TRUNK_ROW)
 
 $(TOP)/4_1_trunk.hash: $(TOP)/3_place.odb FORCE
-	$(call inputs_hash,$< $(TOP_SDC) flow/top/trunk.tcl $(FLOW_COMMON),$(TOP_TRUNK_ENV))
+	$(call inputs_hash,$< $(TILE_LIBS) $(TOP_SDC) flow/top/trunk.tcl $(FLOW_COMMON),$(TOP_TRUNK_ENV))
 
 $(TOP)/4_1_trunk.odb: $(TOP)/4_1_trunk.hash
 	$(call layout_stage,flow/top/trunk.tcl,$(TOP_TRUNK_ENV),4_1_trunk)
@@ -186,7 +186,7 @@ TOP_CTS_ENV = $(TOP_ENV) CTS_BUFFERS="$(TOP_CTS_BUFFERS)" CTS_ROOT_BUFFER=$(TOP_
   SETUP_MARGIN=$(TOP_SETUP_MARGIN) HOLD_MARGIN=$(TOP_HOLD_MARGIN)
 
 $(TOP)/4_cts.hash: $(TOP)/4_1_trunk.odb FORCE
-	$(call inputs_hash,$< $(TOP_SDC) flow/top/cts.tcl flow/top/figures.tcl $(FLOW_COMMON),$(TOP_CTS_ENV))
+	$(call inputs_hash,$< $(TILE_LIBS) $(TOP_SDC) flow/top/cts.tcl flow/top/figures.tcl $(FLOW_COMMON),$(TOP_CTS_ENV))
 
 $(TOP)/4_cts.odb: $(TOP)/4_cts.hash
 	$(call layout_stage,flow/top/cts.tcl,$(TOP_CTS_ENV),4_cts)
@@ -205,13 +205,13 @@ TOP_ROUTE_ENV = $(TOP_ENV) CLOCK_WIRE_LAYER=$(TOP_CLOCK_WIRE_LAYER) ROUTING_ADJU
   SETUP_MARGIN=$(TOP_SETUP_MARGIN) HOLD_MARGIN=$(TOP_ROUTE_HOLD_MARGIN)
 
 $(TOP)/5_1_grt.hash: $(TOP)/4_cts.odb FORCE
-	$(call inputs_hash,$< $(TOP_SDC) flow/top/global_route.tcl flow/top/figures.tcl $(FLOW_COMMON),$(TOP_ROUTE_ENV))
+	$(call inputs_hash,$< $(TILE_LIBS) $(TOP_SDC) flow/top/global_route.tcl flow/top/figures.tcl $(FLOW_COMMON),$(TOP_ROUTE_ENV))
 
 $(TOP)/5_1_grt.odb: $(TOP)/5_1_grt.hash
 	$(call layout_stage,flow/top/global_route.tcl,$(TOP_ROUTE_ENV),5_1_grt)
 
 $(TOP)/5_2_route.hash: $(TOP)/5_1_grt.odb FORCE
-	$(call inputs_hash,$< $(TOP_SDC) flow/top/detail_route.tcl flow/top/figures.tcl $(FLOW_COMMON),$(TOP_ROUTE_ENV))
+	$(call inputs_hash,$< $(TILE_LIBS) $(TOP_SDC) flow/top/detail_route.tcl flow/top/figures.tcl $(FLOW_COMMON),$(TOP_ROUTE_ENV))
 
 $(TOP)/5_2_route.odb: $(TOP)/5_2_route.hash
 	$(call layout_stage,flow/top/detail_route.tcl,$(TOP_ROUTE_ENV),5_2_route)
@@ -221,7 +221,7 @@ TOP_ECO_HOLD_MARGIN := 3
 TOP_ECO_ENV = $(TOP_ROUTE_ENV) SHIFT_SDC_FILE=$(TOP_SHIFT_SDC) ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN)
 
 $(TOP)/5_3_eco.hash: $(TOP)/5_2_route.odb FORCE
-	$(call inputs_hash,$< $(TOP)/5_2_route.spef $(TOP_SDC) $(TOP_SHIFT_SDC) flow/top/eco.tcl flow/top/figures.tcl $(FLOW_ECO) $(FLOW_COMMON),$(TOP_ECO_ENV))
+	$(call inputs_hash,$< $(TOP)/5_2_route.spef $(TILE_LIBS) $(TOP_SDC) $(TOP_SHIFT_SDC) flow/top/eco.tcl flow/top/figures.tcl $(FLOW_ECO) $(FLOW_COMMON),$(TOP_ECO_ENV))
 
 $(TOP)/5_3_eco.odb: $(TOP)/5_3_eco.hash
 	$(call layout_stage,flow/top/eco.tcl,$(TOP_ECO_ENV),5_3_eco)
@@ -235,7 +235,7 @@ TOP_ROUTED_STAGE := 5_3_eco
 TOP_FINAL_ENV = $(TOP_ENV) FILL_CELLS="$(TOP_FILL_CELLS)" ROUTED_STAGE=$(TOP_ROUTED_STAGE)
 
 $(TOP)/final.hash: $(TOP)/$(TOP_ROUTED_STAGE).odb FORCE
-	$(call inputs_hash,$< $(TOP_SDC) flow/top/final.tcl flow/top/figures.tcl $(FLOW_COMMON),$(TOP_FINAL_ENV))
+	$(call inputs_hash,$< $(TILE_LIBS) $(TOP_SDC) flow/top/final.tcl flow/top/figures.tcl $(FLOW_COMMON),$(TOP_FINAL_ENV))
 
 $(TOP)/final.odb: $(TOP)/final.hash
 	$(call layout_stage,flow/top/final.tcl,$(TOP_FINAL_ENV),final)
