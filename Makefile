@@ -274,13 +274,27 @@ $(TILE)/final.gds: $(TILE)/final_gds.hash
 # session a corner
 views-tile: $(TILE)/views/views.done
 
-$(TILE)/views/views.hash: $(TILE)/final.odb FORCE
-	$(call inputs_hash,$< $(TILE)/final.spef $(TILE_SDC) flow/tile/views.tcl flow/tile/parasitics.tcl $(FLOW_COMMON),$(TILE_ENV))
+# The views rest on OpenROAD's extraction of the final DEF, which agrees
+# with the sign-off's timing of the layout.
+TILE_VIEW_SPEF := $(TILE)/views/final_openroad.spef
+TILE_VIEW_ENV = $(TILE_ENV) VIEW_STAGE=final VIEW_SPEF=$(TILE_VIEW_SPEF)
+
+$(TILE)/views/extraction.hash: $(TILE)/final.odb FORCE
+	@mkdir -p $(TILE)/views
+	$(call inputs_hash,$(TILE)/final.def flow/tile/extract.tcl,$(TILE_VIEW_ENV))
+
+$(TILE_VIEW_SPEF): $(TILE)/views/extraction.hash
+	@echo "final_openroad.spef: flow/tile/extract.tcl"
+	@$(TILE_VIEW_ENV) VIEW_DEF=$(TILE)/final.def openroad -exit -no_init -no_splash -threads $(THREADS) \
+	  flow/tile/extract.tcl > $(TILE)/logs/extract.log 2>&1 || { tail -30 $(TILE)/logs/extract.log; exit 1; }
+
+$(TILE)/views/views.hash: $(TILE)/final.odb $(TILE_VIEW_SPEF) FORCE
+	$(call inputs_hash,$< $(TILE_VIEW_SPEF) $(TILE_SDC) flow/tile/views.tcl $(FLOW_COMMON),$(TILE_VIEW_ENV))
 
 $(TILE)/views/views.done: $(TILE)/views/views.hash
-	$(call layout_stage,flow/tile/views.tcl,$(TILE_ENV) CORNERS=SS VIEW_STAGE=final,views_SS)
-	$(call layout_stage,flow/tile/views.tcl,$(TILE_ENV) CORNERS=FF VIEW_STAGE=final,views_FF)
-	$(call layout_stage,flow/tile/views.tcl,$(TILE_ENV) CORNERS=TT VIEW_STAGE=final,views_TT)
+	$(call layout_stage,flow/tile/views.tcl,$(TILE_VIEW_ENV) CORNERS=SS,views_SS)
+	$(call layout_stage,flow/tile/views.tcl,$(TILE_VIEW_ENV) CORNERS=FF,views_FF)
+	$(call layout_stage,flow/tile/views.tcl,$(TILE_VIEW_ENV) CORNERS=TT,views_TT)
 	@touch $@
 
 # Continuous integration: through global placement with chains stitched,

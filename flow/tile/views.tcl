@@ -2,7 +2,6 @@
 
 set flow [file dirname [file dirname [file normalize [info script]]]]
 source $flow/common/setup.tcl
-source $flow/tile/parasitics.tcl
 
 load_stage $::env(VIEW_STAGE)
 set corner [lindex $corners 0]
@@ -18,10 +17,10 @@ set channel [open $views/$design.sdc w]
 puts $channel $constraints
 close $channel
 set_layers
-read_stage_spef $::env(VIEW_STAGE)
+read_spef -corner $corner $::env(VIEW_SPEF)
 set ::clock_tree_built 1
 read_constraints $views/$design.sdc
-read_stage_spef $::env(VIEW_STAGE)
+read_spef -corner $corner $::env(VIEW_SPEF)
 
 write_timing_model -corner $corner -library_name ${design}_$corner -cell_name $design $views/${design}_$corner.lib
 
