@@ -57,20 +57,36 @@ define handoff_parasitics
 	  cp $(HANDOFF_SIGNOFF)/$(DESIGN)/parasitics/$$corner.spef $(@D)/$(DESIGN)_$$corner.spef; done
 endef
 
+# Timing model of one mode at one corner, a session of its own, on the
+# hand-off's extraction. Shift views are written with scan_en free.
+# $(call handoff_model,LEVEL_ENV,MODE,CORNER,LIB)
+CLOCK_GATE_CELLS := ICG*
+define handoff_model
+	$(call layout_stage,flow/common/handoff_lib.tcl,$(1) CORNERS=$(3) HANDOFF_SDC=$(@D)/$(DESIGN)_$(2).sdc \
+	  HANDOFF_RELEASE="$(if $(filter shift,$(2)),scan_en)" HANDOFF_CLOCK_GATES='$(CLOCK_GATE_CELLS)' \
+	  HANDOFF_SPEF=$(@D)/$(DESIGN)_$(3).spef HANDOFF_LIB=$(@D)/$(4),handoff_lib_$(2)_$(3))
+endef
+
 # Notes of the manifests
 HANDOFF_NOTES = --note "The three SPEF files are one extraction of the final layout, the sign-off's own with" \
   --note "the kit's single rule file, which the sign-off reads at SS, FF and TT." \
   --note "The SDC files stand alone. Their port budgets count from reference pins of the final layout." \
   --note "In scan shift OpenSTA passes no clock through a clock gate whose SE pin is held at 1, and" \
   --note "leaves the registers behind it untimed. set_logic_dc on those SE pins times them as the" \
-  --note "sign-off does."
-TILE_HANDOFF_NOTES = --note "The Liberty files are the views that the top was built and signed off with. They rest" \
-  --note "on the layout tool's extraction." $(HANDOFF_NOTES)
+  --note "sign-off does." \
+  --note "The shift Liberty files (shift_SS, shift_FF) time the level in scan shift. They hold setup" \
+  --note "and hold arcs of scan_in and scan_en and clock-to-output arcs of scan_out, written a session" \
+  --note "a corner on the sign-off's extraction from the shift SDC of this folder without its case" \
+  --note "analysis on scan_en and its driving cells. With scan_en free it is timed as a port, and the" \
+  --note "clock gates pass the clock. The other ports keep their functional arcs at the shift period."
+TILE_HANDOFF_NOTES = --note "The functional Liberty files (SS, TT, FF) are the views that the top was built and signed" \
+  --note "off with. They rest on OpenROAD's extraction of the final layout, which equals the SPEF files." \
+  $(HANDOFF_NOTES)
 TOP_HANDOFF_NOTES = --note "The Liberty files are written on the sign-off's extraction, which the SPEF files carry." \
   $(HANDOFF_NOTES)
 
-handoff_files = $(1).gds $(1).lef $(1)_SS.lib $(1)_TT.lib $(1)_FF.lib $(1).v $(1).pg.v \
-  $(1)_SS.spef $(1)_TT.spef $(1)_FF.spef $(1)_func.sdc $(1)_shift.sdc
+handoff_files = $(1).gds $(1).lef $(1)_SS.lib $(1)_TT.lib $(1)_FF.lib $(1)_shift_SS.lib $(1)_shift_FF.lib \
+  $(1).v $(1).pg.v $(1)_SS.spef $(1)_TT.spef $(1)_FF.spef $(1)_func.sdc $(1)_shift.sdc
 
 # Tile
 # GDS, LEF, Liberty and the logical netlist are the flow's own files.
@@ -80,7 +96,7 @@ $(HANDOFF)/eps_tile/%: DESIGN := eps_tile
 $(TILE)/handoff.hash: $(TILE)/final.gds $(TILE)/views/views.done $(HANDOFF_SIGNOFF)/eps_tile/report.json FORCE
 	$(call inputs_hash,$(TILE)/final.odb $(TILE)/final.spef $(TILE)/final.v $(TILE)/final.gds \
 	  $(wildcard $(TILE)/views/*.lef $(TILE)/views/*.lib) $(HANDOFF_SIGNOFF)/eps_tile/parasitics/SS.spef \
-	  $(TILE_SDC) $(TILE_SHIFT_SDC) $(HANDOFF_FLOW) scripts/manifest.py,$(TILE_ENV))
+	  $(TILE_SDC) $(TILE_SHIFT_SDC) $(HANDOFF_FLOW) flow/handoff.mk scripts/manifest.py,$(TILE_ENV))
 
 $(HANDOFF)/eps_tile/MANIFEST.txt: $(TILE)/handoff.hash
 	@rm -rf $(@D) && mkdir -p $(@D)
@@ -92,19 +108,16 @@ $(HANDOFF)/eps_tile/MANIFEST.txt: $(TILE)/handoff.hash
 	$(handoff_parasitics)
 	$(call handoff_mode,$(TILE_ENV),$(TILE_SDC),func)
 	$(call handoff_mode,$(TILE_ENV),$(TILE_SHIFT_SDC),shift)
+	$(call handoff_model,$(TILE_ENV),shift,SS,eps_tile_shift_SS.lib)
+	$(call handoff_model,$(TILE_ENV),shift,FF,eps_tile_shift_FF.lib)
 	@$(MANIFEST) --folder $(@D) --design eps_tile --source "final.def=$(TILE)/final.def" $(TILE_HANDOFF_NOTES) \
 	  $(call handoff_files,eps_tile)
 
 # Top
 # The LEF is written here, since it needs the bump pads of the grid stage.
-# The Liberty is written here too, one session a corner, on the sign-off's
-# extraction that the hand-off carries. The views of the flow rest on the
-# layout tool's extraction, whose clock latencies at the top differ from it
-# by about 5 ps.
-define handoff_model
-	$(call layout_stage,flow/top/handoff_lib.tcl,$(TOP_ENV) CORNERS=$(1) HANDOFF_SDC=$(@D)/eps_top_func.sdc \
-	  HANDOFF_SPEF=$(@D)/eps_top_$(1).spef HANDOFF_LIB=$(@D)/eps_top_$(1).lib,handoff_lib_$(1))
-endef
+# The functional Liberty is written here too, on the sign-off's extraction
+# that the hand-off carries. The views of the flow rest on the layout tool's
+# extraction, whose clock latencies at the top differ from it by about 5 ps.
 
 TOP_HANDOFF_ENV = $(TOP_ENV) BUMP_PITCH=$(TOP_BUMP_PITCH) BUMP_SIZE=$(TOP_BUMP_SIZE)
 $(HANDOFF)/eps_top/%: RESULTS := $(TOP)
@@ -113,7 +126,7 @@ $(HANDOFF)/eps_top/%: DESIGN := eps_top
 $(TOP)/handoff.hash: $(TOP)/final.gds $(TILE_VIEWS_BUILT) $(HANDOFF_SIGNOFF)/eps_top/report.json FORCE
 	$(call inputs_hash,$(TOP)/final.odb $(TOP)/final.spef $(TOP)/final.v $(TOP)/final.gds \
 	  $(TILE_LEF) $(TILE_LIBS) $(HANDOFF_SIGNOFF)/eps_top/parasitics/SS.spef $(TOP_SDC) $(TOP_SHIFT_SDC) \
-	  flow/top/handoff_lef.tcl flow/top/handoff_lib.tcl $(HANDOFF_FLOW) scripts/manifest.py,$(TOP_HANDOFF_ENV))
+	  flow/top/handoff_lef.tcl $(HANDOFF_FLOW) flow/handoff.mk scripts/manifest.py,$(TOP_HANDOFF_ENV))
 
 $(HANDOFF)/eps_top/MANIFEST.txt: $(TOP)/handoff.hash
 	@rm -rf $(@D) && mkdir -p $(@D)
@@ -124,15 +137,18 @@ $(HANDOFF)/eps_top/MANIFEST.txt: $(TOP)/handoff.hash
 	$(handoff_parasitics)
 	$(call handoff_mode,$(TOP_ENV),$(TOP_SDC),func)
 	$(call handoff_mode,$(TOP_ENV),$(TOP_SHIFT_SDC),shift)
-	$(call handoff_model,SS)
-	$(call handoff_model,FF)
-	$(call handoff_model,TT)
+	$(call handoff_model,$(TOP_ENV),func,SS,eps_top_SS.lib)
+	$(call handoff_model,$(TOP_ENV),func,FF,eps_top_FF.lib)
+	$(call handoff_model,$(TOP_ENV),func,TT,eps_top_TT.lib)
+	$(call handoff_model,$(TOP_ENV),shift,SS,eps_top_shift_SS.lib)
+	$(call handoff_model,$(TOP_ENV),shift,FF,eps_top_shift_FF.lib)
 	@$(MANIFEST) --folder $(@D) --design eps_top --source "final.def=$(TOP)/final.def" $(TOP_HANDOFF_NOTES) \
 	  $(call handoff_files,eps_top)
 
 # Planted faults of the constraints check: the mode's own constraints, which
 # load the sign-off command's procedures, and a hand-off SDC without its
-# propagated clocks must each fail it.
+# propagated clocks must each fail it. A shift SDC that stops the clock at
+# the clock gates must stop the shift view's writer.
 HANDOFF_BAD := $(BUILD)/handoff_bad
 
 handoff-bad: $(HANDOFF)/eps_tile/MANIFEST.txt
@@ -146,37 +162,65 @@ handoff-bad: $(HANDOFF)/eps_tile/MANIFEST.txt
 	  grep -q "$${case##*:}" $(HANDOFF_BAD)/$$(basename $$sdc .sdc).log \
 	    || { tail -5 $(HANDOFF_BAD)/$$(basename $$sdc .sdc).log; exit 1; }; \
 	  echo "the constraints check failed $$sdc, as it must"; done
+	@{ cat $(HANDOFF)/eps_tile/eps_tile_shift.sdc; \
+	  echo 'set_disable_timing -from CLK -to GCLK [get_cells -hierarchical -filter "ref_name =~ $(CLOCK_GATE_CELLS)"]'; \
+	  } > $(HANDOFF_BAD)/gates_stopped.sdc
+	@$(TILE_ENV) CORNERS=SS HANDOFF_SDC=$(HANDOFF_BAD)/gates_stopped.sdc HANDOFF_RELEASE=scan_en \
+	    HANDOFF_CLOCK_GATES='$(CLOCK_GATE_CELLS)' HANDOFF_SPEF=$(HANDOFF)/eps_tile/eps_tile_SS.spef \
+	    HANDOFF_LIB=$(HANDOFF_BAD)/gates_stopped.lib $(PNR) flow/common/handoff_lib.tcl > $(HANDOFF_BAD)/gates_stopped.log 2>&1 \
+	  && { echo "the shift view's writer passed $(HANDOFF_BAD)/gates_stopped.sdc"; exit 1; }; \
+	  grep -q "without a timed register" $(HANDOFF_BAD)/gates_stopped.log || { tail -5 $(HANDOFF_BAD)/gates_stopped.log; exit 1; }
+	@echo "the shift view's writer failed $(HANDOFF_BAD)/gates_stopped.sdc, as it must"
 
 # Read-back of the hand-off in fresh sessions, as the chip's team reads it:
-# the LEFs in OpenROAD, and each level's netlist with Liberty, SPEF and SDC in
-# OpenSTA against the sign-off's slack, with the top's own Liberty against its
-# flat paths. Not part of CI.
+# each GDS against its LEF in KLayout, the LEFs in OpenROAD, and each level's
+# netlist with Liberty, SPEF and SDC in OpenSTA against the sign-off's slack.
+# Each level's own Liberty is compared with its flat paths, and the top is
+# timed in scan shift on the tiles' shift views. Not part of CI.
 HANDOFF_READBACK := $(BUILD)/handoff_readback
-CLOCK_GATE_CELLS := ICG*
+GDS_PYTHON ?= $(PYTHON_EXE)
 READBACK = python3 scripts/handoff_readback.py --kit-lef $(TECH_LEF) $(SC_LEF) \
-  --libs-SS "$(LIB_FILES_SS)" --libs-FF "$(LIB_FILES_FF)" --macro-libs "$(SRAM_LIBS)" \
-  --power signoff/eps_top.toml --clock-gates '$(CLOCK_GATE_CELLS)' --threads $(THREADS)
+  --libs-SS "$(LIB_FILES_SS)" --libs-FF "$(LIB_FILES_FF)" --libs-TT "$(LIB_FILES_TT)" --macro-libs "$(SRAM_LIBS)" \
+  --power signoff/eps_top.toml --clock-gates '$(CLOCK_GATE_CELLS)' --threads $(THREADS) \
+  --gds-python "$(GDS_PYTHON)" --layer-names $(PLATFORM_DIR)/KLayout/asap7.lyp
 
 handoff-readback: $(HANDOFF)/eps_tile/MANIFEST.txt $(HANDOFF)/eps_top/MANIFEST.txt
 	@$(READBACK) --handoff $(HANDOFF) --signoff $(HANDOFF_SIGNOFF) --work $(HANDOFF_READBACK)
 
-# Planted faults of the read-back, in a copy of the hand-off: the top's LEF
-# without its M8 obstruction and with desc_ready on the south edge, its
-# functional SDC with the budgets counted from the clocks' sources, and its
+# Planted faults of the read-back, in a copy of the hand-off. In the top:
+# the LEF without its M8 obstruction and with desc_ready on the south edge,
+# the functional SDC with the budgets counted from the clocks' sources, the
 # SS Liberty from the flow's views, which rest on the layout tool's
-# extraction. Each must fail the checks that the case file names.
+# extraction, and the SS Liberty under the TT name. In the tile: an M5 box
+# 23 nm past the north edge of the GDS, the SS Liberty under the TT name, an
+# SS shift view written with ideal clocks, and an FF shift view written with
+# scan_en held at 1. Each must fail the checks that the case file names.
 HANDOFF_READBACK_BAD := $(BUILD)/handoff_readback_bad
+OVERHANG = $(GDS_PYTHON) scripts/handoff_readback_overhang.py
 
+handoff-readback-bad: private RESULTS := $(HANDOFF_READBACK_BAD)
 handoff-readback-bad: $(HANDOFF)/eps_tile/MANIFEST.txt $(HANDOFF)/eps_top/MANIFEST.txt $(TOP)/views/views.done
 	@rm -rf $(HANDOFF_READBACK_BAD) && mkdir -p $(HANDOFF_READBACK_BAD)/handoff
 	@cp -rs $(abspath $(HANDOFF))/eps_tile $(abspath $(HANDOFF))/eps_top $(HANDOFF_READBACK_BAD)/handoff/
-	@cd $(HANDOFF_READBACK_BAD)/handoff/eps_top && rm eps_top.lef eps_top_func.sdc eps_top_SS.lib \
+	@cd $(HANDOFF_READBACK_BAD)/handoff/eps_top && rm eps_top.lef eps_top_func.sdc eps_top_SS.lib eps_top_TT.lib \
 	  && awk '/^    LAYER M8 ;$$/ {skip = 1; next} skip && /^    LAYER/ {skip = 0} !skip' \
 	    $(abspath $(HANDOFF))/eps_top/eps_top.lef \
 	  | awk '/^  PIN desc_ready$$/ {pin = 1} pin && /^ +RECT / {$$0 = "        RECT  239.184 0 239.208 0.168 ;"; pin = 0} 1' \
 	    > eps_top.lef \
 	  && sed 's/ -reference_pin \[get_pins {[^}]*}\]//' $(abspath $(HANDOFF))/eps_top/eps_top_func.sdc > eps_top_func.sdc \
-	  && cp $(abspath $(TOP))/views/eps_top_SS.lib eps_top_SS.lib
+	  && cp $(abspath $(TOP))/views/eps_top_SS.lib eps_top_SS.lib \
+	  && cp $(abspath $(HANDOFF))/eps_top/eps_top_SS.lib eps_top_TT.lib
+	@cd $(HANDOFF_READBACK_BAD)/handoff/eps_tile && rm eps_tile.gds eps_tile_TT.lib eps_tile_shift_SS.lib eps_tile_shift_FF.lib \
+	  && cp $(abspath $(HANDOFF))/eps_tile/eps_tile_SS.lib eps_tile_TT.lib
+	@$(OVERHANG) --gds $(HANDOFF)/eps_tile/eps_tile.gds --lef $(HANDOFF)/eps_tile/eps_tile.lef --layer 50/0 --past 0.023 \
+	  --out $(HANDOFF_READBACK_BAD)/handoff/eps_tile/eps_tile.gds
+	@grep -v '^set_propagated_clock' $(HANDOFF)/eps_tile/eps_tile_shift.sdc > $(HANDOFF_READBACK_BAD)/eps_tile_shift_ideal.sdc
+	$(call layout_stage,flow/common/handoff_lib.tcl,$(TILE_ENV) CORNERS=SS HANDOFF_SDC=$(HANDOFF_READBACK_BAD)/eps_tile_shift_ideal.sdc \
+	  HANDOFF_RELEASE=scan_en HANDOFF_CLOCK_GATES='$(CLOCK_GATE_CELLS)' HANDOFF_SPEF=$(HANDOFF)/eps_tile/eps_tile_SS.spef \
+	  HANDOFF_LIB=$(HANDOFF_READBACK_BAD)/handoff/eps_tile/eps_tile_shift_SS.lib,handoff_lib_shift_ideal_SS)
+	$(call layout_stage,flow/common/handoff_lib.tcl,$(TILE_ENV) CORNERS=FF HANDOFF_SDC=$(HANDOFF)/eps_tile/eps_tile_shift.sdc \
+	  HANDOFF_SPEF=$(HANDOFF)/eps_tile/eps_tile_FF.spef \
+	  HANDOFF_LIB=$(HANDOFF_READBACK_BAD)/handoff/eps_tile/eps_tile_shift_FF.lib,handoff_lib_shift_held_FF)
 	@if $(READBACK) --handoff $(HANDOFF_READBACK_BAD)/handoff --signoff $(HANDOFF_SIGNOFF) \
 	    --work $(HANDOFF_READBACK_BAD)/work > $(HANDOFF_READBACK_BAD)/readback.log 2>&1; then \
 	  cat $(HANDOFF_READBACK_BAD)/readback.log; echo "the read-back passed a faulty hand-off"; exit 1; fi

@@ -28,7 +28,32 @@ if {[info exists ::env(READBACK_GATES)]} {
   puts $channel "setup [worst_slack -max]"
   puts $channel "hold [worst_slack -min]"
 }
+
+# Scan pins of the hardened blocks inside the level
+if {[info exists ::env(READBACK_BLOCK)]} {
+  set blocks [get_cells -hierarchical -filter "ref_name == $::env(READBACK_BLOCK)"]
+  set block_scan_in [get_pins -of_objects $blocks -filter "lib_pin_name =~ scan_in*"]
+  set block_scan_out [get_pins -of_objects $blocks -filter "lib_pin_name =~ scan_out*"]
+  puts $channel "blocks [llength $blocks]"
+  puts $channel "block_scan_in [llength $block_scan_in]"
+  puts $channel "block_scan_out [llength $block_scan_out]"
+}
 close $channel
+
+# Worst paths ending at the blocks' scan inputs and leaving their scan
+# outputs
+if {[info exists ::env(READBACK_BLOCK)]} {
+  foreach side {max min} {
+    foreach {name option pins} [list block_scan_in -to $block_scan_in block_scan_out -through $block_scan_out] {
+      set channel [open $::env(READBACK_OUT) a]
+      puts $channel "path $name $side any"
+      close $channel
+      if {[llength $pins]} {
+        report_checks $option $pins -path_delay $side -format json >> $::env(READBACK_OUT)
+      }
+    }
+  }
+}
 
 # Port paths, for the comparison with the level's own Liberty: the worst
 # path through each port for each transition there, in JSON, each after a
