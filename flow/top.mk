@@ -140,11 +140,15 @@ $(TOP)/3_2_place_scan.odb: $(TOP)/3_2_place_scan.hash
 	$(call layout_stage,flow/top/scan_stitch.tcl,$(TOP_PLACE_ENV),3_2_place_scan)
 
 # Repair and detailed placement, then the shift mode on the result
+TOP_PORT_BUFFER := BUFx4_ASAP7_75t_L
+TOP_PORT_BUFFER_REACH := 20
+TOP_REPAIR_ENV = $(TOP_PLACE_ENV) PORT_BUFFER=$(TOP_PORT_BUFFER) PORT_BUFFER_REACH=$(TOP_PORT_BUFFER_REACH)
+
 $(TOP)/3_place.hash: $(TOP)/3_2_place_scan.odb FORCE
-	$(call inputs_hash,$< $(TILE_LIBS) $(TOP_SDC) $(TOP_SHIFT_SDC) flow/top/place.tcl $(FLOW_COMMON),$(TOP_PLACE_ENV))
+	$(call inputs_hash,$< $(TILE_LIBS) $(TOP_SDC) $(TOP_SHIFT_SDC) flow/top/place.tcl $(FLOW_COMMON),$(TOP_REPAIR_ENV))
 
 $(TOP)/3_place.odb: $(TOP)/3_place.hash
-	$(call layout_stage,flow/top/place.tcl,$(TOP_PLACE_ENV),3_place)
+	$(call layout_stage,flow/top/place.tcl,$(TOP_REPAIR_ENV),3_place)
 	$(call layout_stage,flow/common/report_mode.tcl,$(TOP_ENV) SDC_FILE=$(TOP_SHIFT_SDC) REPORT_STAGE=3_place,3_place_shift)
 
 # Clock trunk

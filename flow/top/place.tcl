@@ -24,6 +24,43 @@ set_case_analysis 0 [get_ports scan_en]
 estimate_parasitics -placement
 repair_timing -setup
 
+# Buffers at the input pins
+# Repair can leave the first cell of an input tens of um from its pin, as it
+# did for the scan inputs, and the top's timing view then lumps that wire
+# into the pin's load (4 ps of setup off the flat timing). Each data input
+# whose nearest load lies farther than PORT_BUFFER_REACH gets a buffer at
+# its pin, just inside the core.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set reach [expr {$::env(PORT_BUFFER_REACH) * $dbu}]
+set clock_ports {}
+foreach clock [all_clocks] {
+  lappend clock_ports {*}[get_full_name [get_property $clock sources]]
+}
+set buffered {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || [$net getSigType] ne "SIGNAL" || [$bterm getName] in $clock_ports} {
+    continue
+  }
+  lassign [[$bterm getBBox] ll] pin_x pin_y
+  set nearest inf
+  foreach iterm [$net getITerms] {
+    lassign [[$iterm getInst] getLocation] x y
+    set nearest [expr {min($nearest, abs($x - $pin_x) + abs($y - $pin_y))}]
+  }
+  if {$nearest <= $reach || $nearest == inf} {
+    continue
+  }
+  set x [expr {min(max($pin_x, [$core xMin]), [$core xMax] - 2 * $dbu) / double($dbu)}]
+  set y [expr {min(max($pin_y, [$core yMin]), [$core yMax] - 0.3 * $dbu) / double($dbu)}]
+  insert_buffer -net [$net getName] -buffer_cell $::env(PORT_BUFFER) -location [list $x $y] \
+    -buffer_name port_buffer -net_name port_net
+  lappend buffered [format "%s (%.1f um)" [$bterm getName] [expr {$nearest / double($dbu)}]]
+}
+puts "place: [llength $buffered] inputs buffered at their pins: [join $buffered {, }]"
+
 detailed_placement
 improve_placement
 global_connect
