@@ -139,6 +139,8 @@ module eps_tb;
     bit dropped;
     bit issued;
     bit broken;
+    bit timed;
+    longint valid_from;
   } edge_t;
 
   edge_t edges[$];
@@ -224,6 +226,7 @@ module eps_tb;
     int level;
     longint not_before;
     bit exact;
+    bit timed;
   } send_t;
 
   send_t send_queue[$];
@@ -422,6 +425,8 @@ module eps_tb;
     e.dropped = 1'b0;
     e.issued = 1'b0;
     e.broken = 1'b0;
+    e.timed = item.timed;
+    e.valid_from = -1;
     e.old_level = 0;
     e.change = (last_shape < 0) || (item.shape != last_shape);
     if (e.change) begin
@@ -437,7 +442,15 @@ module eps_tb;
     end
     if (e.change && lead < CHANGE_LEAD_MIN) begin
       error_bits[ERR_LEAD] = 1'b1;
-      e.broken = 1'b1;
+      e.broken = !item.timed;
+    end
+    // A timed change finds the loader idle and its predecessor issued, so its load starts two
+    // cycles after acceptance and the last word is first read by the lanes of cycle a + 9
+    if (item.timed) begin
+      if (!e.change) begin
+        fail($sformatf("testbench timed the load of start %0d, which is no shape change", item.start));
+      end
+      e.valid_from = cycle + 9;
     end
     // Dropped for certain: start passed at acceptance, or not after an edge ahead of it
     if (lead <= 0 || item.start <= last_start) begin
@@ -494,6 +507,8 @@ module eps_tb;
       // After a broken rule, samples are unspecified until the second good shape change
       if (edges[index].broken) begin
         catch_up = 2;
+      end else if (edges[index].timed) begin
+        catch_up = 0;
       end else if (catch_up > 0 && edges[index].change) begin
         catch_up--;
       end
@@ -527,6 +542,9 @@ module eps_tb;
         end
         main_value = lane_value(phase, edges[owner].old_level, edges[owner].level,
                                 load_coef[edges[owner].load], load_bp[edges[owner].load]);
+        if (cycle < edges[owner].valid_from && phase < PHASE_END) begin
+          main_value = edges[owner].old_level;
+        end
         expect_value[slot][k] = main_value;
         if (edges[owner].mode == MODE_LEVEL_ONLY) begin
           expect_check[slot][k] = (phase >= PHASE_END) ? CHECK_EXACT : CHECK_NONE;
@@ -1182,7 +1200,7 @@ module eps_tb;
     endtask
 
     function automatic void queue_edge(longint start, int offset, int fraction, longint step, int shape,
-                                       int level, longint not_before, bit exact = 1'b0);
+                                       int level, longint not_before, bit exact = 1'b0, bit timed = 1'b0);
       send_t item;
       item.start = start;
       item.offset = offset;
@@ -1192,6 +1210,7 @@ module eps_tb;
       item.level = level;
       item.not_before = not_before;
       item.exact = exact;
+      item.timed = timed;
       send_queue.push_back(item);
     endfunction
 

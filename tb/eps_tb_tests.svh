@@ -339,10 +339,42 @@
     for (int trial = 0; trial < 12; trial++) begin
       reset_write_trial(trial);
     end
+
+    // Reads overlapping the start of a sample reset, from before the request to after the answer
+    for (int delay = 0; delay <= 48; delay += 4) begin
+      reset_read_trial(delay);
+    end
     first = now() + 30;
     queue_stream(first, 200, shapes);
     wait_settled();
     expect_registers();
+  endtask
+
+  // A read is answered OK with its value or RESET with zeros, never BUSY
+  task automatic reset_read_trial(int delay);
+    int id;
+    id = ring_frame(0, 1'b0, REG_ID, '0);
+    while (frames[id].start_edge < 0 || ring_edges < frames[id].start_edge + 2) begin
+      @(negedge ring_clk);
+    end
+    repeat (delay) @(negedge clk);
+    sample_reset(100);
+    ring_wait(id);
+    if (trace) begin
+      $display("reset read trial %0d: status %h", delay, frames[id].status);
+    end
+    if (frames[id].status === RING_OK) begin
+      if (frames[id].data !== ID_VALUE) begin
+        fail($sformatf("read answered OK across a sample reset (delay %0d) gives %h", delay, frames[id].data));
+      end
+    end else if (frames[id].status === RING_RESET) begin
+      if (frames[id].data !== '0) begin
+        fail($sformatf("read answered RESET across a sample reset (delay %0d) gives %h", delay, frames[id].data));
+      end
+    end else begin
+      fail($sformatf("read across a sample reset (delay %0d): status %h", delay, frames[id].status));
+    end
+    wait_cycles(40);
   endtask
 
   // Write done completely or not at all: OK means done, RESET means not done
@@ -533,6 +565,25 @@
     expect_registers();
     clear_errors();
 
+    // Shape changes accepted 8 cycles ahead, one into each bank: the start cycle reads the bank
+    // before its last word and holds the old level, and the next cycle plays the new shape. The
+    // second has a change queued behind it, whose load must wait for that last word.
+    for (int i = 0; i < 2; i++) begin
+      int level;
+      int shape;
+      level = (edges[current_edge].level > 0) ? -7000 : 7000;
+      shape = (last_shape == 1) ? 2 : 1;
+      start = now() + 20;
+      queue_edge(start, 0, 0, longint'(1) << 26, shape, level, start - LEAD_MIN, 1'b1, 1'b1);
+      if (i == 1) begin
+        queue_edge(start + SPACING_MIN, 5, 100, longint'(1) << 26, 3, -level, start - LEAD_MIN + 1, 1'b1);
+      end
+      wait_settled(60);
+    end
+    ring_expect(REG_ERRORS, 64'h1 << ERR_LEAD);
+    expect_registers();
+    clear_errors();
+
     // Shape changes 11 cycles apart: flagged, on time; 12 apart: clean
     start = now() + 30;
     queue_edge(start, 2, 0, longint'(1) << 24, 1, 5000, start - 20, 1'b1);
@@ -600,6 +651,15 @@
     ring_read(REG_STATUS, data, status);
     if (status !== RING_OK || data[7:0] !== 8'(capacity) || data[12:8] > 1) begin
       fail($sformatf("STATUS with a full FIFO: %h (status %h), %0d held", data, status, capacity));
+    end
+    wait_settled();
+    expect_registers();
+
+    // A full FIFO while edges leave every other cycle, so reads and transfers alternate
+    start = now() + 1000;
+    for (int i = 0; i < 200; i++) begin
+      queue_edge(start + 2 * i, int'(pick(0, 15)), random_fraction(), step_for(int'(pick(16, 64))), 3,
+                 random_level(), now() + 1, 1'b0);
     end
     wait_settled();
     expect_registers();
@@ -758,7 +818,10 @@
     int id;
     int first;
     int second;
+    int owner;
+    longint stall;
     logic [63:0] value;
+    logic [63:0] held_word;
     reset_both();
     value = {$urandom, $urandom};
     ring_write(coef_address(6, 2), value);
@@ -802,6 +865,32 @@
       end
       ring_wait_forwarded(second);
     end
+
+    // Late result of a read held up by the loader
+    // Sixteen dropped shape changes hold the tables for 128 cycles. The slot order goes round
+    // before the 4-byte read finishes, and the 5-byte read that now owns its slot is given up, so
+    // it must leave zero and not the held word.
+    write_random_shape(1, -1);
+    write_random_shape(2, 0);
+    held_word = {8'hc3, 24'($urandom), 32'($urandom)};
+    ring_write(coef_address(7, 0), held_word);
+    wait_tables();
+    stall = now() + 40;
+    for (int i = 0; i < 16; i++) begin
+      queue_edge(stall + i - 3, 0, 0, longint'(1) << 28, (i % 2) ? 2 : 1, 0, stall + i);
+    end
+    wait_until(stall - 15);
+    @(negedge ring_clk);
+    void'(ring_frame(0, 1'b0, coef_address(7, 0), '0, 1, 0, 4));
+    void'(ring_frame(0, 1'b0, REG_ID, '0, 1, 0, 1));
+    owner = ring_frame(0, 1'b0, coef_address(6, 2), '0, 1, 0, 5);
+    id = ring_frame(0, 1'b0, REG_ID, '0, 1, 0, 1);
+    ring_wait_forwarded(id);
+    if (!frames[owner].taken || frames[owner].data[63:56] !== 8'h00) begin
+      fail($sformatf("read given up behind a held read leaves %h", frames[owner].data[63:56]));
+    end
+    wait_settled();
+    expect_registers();
 
     ring_expect(REG_ID, ID_VALUE);
     ring_expect(coef_address(6, 2), value);
