@@ -225,3 +225,24 @@ equiv-final-bad: $(TILE)/final.v
 	  if [ $$status -ne 1 ] || ! tail -1 $(EQUIV_BAD)/check.log | grep -q '^different:'; then \
 	    tail -20 $(EQUIV_BAD)/check.log; echo "equivalence gave no answer on the planted netlist"; exit 1; fi
 	@echo "equivalence failed the planted netlist, as it must"
+
+# Known misses
+# Testbench runs that fail on the frozen RTL and stay out of the sign-off's
+# run list until the RTL is changed. Each is listed in the design review.
+# The target fails while any of them fails.
+.PHONY: known-misses
+KNOWN_MISSES := ring_timeout
+MISSES := $(BUILD)/known_misses
+MISSES_FILES := tb/models/*.v $(RTL) tb/eps_tb_model.sv tb/eps_tb.sv
+
+known-misses:
+	@mkdir -p $(MISSES)
+	@verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+	  -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique --top-module eps_tb \
+	  --Mdir $(MISSES)/obj -o bench -Itb -Irtl $(MISSES_FILES) > $(MISSES)/build.log 2>&1 \
+	  || { tail -20 $(MISSES)/build.log; exit 1; }
+	@status=0; for test in $(KNOWN_MISSES); do \
+	  $(MISSES)/obj/bench +verilator+seed+1 +test=$$test +period_ns=1 > $(MISSES)/$$test.log 2>&1; \
+	  if tail -1 $(MISSES)/$$test.log | grep -qx 'BENCH PASS'; then echo "known miss $$test: passes"; \
+	  else status=1; echo "known miss $$test: fails"; grep "^$$test: " $(MISSES)/$$test.log; fi; done; \
+	  exit $$status

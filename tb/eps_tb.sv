@@ -1398,6 +1398,7 @@ module eps_tb;
       "errors": bench.test_errors();
       "ring_access": bench.test_ring_access();
       "ring_frames": bench.test_ring_frames();
+      "ring_timeout": bench.test_ring_timeout();
       "table_rewrite": bench.test_table_rewrite();
       "scan_guard": bench.test_scan_guard();
       "vectors": bench.test_vectors();

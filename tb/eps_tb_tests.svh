@@ -896,6 +896,53 @@
     ring_expect(coef_address(6, 2), value);
   endtask
 
+  // Ring access behind a table hold longer than the node's time-out
+  // Forty dropped shape changes hold the tables for about 320 cycles, longer
+  // than the node waits for the sample side (15 ring cycles), so the read
+  // behind them is answered BUSY. The write queued behind that read must
+  // take effect when it is answered OK, and a read answered OK must carry
+  // the word that is stored. The specification's input rules are broken
+  // here, which leaves samples unspecified but not register accesses.
+  task automatic test_ring_timeout();
+    int held;
+    int written;
+    longint stall;
+    logic [63:0] held_word;
+    logic [63:0] new_word;
+    logic [63:0] back;
+    logic [7:0] status;
+    reset_both();
+    write_random_shape(1, -1);
+    write_random_shape(2, 0);
+    held_word = {8'hc3, 24'($urandom), 32'($urandom)};
+    new_word = {8'h5a, 24'($urandom), 32'($urandom)};
+    ring_write(coef_address(7, 0), held_word);
+    wait_tables();
+    stall = now() + 40;
+    for (int i = 0; i < 40; i++) begin
+      queue_edge(stall + i - 3, 0, 0, longint'(1) << 28, (i % 2) ? 2 : 1, 0, stall + i);
+    end
+    wait_until(stall - 15);
+    @(negedge ring_clk);
+    held = ring_frame(0, 1'b0, coef_address(7, 0), '0, 1);
+    written = ring_frame(0, 1'b1, coef_address(7, 1), new_word, 1);
+    ring_wait(held);
+    ring_wait(written);
+    wait_settled();
+    wait_cycles(600);
+    ring_read(coef_address(7, 1), back, status);
+    $display("ring_timeout: held read status %h data %h, write status %h, word read back %h with status %h",
+             frames[held].status, frames[held].data, frames[written].status, back, status);
+    if (frames[held].status === RING_OK && frames[held].data !== held_word) begin
+      $display("ring_timeout: FAIL held read answered OK with %h, not the stored %h", frames[held].data, held_word);
+      fail("held read answered OK with a word that is not stored");
+    end
+    if (frames[written].status === RING_OK && (status !== RING_OK || back !== new_word)) begin
+      $display("ring_timeout: FAIL write answered OK, but the word reads back as %h with status %h", back, status);
+      fail("write answered OK but not done");
+    end
+  endtask
+
   // ------------------------------------------------------------------
   // Shape tables rewritten during traffic
 
