@@ -23,16 +23,16 @@ eps_top,bench_samples_per_cycle,16
 eps_top,bench_shape_queue_capacity,17
 eps_top,bench_workload_end_ns,11033
 eps_top,bench_workload_start_ns,7999
-eps_top,cell_area_um2,1783.5
-eps_top,core_area_um2,42796.6
+eps_top,cell_area_um2,1766.25
+eps_top,core_area_um2,42176.1
 eps_top,die_area_um2,42796.6
 eps_top,excepted_endpoints,864
 eps_top,exceptions,10
-eps_top,hold_slack_ns,0.004856
+eps_top,hold_slack_ns,0.005411
 eps_top,max_delays_ns,1
 eps_top,period_ns,1
-eps_top,power_mw,70.7859
-eps_top,setup_slack_ns,0.089184
+eps_top,power_mw,70.7082
+eps_top,setup_slack_ns,0.075072
 eps_top,synth_cells,7792
 eps_top,timed_endpoints,13662
-eps_top,wire_length_um,225793
+eps_top,wire_length_um,223539
