@@ -6,8 +6,9 @@ The plan was reviewed before design work by reviewers who had only the
 requirements and the plan, and who worked concrete cases through it. R1 to R9
 are the faults they showed. C1 to C4 came from a second reading of the plan
 against the requirements, in the same way, when the
-architecture changed later. L1 to L8 came from reading the signed-off
-layouts, their reports and the documents. The fixes are part of the
+architecture changed later. L1 to L14 came from reading the signed-off
+layouts, their reports and the documents as the chip's integration team
+would. The fixes are part of the
 specification "Edge pulse synthesizer: the design" and of "EPS interface".
 The last column names the testbench runs and flow runs that cover each case.
 
@@ -181,12 +182,16 @@ The last column names the testbench runs and flow runs that cover each case.
    * - L6
      - The flow's extraction reads the tile's worst setup 6.6 ps worse than
        the sign-off's extraction with the same rule file, so views written
-       on it do not match the sign-off within 1 ps.
+       on it do not match the sign-off within 1 ps. The tile's functional
+       views were 3.4 ps off its flat paths on the sign-off's extraction.
      - low
      - The hand-off carries the sign-off's extraction as SPEF, and the top's
-       hand-off Liberty is written on it. The tile's views stay as the top
-       was built and signed off with them, on the more pessimistic reading.
-     - ``make handoff-readback``
+       hand-off Liberty is written on it. Since release 1.0.1 the tile's
+       views, which the top is built and signed off with, are written on
+       OpenROAD's extraction of the final DEF, which equals the sign-off's
+       SPEF net for net. The layout tool's extraction gives about 12 % more
+       capacitance and still serves the flow's own stage reports.
+     - ``make handoff-readback``, tile rows of the Liberty comparison
    * - L7
      - The specification put the tile's ``scan_in`` and ``scan_out`` on the
        west and east edges, where the layout has them on the north edge.
@@ -194,10 +199,81 @@ The last column names the testbench runs and flow runs that cover each case.
      - The specification, section Floorplan, now gives the layout's places.
      - LEF read-back, pins by edge
    * - L8
-     - The top's M5 supply straps end 23 nm past its north and south edges,
-       where they enclose the vias onto the rails on those edges, while the
-       LEF's size and obstructions stop at the edge.
+     - The top's GDS had 15 layers past its north and south edges, up to
+       23 nm (M5 strap ends enclosing the vias onto the edge rails, the via
+       stacks, the rails and the cells of the edge rows), while the LEF's
+       size stops at the edge. At the chip these shapes can short or crowd a
+       neighbour's metal.
+     - medium
+     - The top's rows and grid now stop 0.54 um (two rows) inside the north
+       and south edges and 0.432 um inside the west and east edges, with the
+       outline unchanged. The straps keep their places, and VDD and VSS have
+       their pins on the M9 straps under the pads. The read-back compares
+       every layer of each level's GDS with its LEF's size, and fails on the
+       1.0 layout and on a planted M5 box. The tile's shapes already lay
+       inside its outline.
+     - ``make handoff-readback`` (GDS extent), ``handoff-readback-bad``,
+       run record "Release 1.0.1"
+   * - L9
+     - The Liberty views were written with ``scan_en`` held low, so they had
+       no shift arcs and the chip could not time its scan connections at
+       100 MHz. The TT views were never read back.
+     - medium
+     - Each level has shift views at SS and FF, written one session a corner
+       on the hand-off's extraction from the shift constraints with
+       ``scan_en`` free, with setup and hold of ``scan_in`` and ``scan_en``
+       and clock-to-output of ``scan_out``. The read-back compares every
+       level's shift, TT and functional views with its flat netlist within
+       2 ps, and times the top in shift on the tiles' shift views.
+     - ``make handoff-readback``, ``handoff-readback-bad``, ``handoff-bad``
+   * - L10
+     - The release record left out the sign-off's notes, so limits of the
+       sign-off went unnamed: the tile's RTL comparison rests 340 of 10,615
+       compare points on random cycles, DRC runs on a sample of windows, LVS
+       extracts no device, IR drop is static with ideal supplies, and the top
+       is timed through the tile's Liberty. Equivalence was proved only for
+       the tile's placed netlist.
+     - medium
+     - The release record keeps each level's notes, and the README and the
+       integration notes name each limit with what covers it. ``make
+       signoff`` proves both levels' final netlists equal to the RTL, and a
+       planted netlist must fail. The sign-off's ``drc`` and ``mutants`` ran
+       with four other draws at each level.
+     - ``make equiv-final``, ``equiv-final-bad``, run records "Release
+       1.0.1" and "Other draws of DRC and mutants"
+   * - L11
+     - The README and the release record named an annotated tag for release
+       1.0, which a fresh clone of the project does not have.
      - low
-     - No change, since the rows and the outline are frozen. The integration
-       notes ask the chip to keep its M5 shapes that far from those edges.
-     - hand-off GDS, integration notes
+     - Releases are named by their commit alone.
+     - README, release records
+   * - L12
+     - The top's timed stages (placement to the final stage) hashed only
+       their own scripts, so new tile views left the top's placement, trees,
+       routing and ECO as they were, timed on the old views. Only the
+       floorplan, whose database does not change, saw them.
+     - medium
+     - Every timed stage of the top hashes the tile's Liberty files.
+     - ``make top`` after a change of the tile's views
+   * - L13
+     - Repair left the first buffer of each scan input 47 to 64 um from its
+       pin, and the top's shift view lumped that wire into the pin's load,
+       4.4 ps of setup away from the flat timing.
+     - low
+     - After repair, each data input whose nearest load lies more than
+       20 um from its pin gets a buffer at the pin (five inputs).
+     - Liberty comparison of ``make handoff-readback``
+   * - L14
+     - A ring access that waits past the ring node's time-out of 15
+       ``ring_clk`` cycles is answered BUSY, but the sample side completes it
+       later and the node takes that acknowledge for the next access. In the
+       testbench, 40 dropped shape changes in a row held a read past the
+       time-out, and the write behind it was answered OK and not done. The
+       input rules must be broken for this.
+     - medium
+     - None in release 1.0.1, whose RTL stays frozen. The fix is a change of
+       the ring node's RTL, which reopens the sign-off of the top. The
+       integration notes, section Known defect, tell software to read back
+       table words after a BUSY answer. The run ``ring_timeout`` stays out
+       of the sign-off's list and fails.
+     - ``make known-misses``
