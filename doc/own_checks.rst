@@ -45,9 +45,23 @@ The post-route ECO stage stops the flow itself when a miss or a router violation
 misses of raised hold uncertainty and must stop on a setup miss that sizing cannot close (run record
 "Post-route ECO stage 1").
 
-``make handoff`` checks each stand-alone SDC in a fresh session against the mode's own constraints,
-and ``make handoff-bad`` shows that check failing. ``make handoff-readback`` reads the hand-off views
-back as the chip's team would and compares them with the sign-off, and ``handoff-readback-bad`` fails
-a hand-off with planted faults (run record "Hand-off views read back"). Neither is part of CI.
+``make equiv-final`` proves each level's final netlist equal to the RTL with the equivalence checker,
+``scan_en`` held at 0 and the scan outputs taken off both sides. The top's proof takes the eight tiles
+and the five SRAMs as black boxes compared at their pins, and lists both clocks, so the checker's
+guard against glitches on clocks and resets is off there and the crossings are not judged by it.
+Only a proof passes, so a run that ends undecided or out of time fails. ``make equiv-final-bad``
+swaps the gate before one sample register of a copy of the tile's netlist for its dual and must see a
+proved difference. ``make signoff`` runs both.
 
-Capture in test mode, shift timing, clock crossings and the SRAMs' clock pins are not checked here.
+``make handoff`` checks each stand-alone SDC in a fresh session against the mode's own constraints,
+and ``make handoff-bad`` shows that check failing, and the shift view's writer stopping on a clock gate
+that leaves its registers untimed. ``make handoff-readback`` reads the hand-off views back as the
+chip's team would: every file against its manifest, the extent of every layer of each GDS against its
+LEF's size (no shape may lie outside), the LEFs' pins and obstructions, each level's netlist with
+SPEF and SDC against the sign-off's worst slacks within 1 ps, and each level's functional views at
+SS, TT and FF and shift views at SS and FF against its flat netlist at the same ports within 2 ps. It
+also times the top in shift on the tiles' shift views. ``handoff-readback-bad`` fails a hand-off with
+planted faults, among them an M5 box 23 nm past the tile's north edge, a TT view that is the SS one
+and shift views with ideal clocks or with ``scan_en`` held. Neither is part of CI.
+
+Capture in test mode, clock crossings and the SRAMs' clock pins are not checked here.

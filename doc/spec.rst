@@ -688,7 +688,10 @@ The specification's limits hold both die areas as sign-off goals, at most
 past this outline fails sign-off.
 
 The tile stands at x = 2.16 + 55.728 t for t = 0 to 3 and at
-x = 285.12 + 55.728 (t - 4) for t = 4 to 7, all at y = 4.32 um. 
+x = 285.12 + 55.728 (t - 4) for t = 4 to 7, all at y = 4.32 um. The top's
+rows and power grid stop 0.54 um (two rows) inside its north and south edges
+and 0.432 um inside its west and east edges, so that no rail, via or cell
+shape reaches past the outline. The tile's core already has 1.08 um margins.
 
 The 58 % and 52 % are held at synthesis, where they size the outline. The
 tile's core and the central region are chosen so that the synthesized cells,
@@ -915,13 +918,18 @@ arithmetic and of the error rules, written from this document, and checks all
      - each reset alone in mid-traffic (R3, R4, R5), the ready rules, a transfer
        in the first cycle after the sample reset, a ring access in the first
        ring cycle after the ring reset, RESET answers and edges running through
-       a ring reset
+       a ring reset, and reads started around the start of a sample reset,
+       which must answer OK or RESET
    * - errors
      - LATE, LEAD, SPACING at 11 and 12 cycles, STEP, write one to clear, the
-       counts, and ``desc_ready`` while the FIFO or the shape-change queue is full
+       counts, ``desc_ready`` while the FIFO or the shape-change queue is full,
+       a full FIFO with edges leaving every other cycle, and two shape changes
+       accepted exactly 8 cycles ahead, whose samples are checked against the
+       loader timing from their first cycle
    * - ring_access, ring_frames
      - every register kind, bad addresses, forwarding at several hop counts,
-       frames that are too short or too long
+       frames that are too short or too long, and a read held up by the loader
+       behind dropped shape changes, whose slot a later read takes over
    * - table_rewrite
      - R6, a rewrite of a shape in use and writes while the loader is busy
    * - scan_guard
@@ -932,6 +940,11 @@ arithmetic and of the error rules, written from this document, and checks all
    * - random
      - random traffic with ring reads and ring resets alongside
 
+A further run, ring_timeout, holds a read past the ring node's time-out
+behind 40 dropped shape changes and checks the write queued behind it. It
+fails on the frozen RTL (document "Design review", case L14), so it stays
+out of the sign-off's list and runs by ``make known-misses``.
+
 Counter wrap at 2^48 cycles is not reachable in a short run; the model's
 tests cover the modulo compare. With ``scan_en`` high outside scan shift the
 banks are not protected, so the bench raises it only with both resets held.
@@ -941,7 +954,7 @@ Measured results
 
 Figures are at SS for setup and FF for hold, with 5 % OCV and the
 specification's uncertainty. They come from the release build of commit
-322dd8e (run record "Release 1.0"), except where the last column names an
+91d31a5 (run record "Release 1.0.1"), except where the last column names an
 earlier run. The run records under ``runs/`` give the reports.
 
 .. list-table::
@@ -958,11 +971,11 @@ earlier run. The run records under ``runs/`` give the reports.
      - first synthesis, tile sign-off
    * - Cells, top
      - 14,000
-     - 7,838 at the first synthesis, 7,792 at release, 12,689 routed
+     - 7,838 at the first synthesis, 7,792 at release, 12,548 routed
      - first synthesis, release sign-off
    * - Utilization, tile and central region
      - 58 % and 52 %
-     - 60.1 % and 54.5 % placed, 63.3 % and 56.8 % final
+     - 60.1 % and 54.6 % placed, 63.3 % and 56.8 % final
      - floorplan check and final reports
    * - Die outline
      - 561 x 94 um
@@ -974,35 +987,35 @@ earlier run. The run records under ``runs/`` give the reports.
      - tile sign-off
    * - Setup and hold slack, top
      - >= 0
-     - +89.2 ps (SS), +4.9 ps (FF)
+     - +75.1 ps (SS), +5.4 ps (FF)
      - top sign-off
    * - Setup and hold slack, flat hierarchy
      - >= 0
-     - +39.8 ps (SS), +5.9 ps (FF)
+     - +39.8 ps (SS), +6.8 ps (FF)
      - ``make flat-timing``
    * - Clock insertion delay
      - 250 + 250 ps, at most 595 ps
-     - 276 to 299 ps (SS), 113 to 124 ps of it in the trunk
+     - 280 to 300 ps (SS), 113 to 124 ps of it in the trunk (1.0)
      - ``make flat-timing``, top record
    * - Skew across the hierarchy
      - under 100 ps
-     - 22.7 ps (SS)
+     - 19.6 ps (SS)
      - ``make flat-timing``
    * - Port registers to their level's mean
      - within 50 ps
-     - 13.4 ps top, 4.9 ps tiles
+     - 8.4 ps top, 4.9 ps tiles
      - ``make flat-timing``
    * - SLVT share
      - at most 25 %
-     - 9.5 % of 118,265 cells
+     - 9.5 % of 118,124 cells
      - ``make vt-share-final``
    * - Static IR drop, tile and top
      - 0.5 % and 2.5 %
-     - tile 0.26 %; top 2.21 % VDD, 1.29 % VSS
+     - tile 0.26 %; top 2.18 % VDD, 1.29 % VSS
      - tile and top sign-off
    * - Power on the workload (TT)
      - 65 mW
-     - tile 4.57 mW; block 70.8 mW
+     - tile 4.57 mW; block 70.7 mW
      - tile and top sign-off
    * - Latency and samples per cycle
      - L cycles, 16 samples
