@@ -13,10 +13,10 @@ an 8-bit register ring that runs on a separate 100 MHz clock, ``ring_clk``.
 The function is described in the specification ("Edge pulse synthesizer: the
 design") and in "EPS interface".
 
-Release 1.0 is commit ``322dd8e``. Both levels passed the
-whole sign-off, and the release sign-off, when rebuilt from a clean checkout
-of that commit (run record "Release 1.0"), and the RTL
-is frozen at commit ``c935bf4`` (run record "RTL freeze"). Figures are at SS
+Release 1.0.1 is commit ``91d31a5``. Both levels passed the whole
+sign-off, and the release sign-off, when rebuilt from a clean checkout of
+that commit (run record "Release 1.0.1"), and the RTL is frozen at commit
+``c935bf4`` (run record "RTL freeze"). Figures are at SS
 for setup and FF for hold with 5 % OCV unless a row says otherwise, and each
 names the run record it comes from.
 
@@ -47,12 +47,20 @@ into one folder per level.
        supplies at the feed points only.
    * - Liberty SS, TT, FF
      - Timing models of the final layout on its extracted parasitics, one
-       session per corner, under the functional constraints. They hold no
-       shift arcs, because ``scan_en`` is held low in that mode. The tile's
-       models are the ones the top was built and signed off with, on the
-       flow's extraction. The top's are written on the sign-off's extraction
-       that the SPEF carries, and rest on the SRAMs' typical views (section
+       session per corner, under the functional constraints, with
+       ``scan_en`` held low. The tile's models are the ones the top was
+       built and signed off with, written on OpenROAD's extraction of the
+       final layout, which equals the hand-off's SPEF. The top's are written
+       on the SPEF itself, and rest on the SRAMs' typical views (section
        SRAMs).
+   * - Shift Liberty SS, FF
+     - Timing models for scan shift at 100 MHz, one session per corner on
+       the hand-off's SPEF, from the shift SDC with its case analysis on
+       ``scan_en`` taken off. They hold setup and hold arcs of ``scan_in``
+       and ``scan_en`` and clock-to-output arcs of ``scan_out``. The other
+       ports keep their functional arcs, timed at the shift period. At the
+       top, ``scan_in[4]`` and ``scan_out[4]`` are on ``ring_clk``, and
+       ``scan_en`` has arcs on both clocks.
    * - Logical netlist
      - Cells and nets of the final layout without supplies, for simulation
        and equivalence.
@@ -78,8 +86,8 @@ into one folder per level.
 The GDS merge runs in KLayout. The LEF, Liberty, netlists and SDC are written
 by the layout tool from OpenROAD scripts, and the SPEF comes from the
 sign-off's extraction, which ``make handoff`` runs for each level. The
-read-back of every view in fresh sessions is recorded in the run record
-"Hand-off views read back". The tools and the versions that made the views are
+read-back of every view in fresh sessions is recorded in the run records
+"Hand-off views read back" (release 1.0) and "Release 1.0.1". The tools and the versions that made the views are
 listed in the document "Tools", section Versions, whose section Steps names
 the tool of each step.
 
@@ -102,6 +110,9 @@ the tool of each step.
    * - Liberty
      - ``eps_tile_SS.lib``, ``eps_tile_TT.lib``, ``eps_tile_FF.lib``
      - ``eps_top_SS.lib``, ``eps_top_TT.lib``, ``eps_top_FF.lib``
+   * - Shift Liberty
+     - ``eps_tile_shift_SS.lib``, ``eps_tile_shift_FF.lib``
+     - ``eps_top_shift_SS.lib``, ``eps_top_shift_FF.lib``
    * - Logical netlist
      - ``eps_tile.v``
      - ``eps_top.v``
@@ -126,7 +137,10 @@ The long edge runs east to west. Tile t stands at x = 2.16 + 55.728 t um for
 t = 0 to 3 and at x = 285.12 + 55.728 (t - 4) um for t = 4 to 7, all at
 y = 4.32 um, unmirrored, each 53.568 x 75.6 um (specification, section
 Outline). The central region lies between tiles 3 and 4. Every signal pin is
-on M5 at the die edge, and the west and east edges have none.
+on M5 at the die edge, and the west and east edges have none. The top's rows
+and power grid stop 0.54 um inside the north and south edges and 0.432 um
+inside the west and east edges, so no shape of either level's GDS lies
+outside its LEF's size. The hand-off read-back checks this on every layer.
 
 .. list-table::
    :header-rows: 1
@@ -159,7 +173,7 @@ Tile t drives lanes 2t and 2t + 1. Lane k is ``dac_data`` bits 14k + 13 to
 14k in two's complement, lane 0 being the earliest sample. The samples of
 cycle c appear when the cycle counter reads c + 17 (specification, section
 Pipeline and fixed latency). The testbench's workload run in the sign-off
-measured 17 cycles (run record "Release 1.0").
+measured 17 cycles (run record "Release 1.0.1").
 
 Port budgets
 ------------
@@ -268,32 +282,33 @@ below.
      - FF
      - Source
    * - ``clk`` insertion, pin to registers, whole hierarchy
-     - 276.0 to 298.6 ps
-     - 168.5 to 189.5 ps
+     - 280.1 to 299.8 ps
+     - 174.0 to 197.4 ps
      - flat timing
    * - ``clk`` skew, whole hierarchy
-     - 22.7 ps
-     - 21.1 ps
+     - 19.6 ps
+     - 23.4 ps
      - flat timing
    * - Port registers from the top's mean arrival
-     - 13.4 ps
-     - 9.1 ps
+     - 8.4 ps
+     - 6.0 ps
      - flat timing
    * - Trunk, ``clk`` pin to the tile clock pins
      - 117.9 to 123.6 ps
      - not reported
      - run record "Top, clock trunk and trees"
    * - ``ring_clk`` mean insertion, pin to registers
-     - 109.3 ps
-     - 66.4 ps
+     - 118.1 ps
+     - 73.2 ps
      - the top's final reports
    * - ``ring_clk`` skew
-     - 13.1 ps
-     - 15.5 ps
+     - 27.1 ps
+     - 21.9 ps
      - the top's final reports
 
-The flat timing and the top's final reports are those of the release build
-(run record "Release 1.0").
+The flat timing and the top's final reports are those of the release
+build (run record "Release 1.0.1"). The trunk's figures come from
+its own run record and were not measured again.
 
 The specification's limits are 595 ps of insertion and 100 ps of skew across
 both levels.
@@ -308,14 +323,14 @@ both levels.
      - Flat hierarchy
    * - Setup, SS
      - +39.8 ps
-     - +89.2 ps
+     - +75.1 ps
      - +39.8 ps
    * - Hold, FF
      - +8.5 ps
-     - +4.9 ps
-     - +5.9 ps
+     - +5.4 ps
+     - +6.8 ps
 
-All figures of this table are from the run record "Release 1.0". The sign-off times the top with the tile's Liberty views, and the
+All figures of this table are from the run record "Release 1.0.1". The sign-off times the top with the tile's Liberty views, and the
 flat timing across the hierarchy is our own check on OpenSTA (document "Own
 checks").
 
@@ -472,7 +487,7 @@ central rows (specification, section IR drop and power). A chip that feeds
 the block at other points or from fewer pads must repeat the IR-drop
 analysis.
 
-.. list-table:: Pad centres in um (sign-off configuration of the top, as the grid stage wrote them for the runs of "Release 1.0")
+.. list-table:: Pad centres in um (sign-off configuration of the top, as the grid stage wrote them for the runs of "Release 1.0" and "Release 1.0.1")
    :header-rows: 1
    :widths: 16 42 42
 
@@ -500,28 +515,29 @@ inside a tile and 2.5 % at the top, because the drops of the two levels add.
    * - Static drop in a tile, VDD and VSS
      - 0.26 % (1.8 mV)
      - 0.5 %
-     - "Release 1.0"
+     - "Release 1.0.1"
    * - Static drop at the top, VDD
-     - 2.21 % (15.5 mV)
+     - 2.18 % (15.3 mV)
      - 2.5 %
-     - "Release 1.0"
+     - "Release 1.0.1"
    * - Static drop at the top, VSS
      - 1.29 % (9.0 mV)
      - 2.5 %
-     - "Release 1.0"
+     - "Release 1.0.1"
    * - Power of a tile
      - 4.57 mW
      - none
-     - "Release 1.0"
+     - "Release 1.0.1"
    * - Power of the block (estimate)
-     - 70.8 mW
+     - 70.7 mW
      - none
-     - "Release 1.0"
+     - "Release 1.0.1"
 
-The drops in millivolts and the split of the block's power come from the
-same runs as given in the specification, section IR drop and power. Of the
-70.8 mW, 36.6 mW are in the eight tiles, 30.4 mW in the SRAMs and 3.8 mW in
-the top's own cells. The workload is the testbench's run of about 3,000
+The split of the block's power is that of release 1.0, as the
+specification gives it in section IR drop and power (of 70.8 mW, 36.6 mW in
+the eight tiles, 30.4 mW in the SRAMs and 3.8 mW in the top's own cells).
+Release 1.0.1 changed the top's own cells only, and its total moved by
+0.1 mW. The workload is the testbench's run of about 3,000
 cycles of back-to-back edges with shape changes 12 cycles apart.
 
 The SRAMs have typical views only. Their power is taken from those views and
@@ -572,8 +588,10 @@ The chains pass through QN outputs and inverters, so the data at a chain's
 output is inverted once for each of them. Our scan-shift check shifted a
 walking one and pseudo-random bits through all five chains of the final
 netlist and saw each come out after its stitched length (run record
-"Release 1.0"). In the shift mode the top met setup by +0.821 ns and hold by
-+0.005 ns, and the tile met setup by +5.844 ns (same record).
+"Release 1.0.1"). In the shift mode the top met setup by +0.811 ns and hold
+by +0.005 ns, and the tile met setup by +5.844 ns (same record). The shift
+views give the chip the arcs of ``scan_in``, ``scan_en`` and ``scan_out``
+(section Views).
 
 During shift every scan flip-flop takes arbitrary values, including some that
 request a table write, so the first clocks after shift could overwrite the
@@ -665,31 +683,81 @@ The phase accumulator of each tile (``u_phase.phase_loop_q`` back to itself)
 is the block's critical path, a 35-bit add, an end-of-edge detect and a
 three-way select in one cycle. The table below gives its worst slack at SS in
 every tile instance, timed flat across the hierarchy. The run record
-"Release 1.0" read +76.7 ps in all eight tiles.
+"Release 1.0.1" read +76.7 ps in all eight tiles.
 
 .. include:: ../runs/loop_slack.rst
+
+
+Limits of the sign-off
+======================
+
+The sign-off prints a note wherever it leaves something out or estimates it.
+Those of the release build are kept in its run record ("Release 1.0.1"), and
+the ones that matter to the chip are these.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Limit
+     - What covers it
+   * - The tile's RTL comparison proves 10,275 of its 10,615 compare points
+       and rests the other 340 (products of the lane multipliers and
+       ``segment_s5``) on 20,000 random cycles.
+     - ``make signoff`` proves each level's final netlist equal to the RTL
+       with the equivalence checker (``make equiv-final``), with ``scan_en``
+       at 0 and the scan outputs taken off. The top's proof takes the tiles
+       and the SRAMs as black boxes, and with two clocks it looks for no
+       glitch on a clock or reset pin.
+   * - DRC runs on a sample of windows, 36 of the tile's 48 and 92 of the
+       top's 459.
+     - Four other draws at each level found nothing (run record "Other
+       draws of DRC and mutants"). Together the five draws covered 47 of the
+       tile's windows and about 206 of the top's. The kit has no antenna
+       rules.
+   * - LVS traces the GDS's metal and vias to the cells' pins and extracts
+       no device, because ASAP7 has no LVS deck.
+     - Nothing further. The cells' layouts are the kit's own.
+   * - IR drop is static, with ideal supplies at the feed points under the
+       pads.
+     - Nothing further. The chip must repeat the analysis with its bumps
+       and package, and dynamic drop was not analysed.
+   * - The top is timed through the tile's Liberty views, not flat.
+     - Our flat timing of the whole hierarchy at SS and FF (document "Own
+       checks"), and the hand-off read-back, where every view agrees with
+       its level's flat netlist within 2 ps.
+   * - The SRAMs are black boxes with typical-only Liberty.
+     - Nothing further. Their paths, power and drop are estimates (section
+       SRAMs).
 
 
 What was not checked
 ====================
 
-* DRC ran on the sign-off's sample of windows, 36 of the tile's 48 and 92 of
-  the top's 459. Other windows were not checked, and the kit has no antenna
-  rules (run record "Release 1.0").
-* ASAP7 has no LVS deck. The GDS's metal and vias were traced to the cells'
-  pins, and no device was extracted.
-* Capture in test mode was not checked. Only shift was simulated through the
-  chains.
-* The SRAMs have no layout, typical-only timing and the specification's
-  power, so the top's SRAM paths, power and drop are estimates.
-* The sign-off times the top with the tile's Liberty views. The flat timing
-  across the hierarchy is our own check.
-* The top's M5 supply straps end 23 nm past its north and south edges,
-  where they enclose the vias onto the rails that lie on those edges. The
-  LEF's size and obstructions stop at the die edge, so the chip must keep its
-  own M5 shapes at least the M5 spacing from those edges.
-* Counter wrap at 2^48 cycles is not reachable in simulation. The reference
-  model's tests cover the modulo compare.
+* Capture in test mode. Only shift was simulated through the chains.
+* Window c5r0 of the tile (x 44.64 to 53.57 um, y 0 to 9.45 um), which no
+  draw of the sign-off's DRC covered, and the top's windows that no draw
+  covered.
+* Counter wrap at 2^48 cycles, which is not reachable in simulation. The
+  reference model's tests cover the modulo compare.
+
+
+Known defect
+============
+
+When the input rules are broken by a long run of dropped shape changes (in
+the testbench, 30 or more in a row), a ring access behind them waits longer
+than the ring node's time-out of 15 ``ring_clk`` cycles and is answered BUSY. The sample
+side still completes that access later, and the node takes its acknowledge
+for the next access. The next access is then answered from the earlier one:
+a read can return OK with the earlier word, and a write can be answered OK
+and not be done. With the input rules kept, the loader holds the tables for
+far less than the time-out. Software
+that has seen BUSY, or that may have broken the input rules, must read back
+every table word it wrote before using the shape. The testbench run
+``ring_timeout`` shows the fault and fails on this release
+(``make known-misses``, document "Design review", case L14). A fix needs a
+change of the ring node's RTL.
 
 
 Interpretations of the requirements
