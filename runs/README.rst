@@ -190,6 +190,60 @@ area is the standard-cell area in um2.
      - n/a
      - n/a
      - handoff_readback_1
+   * - eps_top rows inside the die (flow)
+     - 5_3_eco, no change
+     - +0.093
+     - 0
+     - +0.005
+     - n/a
+     - 0
+     - n/a
+     - release_1_0_1
+   * - eps_top with the tile's new views and port buffers (sign-off, --record)
+     - whole run, PASS
+     - +0.075
+     - 0
+     - +0.0054
+     - n/a
+     - 0
+     - 1,766.3
+     - release_1_0_1
+   * - DRC and mutant draws 1 to 4, both levels
+     - --only drc, mutants
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - draws_1
+   * - eps_tile release 1.0.1 (sign-off)
+     - whole run and --release, PASS
+     - +0.040
+     - 0
+     - +0.0085
+     - n/a
+     - 0
+     - 2,365.5
+     - release_1_0_1
+   * - eps_top release 1.0.1 (sign-off)
+     - whole run and --release, PASS
+     - +0.075
+     - 0
+     - +0.0054
+     - n/a
+     - 0
+     - 1,766.3
+     - release_1_0_1
+   * - hand-off read-back 2 (release 1.0.1 build)
+     - hand-off views, both levels
+     - +0.075
+     - n/a
+     - +0.0049
+     - n/a
+     - n/a
+     - n/a
+     - release_1_0_1
 
 Synthesis slack is the synthesis tool's own figure with ideal clocks and
 fan-out wires, before any repair. Placement figures use ideal clocks and
