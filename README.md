@@ -11,56 +11,85 @@ eight hardened sample-slice tiles, `eps_tile`, that compute two lanes each.
 
 ![Routed top level: eight tiles in a row with the central region between tiles 3 and 4](runs/eps_top_routed.png)
 
-**Status: release 1.0, signed off at commit `322dd8e`**. A fresh
-clone of that commit rebuilt with `make signoff` gave SIGNOFF PASS at both
-levels (`eps_tile` and `eps_top`) and every own check passed, and
-`signoff run --release` then passed at both levels with nothing open
-([runs/release_1_0.rst](runs/release_1_0.rst)). Nothing stands in the
-pending list. The RTL is frozen at commit `c935bf4`
+**Status: release 1.0.1, signed off at commit `91d31a5`.** A fresh clone of
+that commit rebuilt with `make signoff` gave SIGNOFF PASS at both levels
+(`eps_tile` and `eps_top`), both final netlists were proved equal to the RTL,
+and every own check passed. `signoff run --release` then passed at both
+levels with nothing open ([runs/release_1_0_1.rst](runs/release_1_0_1.rst)).
+Nothing stands in the pending list. The RTL is frozen at commit `c935bf4`
 ([runs/rtl_freeze.rst](runs/rtl_freeze.rst)).
+
+Release 1.0.1 keeps the design and the outline of release 1.0 (commit
+`322dd8e`). The top's rows and power grid now end inside the die, so no shape
+of either level lies outside its LEF. The hand-off gained scan-shift timing
+views at SS and FF for both levels, and the read-back now holds the TT,
+shift and functional views to flat timing. The tile's views rest on the same
+extraction as the sign-off.
 
 Closed: function, timing at SS and FF in both modes, clock, power grid and
 IR drop, DRC and routing, the outline goals, scan, and the hand-off views
-with their read-back. Open, and accepted as they stand: the SRAMs are black
-boxes with typical-only views, so the top's SRAM timing and power are
-estimates; DRC ran on the sign-off's sample of windows; ASAP7 has no device
-LVS; capture in test mode is not checked; six mutants survive with written
-reasons; the top's M5 straps end 23 nm past its north and south edges. The
-integration notes ([doc/integration.rst](doc/integration.rst)) give the
-details.
+with their read-back.
+
+Open, and what covers it (details in the integration notes, sections Limits
+of the sign-off and Known defect, [doc/integration.rst](doc/integration.rst)):
+
+- A ring access that waits past the ring node's time-out, which only happens
+  when the input rules are broken by a long run of dropped shape changes,
+  can make the next access take its acknowledge. The testbench run
+  `ring_timeout` shows it and fails (`make known-misses`). The fix needs an
+  RTL change.
+- The sign-off's RTL comparison of the tile rests 340 of 10,615 compare
+  points on random cycles. `make equiv-final` proves both levels' final
+  netlists equal to the RTL.
+- The sign-off's DRC runs on a sample of windows (36 of the tile's 48, 92 of
+  the top's 459). Four other draws at each level found nothing and, with the
+  default, saw 47 of the tile's windows and about 206 of the top's
+  ([runs/draws_1.rst](runs/draws_1.rst)).
+- ASAP7 has no LVS deck: the sign-off traces metal and vias to the cells'
+  pins and extracts no device. Nothing further covers it.
+- IR drop is static with ideal supplies at the pads' feed points. The chip
+  must repeat it with its bumps and package.
+- The sign-off times the top through the tile's Liberty. Our flat timing
+  covers the whole hierarchy, and the read-back holds every view within 2 ps
+  of its level's flat netlist.
+- The SRAMs are black boxes with typical-only views, so the top's SRAM
+  timing and power are estimates. Capture in test mode is not checked, and
+  mutants that no run can catch stay with written reasons.
 
 ## Targets and measured results
 
-Every figure below comes from the build of commit `322dd8e` in a fresh clone
+Every figure below comes from the build of commit `91d31a5` in a fresh clone
 (`make signoff`, then `make handoff handoff-readback`), recorded in
-[runs/release_1_0.rst](runs/release_1_0.rst). Setup is at SS and hold at FF,
-with 5% OCV and the specification's uncertainty. SRAM timing and power rest
-on typical-only views and are estimates.
+[runs/release_1_0_1.rst](runs/release_1_0_1.rst). Setup is at SS and hold at
+FF, with 5% OCV and the specification's uncertainty. SRAM timing and power
+rest on typical-only views and are estimates.
 
-| Target | Specification | Measured at `322dd8e` | Run |
+| Target | Specification | Measured at `91d31a5` | Run |
 |---|---|---|---|
 | Sample clock at SS, tile | 1.0 GHz, slack >= 0 | setup +39.8 ps, hold +8.5 ps | tile sign-off |
-| Sample clock at SS, top | 1.0 GHz, slack >= 0 | setup +89.2 ps, hold +4.9 ps | top sign-off |
-| Flat timing across the hierarchy | slack >= 0 | setup +39.8 ps (SS), hold +5.9 ps (FF) | `make flat-timing` |
+| Sample clock at SS, top | 1.0 GHz, slack >= 0 | setup +75.1 ps, hold +5.4 ps | top sign-off |
+| Flat timing across the hierarchy | slack >= 0 | setup +39.8 ps (SS), hold +6.8 ps (FF) | `make flat-timing` |
 | Accumulator loop slack, each tile | deliverable | +76.7 ps in all eight tiles ([runs/loop_slack.rst](runs/loop_slack.rst)) | `make flat-timing-SS` |
 | Ring clock | 100 MHz | met in both modes | top sign-off |
-| Scan shift | 100 MHz | setup +5.84 ns tile, +0.82 ns top; hold as above | sign-off, shift mode |
-| Clock insertion delay | at most 595 ps | 276 to 299 ps (SS), 169 to 190 ps (FF) | `make flat-timing` |
-| Clock skew across the hierarchy | at most 100 ps | 22.7 ps (SS), 21.1 ps (FF) | `make flat-timing` |
-| Port registers to their level's mean | within 50 ps | 13.4 ps (top), 4.9 ps (tiles) | `make flat-timing`, tile sign-off |
-| SLVT share | at most 25% of cells | 9.5% of 118,265 cells | `make vt-share-final` |
-| Utilization | 58% tile, 52% central region, at sizing | 60.1%, 54.5% placed; 63.3%, 56.8% final | floorplan check, final reports |
+| Scan shift | 100 MHz | setup +5.84 ns tile, +0.81 ns top; hold as above | sign-off, shift mode |
+| Clock insertion delay | at most 595 ps | 280 to 300 ps (SS), 174 to 197 ps (FF) | `make flat-timing` |
+| Clock skew across the hierarchy | at most 100 ps | 19.6 ps (SS), 23.4 ps (FF) | `make flat-timing` |
+| Port registers to their level's mean | within 50 ps | 8.4 ps (top), 4.9 ps (tiles) | `make flat-timing` |
+| SLVT share | at most 25% of cells | 9.5% of 118,124 cells | `make vt-share-final` |
+| Utilization | 58% tile, 52% central region, at sizing | 60.1%, 54.6% placed; 63.3%, 56.8% final | floorplan check, final reports |
 | Outline | about 6:1, fixed at RTL freeze | 508.032 x 84.24 um (6.03:1); tile 53.568 x 75.6 um; both die-area goals met | sign-off goals |
+| Nothing outside the outline | every layer within the LEF's size | 41 of 41 layers (top), 30 of 30 (tile) | `make handoff-readback` |
 | Channels between tiles | plain, at most 10 um | 2.16 um, no cells | `make check-floorplan-top` |
 | Static IR drop, tile | 0.5% | 0.26% (1.8 mV) | tile sign-off |
-| Static IR drop, top | 2.5% per rail | 2.21% (15.5 mV) | top sign-off |
-| Power on the workload | none set | 4.57 mW a tile, 70.8 mW the block (SRAMs estimated) | sign-off power |
+| Static IR drop, top | 2.5% per rail | 2.18% VDD (15.3 mV), 1.29% VSS | top sign-off |
+| Power on the workload | none set | 4.57 mW a tile, 70.7 mW the block (SRAMs estimated) | sign-off power |
 | Latency, issue to DAC bus | fixed, at most 21 cycles | 17 cycles on every edge | testbench workload run |
 | Throughput | 16 samples per cycle sustained | 16 | testbench workload run |
-| Cells | about 206,000 placed | 118,265 (8 x 13,197 + 12,689) | sign-off placement, see runs/size.rst |
-| DRC, router violations | none | 0 and 0 at both levels (DRC on the sign-off's sample of windows) | sign-off |
-| Post-route ECO | misses repaired | nothing missed, no change at either level | `5_3_eco` stage, runs/eco_1.rst |
-| Hand-off read-back | within 1 ps of sign-off | 16 of 16 slacks within 0.5 ps | `make handoff-readback` |
+| Cells | about 206,000 placed | 118,124 (8 x 13,197 + 12,548) | final layouts, `make vt-share-final`; see runs/size.rst |
+| DRC, router violations | none | 0 and 0 at both levels, also in four other DRC draws | sign-off, runs/draws_1.rst |
+| Equivalence of the final netlists | proved | both levels proved, the planted netlist fails | `make equiv-final` |
+| Post-route ECO | misses repaired | nothing missed, no change at either level | `5_3_eco` stage |
+| Hand-off read-back | within 1 ps of sign-off, views within 2 ps of flat | 16 of 16 slacks within 0.66 ps, 78 view comparisons within 0.9 ps | `make handoff-readback` |
 
 ## Interpretations of the requirements
 
@@ -111,16 +140,19 @@ of OpenROAD-flow-scripts under `$FLOW_HOME`.
 | `make eco-planted` | the ECO stage on copies of the tile's routed stage: it must repair planted hold misses and stop on a setup miss it cannot close |
 | `make signoff` | both levels to GDS, the tile's and the top's whole sign-off, and the own checks |
 | `make own-checks` | four-state reset, scan shift through every chain, flat timing at SS and FF, with their seen-to-fail cases |
-| `make handoff` | the hand-off views of both levels from their final layouts; `make handoff-bad` shows their constraints check failing on planted faults |
-| `make handoff-readback` | the hand-off read back in fresh sessions against the sign-off; `make handoff-readback-bad` shows it failing on planted faults |
+| `make equiv-final` | both levels' final netlists proved equal to the RTL; `make equiv-final-bad` must see a planted netlist fail (both run in `make signoff`) |
+| `make handoff` | the hand-off views of both levels from their final layouts; `make handoff-bad` shows their constraints check and the shift views' writer failing on planted faults |
+| `make handoff-readback` | the hand-off read back in fresh sessions against the sign-off and the flat netlists; `make handoff-readback-bad` shows it failing on planted faults |
+| `make known-misses` | testbench runs that fail on the frozen RTL and stay out of the sign-off (today `ring_timeout`); it fails while they do |
 | `python3 -m unittest discover -s model` | the reference model's self-test |
 
 `build/` holds every result and is never committed. `make handoff` writes
 the views for chip integration into `build/handoff/eps_tile/` and
-`build/handoff/eps_top/`: the GDS, LEF, Liberty at SS, TT and FF, the logical
-netlist and the netlist with supplies for LVS, the sign-off's extraction as
-SPEF, and SDC for each mode that needs no other file. A manifest in each
-folder lists every file with its checksum and the commit it was built from.
-`make handoff-readback` reads the views back in OpenROAD and OpenSTA and
-compares them with the sign-off's figures of the same layout (run record
-"Hand-off views read back").
+`build/handoff/eps_top/`: the GDS, LEF, Liberty at SS, TT and FF, shift-mode
+Liberty at SS and FF, the logical netlist and the netlist with supplies for
+LVS, the sign-off's extraction as SPEF, and SDC for each mode that needs no
+other file. A manifest in each folder lists every file with its checksum and
+the commit it was built from. `make handoff-readback` reads the views back
+in KLayout, OpenROAD and OpenSTA and compares them with the sign-off's
+figures and the flat netlists of the same layout (run record "Release
+1.0.1").
