@@ -26,9 +26,10 @@ views at SS and FF for both levels, and the read-back now holds the TT,
 shift and functional views to flat timing. The tile's views rest on the same
 extraction as the sign-off.
 
-Closed: function, timing at SS and FF in both modes, clock, power grid and
-IR drop, DRC and routing, the outline goals, scan, and the hand-off views
-with their read-back.
+Closed in the sign-off and our own checks: function, timing at SS and FF in
+both modes, clock, power grid and IR drop, DRC and routing, the outline
+goals, scan, and the hand-off views with their read-back. One known defect
+of the frozen RTL stays open (first item below).
 
 Open, and what covers it (details in the integration notes, sections Limits
 of the sign-off and Known defect, [doc/integration.rst](doc/integration.rst)):
