@@ -349,7 +349,9 @@ after the 13th are forwarded but not parsed.
      - read done, or write taken by the sample side
    * - 0x01
      - RESET
-     - the sample domain is in reset, nothing was done, read data is 0
+     - the sample domain is in reset and read data is 0. Nothing was done,
+       except that a write which overlapped the start of the reset may have
+       been done
    * - 0x02
      - BUSY
      - the access had not finished when its result bytes left, read data is 0
@@ -358,10 +360,11 @@ after the 13th are forwarded but not parsed.
      - ADDRESS
      - no register at that address, nothing was done, read data is 0
 
-RESET takes precedence over ADDRESS. A new access waits until the handshake of
-the previous one has returned to idle. With 13-byte frames, one idle cycle
-between frames and 16 cycles of forwarding, every access finishes in time and
-BUSY is not expected.
+RESET takes precedence over ADDRESS. A new access waits until the sample side
+has finished the previous one and its handshake has returned to idle. With
+13-byte frames, one idle cycle between frames, 16 cycles of forwarding and the
+input rules kept, every access finishes in time and BUSY is not expected while
+``clk`` runs.
 
 Timing
 ------
@@ -380,6 +383,28 @@ A write has 80 in byte 1 and its data in bytes 4 to 11. It starts in cycle 12,
 its data leaves unchanged in cycles 20 to 27 and its status in cycle 28. A
 write with status OK has been copied by the sample side and completes there a
 few ``clk`` cycles later, even if the ring domain is reset afterwards.
+
+Handshake in release 1.1
+------------------------
+
+Release 1.1 changes only how the node's handshake with the sample side starts
+and ends. Ports, clocks, pins, formats and timing stay as above. A started
+access ends only when the sample side has finished it or reports that it is in
+reset, however short that reset. The node starts the next access only when the
+sample side is idle again, so an access that takes long (a table access behind
+a long run of loads, or any access while ``clk`` is stopped) holds up the ones
+behind it. Meanwhile every frame for this node whose result bytes leave answers
+BUSY, and an access that is still waiting when a newer frame for this node
+arrives is given up before it starts, so the node never holds up the ring. The
+late result of an access whose frame answered BUSY is dropped and is never
+returned for another frame. A write answered OK was done exactly once, and a
+read answered OK returns the word that its own access read. The handshake is
+given in the specification, section Ring handshake.
+
+Release 1.0.1 gives up a started access after 15 ``ring_clk`` cycles, while
+the sample side still completes it, and the next access takes its late
+acknowledge. There a read can return the earlier access's word, and a write can
+be answered OK and not be done (EPS integration notes, section Known defect).
 
 
 Register map
@@ -482,19 +507,29 @@ Where requests meet
    * - Ring write to another shape during a load
      - the write waits for the load, and the order has no effect on either
    * - Two ring accesses
-     - served one at a time in frame order
+     - served one at a time in frame order. An access that has not started
+       when the next frame for this node arrives is given up, and its frame
+       answers BUSY
+   * - Ring access that has not finished when its result bytes leave (a long
+       table wait, or ``clk`` stopped)
+     - the frame answers BUSY, the access completes later and its result is
+       dropped, and later accesses wait for it (release 1.1). Release 1.0.1
+       gives it up after 15 ``ring_clk`` cycles, and the next access takes its
+       late acknowledge
    * - Ring access while the sample domain is in reset
      - status RESET, nothing done, read data 0, never hangs
    * - Ring write that the sample side had copied when a ring reset began
-     - completes
+     - completes, and in release 1.1 the node starts no new access before the
+       sample side is idle again
    * - Frame arriving while the ring domain is in reset
      - lost, the node outputs zero bytes with the frame bit low
    * - Frame already running when a ring reset ends
      - its remaining bytes are forwarded but not parsed, and parsing resumes at
        the next frame start
    * - Ring write overlapping the start of a sample reset
-     - done completely or not at all, with status OK, RESET or BUSY. Software
-       repeats a write that was not answered OK once the reset has ended
+     - done completely or not at all. OK means that it was done, and RESET or
+       BUSY that it may have been done. Software repeats a write that was not
+       answered OK once the reset has ended
    * - Ring write in the first three cycles after a sample reset or scan
        shift
      - waits for the write guard to end and then completes

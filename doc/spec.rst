@@ -144,12 +144,151 @@ flight through the node are lost. After release the node forwards bytes again
 but parses nothing until the next frame start (a rising ``ring_in_frame``).
 Edges keep running during a ring reset. A write whose request the sample side
 has already seen completes, because the sample side copies address and data in
-the cycle it sees the request.
+the cycle it sees the request. In release 1.1 an access that has not finished
+when the request falls returns to idle without raising the acknowledge, and the
+node starts no new access before the sample side is idle again (section Ring
+handshake).
 
 After a sample reset, the sample side ignores a request that was already high
 and waits for it to fall, so a request left over from before the reset is never
-served twice. The ring side learns that the sample domain is in reset through a
-synchronized copy of ``reset_q`` and answers RESET without raising a request.
+served twice. The ring side learns that the sample domain cannot serve through
+the bank's registered ``in_reset`` level, which covers the reset and that wait,
+and answers RESET without raising a request. In release 1.0.1 the node
+synchronizes ``reset_q`` itself.
+
+Ring handshake
+--------------
+
+The ring node and the register bank (``eps_reg_bank``) pass one access at a
+time through a four-phase handshake. The node holds the command stable and
+raises ``request``. The bank copies the command in the cycle in which it sees
+the synchronized request, carries out the access (a table access waits for its
+grant), and raises ``acknowledge`` with the response held until the request
+falls. Only the levels below cross the clock boundary through two-flop
+synchronizers, and the command and the response are held stable while they are
+read. Every synchronizer resets to 1. In the node this means that after a ring
+reset the sample side counts as in reset and busy, and the acknowledge as high,
+until the real levels have come through.
+
+.. list-table:: Handshake levels between the two domains
+   :header-rows: 1
+   :widths: 20 16 24 40
+
+   * - Net in ``eps_top``
+     - Direction
+     - Synchronizer
+     - Meaning
+   * - ``request``
+     - node to bank
+     - ``u_request_sync``
+     - an access is asked for, the command is held
+   * - ``acknowledge``
+     - bank to node
+     - ``u_acknowledge_sync``
+     - the access is done, ``response_data`` and ``response_address_error``
+       are held
+   * - ``bank_busy``
+     - bank to node (``sample_busy``)
+     - ``u_sample_busy_sync``
+     - the bank is in any state but IDLE (resets to 1)
+   * - ``bank_in_reset``
+     - bank to node (``sample_reset``)
+     - ``u_sample_reset_sync``
+     - high from a sample reset until the bank, in WAIT_RELEASE, has seen the
+       request low (resets to 1)
+
+``busy``, ``in_reset`` and ``acknowledge`` are registers of the bank, so no
+glitch of the state logic crosses. Their values in each state of the bank:
+
+.. list-table:: Register bank states
+   :header-rows: 1
+   :widths: 16 8 10 12 54
+
+   * - State
+     - busy
+     - in_reset
+     - acknowledge
+     - Left when
+   * - WAIT_RELEASE
+     - 1
+     - 1
+     - 0
+     - the synchronized request is low, to IDLE. Entered by a sample reset
+   * - IDLE
+     - 0
+     - 0
+     - 0
+     - the synchronized request is high, to EXECUTE, and the command is copied
+   * - EXECUTE
+     - 1
+     - 0
+     - 0
+     - the access needs no table (a register or an unmapped address), or a
+       table write is granted, to RESPOND. A granted table read goes to
+       TABLE_DATA
+   * - TABLE_DATA
+     - 1
+     - 0
+     - 0
+     - after one cycle, to RESPOND
+   * - RESPOND
+     - 1
+     - 0
+     - 1
+     - the synchronized request is low, to IDLE
+
+At the end of an access the acknowledge follows the synchronized request. If
+the request has already fallen (a ring reset in mid-access), the bank goes from
+EXECUTE or TABLE_DATA straight to IDLE, with the access done and no pulse on
+``acknowledge``. The request cannot rise again before that, because the node
+waits for ``busy`` to fall. A ring reset, or a ``clk`` that stops in mid-access
+and runs again, therefore never meets a new request with an old acknowledge.
+
+The node has three states (RELEASE, IDLE and REQUEST) and starts a request only
+in IDLE, when the synchronized ``in_reset``, ``busy`` and ``acknowledge`` are
+all low. With ``in_reset`` high the waiting access is refused with RESET. While
+the bank is busy, or ``clk`` is stopped, the access simply waits. An access
+still waiting when a newer frame for this node is taken is given up before it
+starts, so the node never hangs on the ring. Once started, the handshake ends
+only when the synchronized acknowledge is high (status OK, or ADDRESS from
+``response_address_error``) or the synchronized ``in_reset`` is high (status
+RESET). The node then drops ``request`` and waits in RELEASE for the
+acknowledge to fall. A frame whose result bytes leave before its access has
+finished answers BUSY (its slot is not valid), and the late result is dropped.
+This includes every further frame whose result bytes leave while the sample
+side is still busy with an earlier access.
+
+Because ``in_reset`` is registered and held until the request falls, the node
+cannot miss a sample reset that meets a running handshake. For example, with
+the node in REQUEST and the bank in EXECUTE, a reset of one ``clk`` cycle makes
+``reset_q`` high for 1 ns, which a ``ring_clk`` synchronizer sees only if one
+of its edges falls in that nanosecond. The bank goes to WAIT_RELEASE and holds
+``in_reset`` high until the node has seen it and dropped the request. A reset
+that meets no handshake can be over before the node sees it. That is harmless,
+because a request that rises before the bank has left WAIT_RELEASE keeps
+``in_reset`` high until the node has seen it.
+
+A result is written to its slot only if the slot has not passed to a newer
+taken frame, including a frame that takes it in the same ``ring_clk`` cycle
+(``result_live``). Without this an
+access could finish in exactly the cycle in which the frame after next takes
+the same slot, and that frame would leave with the old result and status OK.
+
+Release 1.1 changes only this handshake, in ``eps_ring_node``,
+``eps_reg_bank`` and the nets between them in ``eps_top``. No port, clock, pin
+or tile changes. Its RTL is a patch under ``eco/``, applied to a copy of the
+released RTL, and the change is taken into the routed top as an ECO. Make still
+builds release 1.0.1 from the released RTL.
+
+Release 1.0.1 differs as follows. The node synchronizes ``reset_q`` in place of
+``in_reset`` and has no ``busy`` input, so it starts whenever it is idle and
+the sample domain is not in reset. It gives up a started access after 15
+``ring_clk`` cycles in REQUEST, drops ``request`` and returns to idle, while the
+bank still completes the copied access and raises ``acknowledge`` at its end
+whatever the request does. The next access then takes that late acknowledge,
+so a write can be answered OK and not be done (EPS integration notes, section
+Known defect). The check of ``result_live`` is new as well, because the
+time-out kept that race out of reach.
 
 
 Sample arithmetic
@@ -940,10 +1079,19 @@ arithmetic and of the error rules, written from this document, and checks all
    * - random
      - random traffic with ring reads and ring resets alongside
 
-A further run, ring_timeout, holds a read past the ring node's time-out
-behind 40 dropped shape changes and checks the write queued behind it. It
-fails on the frozen RTL (document "Design review", case L14), so it stays
-out of the sign-off's list and runs by ``make known-misses``.
+A further run, ring_timeout, holds a read past the ring node's time-out of
+release 1.0.1 behind 40 dropped shape changes and checks the write queued
+behind it. It fails on the frozen RTL of 1.0.1 (document "Design review", case
+L14), so it stays out of that release's sign-off list and runs by
+``make known-misses``. On release 1.1 it must pass.
+
+The testbench of release 1.1 adds runs for the handshake of section Ring
+handshake. They apply a one-cycle sample reset in each state of the bank and in
+the cycle before the node starts, each followed by a read and a write that must
+answer OK. They steer the acknowledge into the cycle in which the frame after
+next takes the same slot, for a read and for a write. Further runs apply a ring
+reset at each phase of a handshake, enter scan shift in mid-access followed by
+both resets, and stop ``clk`` in mid-access and run it again.
 
 Counter wrap at 2^48 cycles is not reachable in a short run; the model's
 tests cover the modulo compare. With ``scan_en`` high outside scan shift the
