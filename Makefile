@@ -378,5 +378,8 @@ signoff: tile top
 	  check-floorplan-tile check-floorplan-top check-floorplan-bad
 	$(MAKE) --no-print-directory equiv-final equiv-final-bad
 
+# Release 1.1: the ring handshake as an ECO of the routed top
+-include flow/ring_eco.mk
+
 # Hand-off views for chip integration
 -include flow/handoff.mk

@@ -1,0 +1,40 @@
+# Release 1.1: the ring handshake as a functional ECO of the routed top
+
+.PHONY: eco-source
+
+ECO := $(BUILD)/eco_ring
+$(ECO)/%: RESULTS := $(ECO)
+ECO_PATCH_DIR := eco/ring_handshake
+ECO_PATCHES := $(wildcard $(ECO_PATCH_DIR)/rtl.patch $(ECO_PATCH_DIR)/tb.patch)
+
+# Patched sources
+# A copy of the released RTL and testbench with the patches applied. The
+# released files stay as they are, so that make still rebuilds 1.0.1.
+ECO_SOURCE := $(ECO)/source
+ECO_RTL := $(ECO_SOURCE)/rtl/eps_pkg.sv $(filter-out $(ECO_SOURCE)/rtl/eps_pkg.sv,$(addprefix $(ECO_SOURCE)/,$(sort $(wildcard rtl/*.sv))))
+
+eco-source: $(ECO_SOURCE)/applied
+
+$(ECO_SOURCE)/applied.hash: FORCE
+	$(call inputs_hash,$(RTL) $(wildcard tb/*.sv tb/*.svh) $(ECO_PATCHES),patch -p1)
+
+$(ECO_SOURCE)/applied: $(ECO_SOURCE)/applied.hash
+	@echo "eco source: $(ECO_PATCHES)"
+	@rm -rf $(ECO_SOURCE)/rtl $(ECO_SOURCE)/tb
+	@cp -r rtl tb $(ECO_SOURCE)/
+	@for file in $(ECO_PATCHES); do \
+	  patch -p1 -s --no-backup-if-mismatch -d $(ECO_SOURCE) < $$file || exit 1; done
+	@touch $@
+
+# Synthesis of the patched RTL with the frozen script and settings of the top
+ECO_SYNTH_ENV = $(subst $(TOP)/,$(ECO)/,$(subst SYNTH_RTL="$(RTL)",SYNTH_RTL="$(ECO_RTL)",$(TOP_SYNTH_ENV)))
+
+$(ECO)/synth.hash: $(ECO_SOURCE)/applied FORCE
+	$(call inputs_hash,$(ECO_RTL) $(TOP_SDC) tools/synth.tcl tools/tools.mk,$(ECO_SYNTH_ENV))
+
+$(ECO)/synth.v: $(ECO)/synth.hash
+	@mkdir -p $(ECO)/logs $(ECO)/reports
+	@echo "synth.v: synthesis of the patched eps_top"
+	@$(ECO_SYNTH_ENV) $(SYNTH) > $(ECO)/logs/synth.log 2>&1 || { tail -30 $(ECO)/logs/synth.log; exit 1; }
+	@grep -E '^(cells|registers|area|worst slack)' $(ECO)/reports/synth_results.txt
+
