@@ -38,3 +38,35 @@ $(ECO)/synth.v: $(ECO)/synth.hash
 	@$(ECO_SYNTH_ENV) $(SYNTH) > $(ECO)/logs/synth.log 2>&1 || { tail -30 $(ECO)/logs/synth.log; exit 1; }
 	@grep -E '^(cells|registers|area|worst slack)' $(ECO)/reports/synth_results.txt
 
+# Start of the ECO
+# The routed top of release 1.0.1 before fill, as make rebuilds it from the
+# frozen files. Its DEF must match the committed fingerprint, so that a
+# changed frozen file or a run that does not repeat stops the ECO.
+.PHONY: eco-start eco-fingerprint-record eco-fingerprint-bad
+ECO_START := $(TOP)/5_3_eco
+ECO_FINGERPRINT := $(ECO_PATCH_DIR)/start.fingerprint
+FINGERPRINT = python3 scripts/layout_fingerprint.py
+
+eco-start: $(ECO)/start.checked
+
+$(ECO)/start.hash: $(ECO_START).odb FORCE
+	$(call inputs_hash,$(ECO_START).odb $(ECO_START).def $(ECO_FINGERPRINT) scripts/layout_fingerprint.py,)
+
+$(ECO)/start.checked: $(ECO)/start.hash
+	@$(FINGERPRINT) $(ECO_START).def --expect $(ECO_FINGERPRINT)
+	@touch $@
+
+eco-fingerprint-record: $(ECO_START).odb
+	$(FINGERPRINT) $(ECO_START).def --write $(ECO_FINGERPRINT)
+
+# A copy of the start with one cell moved by one site must fail the check.
+eco-fingerprint-bad: $(ECO_START).odb
+	@mkdir -p $(ECO)/fingerprint_bad
+	@awk '/^COMPONENTS/ {inside = 1} inside && !done && /\+ PLACED \(/ { \
+	  match($$0, /\( -?[0-9]+ /); x = substr($$0, RSTART + 2, RLENGTH - 3); \
+	  sub(/\( -?[0-9]+ /, "( " x + 54 " "); done = 1} {print}' $(ECO_START).def > $(ECO)/fingerprint_bad/moved.def
+	@if $(FINGERPRINT) $(ECO)/fingerprint_bad/moved.def --expect $(ECO_FINGERPRINT) > $(ECO)/fingerprint_bad/check.log; then \
+	  cat $(ECO)/fingerprint_bad/check.log; echo "fingerprint check passed a moved cell"; exit 1; fi
+	@grep '^differs: components' $(ECO)/fingerprint_bad/check.log || { cat $(ECO)/fingerprint_bad/check.log; exit 1; }
+	@echo "fingerprint check failed the moved cell, as it must"
+
