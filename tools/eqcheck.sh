@@ -5,6 +5,9 @@ set -euo pipefail
 # The checker refuses paths through symbolic links and inputs in its own
 # folder, so it runs in the resolved folder with the inputs one level below.
 work=$(realpath -m "$EQ_DIR")
+if [ -n "${EQ_DIFFERENCES:-}" ]; then
+  export EQ_DIFFERENCES=$(realpath -m "$EQ_DIFFERENCES")
+fi
 rm -rf "$work"
 mkdir -p "$work/in"
 
@@ -105,6 +108,7 @@ fi
 summary=0
 python3 - "$status" <<'REPORT' || summary=$?
 import json
+import os
 import sys
 
 status = int(sys.argv[1])
@@ -116,6 +120,11 @@ wall = (report.get("resources") or {}).get("wall_s") or 0
 points = (f"{compared} compare points ({counted.get('outputs_compared', 0)} outputs, "
           f"{counted.get('box_pins_compared', 0)} box pins), {wall:.0f} s")
 differences = comparison.get("differences") or []
+listing = os.environ.get("EQ_DIFFERENCES")
+if listing:
+    with open(listing, "w") as handle:
+        for difference in differences:
+            handle.write(f"{difference.get('golden')}\n")
 if status == 0 and compared > 0:
     print(f"equivalent: {points}")
 elif status == 0:
