@@ -70,3 +70,29 @@ eco-fingerprint-bad: $(ECO_START).odb
 	@grep '^differs: components' $(ECO)/fingerprint_bad/check.log || { cat $(ECO)/fingerprint_bad/check.log; exit 1; }
 	@echo "fingerprint check failed the moved cell, as it must"
 
+# Equivalence
+# The ECO'd top against the patched RTL, with the tiles and SRAMs as black
+# boxes as in the released top's proof. The released top against the
+# patched RTL must fail, with every differing point in the two changed
+# modules or on the ring's outputs, which only the ring node drives. The
+# checker reports the first difference that it finds.
+.PHONY: equiv-eco equiv-eco-bad
+ECO_CHANGED_PATTERN := ^(u_ring_node|u_reg_bank)[./]|^ring_out_
+EQUIV_ECO_ENV = $(subst $(TOP)/synth_stages,$(ECO)/synth_stages,$(subst EQ_RTL="$(RTL)",EQ_RTL="$(ECO_RTL)",$(EQUIV_TOP_ENV)))
+
+equiv-eco: $(ECO)/final.v
+	@echo "equivalence of the ECO'd final.v with the patched RTL"
+	@EQ_DIR=$(ECO)/equivalence_final EQ_NETLIST=$< $(EQUIV_ECO_ENV) $(EQUIV)
+
+equiv-eco-bad: $(TOP)/final.v $(ECO)/synth.v
+	@mkdir -p $(ECO)/equivalence_bad
+	@EQ_DIR=$(ECO)/equivalence_bad/proof EQ_NETLIST=$(TOP)/final.v EQ_DIFFERENCES=$(ECO)/equivalence_bad/differences.txt \
+	    $(EQUIV_ECO_ENV) $(EQUIV) > $(ECO)/equivalence_bad/check.log 2>&1; status=$$?; tail -1 $(ECO)/equivalence_bad/check.log; \
+	  if [ $$status -eq 0 ]; then echo "equivalence passed the released top against the patched RTL"; exit 1; fi; \
+	  if [ $$status -ne 1 ] || ! tail -1 $(ECO)/equivalence_bad/check.log | grep -q '^different:'; then \
+	    tail -20 $(ECO)/equivalence_bad/check.log; echo "equivalence gave no answer on the released top"; exit 1; fi
+	@test -s $(ECO)/equivalence_bad/differences.txt || { echo "no differing point listed"; exit 1; }
+	@outside=$$(grep -Evc '$(ECO_CHANGED_PATTERN)' $(ECO)/equivalence_bad/differences.txt); \
+	  echo "$$(wc -l < $(ECO)/equivalence_bad/differences.txt) differing points, $$outside outside the ring node and the register bank"; \
+	  if [ $$outside -ne 0 ]; then grep -Ev '$(ECO_CHANGED_PATTERN)' $(ECO)/equivalence_bad/differences.txt | head; exit 1; fi
+	@echo "equivalence failed the released top against the patched RTL, in the changed modules only, as it must"
