@@ -37,8 +37,10 @@ routing layers) are held by ``scripts/check_floorplan.py`` through ``make check-
 ``check-floorplan-top``, and ``check-floorplan-bad`` fails a planted tile.
 
 The flat-timing run at SS on extracted parasitics also writes the accumulator loop's worst path in
-each tile instance to ``runs/loop_slack.rst``, a deliverable that names the commit it was built from.
-It is not written from estimated parasitics, and a tile without a loop path fails the check.
+each tile instance to ``build/own_checks/loop_slack.rst``, a table that names the commit it was built
+from. A build never changes a tracked file, so ``make record-loop-slack`` copies the table into
+``runs/loop_slack.rst``, the deliverable, once a release build has written it. It is not written from
+estimated parasitics, and a tile without a loop path fails the check.
 
 The post-route ECO stage stops the flow itself when a miss or a router violation is left.
 ``make eco-planted`` shows it at work on copies of the tile's routed stage: it must repair the hold

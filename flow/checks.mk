@@ -108,8 +108,9 @@ FLAT_MIN_SLACK_PS := 0
 
 # The run at SS writes the table of each tile's accumulator loop, with the
 # commit that it was built from, once it has measured every check on
-# extracted parasitics.
-LOOP_TABLE ?= runs/loop_slack.rst
+# extracted parasitics. The table goes under build/, since a build never
+# changes a tracked file, and record-loop-slack copies it into runs/.
+LOOP_TABLE ?= $(OWN_CHECKS)/loop_slack.rst
 FLAT_COMMIT ?= $(shell commit=$$(git rev-parse --short HEAD 2>/dev/null) \
   && { git diff --quiet HEAD -- || commit=$$commit-dirty; echo $$commit; })
 
@@ -136,6 +137,11 @@ flat-timing-SS flat-timing-FF: flat-timing-%: flat-parasitics
 	  status=$$?; sed -n '/^Flat timing of/,$$p' $(FLAT)/flat_timing_$*.log; \
 	  [ $$status -eq 0 ] || { grep -q '^Flat timing of' $(FLAT)/flat_timing_$*.log \
 	    || tail -20 $(FLAT)/flat_timing_$*.log; exit 1; }
+
+.PHONY: record-loop-slack
+record-loop-slack:
+	@test -f $(LOOP_TABLE) || { echo "no loop table at $(LOOP_TABLE): run make flat-timing-SS first"; exit 1; }
+	cp $(LOOP_TABLE) runs/loop_slack.rst
 
 # Tightened limits must fail the checks that the case file names. Its loop
 # table goes beside its log.
