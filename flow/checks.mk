@@ -7,6 +7,14 @@
 
 OWN_CHECKS ?= $(BUILD)/own_checks
 
+# The top that the checks take: the ECO'd top of release 1.1, with its
+# sign-off configuration and design file. CHECK_TOP=$(TOP) with
+# CHECK_TOP_CONFIG=eps_top and CHECK_DESIGN=design.json takes release 1.0.1.
+CHECK_TOP ?= $(ECO)
+CHECK_TOP_CONFIG ?= eps_top_ring_eco
+CHECK_DESIGN ?= $(ECO_PATCH_DIR)/design.json
+CHECK_RESET_TB ?= $(ECO_SOURCE)/tb/eps_reset_tb.sv
+
 # Every check runs, and the target fails after the last if any failed.
 OWN_CHECK_TARGETS := reset-xcheck reset-xcheck-bad scan-shift-tile scan-shift-top scan-shift-bad \
   flat-timing-SS flat-timing-FF flat-timing-bad
@@ -25,7 +33,7 @@ final_or = $(if $(wildcard $(1)/final.$(2)),$(1)/final.$(2),$(1)/$(3))
 # with scan_en high and both clocks at 100 MHz. The top runs with the tile's
 # gate netlist in each instance.
 TILE_SCAN_NETLIST = $(call final_or,$(TILE),v,3_2_place_scan.v)
-TOP_SCAN_NETLIST = $(call final_or,$(TOP),v,3_2_place_scan.v)
+TOP_SCAN_NETLIST = $(call final_or,$(CHECK_TOP),v,3_2_place_scan.v)
 SCAN_SHIFT = python3 scripts/scan_shift.py --sim "$(SIM)" \
   --kit-models $(PLATFORM_DIR)/verilog/stdcell --own-models tb/models
 
@@ -38,7 +46,7 @@ scan-shift-tile:
 scan-shift-top:
 	$(SCAN_SHIFT) --work $(OWN_CHECKS)/scan_top --top eps_top \
 	  --netlist $(TILE_SCAN_NETLIST) $(TOP_SCAN_NETLIST) \
-	  --chains $(TOP)/scan_chains.txt --block-chains $(TILE)/scan_chains.txt
+	  --chains $(CHECK_TOP)/scan_chains.txt --block-chains $(TILE)/scan_chains.txt
 
 # A copy of the tile's netlist with the faults of the case file must fail
 # on exactly the chains that the expected file lists.
@@ -68,7 +76,7 @@ FLAT := $(OWN_CHECKS)/flat
 FLAT_TIMER ?= sta -no_splash -exit
 
 not_older = $(shell for file in $(1); do [ -f $$file ] && [ ! $(2) -nt $$file ] || exit 0; done; echo yes)
-signoff_out = $(BUILD)/signoff/$(notdir $(1))
+signoff_out = $(BUILD)/signoff/$(if $(filter $(CHECK_TOP),$(1)),$(CHECK_TOP_CONFIG),$(notdir $(1)))
 signoff_files = $(addprefix $(call signoff_out,$(1))/,layout/final.v parasitics/SS.spef parasitics/FF.spef)
 flat_kind = $(if $(wildcard $(1)/final.def),$\
   $(if $(call not_older,$(call signoff_files,$(1)),$(1)/final.def),signoff,$\
@@ -84,7 +92,7 @@ flat_source = $(if $(filter estimated,$(2)),estimated from placement in $(call f
   extracted ($(call flat_spef,$(1),$(2),$(3))))
 
 TILE_FLAT = $(call flat_kind,$(TILE))
-TOP_FLAT = $(call flat_kind,$(TOP))
+TOP_FLAT = $(call flat_kind,$(CHECK_TOP))
 
 # $(call estimate,LEVEL_FOLDER,LEVEL_ENV)
 define estimate
@@ -98,7 +106,7 @@ endef
 flat-parasitics:
 	@mkdir -p $(FLAT)
 	$(if $(filter estimated,$(TILE_FLAT)),$(call estimate,$(TILE),$(TILE_ENV)))
-	$(if $(filter estimated,$(TOP_FLAT)),$(call estimate,$(TOP),$(TOP_ENV)))
+	$(if $(filter estimated,$(TOP_FLAT)),$(call estimate,$(CHECK_TOP),$(subst $(TOP),$(CHECK_TOP),$(TOP_ENV))))
 
 # Limits of the targets, which a planted case tightens
 FLAT_SKEW_LIMIT_PS := 100
@@ -119,7 +127,7 @@ FLAT_ENV = FLAT_TOP=eps_top FLAT_BLOCK=eps_tile FLAT_SDC=$(TOP_SDC) FLAT_MACROS=
   FLAT_SKEW_LIMIT_PS=$(FLAT_SKEW_LIMIT_PS) FLAT_INSERTION_LIMIT_PS=$(FLAT_INSERTION_LIMIT_PS) \
   FLAT_PORT_OFFSET_LIMIT_PS=$(FLAT_PORT_OFFSET_LIMIT_PS) FLAT_MIN_SLACK_PS=$(FLAT_MIN_SLACK_PS)
 
-FLAT_SOURCES = tile $(call flat_source,$(TILE),$(TILE_FLAT),$*), top $(call flat_source,$(TOP),$(TOP_FLAT),$*)
+FLAT_SOURCES = tile $(call flat_source,$(TILE),$(TILE_FLAT),$*), top $(call flat_source,$(CHECK_TOP),$(TOP_FLAT),$*)
 
 # Both corners run even when the first fails.
 flat-timing:
@@ -129,9 +137,9 @@ flat-timing:
 flat-timing-SS flat-timing-FF: flat-timing-%: flat-parasitics
 	@$(FLAT_ENV) FLAT_CORNER=$* FLAT_LIBS="$(LIB_FILES_$*) $(SRAM_LIBS)" \
 	  FLAT_BLOCK_NETLIST=$(call flat_netlist,$(TILE),$(TILE_FLAT)) \
-	  FLAT_TOP_NETLIST=$(call flat_netlist,$(TOP),$(TOP_FLAT)) \
+	  FLAT_TOP_NETLIST=$(call flat_netlist,$(CHECK_TOP),$(TOP_FLAT)) \
 	  FLAT_BLOCK_SPEF=$(call flat_spef,$(TILE),$(TILE_FLAT),$*) \
-	  FLAT_TOP_SPEF=$(call flat_spef,$(TOP),$(TOP_FLAT),$*) \
+	  FLAT_TOP_SPEF=$(call flat_spef,$(CHECK_TOP),$(TOP_FLAT),$*) \
 	  FLAT_PARASITICS="$(FLAT_SOURCES)" FLAT_PARASITIC_KINDS="$(TILE_FLAT) $(TOP_FLAT)" \
 	  $(FLAT_TIMER) scripts/flat_timing.tcl > $(FLAT)/flat_timing_$*.log 2>&1; \
 	  status=$$?; sed -n '/^Flat timing of/,$$p' $(FLAT)/flat_timing_$*.log; \
@@ -159,12 +167,12 @@ flat-timing-bad:
 # Four-state reset
 # From unknown values, both resets leave no control output unknown. With
 # either reset held off the check must fail.
-reset-xcheck:
-	SIM=$(SIM) scripts/reset_xcheck.sh
+reset-xcheck: eco-source
+	SIM=$(SIM) DESIGN_JSON=$(CHECK_DESIGN) RESET_TB=$(CHECK_RESET_TB) scripts/reset_xcheck.sh
 
-reset-xcheck-bad:
+reset-xcheck-bad: eco-source
 	@for hold in sample ring; do \
-	  if SIM=$(SIM) scripts/reset_xcheck.sh +hold_off=$$hold > /dev/null 2>&1; then \
+	  if SIM=$(SIM) DESIGN_JSON=$(CHECK_DESIGN) RESET_TB=$(CHECK_RESET_TB) scripts/reset_xcheck.sh +hold_off=$$hold > /dev/null 2>&1; then \
 	    echo "reset check passed with the $$hold reset held off"; exit 1; fi; \
 	  echo "reset check failed with the $$hold reset held off, as it must"; done
 

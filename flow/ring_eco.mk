@@ -5,7 +5,7 @@
 ECO := $(BUILD)/eco_ring
 $(ECO)/%: RESULTS := $(ECO)
 ECO_PATCH_DIR := eco/ring_handshake
-ECO_PATCHES := $(wildcard $(ECO_PATCH_DIR)/rtl.patch $(ECO_PATCH_DIR)/tb.patch)
+ECO_PATCHES := $(wildcard $(ECO_PATCH_DIR)/rtl.patch $(ECO_PATCH_DIR)/tb.patch $(ECO_PATCH_DIR)/reset_tb.patch)
 
 # Patched sources
 # A copy of the released RTL and testbench with the patches applied. The
@@ -96,3 +96,6 @@ equiv-eco-bad: $(TOP)/final.v $(ECO)/synth.v
 	  echo "$$(wc -l < $(ECO)/equivalence_bad/differences.txt) differing points, $$outside outside the ring node and the register bank"; \
 	  if [ $$outside -ne 0 ]; then grep -Ev '$(ECO_CHANGED_PATTERN)' $(ECO)/equivalence_bad/differences.txt | head; exit 1; fi
 	@echo "equivalence failed the released top against the patched RTL, in the changed modules only, as it must"
+
+# The ECO's layout stages
+-include flow/ring_eco_layout.mk

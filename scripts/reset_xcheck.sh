@@ -2,6 +2,8 @@
 # Four-state reset check: eps_top from unknown state, both resets, no control output unknown
 #
 # Usage: scripts/reset_xcheck.sh [+hold_off=sample|+hold_off=ring]
+# DESIGN_JSON names the design file whose RTL is taken (design.json by default),
+# and RESET_TB the testbench (tb/eps_reset_tb.sv by default).
 # The simulator command comes from SIM, else from tools/tools.mk. A held-off
 # reset must make the check fail, which shows that the check can fail.
 set -euo pipefail
@@ -17,10 +19,11 @@ fi
 
 out=${BUILD:-build}/reset_xcheck
 mkdir -p "$out"
-rtl=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+design=${DESIGN_JSON:-design.json}
+rtl=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "$design")
 models="tb/models/fakeram_256x64.v tb/models/fakeram_32x46.v tb/models/fakeregfile_128x64.v tb/models/ICGx2_ASAP7_75t_L.v"
 
-printf '%s\n' $rtl $models tb/eps_reset_tb.sv > "$out/sources.f"
+printf '%s\n' $rtl $models "${RESET_TB:-tb/eps_reset_tb.sv}" > "$out/sources.f"
 
 status=0
 $SIM --timescale 1ns/1ps --cache "$out/cache" eps_reset_tb "$out/sources.f" "$@" > "$out/sim.log" 2>&1 || status=$?
