@@ -29,6 +29,10 @@ step() {
 step top-function signoff run signoff/eps_top.toml --only lock,design,bench,coverage,mutants --out "$out/eps_top_function"
 step tile-function signoff run signoff/eps_tile.toml --only lock,design,bench --out "$out/eps_tile_function"
 
+# Release 1.1: the patched sources, and the ECO configuration's lock, design and testbench
+step eco-source make eco-source
+step eco-function signoff run signoff/eps_top_ring_eco.toml --only lock,design,bench --out "$out/eps_top_ring_eco_function"
+
 # Tile through global placement with its chains, and its netlist against the RTL
 step tile-place make ci-tile
 step tile-equivalence make equiv-tile
