@@ -980,6 +980,78 @@ wide, and hold only repeaters, port buffers and the clock trunk.
   pins and the central rows.
 
 
+Release 1.1 ECO
+===============
+
+Release 1.1 takes the ring handshake into the routed top of release 1.0.1 as
+a functional ECO, so the tiles, the floorplan, the clock trees and every start
+cell stay where they are. The start is the routed top before fill
+(``5_3_eco``), which make rebuilds from the frozen files. Its DEF must match
+the fingerprint in ``eco/ring_handshake/start.fingerprint`` (cells and places,
+pins, nets and wires, supplies, rows and tracks), so a changed frozen file or a
+run that does not repeat stops the ECO before it starts.
+
+The patched RTL is synthesized with the frozen script and settings of the top.
+For each endpoint of the top (register D and clock pins, clock-gate enables,
+macro and tile inputs, output ports) the fan-in cone in the released netlist is
+compared with the one in the patched netlist over the same cut points (register
+outputs, ports, macro and tile pins), by 4,096 random patterns and then by
+structure, by every input combination up to 16 inputs, or by a solver. A changed
+cone is copied into the database from the patched netlist, reusing any net of
+the layout that already has the function, and its endpoint is rewired at the
+head of its hold or port buffers. Cells that then drive nothing are removed
+until none is left.
+
+The plan, from that comparison of the two synthesized netlists before any
+placement:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Plan
+   * - Endpoints compared, changed
+     - 7,044, of which 19 changed: the hold and slot clock-gate enables,
+       ``acknowledge``, ``state[0]`` and ``state[2]`` of the bank, and
+       ``active_live``, ``active_slot``, ``pending``, ``request``,
+       ``slot_status``, ``slot_valid``, ``state`` and the first stage of
+       ``u_sample_reset_sync`` in the node
+   * - Registers added, removed
+     - 4 (``busy``, ``in_reset``, both stages of ``u_sample_busy_sync``), 4
+       (``timer[3:0]``)
+   * - Cells added
+     - 79: 75 logic cells (21 of them inverters) and 4 flip-flops
+   * - Cells removed
+     - 85: 68 logic cells, 13 buffers and the 4 flip-flops of ``timer``
+   * - Cells moved or resized
+     - none
+   * - Nets
+     - 79 created, 78 with changed pins, 77 removed, so about 160 routed again,
+       and up to twice as many counting neighbours that the router rips up
+
+The new flip-flops ``busy`` and ``in_reset`` become scan flip-flops in the
+``clk`` chain that runs nearest (chain 2), and the second stage of
+``u_sample_busy_sync`` joins the ``ring_clk`` chain (chain 4), which closes over
+the removed ``timer`` flip-flops. The first stage of the synchronizer stays a
+plain flip-flop, as in the other synchronizers. Each new flip-flop hangs on the
+leaf of its own ungated clock tree nearest to it, never on a clock gate's
+output.
+
+Every start cell is locked while the new cells are placed legally beside their
+logic. Routing is incremental, on the nets whose pins changed. Timing repair
+after the edit may only add buffers in free sites and resize cells where the
+larger cell fits in place, because the rows are full and a resized cell that
+the placer moves would break the frozen placement. The stage fails if any start
+cell has moved. Fill follows, and the GDS, netlist, parasitics and timing views
+are written as for the released top. The sign-off configuration of the ECO
+(``signoff/eps_top_ring_eco.toml``) includes the same limits, names the patched
+RTL and its netlist, keeps ports, pins, pin order, outline and placement
+against the start with the removed cells named, and holds the plan's figures
+as goals: at most 100 cells added and 100 removed, none moved or resized, and
+at most 400 nets rerouted.
+
+
 Verification
 ============
 
