@@ -433,3 +433,35 @@ proc join_nearest_leaf {inst start_cells} {
   puts [format "clock: %s on %s, beside %s (%.1f um)" [$inst getName] [$leaf getName] [$sink getName] \
     [expr {$gap / double([[ord::get_db_block] getDbUnitsPerMicron])}]]
 }
+
+# A new scan flip-flop's enable joins the net of the nearest start scan
+# flip-flop, a leaf of the scan enable's buffer tree, rather than the port.
+proc join_nearest_scan_enable {inst start_cells} {
+  set pin $::env(SCAN_ENABLE_PIN)
+  set best {}
+  foreach other [[ord::get_db_block] getInsts] {
+    if {![dict exists $start_cells [$other getName]]
+        || ![string match $::env(SCAN_CELL_PREFIX)* [[$other getMaster] getName]]} {
+      continue
+    }
+    set net [[$other findITerm $pin] getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set gap [distance $inst $other]
+    if {$best eq {} || $gap < [lindex $best 0]} {
+      set best [list $gap $net $other]
+    }
+  }
+  if {$best eq {}} {
+    error "no start scan flip-flop for the enable of [$inst getName]"
+  }
+  lassign $best gap net other
+  set enable [$inst findITerm $pin]
+  if {$net ne [$enable getNet]} {
+    $enable disconnect
+    $enable connect $net
+  }
+  puts [format "scan: %s enable on %s, beside %s (%.1f um)" [$inst getName] [$net getName] [$other getName] \
+    [expr {$gap / double([[ord::get_db_block] getDbUnitsPerMicron])}]]
+}

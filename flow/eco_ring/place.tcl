@@ -46,10 +46,13 @@ if {[llength $moved]} {
   error "start cells moved: [join [lrange $moved 0 19] {, }]"
 }
 
-# Clock leaves again, from where the new flip-flops now stand
+# Clock leaves and scan enables again, from where the new flip-flops now stand
 foreach inst $new {
   if {[is_flop $inst]} {
     join_nearest_leaf $inst $start_cells
+  }
+  if {[string match $::env(SCAN_CELL_PREFIX)* [[$inst getMaster] getName]]} {
+    join_nearest_scan_enable $inst $start_cells
   }
 }
 

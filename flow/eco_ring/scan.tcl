@@ -31,7 +31,8 @@ foreach inst [new_cells $start_cells] {
 
 # Scan flip-flops
 # Every new flip-flop but a synchronizer's first stage becomes the scan
-# twin of its cell, its scan enable on the port.
+# twin of its cell. Its scan enable is on the port until the stage below
+# moves it to the enable tree's nearest leaf.
 set excluded [scan_exclusions $::env(SYNTH_NETLIST) $::env(SCAN_EXCLUDE)]
 set scan_enable [[$block findBTerm scan_en] getNet]
 set scan_flops {}
@@ -172,9 +173,12 @@ foreach name [lsort $scan_flops] {
     [lindex $flops $position-1] [lindex $flops $position] [expr {$cost / double([$block getDbUnitsPerMicron])}]]
 }
 
-# Clock leaves
+# Clock leaves and scan enables
 foreach name [dict keys $clock_of] {
   join_nearest_leaf [$block findInst $name] $start_cells
+}
+foreach name $scan_flops {
+  join_nearest_scan_enable [$block findInst $name] $start_cells
 }
 
 # Updated chain list, in the format of the start's
