@@ -322,16 +322,20 @@ FORCE:
 # Top level, floorplan onwards
 -include flow/top.mk
 
+# Release 1.1: the ring handshake as an ECO of the routed top
+-include flow/ring_eco.mk
+
 # Threshold mix over the whole hierarchy: the top and eight tiles
 TOP ?= $(BUILD)/eps_top
 
 vt-share: $(TOP)/synth.v $(TILE)/synth.v
 	@tclsh scripts/vt_share.tcl $(TOP)/reports/synth_cells.txt '$(TILE)/reports/synth_cells.txt*8'
 
-# The same share over the final layouts, and a block that must fail it
+# The same share over the final layouts of release 1.1, and a block that
+# must fail it
 .PHONY: vt-share-final vt-share-bad
-vt-share-final: $(TOP)/final.def $(TILE)/final.def
-	@python3 scripts/vt_share_def.py $(TOP)/final.def '$(TILE)/final.def*8'
+vt-share-final: $(ECO)/final.def $(TILE)/final.def
+	@python3 scripts/vt_share_def.py $(ECO)/final.def '$(TILE)/final.def*8'
 
 vt-share-bad:
 	@if python3 scripts/vt_share_def.py tests/cases/slvt_heavy.def; then \
@@ -368,18 +372,16 @@ equiv-final-top: $(TOP)/final.v
 ci: tools-check
 	scripts/ci.sh
 
-# Sign-off of every level from the sources, then the own checks
+# Sign-off of release 1.1 from the sources: the tile, the released top as
+# the ECO's start, and the ECO'd top, then the own checks on the ECO'd design
 # The tile's whole run comes first, because the top's levels check reads it.
 .PHONY: signoff
-signoff: tile top
+signoff: tile top eco-ring
 	signoff run signoff/eps_tile.toml
-	signoff run signoff/eps_top.toml
+	signoff run signoff/eps_top_ring_eco.toml
 	$(MAKE) --no-print-directory own-checks vt-share-final vt-share-bad \
-	  check-floorplan-tile check-floorplan-top check-floorplan-bad
-	$(MAKE) --no-print-directory equiv-final equiv-final-bad
-
-# Release 1.1: the ring handshake as an ECO of the routed top
--include flow/ring_eco.mk
+	  check-floorplan-tile check-floorplan-top check-floorplan-bad eco-fingerprint-bad
+	$(MAKE) --no-print-directory --keep-going equiv-final-tile equiv-eco equiv-final-bad equiv-eco-bad
 
 # Hand-off views for chip integration
 -include flow/handoff.mk

@@ -17,11 +17,11 @@ handoff-top: $(HANDOFF)/eps_top/MANIFEST.txt
 # read-back must meet. The configuration is copied with this build's paths.
 define handoff_signoff
 	@mkdir -p $(HANDOFF_SIGNOFF)
-	@sed 's#"build/#"$(BUILD)/#g' signoff/$(1).toml > $(HANDOFF_SIGNOFF)/$(1).toml
+	@sed 's#"build/#"$(BUILD)/#g' signoff/$(1).toml > $(HANDOFF_SIGNOFF)/$(2).toml
 	@echo "$(1): sign-off extraction and slack"
-	@signoff run $(HANDOFF_SIGNOFF)/$(1).toml --only slack -j $(THREADS) --out $(HANDOFF_SIGNOFF)/$(1) \
-	  > $(HANDOFF_SIGNOFF)/$(1).log 2>&1 || { tail -20 $(HANDOFF_SIGNOFF)/$(1).log; exit 1; }
-	@grep '^figures:' $(HANDOFF_SIGNOFF)/$(1).log
+	@signoff run $(HANDOFF_SIGNOFF)/$(2).toml --only slack -j $(THREADS) --out $(HANDOFF_SIGNOFF)/$(2) \
+	  > $(HANDOFF_SIGNOFF)/$(2).log 2>&1 || { tail -20 $(HANDOFF_SIGNOFF)/$(2).log; exit 1; }
+	@grep '^figures:' $(HANDOFF_SIGNOFF)/$(2).log
 endef
 
 $(TILE)/handoff_signoff.hash: $(TILE)/final.gds FORCE
@@ -29,14 +29,19 @@ $(TILE)/handoff_signoff.hash: $(TILE)/final.gds FORCE
 	  signoff/eps_tile.toml signoff/eps_tile.limits.toml,$(BUILD))
 
 $(HANDOFF_SIGNOFF)/eps_tile/report.json: $(TILE)/handoff_signoff.hash
-	$(call handoff_signoff,eps_tile)
+	$(call handoff_signoff,eps_tile,eps_tile)
 
-$(TOP)/handoff_signoff.hash: $(TOP)/final.gds $(TILE_VIEWS_BUILT) FORCE
-	$(call inputs_hash,$(TOP)/final.def $(TOP)/synth.v $(TOP_SDC) $(TOP_SHIFT_SDC) $(TILE_LEF) $(TILE_LIBS) \
-	  signoff/eps_top.toml signoff/eps_top.limits.toml,$(BUILD))
+# The top of release 1.1 is the ECO'd layout, with its own configuration.
+HANDOFF_TOP ?= $(ECO)
+HANDOFF_TOP_CONFIG ?= eps_top_ring_eco
+HANDOFF_TOP_ENV = $(subst $(TOP),$(HANDOFF_TOP),$(TOP_ENV))
 
-$(HANDOFF_SIGNOFF)/eps_top/report.json: $(TOP)/handoff_signoff.hash
-	$(call handoff_signoff,eps_top)
+$(HANDOFF_TOP)/handoff_signoff.hash: $(HANDOFF_TOP)/final.gds $(TILE_VIEWS_BUILT) FORCE
+	$(call inputs_hash,$(HANDOFF_TOP)/final.def $(HANDOFF_TOP)/synth.v $(TOP_SDC) $(TOP_SHIFT_SDC) $(TILE_LEF) $(TILE_LIBS) \
+	  signoff/$(HANDOFF_TOP_CONFIG).toml signoff/eps_top.limits.toml,$(BUILD))
+
+$(HANDOFF_SIGNOFF)/eps_top/report.json: $(HANDOFF_TOP)/handoff_signoff.hash
+	$(call handoff_signoff,$(HANDOFF_TOP_CONFIG),eps_top)
 
 # Stand-alone constraints of a mode: written from the final timing session,
 # then read in a session of their own, which must give the same worst slacks
@@ -119,30 +124,30 @@ $(HANDOFF)/eps_tile/MANIFEST.txt: $(TILE)/handoff.hash
 # that the hand-off carries. The views of the flow rest on the layout tool's
 # extraction, whose clock latencies at the top differ from it by about 5 ps.
 
-TOP_HANDOFF_ENV = $(TOP_ENV) BUMP_PITCH=$(TOP_BUMP_PITCH) BUMP_SIZE=$(TOP_BUMP_SIZE)
-$(HANDOFF)/eps_top/%: RESULTS := $(TOP)
+TOP_HANDOFF_ENV = $(HANDOFF_TOP_ENV) BUMP_PITCH=$(TOP_BUMP_PITCH) BUMP_SIZE=$(TOP_BUMP_SIZE)
+$(HANDOFF)/eps_top/%: RESULTS := $(HANDOFF_TOP)
 $(HANDOFF)/eps_top/%: DESIGN := eps_top
 
-$(TOP)/handoff.hash: $(TOP)/final.gds $(TILE_VIEWS_BUILT) $(HANDOFF_SIGNOFF)/eps_top/report.json FORCE
-	$(call inputs_hash,$(TOP)/final.odb $(TOP)/final.spef $(TOP)/final.v $(TOP)/final.gds \
+$(HANDOFF_TOP)/handoff.hash: $(HANDOFF_TOP)/final.gds $(TILE_VIEWS_BUILT) $(HANDOFF_SIGNOFF)/eps_top/report.json FORCE
+	$(call inputs_hash,$(HANDOFF_TOP)/final.odb $(HANDOFF_TOP)/final.spef $(HANDOFF_TOP)/final.v $(HANDOFF_TOP)/final.gds \
 	  $(TILE_LEF) $(TILE_LIBS) $(HANDOFF_SIGNOFF)/eps_top/parasitics/SS.spef $(TOP_SDC) $(TOP_SHIFT_SDC) \
 	  flow/top/handoff_lef.tcl $(HANDOFF_FLOW) flow/handoff.mk scripts/manifest.py,$(TOP_HANDOFF_ENV))
 
-$(HANDOFF)/eps_top/MANIFEST.txt: $(TOP)/handoff.hash
+$(HANDOFF)/eps_top/MANIFEST.txt: $(HANDOFF_TOP)/handoff.hash
 	@rm -rf $(@D) && mkdir -p $(@D)
-	@cp $(TOP)/final.gds $(@D)/eps_top.gds
+	@cp $(HANDOFF_TOP)/final.gds $(@D)/eps_top.gds
 	$(call layout_stage,flow/top/handoff_lef.tcl,$(TOP_HANDOFF_ENV) HANDOFF_LEF=$(@D)/eps_top.lef,handoff_lef)
-	@cp $(TOP)/final.v $(@D)/eps_top.v
-	$(call layout_stage,flow/common/handoff_netlist.tcl,$(TOP_ENV) HANDOFF_NETLIST=$(@D)/eps_top.pg.v,handoff_netlist)
+	@cp $(HANDOFF_TOP)/final.v $(@D)/eps_top.v
+	$(call layout_stage,flow/common/handoff_netlist.tcl,$(HANDOFF_TOP_ENV) HANDOFF_NETLIST=$(@D)/eps_top.pg.v,handoff_netlist)
 	$(handoff_parasitics)
-	$(call handoff_mode,$(TOP_ENV),$(TOP_SDC),func)
-	$(call handoff_mode,$(TOP_ENV),$(TOP_SHIFT_SDC),shift)
-	$(call handoff_model,$(TOP_ENV),func,SS,eps_top_SS.lib)
-	$(call handoff_model,$(TOP_ENV),func,FF,eps_top_FF.lib)
-	$(call handoff_model,$(TOP_ENV),func,TT,eps_top_TT.lib)
-	$(call handoff_model,$(TOP_ENV),shift,SS,eps_top_shift_SS.lib)
-	$(call handoff_model,$(TOP_ENV),shift,FF,eps_top_shift_FF.lib)
-	@$(MANIFEST) --folder $(@D) --design eps_top --source "final.def=$(TOP)/final.def" $(TOP_HANDOFF_NOTES) \
+	$(call handoff_mode,$(HANDOFF_TOP_ENV),$(TOP_SDC),func)
+	$(call handoff_mode,$(HANDOFF_TOP_ENV),$(TOP_SHIFT_SDC),shift)
+	$(call handoff_model,$(HANDOFF_TOP_ENV),func,SS,eps_top_SS.lib)
+	$(call handoff_model,$(HANDOFF_TOP_ENV),func,FF,eps_top_FF.lib)
+	$(call handoff_model,$(HANDOFF_TOP_ENV),func,TT,eps_top_TT.lib)
+	$(call handoff_model,$(HANDOFF_TOP_ENV),shift,SS,eps_top_shift_SS.lib)
+	$(call handoff_model,$(HANDOFF_TOP_ENV),shift,FF,eps_top_shift_FF.lib)
+	@$(MANIFEST) --folder $(@D) --design eps_top --source "final.def=$(HANDOFF_TOP)/final.def" $(TOP_HANDOFF_NOTES) \
 	  $(call handoff_files,eps_top)
 
 # Planted faults of the constraints check: the mode's own constraints, which
@@ -199,7 +204,7 @@ HANDOFF_READBACK_BAD := $(BUILD)/handoff_readback_bad
 OVERHANG = $(GDS_PYTHON) scripts/handoff_readback_overhang.py
 
 handoff-readback-bad: private RESULTS := $(HANDOFF_READBACK_BAD)
-handoff-readback-bad: $(HANDOFF)/eps_tile/MANIFEST.txt $(HANDOFF)/eps_top/MANIFEST.txt $(TOP)/views/views.done
+handoff-readback-bad: $(HANDOFF)/eps_tile/MANIFEST.txt $(HANDOFF)/eps_top/MANIFEST.txt $(HANDOFF_TOP)/views/views.done
 	@rm -rf $(HANDOFF_READBACK_BAD) && mkdir -p $(HANDOFF_READBACK_BAD)/handoff
 	@cp -rs $(abspath $(HANDOFF))/eps_tile $(abspath $(HANDOFF))/eps_top $(HANDOFF_READBACK_BAD)/handoff/
 	@cd $(HANDOFF_READBACK_BAD)/handoff/eps_top && rm eps_top.lef eps_top_func.sdc eps_top_SS.lib eps_top_TT.lib \
@@ -208,7 +213,7 @@ handoff-readback-bad: $(HANDOFF)/eps_tile/MANIFEST.txt $(HANDOFF)/eps_top/MANIFE
 	  | awk '/^  PIN desc_ready$$/ {pin = 1} pin && /^ +RECT / {$$0 = "        RECT  239.184 0 239.208 0.168 ;"; pin = 0} 1' \
 	    > eps_top.lef \
 	  && sed 's/ -reference_pin \[get_pins {[^}]*}\]//' $(abspath $(HANDOFF))/eps_top/eps_top_func.sdc > eps_top_func.sdc \
-	  && cp $(abspath $(TOP))/views/eps_top_SS.lib eps_top_SS.lib \
+	  && cp $(abspath $(HANDOFF_TOP))/views/eps_top_SS.lib eps_top_SS.lib \
 	  && cp $(abspath $(HANDOFF))/eps_top/eps_top_SS.lib eps_top_TT.lib
 	@cd $(HANDOFF_READBACK_BAD)/handoff/eps_tile && rm eps_tile.gds eps_tile_TT.lib eps_tile_shift_SS.lib eps_tile_shift_FF.lib \
 	  && cp $(abspath $(HANDOFF))/eps_tile/eps_tile_SS.lib eps_tile_TT.lib
