@@ -373,14 +373,17 @@ ci: tools-check
 	scripts/ci.sh
 
 # Sign-off of release 1.1 from the sources: the tile, the released top as
-# the ECO's start, and the ECO'd top, then the own checks on the ECO'd design
-# The tile's whole run comes first, because the top's levels check reads it.
+# the ECO's start, and the ECO'd top, then other DRC draws of the ECO'd top
+# and the own checks on the ECO'd design. The tile's whole run comes first,
+# because the top's levels check reads it.
 .PHONY: signoff
 signoff: tile top eco-ring
 	signoff run signoff/eps_tile.toml
 	signoff run signoff/eps_top_ring_eco.toml
-	$(MAKE) --no-print-directory own-checks vt-share-final vt-share-bad \
-	  check-floorplan-tile check-floorplan-top check-floorplan-bad eco-fingerprint-bad
+	$(MAKE) --no-print-directory eco-drc-draws
+	$(MAKE) --no-print-directory --keep-going own-checks vt-share-final vt-share-bad \
+	  check-floorplan-tile check-floorplan-top check-floorplan-bad eco-fingerprint-bad \
+	  eco-drc-windows eco-drc-windows-bad
 	$(MAKE) --no-print-directory --keep-going equiv-final-tile equiv-eco equiv-final-bad equiv-eco-bad
 
 # Hand-off views for chip integration

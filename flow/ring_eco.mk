@@ -99,3 +99,32 @@ equiv-eco-bad: $(TOP)/final.v $(ECO)/synth.v
 
 # The ECO's layout stages
 -include flow/ring_eco_layout.mk
+
+# DRC windows of the ECO
+# The sign-off's DRC runs the deck on a draw of windows. Other draws of the
+# ECO'd layout (--seed), with the whole run's, must together check every
+# window that holds a new cell or new wiring. A draw list of one window
+# must fail the check.
+.PHONY: eco-drc-draws eco-drc-windows eco-drc-windows-bad
+ECO_DRC_SEEDS := 1 2 3
+ECO_SIGNOFF := $(BUILD)/signoff/eps_top_ring_eco
+ECO_DRC_WINDOWS = $(PYTHON_EXE) scripts/eco_drc_windows.py --start $(ECO_START).def --final $(ECO)/final.def
+
+eco-drc-draws: $(ECO)/final.gds
+	@for seed in $(ECO_DRC_SEEDS); do \
+	  signoff run signoff/eps_top_ring_eco.toml --only drc --seed $$seed -j 2 --out $(ECO)/drc_draw_$$seed \
+	    > $(ECO)/drc_draw_$$seed.log 2>&1 & done; \
+	  status=0; for job in $$(jobs -p); do wait $$job || status=1; done; \
+	  for seed in $(ECO_DRC_SEEDS); do echo "seed $$seed: $$(grep -E '^(PASS|FAIL|ERROR) +drc' $(ECO)/drc_draw_$$seed.log)"; done; \
+	  exit $$status
+
+eco-drc-windows:
+	@$(ECO_DRC_WINDOWS) --drc default=$(ECO_SIGNOFF)/drc $(foreach seed,$(ECO_DRC_SEEDS),seed_$(seed)=$(ECO)/drc_draw_$(seed)/drc)
+
+eco-drc-windows-bad:
+	@rm -rf $(ECO)/drc_windows_bad && mkdir -p $(ECO)/drc_windows_bad
+	@cp $(ECO_SIGNOFF)/drc/window0.gds $(ECO)/drc_windows_bad/
+	@if $(ECO_DRC_WINDOWS) --drc one=$(ECO)/drc_windows_bad > $(ECO)/drc_windows_bad/check.log 2>&1; then \
+	  cat $(ECO)/drc_windows_bad/check.log; echo "the window check passed a draw of one window"; exit 1; fi
+	@grep 'checked by no draw$$' $(ECO)/drc_windows_bad/check.log | tail -1
+	@echo "the window check failed a draw of one window, as it must"
