@@ -128,3 +128,11 @@ eco-drc-windows-bad:
 	  cat $(ECO)/drc_windows_bad/check.log; echo "the window check passed a draw of one window"; exit 1; fi
 	@grep 'checked by no draw$$' $(ECO)/drc_windows_bad/check.log | tail -1
 	@echo "the window check failed a draw of one window, as it must"
+
+# The tiles are not touched: the tile's final layout must still match the
+# fingerprint of release 1.0.1.
+.PHONY: eco-tile-unchanged
+ECO_TILE_FINGERPRINT := $(ECO_PATCH_DIR)/tile.fingerprint
+
+eco-tile-unchanged: $(TILE)/final.odb
+	@$(FINGERPRINT) $(TILE)/final.def --expect $(ECO_TILE_FINGERPRINT)
