@@ -63,8 +63,7 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=transitions",
-      "+test=loader_window",
+      "+test=transitions,loader_window",
       "+test=reset_sample",
       "+test=reset_ring",
       "+test=errors",
@@ -73,7 +72,8 @@
       "+test=table_rewrite",
       "+test=scan_guard",
       "+test=vectors",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=ring_handshake"
     ]
   },
   "spec": "doc/spec.rst",
