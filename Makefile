@@ -383,7 +383,7 @@ signoff: tile top eco-ring
 	$(MAKE) --no-print-directory eco-drc-draws
 	$(MAKE) --no-print-directory --keep-going own-checks vt-share-final vt-share-bad \
 	  check-floorplan-tile check-floorplan-top check-floorplan-bad eco-fingerprint-bad eco-tile-unchanged \
-	  eco-drc-windows eco-drc-windows-bad
+	  eco-drc-windows eco-drc-windows-bad eco-tests-released
 	$(MAKE) --no-print-directory --keep-going equiv-final-tile equiv-eco equiv-final-bad equiv-eco-bad
 
 # Hand-off views for chip integration

@@ -112,7 +112,7 @@ ECO_DRC_WINDOWS = $(PYTHON_EXE) scripts/eco_drc_windows.py --start $(ECO_START).
 
 eco-drc-draws: $(ECO)/final.gds
 	@for seed in $(ECO_DRC_SEEDS); do \
-	  signoff run signoff/eps_top_ring_eco.toml --only drc --seed $$seed -j 2 --out $(ECO)/drc_draw_$$seed \
+	  signoff run signoff/eps_top_ring_eco.toml --only drc --seed $$seed -j 4 --out $(ECO)/drc_draw_$$seed \
 	    > $(ECO)/drc_draw_$$seed.log 2>&1 & done; \
 	  status=0; for job in $$(jobs -p); do wait $$job || status=1; done; \
 	  for seed in $(ECO_DRC_SEEDS); do echo "seed $$seed: $$(grep -E '^(PASS|FAIL|ERROR) +drc' $(ECO)/drc_draw_$$seed.log)"; done; \
@@ -136,3 +136,22 @@ ECO_TILE_FINGERPRINT := $(ECO_PATCH_DIR)/tile.fingerprint
 
 eco-tile-unchanged: $(TILE)/final.odb
 	@$(FINGERPRINT) $(TILE)/final.def --expect $(ECO_TILE_FINGERPRINT)
+
+# The patched testbench on the released RTL
+# The handshake's tests must fail there, which shows that they catch the
+# defect of release 1.0.1. ring_scan_access passes on both.
+.PHONY: eco-tests-released
+ECO_RELEASED_BENCH := $(ECO)/tests_released
+ECO_FAILING_TESTS := ring_timeout ring_reset_sample ring_slot_race ring_reset_phase ring_clock_stop
+
+eco-tests-released: eco-source
+	@mkdir -p $(ECO_RELEASED_BENCH)
+	@verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+	  -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique --top-module eps_tb \
+	  --Mdir $(ECO_RELEASED_BENCH)/obj -o bench -I$(ECO_SOURCE)/tb -Irtl tb/models/*.v $(RTL) \
+	  $(ECO_SOURCE)/tb/eps_tb_model.sv $(ECO_SOURCE)/tb/eps_tb.sv > $(ECO_RELEASED_BENCH)/build.log 2>&1 \
+	  || { tail -20 $(ECO_RELEASED_BENCH)/build.log; exit 1; }
+	@status=0; for test in $(ECO_FAILING_TESTS); do \
+	  $(ECO_RELEASED_BENCH)/obj/bench +verilator+seed+1 +test=$$test +period_ns=1 > $(ECO_RELEASED_BENCH)/$$test.log 2>&1; \
+	  if tail -1 $(ECO_RELEASED_BENCH)/$$test.log | grep -qx 'BENCH PASS'; then status=1; echo "$$test passes on the released RTL"; \
+	  else echo "$$test fails on the released RTL, as it must"; fi; done; exit $$status
