@@ -8,7 +8,10 @@ are the faults they showed. C1 to C4 came from a second reading of the plan
 against the requirements, in the same way, when the
 architecture changed later. L1 to L14 came from reading the signed-off
 layouts, their reports and the documents as the chip's integration team
-would. The fixes are part of the
+would, and L15 and L16 from reading release 1.0.1 in the same way. E1 to E3
+came from one more reading, against the released RTL of the ring node and the
+register bank, of the change of release 1.1, which brings the ring handshake
+to its documented behaviour as an ECO of the routed top. The fixes are part of the
 specification "Edge pulse synthesizer: the design" and of "EPS interface".
 The last column names the testbench runs and flow runs that cover each case.
 
@@ -271,9 +274,62 @@ The last column names the testbench runs and flow runs that cover each case.
        time-out, and the write behind it was answered OK and not done. The
        input rules must be broken for this.
      - medium
-     - None in release 1.0.1, whose RTL stays frozen. The fix is a change of
-       the ring node's RTL, which reopens the sign-off of the top. The
-       integration notes, section Known defect, tell software to read back
-       table words after a BUSY answer. The run ``ring_timeout`` stays out
-       of the sign-off's list and fails.
-     - ``make known-misses``
+     - None in release 1.0.1, whose RTL stays frozen, and where the run
+       ``ring_timeout`` stays out of the sign-off's list and fails. Release
+       1.1 removes the time-out: a started handshake ends only with its
+       acknowledge or the sample side's registered ``in_reset`` level, and
+       the node starts only when the sample side is idle (specification,
+       section Ring handshake). The patch in ``eco/ring_handshake`` goes into
+       the routed top as an ECO.
+     - ``make known-misses`` (1.0.1); ``ring_handshake`` in the 1.1
+       testbench, ``make eco-tests-released``
+   * - L15
+     - The release build's manifests named ``91d31a5-dirty``, because
+       ``make signoff`` rewrote the tracked ``runs/loop_slack.rst`` in the
+       checkout before ``make handoff``. A build must not change a tracked
+       file.
+     - low
+     - The flat timing run writes the loop table under ``build/``, and
+       ``make record-loop-slack`` copies it into ``runs/``.
+     - manifests of the release 1.1 build
+   * - L16
+     - ``make equiv-final-bad`` planted its fault only in the tile, so the
+       top's proof was never seen to fail.
+     - low
+     - The top's proof of release 1.1 has its own failing case: the released
+       top's netlist against the patched RTL must end in a difference in the
+       ring node or the register bank.
+     - ``make equiv-eco-bad``
+   * - E1
+     - The node is in REQUEST and the bank in EXECUTE, and ``rst_n`` is low
+       for one ``clk`` edge. The registered reset is high for 1 ns, which the
+       node's ``ring_clk`` synchronizer misses about nine times in ten. With
+       the time-out gone, the bank waits for the request to fall and the node
+       for an acknowledge or a reset it never sees, so every later frame
+       answers BUSY until a ring reset.
+     - high
+     - The node reads the bank's registered ``in_reset`` level, high from
+       the reset until the bank has seen the request low, and ends the
+       handshake on it with RESET.
+     - ``ring_reset_sample`` in ``ring_handshake``; the four-state reset run
+   * - E2
+     - Read F1 in slot A waits for the table grant past frame F2, and F3
+       takes slot A in the very ring cycle in which F1's acknowledge is first
+       seen. The slot's clear from F3 and the set from F1's finish meet, the
+       set wins, and F3 leaves with F1's word and status OK. As a write, F3
+       can be answered OK and never done.
+     - high
+     - A result is live only if its slot is not handed to a newer frame in
+       the same cycle (``result_live``).
+     - ``ring_slot_race`` in ``ring_handshake``
+   * - E3
+     - The edit lengthens the path from the bank's state through the table
+       request and grant. A post-route repair that resizes a start cell in
+       the full rows makes the placer move it, and the frozen placement fails
+       on a cell that the exceptions could not name in advance.
+     - medium
+     - Every start cell stays locked. Repair may only add buffers in free
+       sites and resize cells where the larger cell fits in place, and the
+       ECO's placement stage fails if a start cell has moved. The ECO's
+       timing met without repair.
+     - the ECO's sign-off (``frozen``, ``goals``); ``make eco-ring-place-bad``
