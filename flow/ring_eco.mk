@@ -112,7 +112,7 @@ ECO_DRC_WINDOWS = $(PYTHON_EXE) scripts/eco_drc_windows.py --start $(ECO_START).
 
 eco-drc-draws: $(ECO)/final.gds
 	@for seed in $(ECO_DRC_SEEDS); do \
-	  signoff run signoff/eps_top_ring_eco.toml --only drc --seed $$seed -j 4 --out $(ECO)/drc_draw_$$seed \
+	  signoff run signoff/eps_top_ring_eco.toml --only drc --seed $$seed -j 5 --out $(ECO)/drc_draw_$$seed \
 	    > $(ECO)/drc_draw_$$seed.log 2>&1 & done; \
 	  status=0; for job in $$(jobs -p); do wait $$job || status=1; done; \
 	  for seed in $(ECO_DRC_SEEDS); do echo "seed $$seed: $$(grep -E '^(PASS|FAIL|ERROR) +drc' $(ECO)/drc_draw_$$seed.log)"; done; \

@@ -36,3 +36,22 @@ eps_top,setup_slack_ns,0.075072
 eps_top,synth_cells,7792
 eps_top,timed_endpoints,13662
 eps_top,wire_length_um,223539
+eps_top_ring_eco,bench_fifo_capacity,132
+eps_top_ring_eco,bench_latency_cycles,17
+eps_top_ring_eco,bench_samples_per_cycle,16
+eps_top_ring_eco,bench_shape_queue_capacity,17
+eps_top_ring_eco,bench_workload_end_ns,11033
+eps_top_ring_eco,bench_workload_start_ns,7999
+eps_top_ring_eco,cell_area_um2,1765.48
+eps_top_ring_eco,core_area_um2,42176.1
+eps_top_ring_eco,die_area_um2,42796.6
+eps_top_ring_eco,excepted_endpoints,868
+eps_top_ring_eco,exceptions,10
+eps_top_ring_eco,hold_slack_ns,0.00565
+eps_top_ring_eco,max_delays_ns,1
+eps_top_ring_eco,period_ns,1
+eps_top_ring_eco,power_mw,70.7124
+eps_top_ring_eco,setup_slack_ns,0.07469
+eps_top_ring_eco,synth_cells,7877
+eps_top_ring_eco,timed_endpoints,13660
+eps_top_ring_eco,wire_length_um,224554
