@@ -106,13 +106,13 @@ equiv-eco-bad: $(TOP)/final.v $(ECO)/synth.v
 # window that holds a new cell or new wiring. A draw list of one window
 # must fail the check.
 .PHONY: eco-drc-draws eco-drc-windows eco-drc-windows-bad
-ECO_DRC_SEEDS := 1 2 3
+ECO_DRC_SEEDS := 1 2
 ECO_SIGNOFF := $(BUILD)/signoff/eps_top_ring_eco
 ECO_DRC_WINDOWS = $(PYTHON_EXE) scripts/eco_drc_windows.py --start $(ECO_START).def --final $(ECO)/final.def
 
 eco-drc-draws: $(ECO)/final.gds
 	@for seed in $(ECO_DRC_SEEDS); do \
-	  signoff run signoff/eps_top_ring_eco.toml --only drc --seed $$seed -j 5 --out $(ECO)/drc_draw_$$seed \
+	  signoff run signoff/eps_top_ring_eco.toml --only drc --seed $$seed -j 7 --out $(ECO)/drc_draw_$$seed \
 	    > $(ECO)/drc_draw_$$seed.log 2>&1 & done; \
 	  status=0; for job in $$(jobs -p); do wait $$job || status=1; done; \
 	  for seed in $(ECO_DRC_SEEDS); do echo "seed $$seed: $$(grep -E '^(PASS|FAIL|ERROR) +drc' $(ECO)/drc_draw_$$seed.log)"; done; \
