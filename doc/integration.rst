@@ -742,22 +742,44 @@ What was not checked
   reference model's tests cover the modulo compare.
 
 
-Known defect
-============
+Ring handshake in release 1.1
+=============================
 
-When the input rules are broken by a long run of dropped shape changes (in
-the testbench, 30 or more in a row), a ring access behind them waits longer
-than the ring node's time-out of 15 ``ring_clk`` cycles and is answered BUSY. The sample
-side still completes that access later, and the node takes its acknowledge
-for the next access. The next access is then answered from the earlier one:
-a read can return OK with the earlier word, and a write can be answered OK
-and not be done. With the input rules kept, the loader holds the tables for
-far less than the time-out. Software
-that has seen BUSY, or that may have broken the input rules, must read back
-every table word it wrote before using the shape. The testbench run
-``ring_timeout`` shows the fault and fails on this release
-(``make known-misses``, document "Design review", case L14). A fix needs a
-change of the ring node's RTL.
+Release 1.0.1 has one known functional defect (document "Design review",
+case L14). When the input rules are broken by a long run of dropped shape
+changes (in the testbench, 30 or more in a row), a ring access behind them
+waits longer than the ring node's time-out of 15 ``ring_clk`` cycles and is
+answered BUSY. The sample side still completes that access later, and the
+node takes its acknowledge for the next access. A read can then return OK
+with the earlier access's word, and a write can be answered OK and not be
+done. The testbench run ``ring_timeout`` shows it on 1.0.1
+(``make known-misses``).
+
+Release 1.1 closes it. The node has no time-out: a started access ends only
+when the sample side has finished it or reports that it is in reset, and the
+next access starts only when the sample side is idle again. The ports,
+pins, clocks, frame format and register map are those of 1.0.1, and so are
+the answers whenever the input rules are kept and ``clk`` runs. Software
+sees the following.
+
+* An access answered OK was done exactly once, and a read answered OK
+  returns the word that its own access read.
+* An access that has not finished when its frame's result bytes leave
+  answers BUSY, as before. It still completes, its result is dropped, and
+  the next access for this node waits for it. While it waits, every frame
+  for this node answers BUSY, and an access that is still waiting when a
+  newer frame for this node arrives is given up before it starts. The ring
+  never stalls.
+* RESET means that the sample domain was in reset. A write that overlapped
+  the start of a sample reset may have been done, with RESET or BUSY.
+* A write that was answered BUSY or RESET is repeated by software, and a
+  read-back before the shape is used remains good practice after a BUSY
+  answer, since that write may also have been done.
+
+The change is an ECO of the routed top of release 1.0.1 (run record
+"Release 1.1 ECO"). The tiles, their views and every placed cell of the top
+are those of 1.0.1; 79 cells were added and 85 removed in the ring node and
+the register bank.
 
 
 Interpretations of the requirements

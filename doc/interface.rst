@@ -404,7 +404,7 @@ given in the specification, section Ring handshake.
 Release 1.0.1 gives up a started access after 15 ``ring_clk`` cycles, while
 the sample side still completes it, and the next access takes its late
 acknowledge. There a read can return the earlier access's word, and a write can
-be answered OK and not be done (EPS integration notes, section Known defect).
+be answered OK and not be done (EPS integration notes, section Ring handshake in release 1.1).
 
 
 Register map

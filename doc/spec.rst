@@ -287,7 +287,7 @@ the sample domain is not in reset. It gives up a started access after 15
 bank still completes the copied access and raises ``acknowledge`` at its end
 whatever the request does. The next access then takes that late acknowledge,
 so a write can be answered OK and not be done (EPS integration notes, section
-Known defect). The check of ``result_live`` is new as well, because the
+Ring handshake in release 1.1). The check of ``result_live`` is new as well, because the
 time-out kept that race out of reach.
 
 

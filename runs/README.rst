@@ -244,6 +244,24 @@ area is the standard-cell area in um2.
      - n/a
      - n/a
      - release_1_0_1
+   * - eps_top ECO 1 (ring handshake, enables on the port)
+     - routed, GDS; hand-off read-back fails
+     - +0.073
+     - 0
+     - +0.0054
+     - n/a
+     - 0
+     - n/a
+     - eco_ring_1
+   * - eps_top ECO 2 (ring handshake, sign-off --record)
+     - whole run, PASS
+     - +0.075
+     - 0
+     - +0.0057
+     - n/a
+     - 0
+     - 1,765.5
+     - eco_ring_1
 
 Synthesis slack is the synthesis tool's own figure with ideal clocks and
 fan-out wires, before any repair. Placement figures use ideal clocks and
