@@ -4,13 +4,19 @@ Own checks
 
 Sign-off judges each level alone, so checks of our own cover the hierarchy and the targets that the
 sign-off command does not measure. The scan and timing checks take a level's final netlist once the
-flow has written it, and its placed stage until then. ``make own-checks`` runs the reset, scan and
+flow has written it, and its placed stage until then. Since release 1.1 the top that they take is the
+ECO'd top in ``build/eco_ring``, with its sign-off configuration and the patched design file
+(``CHECK_TOP``, ``CHECK_TOP_CONFIG`` and ``CHECK_DESIGN`` in ``flow/checks.mk``). Setting them to
+``build/eps_top``, ``eps_top`` and ``design.json`` takes release 1.0.1. ``make own-checks`` runs the reset, scan and
 timing checks with their seen-to-fail cases (``reset-xcheck-bad``, ``scan-shift-bad`` and
 ``flat-timing-bad``, the last two from ``tests/cases``).
 
 ``make reset-xcheck`` runs the top in four states from unknown values, applies both resets, and fails
 if ``desc_ready``, ``ring_out_frame``, ``ring_out_data`` or ``scan_out`` is unknown afterwards, or if
-``dac_data`` is not zero from the second edge after reset. With either reset held off it must fail.
+``dac_data`` is not zero from the second edge after reset. On the patched design of release 1.1 the
+handshake registers of both sides (the bank's state, ``acknowledge``, ``busy`` and ``in_reset``, the
+node's state, ``request``, ``pending`` and its three synchronizers) must also be known from the second
+edge after each reset. With either reset held off it must fail.
 
 ``make scan-shift`` simulates the tile, then the top with the tile's netlist in every instance, with
 ``scan_en`` high and both clocks at 100 MHz. Each chain shifts a walking one, then pseudo-random bits,
@@ -65,5 +71,18 @@ SS, TT and FF and shift views at SS and FF against its flat netlist at the same 
 also times the top in shift on the tiles' shift views. ``handoff-readback-bad`` fails a hand-off with
 planted faults, among them an M5 box 23 nm past the tile's north edge, a TT view that is the SS one
 and shift views with ideal clocks or with ``scan_en`` held. Neither is part of CI.
+
+The ECO of release 1.1 has checks of its own, all in ``make signoff``. ``make eco-start`` holds the
+start, the released top's routed DEF, to the committed fingerprint of its cells and places, pins,
+nets and wires, and ``eco-fingerprint-bad`` fails a copy with one cell moved by one site.
+``make eco-tile-unchanged`` holds the tile's final DEF to the fingerprint of release 1.0.1. The
+ECO's placement stage fails if any start cell has moved, which ``eco-ring-place-bad`` shows on a
+planted start record. ``make eco-drc-windows`` finds the windows of the sign-off's DRC grid that hold
+a new cell or new wiring and fails unless each was checked by the whole run's draw or one of the
+draws of ``make eco-drc-draws``, and ``eco-drc-windows-bad`` fails a draw of one window.
+``make eco-tests-released`` builds the patched testbench on the released RTL, where the handshake's
+tests must fail. ``make equiv-eco`` proves the ECO'd top equal to the patched RTL, and
+``equiv-eco-bad`` requires the released top to differ from it only in the ring node, the register bank
+or the ring outputs.
 
 Capture in test mode, clock crossings and the SRAMs' clock pins are not checked here.
