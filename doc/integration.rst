@@ -13,10 +13,13 @@ an 8-bit register ring that runs on a separate 100 MHz clock, ``ring_clk``.
 The function is described in the specification ("Edge pulse synthesizer: the
 design") and in "EPS interface".
 
-Release 1.0.1 is commit ``91d31a5``. Both levels passed the whole
-sign-off, and the release sign-off, when rebuilt from a clean checkout of
-that commit (run record "Release 1.0.1"), and the RTL is frozen at commit
-``c935bf4`` (run record "RTL freeze"). Figures are at SS
+Release 1.1 is commit ``4ee235c``. The tile and the ECO'd top passed the
+whole sign-off, and the release sign-off, when rebuilt from a clean checkout
+of that commit (run record "Release 1.1"). Release 1.1 is release 1.0.1
+(commit ``91d31a5``) with the ring handshake changed by an ECO of the routed
+top (section Ring handshake in release 1.1). The RTL in ``rtl/`` is frozen at
+commit ``c935bf4`` (run record "RTL freeze"), and the patch of release 1.1
+lies in ``eco/ring_handshake``. Figures are at SS
 for setup and FF for hold with 5 % OCV unless a row says otherwise, and each
 names the run record it comes from.
 
@@ -283,11 +286,11 @@ below.
      - Source
    * - ``clk`` insertion, pin to registers, whole hierarchy
      - 280.1 to 299.8 ps
-     - 174.0 to 197.4 ps
+     - 174.0 to 197.5 ps
      - flat timing
    * - ``clk`` skew, whole hierarchy
-     - 19.6 ps
-     - 23.4 ps
+     - 19.7 ps
+     - 23.5 ps
      - flat timing
    * - Port registers from the top's mean arrival
      - 8.4 ps
@@ -298,16 +301,16 @@ below.
      - not reported
      - run record "Top, clock trunk and trees"
    * - ``ring_clk`` mean insertion, pin to registers
-     - 118.1 ps
-     - 73.2 ps
+     - 118.4 ps
+     - 73.4 ps
      - the top's final reports
    * - ``ring_clk`` skew
-     - 27.1 ps
-     - 21.9 ps
+     - 25.9 ps
+     - 21.2 ps
      - the top's final reports
 
 The flat timing and the top's final reports are those of the release
-build (run record "Release 1.0.1"). The trunk's figures come from
+build (run record "Release 1.1"). The trunk's figures come from
 its own run record and were not measured again.
 
 The specification's limits are 595 ps of insertion and 100 ps of skew across
@@ -323,14 +326,14 @@ both levels.
      - Flat hierarchy
    * - Setup, SS
      - +39.8 ps
-     - +75.1 ps
+     - +74.7 ps
      - +39.8 ps
    * - Hold, FF
      - +8.5 ps
-     - +5.4 ps
-     - +6.8 ps
+     - +5.7 ps
+     - +6.2 ps
 
-All figures of this table are from the run record "Release 1.0.1". The sign-off times the top with the tile's Liberty views, and the
+All figures of this table are from the run record "Release 1.1". The sign-off times the top with the tile's Liberty views, and the
 flat timing across the hierarchy is our own check on OpenSTA (document "Own
 checks").
 
@@ -562,7 +565,7 @@ are on no chain. Shift runs with ``scan_en`` high and both clocks at 100 MHz.
    * - Chain
      - Clock
      - Ports
-     - Length in flip-flops (floorplan check, release build)
+     - Length in flip-flops (scan shift check, release build)
    * - 0
      - clk
      - ``scan_in[0]``, ``scan_out[0]``
@@ -574,7 +577,7 @@ are on no chain. Shift runs with ``scan_en`` high and both clocks at 100 MHz.
    * - 2
      - clk
      - ``scan_in[2]``, ``scan_out[2]``
-     - 7,474 (8 x 882 in the tiles, 418 at the top)
+     - 7,476 (8 x 882 in the tiles, 420 at the top)
    * - 3
      - clk
      - ``scan_in[3]``, ``scan_out[3]``
@@ -582,14 +585,17 @@ are on no chain. Shift runs with ``scan_en`` high and both clocks at 100 MHz.
    * - 4
      - ring_clk
      - ``scan_in[4]``, ``scan_out[4]``
-     - 488, all at the top
+     - 485, all at the top
 
 The chains pass through QN outputs and inverters, so the data at a chain's
 output is inverted once for each of them. Our scan-shift check shifted a
 walking one and pseudo-random bits through all five chains of the final
 netlist and saw each come out after its stitched length (run record
-"Release 1.0.1"). In the shift mode the top met setup by +0.811 ns and hold
-by +0.005 ns, and the tile met setup by +5.844 ns (same record). The shift
+"Release 1.1"). In the shift mode the top met setup by +0.754 ns and hold
+by +0.006 ns, and the tile met setup by +5.844 ns (same record). The ECO of
+release 1.1 put ``busy`` and ``in_reset`` into chain 2 and the second stage
+of the new synchronizer into chain 4, and took the four flip-flops of the
+ring node's time-out out of chain 4. The shift
 views give the chip the arcs of ``scan_in``, ``scan_en`` and ``scan_out``
 (section Views).
 
@@ -711,10 +717,13 @@ the ones that matter to the chip are these.
        glitch on a clock or reset pin.
    * - DRC runs on a sample of windows, 36 of the tile's 48 and 92 of the
        top's 459.
-     - Four other draws at each level found nothing (run record "Other
-       draws of DRC and mutants"). Together the five draws covered 47 of the
-       tile's windows and about 206 of the top's. The kit has no antenna
-       rules.
+     - Four other draws at each level of release 1.0.1 found nothing (run
+       record "Other draws of DRC and mutants"). Together the five draws
+       covered 47 of the tile's windows and about 206 of the top's. For the
+       ECO of release 1.1, the whole run's draw and two others together
+       checked every one of the 33 windows of the top that hold a new cell
+       or new wiring, and found nothing (``make eco-drc-windows``). The kit
+       has no antenna rules.
    * - LVS traces the GDS's metal and vias to the cells' pins and extracts
        no device, because ASAP7 has no LVS deck.
      - Nothing further. The cells' layouts are the kit's own.
@@ -740,6 +749,9 @@ What was not checked
   covered.
 * Counter wrap at 2^48 cycles, which is not reachable in simulation. The
   reference model's tests cover the modulo compare.
+* A formal proof that the two mutants of the changed modules that survive in
+  release 1.1 change no port behaviour. Each has a written reason (run
+  record "Release 1.1 ECO").
 
 
 Ring handshake in release 1.1

@@ -1151,19 +1151,52 @@ arithmetic and of the error rules, written from this document, and checks all
    * - random
      - random traffic with ring reads and ring resets alongside
 
-A further run, ring_timeout, holds a read past the ring node's time-out of
+A further test, ring_timeout, holds a read past the ring node's time-out of
 release 1.0.1 behind 40 dropped shape changes and checks the write queued
 behind it. It fails on the frozen RTL of 1.0.1 (document "Design review", case
 L14), so it stays out of that release's sign-off list and runs by
-``make known-misses``. On release 1.1 it must pass.
+``make known-misses``.
 
-The testbench of release 1.1 adds runs for the handshake of section Ring
-handshake. They apply a one-cycle sample reset in each state of the bank and in
-the cycle before the node starts, each followed by a read and a write that must
-answer OK. They steer the acknowledge into the cycle in which the frame after
-next takes the same slot, for a read and for a write. Further runs apply a ring
-reset at each phase of a handshake, enter scan shift in mid-access followed by
-both resets, and stop ``clk`` in mid-access and run it again.
+The testbench of release 1.1 comes from the patch ``eco/ring_handshake/tb.patch``.
+A run may name several tests (``+test=transitions,loader_window``), so the run
+list keeps twelve entries, and the run ``ring_handshake`` holds ring_timeout and
+five tests of the handshake of section Ring handshake. Each is steered and
+checked at the ports alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Test
+     - Checks
+   * - ring_timeout
+     - the read held behind 40 dropped shape changes, then the write behind it,
+       which must read back; the descriptor-ready model counts a dropped shape
+       change as waiting until its load ends
+   * - ring_reset_sample
+     - a one-cycle sample reset at every ``clk`` cycle of an access, from the
+       request's start over seven ring cycles, for a read and a write (E1).
+       The access must answer OK with its own word or RESET, and each trial
+       ends with a read, a write and its read-back, all OK
+   * - ring_slot_race
+     - ``clk`` held while four frames arrive, then released from 1 to 5 ring
+       cycles before the third frame takes the first frame's slot, for a read
+       and a write (E2). That frame never gets the earlier result with OK, and
+       a given-up write is not done
+   * - ring_reset_phase
+     - a ring reset at each phase of a handshake, then accesses of other words
+       that must answer OK with their own word or BUSY, and a cut write that
+       reads back old before its copy and new after it
+   * - ring_scan_access
+     - scan shift entered in mid-access, then both resets in either order,
+       then accesses that answer OK with the tables intact
+   * - ring_clock_stop
+     - ``clk`` stopped at every cycle of an access while three frames arrive,
+       which answer BUSY, then run again, after which accesses answer OK
+
+On the released RTL ring_timeout, ring_reset_sample, ring_slot_race,
+ring_reset_phase and ring_clock_stop fail, and ``make eco-tests-released``
+requires them to.
 
 Counter wrap at 2^48 cycles is not reachable in a short run; the model's
 tests cover the modulo compare. With ``scan_en`` high outside scan shift the
@@ -1174,8 +1207,8 @@ Measured results
 
 Figures are at SS for setup and FF for hold, with 5 % OCV and the
 specification's uncertainty. They come from the release build of commit
-91d31a5 (run record "Release 1.0.1"), except where the last column names an
-earlier run. The run records under ``runs/`` give the reports.
+4ee235c (run record "Release 1.1"), whose top is the ECO'd top, except where
+the last column names an earlier run. The run records under ``runs/`` give the reports.
 
 .. list-table::
    :header-rows: 1
@@ -1191,8 +1224,9 @@ earlier run. The run records under ``runs/`` give the reports.
      - first synthesis, tile sign-off
    * - Cells, top
      - 14,000
-     - 7,838 at the first synthesis, 7,792 at release, 12,548 routed
-     - first synthesis, release sign-off
+     - 7,838 at the first synthesis, 7,792 at release 1.0.1, 12,548 routed;
+       release 1.1 12,542 routed (79 added, 85 removed by the ECO)
+     - first synthesis, release sign-offs
    * - Utilization, tile and central region
      - 58 % and 52 %
      - 60.1 % and 54.6 % placed, 63.3 % and 56.8 % final
@@ -1207,11 +1241,11 @@ earlier run. The run records under ``runs/`` give the reports.
      - tile sign-off
    * - Setup and hold slack, top
      - >= 0
-     - +75.1 ps (SS), +5.4 ps (FF)
-     - top sign-off
+     - +74.7 ps (SS), +5.7 ps (FF); 1.0.1 +75.1 ps, +5.4 ps
+     - ECO'd top sign-off
    * - Setup and hold slack, flat hierarchy
      - >= 0
-     - +39.8 ps (SS), +6.8 ps (FF)
+     - +39.8 ps (SS), +6.2 ps (FF)
      - ``make flat-timing``
    * - Clock insertion delay
      - 250 + 250 ps, at most 595 ps
@@ -1219,7 +1253,7 @@ earlier run. The run records under ``runs/`` give the reports.
      - ``make flat-timing``, top record
    * - Skew across the hierarchy
      - under 100 ps
-     - 19.6 ps (SS)
+     - 19.7 ps (SS), 23.5 ps (FF)
      - ``make flat-timing``
    * - Port registers to their level's mean
      - within 50 ps
@@ -1227,7 +1261,7 @@ earlier run. The run records under ``runs/`` give the reports.
      - ``make flat-timing``
    * - SLVT share
      - at most 25 %
-     - 9.5 % of 118,124 cells
+     - 9.5 % of 118,118 cells
      - ``make vt-share-final``
    * - Static IR drop, tile and top
      - 0.5 % and 2.5 %
