@@ -262,6 +262,24 @@ area is the standard-cell area in um2.
      - 0
      - 1,765.5
      - eco_ring_1
+   * - eps_tile release 1.1 (sign-off)
+     - whole run and --release, PASS
+     - +0.040
+     - 0
+     - +0.0085
+     - n/a
+     - 0
+     - 2,365.5
+     - release_1_1
+   * - eps_top_ring_eco release 1.1 (sign-off)
+     - whole run and --release, PASS
+     - +0.075
+     - 0
+     - +0.0057
+     - n/a
+     - 0
+     - 1,765.5
+     - release_1_1
 
 Synthesis slack is the synthesis tool's own figure with ideal clocks and
 fan-out wires, before any repair. Placement figures use ideal clocks and
