@@ -28,7 +28,9 @@ Views
 =====
 
 ``make handoff`` writes the views of both levels from their final databases,
-into one folder per level.
+into one folder per level. In release 1.1 the top's views come from the ECO'd
+top (``build/eco_ring``), and the tile's from the tile's layout of release
+1.0.1, which the ECO does not touch.
 
 .. list-table::
    :header-rows: 1

@@ -271,7 +271,9 @@ Before and after
      - ``4ee235c``
    * - Tile layout
      - as signed off in 1.0.1
-     - unchanged (fingerprint, and KLayout's layout comparison of the GDS)
+     - unchanged: its DEF matches the fingerprint, and KLayout's layout
+       comparison finds this build's tile GDS equal to the 1.0.1 release
+       build's
 
 Not checked
 -----------
