@@ -119,8 +119,8 @@ rest on typical-only views and are estimates.
 | `model/` | the bit-exact reference model in Python, its tests and the vector generator |
 | `tb/` | the self-checking testbench, the four-state reset bench, and simulation models of the SRAMs and the clock gate |
 | `constraints/` | SDC for each level and mode |
-| `flow/` | the layout stages of each level as OpenROAD scripts (the post-route ECO stage among them), the hand-off scripts, and the make includes |
-| `scripts/` | own checks: floorplan and scan targets, scan shift, flat timing, SLVT share; the hand-off manifest and read-back; CI driver |
+| `flow/` | the layout stages of each level as OpenROAD scripts (the post-route ECO stage among them), the stages of the release 1.1 ECO (`flow/eco_ring`), the hand-off scripts, and the make includes |
+| `scripts/` | own checks: floorplan and scan targets, scan shift, flat timing, SLVT share, layout fingerprints, the DRC windows of the ECO; the ECO's patch computation; the hand-off manifest and read-back; CI driver |
 | `signoff/` | sign-off configurations, the locked limits and the pending list |
 | `tools/` | everything that names the tools, with their versions |
 | `runs/` | the runs table, run records, report excerpts and layout pictures |
