@@ -388,3 +388,6 @@ signoff: tile top eco-ring
 
 # Hand-off views for chip integration
 -include flow/handoff.mk
+
+# Hold inside the tile: flat against alone, and the scan paths' hold buffers
+-include flow/hold_compare.mk
