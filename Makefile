@@ -391,3 +391,6 @@ signoff: tile top eco-ring
 
 # Hold inside the tile: flat against alone, and the scan paths' hold buffers
 -include flow/hold_compare.mk
+
+# Boundary timing of a new tile against release 1.0.1, in the frozen top of release 1.1
+-include flow/boundary.mk

@@ -86,3 +86,58 @@ tests must fail. ``make equiv-eco`` proves the ECO'd top equal to the patched RT
 or the ring outputs.
 
 Capture in test mode, clock crossings and the SRAMs' clock pins are not checked here.
+
+Boundary timing of a new tile
+-----------------------------
+
+The top of release 1.1 is frozen with its clock tree and can take no buffer, so a new tile must keep
+the boundary timing that the top was signed off with. Every input setup and hold arc and every
+clock-to-output arc of the tile's Liberty carries the clock arrival of its own register, and a held
+mean insertion therefore protects no single boundary path. ``make boundary-compare`` compares every
+arc of the new tile's views (``BOUNDARY_NEW``) with the released tile's (``BOUNDARY_OLD``) at SS and
+FF. The top's sign-off reads the same functional Liberty in both modes, so those views are compared
+under the functional and the shift constraints. The hand-off's shift views (``BOUNDARY_NEW_SHIFT``
+and ``BOUNDARY_OLD_SHIFT``) are compared under the shift constraints.
+
+An arc may move in its worse direction by at most 0.4 of the slack that the signed-off top has on
+the paths through its pin, the worst over the eight instances. Setup arcs and late clock-to-output
+arcs take the setup slack at SS, and hold arcs and early clock-to-output arcs the hold slack at FF,
+or the slack at the view's own corner where that is less. A path from one tile to another, as in
+the scan chains, can lose slack at both ends, and the late derate of 1.05 applies to the
+clock-to-output delay, so such a path gives up at most 0.4 × 2.05 = 0.82 of its slack. The rest
+covers what the comparison lists but does not grade, which is the input pin capacitance and the
+output transition. The clock pin's insertion arcs may move by 0.4 of the least slack among the arcs
+that a move in that direction worsens, since a moved tree moves all of them. The minimum period and
+pulse width are held against the top's clock period and half period.
+
+The slacks come from OpenSTA (scripts/boundary_slacks.tcl), which reads the top's sign-off netlist
+and extraction with the released tile's views, the LEFs and each mode's constraints, one session for
+each mode and corner. Its worst slacks equal the sign-off's, and so does the slack at every tile pin,
+to 1 fs. The move of an arc is the worst over every index point of its tables, with the new table
+read at the old table's points. Moves in the better direction pass, and setup-type ones are listed
+as better. Pins that the top does not time (``tile_index``, which is tied, and ``scan_en``) are
+listed as untimed. The check fails on an arc past its allowance, on a pin or arc found in one view
+only, on a view that it cannot read, and on a slack table without all four sessions. The table of
+every arc is written to ``build/boundary/compare/arcs.txt``.
+
+The released tile's tightest allowances are these:
+
+=======================================  ==========  ==========  ============
+Arc                                      View        Slack (ps)  Allowed (ps)
+=======================================  ==========  ==========  ============
+Minimum period of ``clk``                SS, func    39.1        15.7
+Hold of ``load_breakpoints[27]``         FF          43.8        17.5
+Insertion of ``clk``, later              SS and FF   43.8        17.5
+Early clock-to-output, ``dac_lanes[5]``  FF          49.5        19.8
+Setup of ``scan_in[2]``                  SS          127.3       50.9
+Late clock-to-output, ``dac_lanes[18]``  SS          435.0       174.0
+=======================================  ==========  ==========  ============
+
+The top's tightest hold, +5.7 ps at FF, lies on the descriptor inputs and passes through no tile pin.
+
+``make boundary-compare-bad`` plants faults in copies of the released views, as listed in
+tests/cases/boundary_planted.txt. The hold arc with the least allowance at FF and the late
+clock-to-output arc with the least allowance at SS are each moved 3 ps past their allowance, and two
+other arcs are moved to 1 ps short of theirs. A setup arc is taken out of a shift view, a pin out of
+a functional view, and one view is cut in half. The target passes only if the comparison fails on
+exactly the planted arcs.
