@@ -1052,6 +1052,141 @@ as goals: at most 100 cells added and 100 removed, none moved or resized, and
 at most 400 nets rerouted.
 
 
+Release 1.2 power recovery
+==========================
+
+Release 1.2 lowers the tile's power and drops the new tile into the top of
+release 1.1 unchanged. The RTL, the testbench, the limits and the margins
+stay as released, so the levers are physical. Power is measured on the
+testbench's sustained window, from its ``workload_start_ns`` figure (7,999 ns)
+to its ``workload_end_ns`` figure (11,033 ns), where the lanes deliver 16
+samples in every cycle. The whole-run figure is given beside it, because
+most of the run is reset, shape loads and waiting for the tables.
+
+Baseline
+--------
+
+The 1.0.1 tile takes 5.782 mW on the window and 4.573 mW over the whole run
+(``signoff/eps_tile_baseline.toml``, split by ``scripts/power_split.py``).
+
+.. list-table:: Power of the 1.0.1 tile on the sustained window, by the cells' role (TT)
+   :header-rows: 1
+   :widths: 44 14 14 14
+
+   * - Role
+     - Cells
+     - Power
+     - Share
+   * - Flip-flops (SDFHx1, SDFHx2)
+     - 3,529
+     - 3.398 mW
+     - 58.8 %
+   * - Clock tree buffers (BUFx12)
+     - 140
+     - 1.240 mW
+     - 21.4 %
+   * - Datapath and control
+     - 8,187
+     - 1.070 mW
+     - 18.5 %
+   * - Port buffers
+     - 279
+     - 0.029 mW
+     - 0.5 %
+   * - Clock gates
+     - 16
+     - 0.024 mW
+     - 0.4 %
+   * - Scan hold buffers
+     - 880
+     - 0.016 mW
+     - 0.3 %
+   * - Functional hold buffers
+     - 166
+     - 0.004 mW
+     - 0.1 %
+
+By the sign-off's groups the window splits into 1.264 mW clock network,
+3.398 mW sequential, 1.119 mW combinational and 0.028 mW leakage (0.018 mW
+in LVT cells, 0.011 mW in SLVT). Of the flip-flops, 2,337 are clocked in every
+cycle and 1,192 sit behind the shape banks' clock gates, which stay off in
+the window. Only 46 of the 2,337 hold their value through the window, so
+clock gating of the lanes would save almost nothing here. The flip-flops'
+clock pins take about 0.75 uW each, and their capacitance is most of what
+the tree's leaves switch. Both are set by the register count of the RTL.
+
+The tile's hold repair margin of 10 ps was meant to cover flat timing across
+the hierarchy reading hold inside a tile worse than the tile alone. Timed
+endpoint by endpoint at FF in all eight tiles (``make hold-compare``), flat
+hold is never more than 0.001 ps worse than alone, since the top's trunk adds
+the same delay to launch and capture and the timer removes the common part.
+The margin can therefore come down to the post-route ECO's 3 ps, which also
+covers the half picosecond between sign-off's timer and the flow's. No scan
+path needs a hold buffer for the 8 ps uncertainty alone, in any chain order
+(``make scan-hold-count``: 9.3 ps of slack at least with zero wire and skew),
+so the scan buffers come from skew along the present chains and from the
+margin.
+
+Levers
+------
+
+.. list-table:: Levers of release 1.2, each with its expected saving on the window
+   :header-rows: 1
+   :widths: 20 34 14 32
+
+   * - Lever
+     - Change
+     - Expected
+     - Must not change
+   * - Clock tree leaves
+     - The 103 leaf buffers that clock no port register take the smallest
+       buffer (BUFx6f to BUFx10) that keeps their registers' clock slew
+       within 45 ps at SS. Of the 59 leaves clocked in the window, 35 are
+       such leaves, at 5.6 uW each in BUFx12.
+     - 0.05 to 0.08 mW
+     - The trunk and the 24 leaves at port registers; the tile's mean
+       insertion, with port registers within 4.9 ps of it
+   * - Threshold recovery after routing
+     - Each cell outside the boundary goes to the next slower threshold
+       (SLVT to LVT, LVT to RVT) where its slack at SS clears the floor,
+       and swaps on any path below a floor are taken back. An RVT
+       flip-flop's clock pin takes about 4.5 % less.
+     - 0.10 mW in about 2,000 flip-flops, 0.05 mW in the datapath
+     - The port registers, the logic between them and the ports, and the
+       clock network; setup slack of 10 ps and hold slack of 3 ps
+   * - Hold repair margin
+     - 3 ps in place of 10 ps, from the endpoint comparison above
+     - 0.01 mW
+     - Chain ports, chain lengths and the order of each chain
+   * - Hold delay cells
+     - Not taken: all hold buffers together take 0.02 mW on the window, so
+       delay cells could save at most that
+     - none
+     - 
+
+The levers add up to about 0.2 mW, or 3 to 4 % of the window, against the
+goal of 10 % (at most 5.204 mW). The goal stays in the configuration of the
+1.2 tile, and a miss is listed as open with the best figure. The rest of the
+tile's power is the flip-flops' own clock power and the switching of their
+clock pins, which only fewer or gated registers in the RTL could reduce.
+
+Build
+-----
+
+The 1.2 tile takes the placement of release 1.0.1 (same RTL, netlist,
+floorplan and scan chains) and is built from the clock tree on in its own
+folder (``build/eps_tile_1_2``) with its own settings (``flow/tile12.mk``)
+and the scripts ``flow/tile12/*.tcl``. Routing, the post-route ECO, fill and
+the views use the 1.0.1 tile's stage scripts, which stay byte-equal, so
+``make signoff`` still rebuilds release 1.1 and passes both of its
+fingerprint checks. Its abstract must equal the 1.0.1 tile's LEF
+(``make lef-tile-1-2``), and every boundary arc of its views must stay within
+0.4 of the slack of its path in the sign-off of the 1.1 top
+(``make boundary-compare``). The top of release 1.2 is the ECO'd top of
+release 1.1 with its GDS streamed again around the 1.2 tile, and every view
+and figure of the top that depends on the tile is made again from the 1.1
+layout with the 1.2 views.
+
 Verification
 ============
 
