@@ -12,6 +12,10 @@ BUILD := build
 
 include tools/tools.mk
 
+# Tools present, before any stage of the main targets runs
+-include tools/preflight.mk
+tile top eco-ring handoff: | tools-preflight
+
 # Platform
 export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
@@ -377,7 +381,7 @@ ci: tools-check
 # and the own checks on the ECO'd design. The tile's whole run comes first,
 # because the top's levels check reads it.
 .PHONY: signoff
-signoff: tile top eco-ring
+signoff: tools-preflight tile top eco-ring
 	signoff run signoff/eps_tile.toml
 	signoff run signoff/eps_top_ring_eco.toml
 	$(MAKE) --no-print-directory eco-drc-draws

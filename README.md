@@ -131,8 +131,12 @@ rest on typical-only views and are estimates.
 The project needs the installed sign-off command `signoff` (its verdict is the
 project's sign-off), the synthesis, layout, simulation and equivalence tools
 listed with their versions in [tools/README.rst](tools/README.rst), OpenROAD
-and OpenSTA, KLayout, Verilator, Python 3 and GNU make, and the ASAP7 platform
-of OpenROAD-flow-scripts under `$FLOW_HOME`.
+and OpenSTA, KLayout and its Python module (`$PYTHON_EXE`), Verilator, the
+z3 solver (4.13.3) for the ECO's patch computation, Yosys with its slang
+plugin, sby and Yices for the mutant proofs, GNU patch, Python 3, Tcl, Perl,
+Git and GNU make, and the ASAP7 platform of OpenROAD-flow-scripts under
+`$FLOW_HOME`. tools/README.rst gives the version of each, and
+`make tools-preflight` stops on any that is missing.
 
 ## Commands
 
