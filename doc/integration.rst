@@ -795,6 +795,39 @@ The change is an ECO of the routed top of release 1.0.1 (run record
 are those of 1.0.1; 79 cells were added and 85 removed in the ring node and
 the register bank.
 
+The bank's two new levels reach the node through two-flop synchronizers on
+``ring_clk``. ``bank_busy`` goes through ``u_sample_busy_sync``, which the
+ECO added and placed with its stages 14.9 um apart, and ``bank_in_reset``
+through ``u_sample_reset_sync``, which synchronized ``reset_q`` in 1.0.1 and
+kept its place, with its stages 1.1 um apart (distances between the cells'
+origins in the final DEF). A first stage that goes metastable has nearly the
+whole 10 ns period to settle before the second stage samples it. The table
+gives the time left for that, which is the setup slack with the 300 ps setup
+uncertainty of ``ring_clk`` added back. The figures come from
+``scripts/sync_slack.tcl`` in OpenSTA (``make sync-slack``) on the
+sign-off's netlist and extraction of the ECO'd top of release 1.1, with the
+functional constraints and propagated clocks.
+
+.. list-table:: First to second stage of the handshake synchronizers
+   :header-rows: 1
+   :widths: 34 12 18 18 18
+
+   * - Synchronizer
+     - Stages apart
+     - Setup slack, SS
+     - Hold slack, FF
+     - Resolution time, SS
+   * - ``u_ring_node.u_sample_busy_sync``
+     - 14.9 um
+     - +9481.5 ps
+     - +65.4 ps
+     - 9781.5 ps
+   * - ``u_ring_node.u_sample_reset_sync``
+     - 1.1 um
+     - +9557.6 ps
+     - +31.3 ps
+     - 9857.6 ps
+
 
 Interpretations of the requirements
 ===================================

@@ -257,6 +257,70 @@ known-misses:
 	  || { tail -20 $(MISSES)/build.log; exit 1; }
 	@status=0; for test in $(KNOWN_MISSES); do \
 	  $(MISSES)/obj/bench +verilator+seed+1 +test=$$test +period_ns=1 > $(MISSES)/$$test.log 2>&1; \
-	  if tail -1 $(MISSES)/$$test.log | grep -qx 'BENCH PASS'; then echo "known miss $$test: passes"; \
+	  if grep -qx 'BENCH PASS' $(MISSES)/$$test.log; then echo "known miss $$test: passes"; \
 	  else status=1; echo "known miss $$test: fails"; grep "^$$test: " $(MISSES)/$$test.log; fi; done; \
 	  exit $$status
+
+# Synchronizer stages of the ECO'd top, on the sign-off's netlist and extraction
+.PHONY: sync-slack sync-slack-bad
+SYNC_SLACK := $(BUILD)/sync_slack
+SYNC_SLACK_INSTANCES := u_ring_node.u_sample_busy_sync u_ring_node.u_sample_reset_sync
+SYNC_SLACK_ENV = SYNC_TOP=eps_top SYNC_NETLIST=$(ECO_SIGNOFF)/layout/final.v \
+  SYNC_SPEF_SS=$(ECO_SIGNOFF)/parasitics/SS.spef SYNC_SPEF_FF=$(ECO_SIGNOFF)/parasitics/FF.spef \
+  SYNC_LIBS_SS="$(LIB_FILES_SS) $(SRAM_LIBS) $(TILE_VIEWS)/eps_tile_SS.lib" \
+  SYNC_LIBS_FF="$(LIB_FILES_FF) $(SRAM_LIBS) $(TILE_VIEWS)/eps_tile_FF.lib" SYNC_SDC=$(TOP_SDC)
+SYNC_TIMER = sta -no_splash -exit -threads $(THREADS) scripts/sync_slack.tcl
+
+sync-slack:
+	@mkdir -p $(SYNC_SLACK)
+	@$(SYNC_SLACK_ENV) SYNC_INSTANCES="$(SYNC_SLACK_INSTANCES)" $(SYNC_TIMER) > $(SYNC_SLACK)/sync_slack.log 2>&1; \
+	  status=$$?; sed -n '/^Synchronizer first/,$$p' $(SYNC_SLACK)/sync_slack.log; \
+	  [ $$status -eq 0 ] && grep -q '^Synchronizer first' $(SYNC_SLACK)/sync_slack.log \
+	    || { grep -E '^(FAIL|Error)' $(SYNC_SLACK)/sync_slack.log; exit 1; }
+
+# A synchronizer that is not in the netlist must stop the script.
+sync-slack-bad:
+	@mkdir -p $(SYNC_SLACK)
+	@if $(SYNC_SLACK_ENV) SYNC_INSTANCES="u_ring_node.u_sample_busy_sync u_ring_node.u_missing_sync" \
+	    $(SYNC_TIMER) > $(SYNC_SLACK)/sync_slack_bad.log 2>&1; then \
+	  echo "the synchronizer slack passed a synchronizer that is not there"; exit 1; fi
+	@grep -x 'FAIL: 0 flip-flops match u_ring_node.u_missing_sync/stage1_q' $(SYNC_SLACK)/sync_slack_bad.log
+	@echo "the synchronizer slack stopped on the missing synchronizer, as it must"
+
+# Mutants that no port sees
+# Mutant 103 of the ECO's draw must be proved to change no output of the ring
+# node, and a mutant beside it that the testbench catches must fail the proof.
+.PHONY: eco-mutant-proof eco-mutant-proof-bad
+MUTANT_PROOF_DIR := $(ECO)/mutant_proof
+MUTANT_PROOF = python3 scripts/mutant_proof.py --node $(ECO_SOURCE)/rtl/eps_ring_node.sv \
+  --rtl $(addprefix $(ECO_SOURCE)/rtl/,eps_pkg.sv eps_sync.sv eps_clock_gate.sv) tb/models/ICGx2_ASAP7_75t_L.v
+
+eco-mutant-proof: eco-source
+	@$(MUTANT_PROOF) --case 103 --work $(MUTANT_PROOF_DIR)/103
+
+eco-mutant-proof-bad: eco-source
+	@mkdir -p $(MUTANT_PROOF_DIR)
+	@if $(MUTANT_PROOF) --case planted --work $(MUTANT_PROOF_DIR)/planted > $(MUTANT_PROOF_DIR)/planted.log 2>&1; then \
+	  cat $(MUTANT_PROOF_DIR)/planted.log; echo "the proof passed a mutant that the testbench catches"; exit 1; fi
+	@grep -x 'mutant proof: FAIL: mutant planted not proved .*' $(MUTANT_PROOF_DIR)/planted.log \
+	  || { cat $(MUTANT_PROOF_DIR)/planted.log; echo "the proof gave no answer on the planted mutant"; exit 1; }
+	@echo "the proof failed the planted mutant, as it must"
+
+# Known misses of release 1.1
+# Testbench runs that fail on the patched RTL and stay out of the sign-off's
+# run list. The target fails while any of them fails.
+.PHONY: eco-known-misses
+ECO_KNOWN_MISSES := ring_stop_cut_held
+ECO_MISSES := $(ECO)/known_misses
+
+eco-known-misses: eco-source
+	@mkdir -p $(ECO_MISSES)
+	@verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+	  -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique --top-module eps_tb \
+	  --Mdir $(ECO_MISSES)/obj -o bench -I$(ECO_SOURCE)/tb -I$(ECO_SOURCE)/rtl tb/models/*.v $(ECO_RTL) \
+	  tb/eps_tb_model.sv $(ECO_SOURCE)/tb/eps_tb.sv > $(ECO_MISSES)/build.log 2>&1 \
+	  || { tail -20 $(ECO_MISSES)/build.log; exit 1; }
+	@status=0; for test in $(ECO_KNOWN_MISSES); do \
+	  $(ECO_MISSES)/obj/bench +verilator+seed+1 +test=$$test +period_ns=1 > $(ECO_MISSES)/$$test.log 2>&1; \
+	  if grep -qx 'BENCH PASS' $(ECO_MISSES)/$$test.log; then echo "known miss $$test: passes"; \
+	  else status=1; echo "known miss $$test: fails"; grep -m 4 '^ERROR' $(ECO_MISSES)/$$test.log; fi; done; exit $$status

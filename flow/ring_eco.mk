@@ -153,5 +153,5 @@ eco-tests-released: eco-source
 	  || { tail -20 $(ECO_RELEASED_BENCH)/build.log; exit 1; }
 	@status=0; for test in $(ECO_FAILING_TESTS); do \
 	  $(ECO_RELEASED_BENCH)/obj/bench +verilator+seed+1 +test=$$test +period_ns=1 > $(ECO_RELEASED_BENCH)/$$test.log 2>&1; \
-	  if tail -1 $(ECO_RELEASED_BENCH)/$$test.log | grep -qx 'BENCH PASS'; then status=1; echo "$$test passes on the released RTL"; \
+	  if grep -qx 'BENCH PASS' $(ECO_RELEASED_BENCH)/$$test.log; then status=1; echo "$$test passes on the released RTL"; \
 	  else echo "$$test fails on the released RTL, as it must"; fi; done; exit $$status

@@ -138,7 +138,7 @@
      function automatic void queue_edge(longint start, int offset, int fraction, longint step, int shape,
                                         int level, longint not_before, bit exact = 1'b0, bit timed = 1'b0);
        send_t item;
-@@ -1356,15 +1402,71 @@
+@@ -1356,15 +1402,73 @@
    // ------------------------------------------------------------------
    // Watchdog and run
  
@@ -157,7 +157,7 @@
  
 +  // Tests of the ring handshake, run one after another under one name
 +  string handshake_tests[$] = '{"ring_timeout", "ring_reset_sample", "ring_slot_race", "ring_reset_phase",
-+                                "ring_scan_access", "ring_clock_stop"};
++                                "ring_scan_access", "ring_clock_stop", "ring_stop_cut"};
 +
 +  // +test takes one name or several separated by commas
 +  function automatic void test_list(string text, ref string names[$]);
@@ -197,6 +197,8 @@
 +      "ring_reset_phase": bench.test_ring_reset_phase();
 +      "ring_scan_access": bench.test_ring_scan_access();
 +      "ring_clock_stop": bench.test_ring_clock_stop();
++      "ring_stop_cut": bench.test_ring_stop_cut();
++      "ring_stop_cut_held": bench.test_ring_stop_cut_held();
 +      "table_rewrite": bench.test_table_rewrite();
 +      "scan_guard": bench.test_scan_guard();
 +      "vectors": bench.test_vectors();
@@ -211,7 +213,7 @@
      read_options();
      void'($urandom(seed));
  
-@@ -1374,7 +1476,10 @@
+@@ -1374,7 +1478,10 @@
          clk = 1'b0;
          #0.001;
          forever begin
@@ -223,7 +225,7 @@
          end
        end
        begin
-@@ -1389,22 +1494,20 @@
+@@ -1389,22 +1496,20 @@
      model_reset();
      bench = new;
      #1;
@@ -276,10 +278,11 @@
    // take effect when it is answered OK, and a read answered OK must carry
    // the word that is stored. The specification's input rules are broken
    // here, which leaves samples unspecified but not register accesses.
-@@ -944,6 +943,791 @@
+@@ -943,6 +942,885 @@
+     end
    endtask
  
-   // ------------------------------------------------------------------
++  // ------------------------------------------------------------------
 +  // Ring handshake against resets, scan, a stopped clk and slot reuse
 +
 +  // Words of their own in shapes 7 and 8, so that a result handed to another frame shows
@@ -1065,6 +1068,99 @@
 +  endtask
 +
 +  // ------------------------------------------------------------------
++  // Ring reset with clk stopped while the bank holds a request in its synchronizer only
++
++  // clk is held with the bank idle while a read or write starts, then gives two rising edges, so
++  // that the bank's request synchronizer is high but the bank is still in IDLE. A ring reset then
++  // drops the request, and the node, which still sees the bank idle, is free for the next frame, a
++  // read. One clk edge in ring cycle edge_at of that frame lets the bank take the cut access. For
++  // edge_at 3 and 4 this falls in the two ring cycles before the read starts, where the node has
++  // not yet seen busy, so the read's request rises while the bank works on the cut access. clk runs
++  // again once the read has started, or with pause it gives one more edge and stops for four ring
++  // cycles first. The cut access must end without an acknowledge, the read must answer OK with
++  // its own word or BUSY, and the ring must work afterwards.
++  task automatic stopped_cut_trial(bit write, logic [15:0] address, int edge_at, bit pause);
++    string what;
++    int first;
++    int next;
++    logic [15:0] other;
++    logic [63:0] old_value;
++    logic [63:0] value;
++    what = $sformatf("ring reset in a %s of %h with clk held, one clk edge in ring cycle %0d of the next read",
++                     access_kind(write), address, edge_at);
++    if (pause) begin
++      what = {what, " and one after its start"};
++    end
++    other = coef_address(8, int'(pick(0, 7)));
++    old_value = stored_word(address);
++    value = {$urandom, $urandom};
++    @(negedge clk);
++    clk_held = 1'b1;
++    first = ring_frame(0, write, address, value);
++    if (write) begin
++      note_write(address, value, NEVER, first);
++    end
++
++    // Two edges once the request is up (ring cycle 5 of a read's frame, 13 of a write's), then the
++    // reset
++    wait_frame_edge(first, write ? 13 : 5);
++    clk_held = 1'b0;
++    repeat (2) @(posedge clk);
++    clk_held = 1'b1;
++    ring_reset(1);
++    next = ring_frame(0, 1'b0, other, '0);
++
++    // One edge before the read starts in ring cycle 5, and clk again once it has
++    wait_frame_edge(next, edge_at);
++    clk_held = 1'b0;
++    @(posedge clk);
++    clk_held = 1'b1;
++    wait_frame_edge(next, 6);
++    clk_held = 1'b0;
++    if (pause) begin
++      @(posedge clk);
++      clk_held = 1'b1;
++      repeat (4) @(negedge ring_clk);
++      clk_held = 1'b0;
++    end
++    ring_wait(first);
++    ring_wait(next);
++    wait_cycles(100);
++
++    check_read_answer($sformatf("%s, the read", what), next, stored_word(other), ANSWER_OK | ANSWER_BUSY);
++    if (write) begin
++      write_answered(first, 1'b0);
++      check_word(what, address, old_value, value, WORD_EITHER);
++    end
++    expect_ring_working(what);
++  endtask
++
++  // A table read cut this way. The bank finishes it in TABLE_DATA with the request seen low and
++  // goes back to IDLE, where the next read's request is already high.
++  task automatic test_ring_stop_cut();
++    reset_both();
++    write_handshake_words();
++    for (int edge_at = 2; edge_at <= 5; edge_at++) begin
++      stopped_cut_trial(1'b0, coef_address(7, edge_at), edge_at, 1'b0);
++    end
++  endtask
++
++  // A register read and a table write cut this way, with clk held again after one edge of the
++  // next read. The bank acknowledges the cut access on the request that its synchronizer still
++  // holds from before the reset, and the node takes that acknowledge for the next read, which
++  // answers OK with the cut access's response. This fails on release 1.1 and stays out of its
++  // run list.
++  task automatic test_ring_stop_cut_held();
++    reset_both();
++    write_handshake_words();
++    for (int edge_at = 2; edge_at <= 5; edge_at++) begin
++      stopped_cut_trial(1'b0, REG_ID, edge_at, 1'b1);
++    end
++    for (int edge_at = 2; edge_at <= 5; edge_at++) begin
++      stopped_cut_trial(1'b1, coef_address(7, edge_at), edge_at, 1'b1);
++    end
++  endtask
++
+   // ------------------------------------------------------------------
    // Shape tables rewritten during traffic
  
-   task automatic test_table_rewrite();
