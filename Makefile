@@ -398,3 +398,6 @@ signoff: tools-preflight tile top eco-ring
 
 # Boundary timing of a new tile against release 1.0.1, in the frozen top of release 1.1
 -include flow/boundary.mk
+
+# Release 1.2: the tile with lower power
+-include flow/tile12.mk
