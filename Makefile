@@ -401,3 +401,6 @@ signoff: tools-preflight tile top eco-ring
 
 # Release 1.2: the tile with lower power
 -include flow/tile12.mk
+
+# Release 1.2: the routed top of release 1.1 with the tile of release 1.2
+-include flow/release12.mk

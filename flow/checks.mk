@@ -15,6 +15,11 @@ CHECK_TOP_CONFIG ?= eps_top_ring_eco
 CHECK_DESIGN ?= $(ECO_PATCH_DIR)/design.json
 CHECK_RESET_TB ?= $(ECO_SOURCE)/tb/eps_reset_tb.sv
 
+# The tile in the top's instances, and the name of its sign-off
+# configuration. Release 1.2 sets both to its own tile.
+CHECK_TILE ?= $(TILE)
+CHECK_TILE_CONFIG ?= $(notdir $(CHECK_TILE))
+
 # Every check runs, and the target fails after the last if any failed.
 OWN_CHECK_TARGETS := reset-xcheck reset-xcheck-bad scan-shift-tile scan-shift-top scan-shift-bad \
   flat-timing-SS flat-timing-FF flat-timing-bad
@@ -32,7 +37,7 @@ final_or = $(if $(wildcard $(1)/final.$(2)),$(1)/final.$(2),$(1)/$(3))
 # Every chain of a level shifts a walking one and a pseudo-random pattern
 # with scan_en high and both clocks at 100 MHz. The top runs with the tile's
 # gate netlist in each instance.
-TILE_SCAN_NETLIST = $(call final_or,$(TILE),v,3_2_place_scan.v)
+TILE_SCAN_NETLIST = $(call final_or,$(CHECK_TILE),v,3_2_place_scan.v)
 TOP_SCAN_NETLIST = $(call final_or,$(CHECK_TOP),v,3_2_place_scan.v)
 SCAN_SHIFT = python3 scripts/scan_shift.py --sim "$(SIM)" \
   --kit-models $(PLATFORM_DIR)/verilog/stdcell --own-models tb/models
@@ -41,19 +46,19 @@ scan-shift: scan-shift-tile scan-shift-top
 
 scan-shift-tile:
 	$(SCAN_SHIFT) --work $(OWN_CHECKS)/scan_tile --top eps_tile \
-	  --netlist $(TILE_SCAN_NETLIST) --chains $(TILE)/scan_chains.txt
+	  --netlist $(TILE_SCAN_NETLIST) --chains $(CHECK_TILE)/scan_chains.txt
 
 scan-shift-top:
 	$(SCAN_SHIFT) --work $(OWN_CHECKS)/scan_top --top eps_top \
 	  --netlist $(TILE_SCAN_NETLIST) $(TOP_SCAN_NETLIST) \
-	  --chains $(CHECK_TOP)/scan_chains.txt --block-chains $(TILE)/scan_chains.txt
+	  --chains $(CHECK_TOP)/scan_chains.txt --block-chains $(CHECK_TILE)/scan_chains.txt
 
 # A copy of the tile's netlist with the faults of the case file must fail
 # on exactly the chains that the expected file lists.
 scan-shift-bad:
 	@mkdir -p $(OWN_CHECKS)/scan_bad
 	@if $(SCAN_SHIFT) --work $(OWN_CHECKS)/scan_bad --top eps_tile \
-	    --netlist $(TILE_SCAN_NETLIST) --chains $(TILE)/scan_chains.txt \
+	    --netlist $(TILE_SCAN_NETLIST) --chains $(CHECK_TILE)/scan_chains.txt \
 	    --faults tests/cases/scan_shift_faults.txt > $(OWN_CHECKS)/scan_bad/result.log 2>&1; then \
 	  cat $(OWN_CHECKS)/scan_bad/result.log; echo "scan shift passed a tile with broken chains"; exit 1; fi
 	@cat $(OWN_CHECKS)/scan_bad/result.log
@@ -76,7 +81,7 @@ FLAT := $(OWN_CHECKS)/flat
 FLAT_TIMER ?= sta -no_splash -exit
 
 not_older = $(shell for file in $(1); do [ -f $$file ] && [ ! $(2) -nt $$file ] || exit 0; done; echo yes)
-signoff_out = $(BUILD)/signoff/$(if $(filter $(CHECK_TOP),$(1)),$(CHECK_TOP_CONFIG),$(notdir $(1)))
+signoff_out = $(BUILD)/signoff/$(if $(filter $(CHECK_TOP),$(1)),$(CHECK_TOP_CONFIG),$(CHECK_TILE_CONFIG))
 signoff_files = $(addprefix $(call signoff_out,$(1))/,layout/final.v parasitics/SS.spef parasitics/FF.spef)
 flat_kind = $(if $(wildcard $(1)/final.def),$\
   $(if $(call not_older,$(call signoff_files,$(1)),$(1)/final.def),signoff,$\
@@ -91,7 +96,7 @@ flat_spef = $(if $(filter signoff,$(2)),$(call signoff_out,$(1))/parasitics/$(3)
 flat_source = $(if $(filter estimated,$(2)),estimated from placement in $(call flat_def,$(1)),$\
   extracted ($(call flat_spef,$(1),$(2),$(3))))
 
-TILE_FLAT = $(call flat_kind,$(TILE))
+TILE_FLAT = $(call flat_kind,$(CHECK_TILE))
 TOP_FLAT = $(call flat_kind,$(CHECK_TOP))
 
 # $(call estimate,LEVEL_FOLDER,LEVEL_ENV)
@@ -105,7 +110,7 @@ endef
 
 flat-parasitics:
 	@mkdir -p $(FLAT)
-	$(if $(filter estimated,$(TILE_FLAT)),$(call estimate,$(TILE),$(TILE_ENV)))
+	$(if $(filter estimated,$(TILE_FLAT)),$(call estimate,$(CHECK_TILE),$(subst $(TILE),$(CHECK_TILE),$(TILE_ENV))))
 	$(if $(filter estimated,$(TOP_FLAT)),$(call estimate,$(CHECK_TOP),$(subst $(TOP),$(CHECK_TOP),$(TOP_ENV))))
 
 # Limits of the targets, which a planted case tightens
@@ -127,7 +132,7 @@ FLAT_ENV = FLAT_TOP=eps_top FLAT_BLOCK=eps_tile FLAT_SDC=$(TOP_SDC) FLAT_MACROS=
   FLAT_SKEW_LIMIT_PS=$(FLAT_SKEW_LIMIT_PS) FLAT_INSERTION_LIMIT_PS=$(FLAT_INSERTION_LIMIT_PS) \
   FLAT_PORT_OFFSET_LIMIT_PS=$(FLAT_PORT_OFFSET_LIMIT_PS) FLAT_MIN_SLACK_PS=$(FLAT_MIN_SLACK_PS)
 
-FLAT_SOURCES = tile $(call flat_source,$(TILE),$(TILE_FLAT),$*), top $(call flat_source,$(CHECK_TOP),$(TOP_FLAT),$*)
+FLAT_SOURCES = tile $(call flat_source,$(CHECK_TILE),$(TILE_FLAT),$*), top $(call flat_source,$(CHECK_TOP),$(TOP_FLAT),$*)
 
 # Both corners run even when the first fails.
 flat-timing:
@@ -136,9 +141,9 @@ flat-timing:
 
 flat-timing-SS flat-timing-FF: flat-timing-%: flat-parasitics
 	@$(FLAT_ENV) FLAT_CORNER=$* FLAT_LIBS="$(LIB_FILES_$*) $(SRAM_LIBS)" \
-	  FLAT_BLOCK_NETLIST=$(call flat_netlist,$(TILE),$(TILE_FLAT)) \
+	  FLAT_BLOCK_NETLIST=$(call flat_netlist,$(CHECK_TILE),$(TILE_FLAT)) \
 	  FLAT_TOP_NETLIST=$(call flat_netlist,$(CHECK_TOP),$(TOP_FLAT)) \
-	  FLAT_BLOCK_SPEF=$(call flat_spef,$(TILE),$(TILE_FLAT),$*) \
+	  FLAT_BLOCK_SPEF=$(call flat_spef,$(CHECK_TILE),$(TILE_FLAT),$*) \
 	  FLAT_TOP_SPEF=$(call flat_spef,$(CHECK_TOP),$(TOP_FLAT),$*) \
 	  FLAT_PARASITICS="$(FLAT_SOURCES)" FLAT_PARASITIC_KINDS="$(TILE_FLAT) $(TOP_FLAT)" \
 	  $(FLAT_TIMER) scripts/flat_timing.tcl > $(FLAT)/flat_timing_$*.log 2>&1; \

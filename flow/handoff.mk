@@ -7,6 +7,16 @@ HANDOFF_SIGNOFF := $(BUILD)/handoff_signoff
 MANIFEST = python3 scripts/manifest.py
 HANDOFF_FLOW := $(sort $(wildcard flow/common/handoff*.tcl) $(FLOW_COMMON))
 
+# The tile in the top's instances: its folder, views and sign-off
+# configuration. Release 1.2 sets them to its own tile.
+HANDOFF_TILE ?= $(TILE)
+HANDOFF_TILE_CONFIG ?= eps_tile
+HANDOFF_TILE_VIEWS ?= $(TILE_VIEWS)
+HANDOFF_TILE_VIEWS_BUILT ?= $(TILE_VIEWS_BUILT)
+HANDOFF_TILE_LEF = $(HANDOFF_TILE_VIEWS)/eps_tile.lef
+HANDOFF_TILE_LIBS = $(foreach corner,SS FF TT,$(HANDOFF_TILE_VIEWS)/eps_tile_$(corner).lib)
+HANDOFF_TILE_ENV = $(subst $(TILE),$(HANDOFF_TILE),$(TILE_ENV))
+
 handoff: handoff-tile handoff-top
 handoff-tile: $(HANDOFF)/eps_tile/MANIFEST.txt
 handoff-top: $(HANDOFF)/eps_top/MANIFEST.txt
@@ -14,34 +24,36 @@ handoff-top: $(HANDOFF)/eps_top/MANIFEST.txt
 # Sign-off's extraction and slack of a final layout
 # The sign-off extracts once with the kit's rule file and reads the result at
 # SS, FF and TT. Its parasitics are the hand-off's, and its slack is what the
-# read-back must meet. The configuration is copied with this build's paths.
+# read-back must meet. The configuration is copied with this build's paths,
+# and the entries of its [vars] given as NAME=VALUE are set on the command.
 define handoff_signoff
 	@mkdir -p $(HANDOFF_SIGNOFF)
 	@sed 's#"build/#"$(BUILD)/#g' signoff/$(1).toml > $(HANDOFF_SIGNOFF)/$(2).toml
 	@echo "$(1): sign-off extraction and slack"
-	@signoff run $(HANDOFF_SIGNOFF)/$(2).toml --only slack -j $(THREADS) --out $(HANDOFF_SIGNOFF)/$(2) \
+	@signoff run $(HANDOFF_SIGNOFF)/$(2).toml --only slack -j $(THREADS) --out $(HANDOFF_SIGNOFF)/$(2)$(foreach var,$(3), -D $(var)) \
 	  > $(HANDOFF_SIGNOFF)/$(2).log 2>&1 || { tail -20 $(HANDOFF_SIGNOFF)/$(2).log; exit 1; }
 	@grep '^figures:' $(HANDOFF_SIGNOFF)/$(2).log
 endef
 
-$(TILE)/handoff_signoff.hash: $(TILE)/final.gds FORCE
-	$(call inputs_hash,$(TILE)/final.def $(TILE)/synth.v $(TILE_SDC) $(TILE_SHIFT_SDC) \
-	  signoff/eps_tile.toml signoff/eps_tile.limits.toml,$(BUILD))
+$(HANDOFF_TILE)/handoff_signoff.hash: $(HANDOFF_TILE)/final.gds FORCE
+	$(call inputs_hash,$(HANDOFF_TILE)/final.def $(HANDOFF_TILE)/synth.v $(TILE_SDC) $(TILE_SHIFT_SDC) \
+	  signoff/$(HANDOFF_TILE_CONFIG).toml signoff/eps_tile.limits.toml,$(BUILD))
 
-$(HANDOFF_SIGNOFF)/eps_tile/report.json: $(TILE)/handoff_signoff.hash
-	$(call handoff_signoff,eps_tile,eps_tile)
+$(HANDOFF_SIGNOFF)/eps_tile/report.json: $(HANDOFF_TILE)/handoff_signoff.hash
+	$(call handoff_signoff,$(HANDOFF_TILE_CONFIG),eps_tile)
 
 # The top of release 1.1 is the ECO'd layout, with its own configuration.
 HANDOFF_TOP ?= $(ECO)
 HANDOFF_TOP_CONFIG ?= eps_top_ring_eco
-HANDOFF_TOP_ENV = $(subst $(TOP),$(HANDOFF_TOP),$(TOP_ENV))
+HANDOFF_TOP_VARS ?=
+HANDOFF_TOP_ENV = $(subst $(TILE_VIEWS)/,$(HANDOFF_TILE_VIEWS)/,$(subst $(TOP),$(HANDOFF_TOP),$(TOP_ENV)))
 
-$(HANDOFF_TOP)/handoff_signoff.hash: $(HANDOFF_TOP)/final.gds $(TILE_VIEWS_BUILT) FORCE
-	$(call inputs_hash,$(HANDOFF_TOP)/final.def $(HANDOFF_TOP)/synth.v $(TOP_SDC) $(TOP_SHIFT_SDC) $(TILE_LEF) $(TILE_LIBS) \
+$(HANDOFF_TOP)/handoff_signoff.hash: $(HANDOFF_TOP)/final.gds $(HANDOFF_TILE_VIEWS_BUILT) FORCE
+	$(call inputs_hash,$(HANDOFF_TOP)/final.def $(HANDOFF_TOP)/synth.v $(TOP_SDC) $(TOP_SHIFT_SDC) $(HANDOFF_TILE_LEF) $(HANDOFF_TILE_LIBS) \
 	  signoff/$(HANDOFF_TOP_CONFIG).toml signoff/eps_top.limits.toml,$(BUILD))
 
 $(HANDOFF_SIGNOFF)/eps_top/report.json: $(HANDOFF_TOP)/handoff_signoff.hash
-	$(call handoff_signoff,$(HANDOFF_TOP_CONFIG),eps_top)
+	$(call handoff_signoff,$(HANDOFF_TOP_CONFIG),eps_top,$(HANDOFF_TOP_VARS))
 
 # Stand-alone constraints of a mode: written from the final timing session,
 # then read in a session of their own, which must give the same worst slacks
@@ -84,7 +96,8 @@ HANDOFF_NOTES = --note "The three SPEF files are one extraction of the final lay
   --note "a corner on the sign-off's extraction from the shift SDC of this folder without its case" \
   --note "analysis on scan_en and its driving cells. With scan_en free it is timed as a port, and the" \
   --note "clock gates pass the clock. The other ports keep their functional arcs at the shift period."
-TILE_HANDOFF_NOTES = --note "The functional Liberty files (SS, TT, FF) are the views that the top was built and signed" \
+HANDOFF_TILE_VIEWS_USE ?= built and signed
+TILE_HANDOFF_NOTES = --note "The functional Liberty files (SS, TT, FF) are the views that the top was $(HANDOFF_TILE_VIEWS_USE)" \
   --note "off with. They rest on OpenROAD's extraction of the final layout, which equals the SPEF files." \
   $(HANDOFF_NOTES)
 TOP_HANDOFF_NOTES = --note "The Liberty files are written on the sign-off's extraction, which the SPEF files carry." \
@@ -95,27 +108,27 @@ handoff_files = $(1).gds $(1).lef $(1)_SS.lib $(1)_TT.lib $(1)_FF.lib $(1)_shift
 
 # Tile
 # GDS, LEF, Liberty and the logical netlist are the flow's own files.
-$(HANDOFF)/eps_tile/%: RESULTS := $(TILE)
+$(HANDOFF)/eps_tile/%: RESULTS := $(HANDOFF_TILE)
 $(HANDOFF)/eps_tile/%: DESIGN := eps_tile
 
-$(TILE)/handoff.hash: $(TILE)/final.gds $(TILE)/views/views.done $(HANDOFF_SIGNOFF)/eps_tile/report.json FORCE
-	$(call inputs_hash,$(TILE)/final.odb $(TILE)/final.spef $(TILE)/final.v $(TILE)/final.gds \
-	  $(wildcard $(TILE)/views/*.lef $(TILE)/views/*.lib) $(HANDOFF_SIGNOFF)/eps_tile/parasitics/SS.spef \
-	  $(TILE_SDC) $(TILE_SHIFT_SDC) $(HANDOFF_FLOW) flow/handoff.mk scripts/manifest.py,$(TILE_ENV))
+$(HANDOFF_TILE)/handoff.hash: $(HANDOFF_TILE)/final.gds $(HANDOFF_TILE)/views/views.done $(HANDOFF_SIGNOFF)/eps_tile/report.json FORCE
+	$(call inputs_hash,$(HANDOFF_TILE)/final.odb $(HANDOFF_TILE)/final.spef $(HANDOFF_TILE)/final.v $(HANDOFF_TILE)/final.gds \
+	  $(wildcard $(HANDOFF_TILE)/views/*.lef $(HANDOFF_TILE)/views/*.lib) $(HANDOFF_SIGNOFF)/eps_tile/parasitics/SS.spef \
+	  $(TILE_SDC) $(TILE_SHIFT_SDC) $(HANDOFF_FLOW) flow/handoff.mk scripts/manifest.py,$(HANDOFF_TILE_ENV))
 
-$(HANDOFF)/eps_tile/MANIFEST.txt: $(TILE)/handoff.hash
+$(HANDOFF)/eps_tile/MANIFEST.txt: $(HANDOFF_TILE)/handoff.hash
 	@rm -rf $(@D) && mkdir -p $(@D)
-	@cp $(TILE)/final.gds $(@D)/eps_tile.gds
-	@cp $(TILE)/views/eps_tile.lef $(TILE)/views/eps_tile_SS.lib $(TILE)/views/eps_tile_TT.lib \
-	  $(TILE)/views/eps_tile_FF.lib $(@D)/
-	@cp $(TILE)/final.v $(@D)/eps_tile.v
-	$(call layout_stage,flow/common/handoff_netlist.tcl,$(TILE_ENV) HANDOFF_NETLIST=$(@D)/eps_tile.pg.v,handoff_netlist)
+	@cp $(HANDOFF_TILE)/final.gds $(@D)/eps_tile.gds
+	@cp $(HANDOFF_TILE)/views/eps_tile.lef $(HANDOFF_TILE)/views/eps_tile_SS.lib $(HANDOFF_TILE)/views/eps_tile_TT.lib \
+	  $(HANDOFF_TILE)/views/eps_tile_FF.lib $(@D)/
+	@cp $(HANDOFF_TILE)/final.v $(@D)/eps_tile.v
+	$(call layout_stage,flow/common/handoff_netlist.tcl,$(HANDOFF_TILE_ENV) HANDOFF_NETLIST=$(@D)/eps_tile.pg.v,handoff_netlist)
 	$(handoff_parasitics)
-	$(call handoff_mode,$(TILE_ENV),$(TILE_SDC),func)
-	$(call handoff_mode,$(TILE_ENV),$(TILE_SHIFT_SDC),shift)
-	$(call handoff_model,$(TILE_ENV),shift,SS,eps_tile_shift_SS.lib)
-	$(call handoff_model,$(TILE_ENV),shift,FF,eps_tile_shift_FF.lib)
-	@$(MANIFEST) --folder $(@D) --design eps_tile --source "final.def=$(TILE)/final.def" $(TILE_HANDOFF_NOTES) \
+	$(call handoff_mode,$(HANDOFF_TILE_ENV),$(TILE_SDC),func)
+	$(call handoff_mode,$(HANDOFF_TILE_ENV),$(TILE_SHIFT_SDC),shift)
+	$(call handoff_model,$(HANDOFF_TILE_ENV),shift,SS,eps_tile_shift_SS.lib)
+	$(call handoff_model,$(HANDOFF_TILE_ENV),shift,FF,eps_tile_shift_FF.lib)
+	@$(MANIFEST) --folder $(@D) --design eps_tile --source "final.def=$(HANDOFF_TILE)/final.def" $(TILE_HANDOFF_NOTES) \
 	  $(call handoff_files,eps_tile)
 
 # Top
@@ -128,9 +141,9 @@ TOP_HANDOFF_ENV = $(HANDOFF_TOP_ENV) BUMP_PITCH=$(TOP_BUMP_PITCH) BUMP_SIZE=$(TO
 $(HANDOFF)/eps_top/%: RESULTS := $(HANDOFF_TOP)
 $(HANDOFF)/eps_top/%: DESIGN := eps_top
 
-$(HANDOFF_TOP)/handoff.hash: $(HANDOFF_TOP)/final.gds $(TILE_VIEWS_BUILT) $(HANDOFF_SIGNOFF)/eps_top/report.json FORCE
+$(HANDOFF_TOP)/handoff.hash: $(HANDOFF_TOP)/final.gds $(HANDOFF_TILE_VIEWS_BUILT) $(HANDOFF_SIGNOFF)/eps_top/report.json FORCE
 	$(call inputs_hash,$(HANDOFF_TOP)/final.odb $(HANDOFF_TOP)/final.spef $(HANDOFF_TOP)/final.v $(HANDOFF_TOP)/final.gds \
-	  $(TILE_LEF) $(TILE_LIBS) $(HANDOFF_SIGNOFF)/eps_top/parasitics/SS.spef $(TOP_SDC) $(TOP_SHIFT_SDC) \
+	  $(HANDOFF_TILE_LEF) $(HANDOFF_TILE_LIBS) $(HANDOFF_SIGNOFF)/eps_top/parasitics/SS.spef $(TOP_SDC) $(TOP_SHIFT_SDC) \
 	  flow/top/handoff_lef.tcl $(HANDOFF_FLOW) flow/handoff.mk scripts/manifest.py,$(TOP_HANDOFF_ENV))
 
 $(HANDOFF)/eps_top/MANIFEST.txt: $(HANDOFF_TOP)/handoff.hash
@@ -160,7 +173,7 @@ handoff-bad: $(HANDOFF)/eps_tile/MANIFEST.txt
 	@mkdir -p $(HANDOFF_BAD)
 	@grep -v '^set_propagated_clock' $(HANDOFF)/eps_tile/eps_tile_func.sdc > $(HANDOFF_BAD)/unpropagated.sdc
 	@for case in $(TILE_SDC):procedures $(HANDOFF_BAD)/unpropagated.sdc:differ; do \
-	  sdc=$${case%%:*}; $(TILE_ENV) HANDOFF_SDC=$$sdc HANDOFF_SLACKS=$(TILE)/reports/handoff_func_slacks.txt \
+	  sdc=$${case%%:*}; $(HANDOFF_TILE_ENV) HANDOFF_SDC=$$sdc HANDOFF_SLACKS=$(HANDOFF_TILE)/reports/handoff_func_slacks.txt \
 	    HANDOFF_REPORT=$(HANDOFF_BAD)/$$(basename $$sdc .sdc).txt $(PNR) flow/common/handoff_check.tcl \
 	    > $(HANDOFF_BAD)/$$(basename $$sdc .sdc).log 2>&1 \
 	    && { echo "the constraints check passed $$sdc"; exit 1; }; \
@@ -170,7 +183,7 @@ handoff-bad: $(HANDOFF)/eps_tile/MANIFEST.txt
 	@{ cat $(HANDOFF)/eps_tile/eps_tile_shift.sdc; \
 	  echo 'set_disable_timing -from CLK -to GCLK [get_cells -hierarchical -filter "ref_name =~ $(CLOCK_GATE_CELLS)"]'; \
 	  } > $(HANDOFF_BAD)/gates_stopped.sdc
-	@$(TILE_ENV) CORNERS=SS HANDOFF_SDC=$(HANDOFF_BAD)/gates_stopped.sdc HANDOFF_RELEASE=scan_en \
+	@$(HANDOFF_TILE_ENV) CORNERS=SS HANDOFF_SDC=$(HANDOFF_BAD)/gates_stopped.sdc HANDOFF_RELEASE=scan_en \
 	    HANDOFF_CLOCK_GATES='$(CLOCK_GATE_CELLS)' HANDOFF_SPEF=$(HANDOFF)/eps_tile/eps_tile_SS.spef \
 	    HANDOFF_LIB=$(HANDOFF_BAD)/gates_stopped.lib $(PNR) flow/common/handoff_lib.tcl > $(HANDOFF_BAD)/gates_stopped.log 2>&1 \
 	  && { echo "the shift view's writer passed $(HANDOFF_BAD)/gates_stopped.sdc"; exit 1; }; \
@@ -220,10 +233,10 @@ handoff-readback-bad: $(HANDOFF)/eps_tile/MANIFEST.txt $(HANDOFF)/eps_top/MANIFE
 	@$(OVERHANG) --gds $(HANDOFF)/eps_tile/eps_tile.gds --lef $(HANDOFF)/eps_tile/eps_tile.lef --layer 50/0 --past 0.023 \
 	  --out $(HANDOFF_READBACK_BAD)/handoff/eps_tile/eps_tile.gds
 	@grep -v '^set_propagated_clock' $(HANDOFF)/eps_tile/eps_tile_shift.sdc > $(HANDOFF_READBACK_BAD)/eps_tile_shift_ideal.sdc
-	$(call layout_stage,flow/common/handoff_lib.tcl,$(TILE_ENV) CORNERS=SS HANDOFF_SDC=$(HANDOFF_READBACK_BAD)/eps_tile_shift_ideal.sdc \
+	$(call layout_stage,flow/common/handoff_lib.tcl,$(HANDOFF_TILE_ENV) CORNERS=SS HANDOFF_SDC=$(HANDOFF_READBACK_BAD)/eps_tile_shift_ideal.sdc \
 	  HANDOFF_RELEASE=scan_en HANDOFF_CLOCK_GATES='$(CLOCK_GATE_CELLS)' HANDOFF_SPEF=$(HANDOFF)/eps_tile/eps_tile_SS.spef \
 	  HANDOFF_LIB=$(HANDOFF_READBACK_BAD)/handoff/eps_tile/eps_tile_shift_SS.lib,handoff_lib_shift_ideal_SS)
-	$(call layout_stage,flow/common/handoff_lib.tcl,$(TILE_ENV) CORNERS=FF HANDOFF_SDC=$(HANDOFF)/eps_tile/eps_tile_shift.sdc \
+	$(call layout_stage,flow/common/handoff_lib.tcl,$(HANDOFF_TILE_ENV) CORNERS=FF HANDOFF_SDC=$(HANDOFF)/eps_tile/eps_tile_shift.sdc \
 	  HANDOFF_SPEF=$(HANDOFF)/eps_tile/eps_tile_FF.spef \
 	  HANDOFF_LIB=$(HANDOFF_READBACK_BAD)/handoff/eps_tile/eps_tile_shift_FF.lib,handoff_lib_shift_held_FF)
 	@if $(READBACK) --handoff $(HANDOFF_READBACK_BAD)/handoff --signoff $(HANDOFF_SIGNOFF) \
