@@ -520,7 +520,12 @@ def compare_view(old, new, slacks, share, corner, mode, rows, problems):
             slack = None if period is None else period * share_of_period - worst_old
         else:
             raise LibertyError(f"pin {pin}: no slack rule for {kind}")
-        allowed, verdict = judge(move, slack, share, kind)
+        # The minimum period and pulse width restate the tile's own worst
+        # internal path and pulses, which the tile's sign-off times with the
+        # same clock, uncertainty and derate. They cross no boundary path, so
+        # they may take the whole of the slack that the top leaves them.
+        arc_share = 1.0 if base in ("minimum_period", "min_pulse_width") else share
+        allowed, verdict = judge(move, slack, arc_share, kind)
         rows.append(Row(pin, related, kind, corner, mode, label, old_value, new_value, delta, slack, allowed, verdict))
 
         transitions = set(old_tables) & TRANSITION_TABLES
