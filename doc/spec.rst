@@ -1165,7 +1165,13 @@ Levers
      - 
 
 The levers add up to about 0.2 mW, or 3 to 4 % of the window, against the
-goal of 10 % (at most 5.204 mW). The goal stays in the configuration of the
+goal of 10 % (at most 5.204 mW).
+
+The hold margin did not stay at 3 ps. With it, the hold repair also left
+out the padding that the tile's input paths had carried, and the boundary
+comparison failed on the hold arc of ``load_coef[20]`` at SS (+38.1 ps
+against an allowance of 35.0 ps). The 1.2 tile keeps the 10 ps margin of
+release 1.0.1, and gives up about 0.01 mW for it. The goal stays in the configuration of the
 1.2 tile, and a miss is listed as open with the best figure. The rest of the
 tile's power is the flip-flops' own clock power and the switching of their
 clock pins, which only fewer or gated registers in the RTL could reduce.

@@ -61,7 +61,11 @@ $(TOP12)/final.gds: $(TOP12)/final_gds.hash
 OWN_CHECKS_12 := $(BUILD)/own_checks_1_2
 OWN_CHECK_TARGETS_12 := scan-shift-tile scan-shift-top scan-shift-bad flat-timing-SS flat-timing-FF flat-timing-bad
 TOP12_PARASITICS = $(if $(wildcard $(BUILD)/signoff/$(TOP12_CONFIG)/parasitics/SS.spef),$(TOP12_CONFIG),eps_top_ring_eco)
-CHECKS_12 = $(MAKE) --no-print-directory OWN_CHECKS=$(OWN_CHECKS_12) CHECK_TOP=$(TOP12) \
+# The tile of release 1.2 holds RVT cells, so every timing session of the
+# block reads the libraries of all three flavours.
+TOP12_LIBS = $(foreach corner,SS FF TT,LIB_FILES_$(corner)="$(strip $(call tile12_libs,$(corner)))")
+
+CHECKS_12 = $(MAKE) --no-print-directory $(TOP12_LIBS) OWN_CHECKS=$(OWN_CHECKS_12) CHECK_TOP=$(TOP12) \
   CHECK_TOP_CONFIG=$(TOP12_PARASITICS) CHECK_TILE=$(TOP12_TILE) CHECK_TILE_CONFIG=$(TOP12_TILE_CONFIG)
 CHECKS_12_INPUTS = $(TOP12)/layout.linked $(addprefix $(TOP12_TILE)/,$(TOP12_TILE_FILES))
 
@@ -80,7 +84,7 @@ HANDOFF12 := $(BUILD)/handoff_1_2
 HANDOFF12_TILE := $(BUILD)/handoff_1_2_tile
 HANDOFF12_SIGNOFF := $(BUILD)/handoff_1_2_signoff
 HANDOFF12_READBACK := $(BUILD)/handoff_readback_1_2
-HANDOFF_12 = $(MAKE) --no-print-directory HANDOFF=$(HANDOFF12) HANDOFF_SIGNOFF=$(HANDOFF12_SIGNOFF) \
+HANDOFF_12 = $(MAKE) --no-print-directory $(TOP12_LIBS) HANDOFF=$(HANDOFF12) HANDOFF_SIGNOFF=$(HANDOFF12_SIGNOFF) \
   HANDOFF_READBACK=$(HANDOFF12_READBACK) HANDOFF_TOP=$(TOP12) HANDOFF_TOP_CONFIG=$(TOP12_CONFIG) \
   HANDOFF_TOP_VARS="$(TOP12_VARS)" HANDOFF_TILE=$(HANDOFF12_TILE) HANDOFF_TILE_CONFIG=$(TOP12_TILE_CONFIG) \
   HANDOFF_TILE_VIEWS=$(TOP12_TILE)/views HANDOFF_TILE_VIEWS_BUILT="$(TOP12_TILE_VIEWS)" HANDOFF_TILE_VIEWS_USE=signed

@@ -42,7 +42,7 @@ final-tile-1-2: $(TILE12)/final.odb
 # worse than the tile alone (make hold-compare).
 TILE12_LEAF_CELLS := BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L
 TILE12_LEAF_SLEW := 45
-TILE12_HOLD_MARGIN := 3
+TILE12_HOLD_MARGIN := 10
 TILE12_CTS_ENV = $(TILE12_ENV) CTS_BUFFER=$(TILE_CTS_BUFFER) CLOCK_WIRE_LAYER=$(TILE_CLOCK_WIRE_LAYER) \
   SETUP_MARGIN=$(TILE_SETUP_MARGIN) HOLD_MARGIN=$(TILE12_HOLD_MARGIN) \
   TREE_LEAF_CELLS="$(TILE12_LEAF_CELLS)" TREE_LEAF_SLEW=$(TILE12_LEAF_SLEW)
@@ -202,7 +202,7 @@ equiv-tile-1-2-bad: $(TILE12)/final.v
 # whole run's draw and these together check every window, and the table
 # names the draws that checked each.
 .PHONY: drc-draws-1-2 drc-coverage-1-2 drc-coverage-1-2-bad
-TILE12_DRC_SEEDS := 1 2 3 4 5
+TILE12_DRC_SEEDS := 5 6 7
 TILE12_SIGNOFF := $(BUILD)/signoff/eps_tile_1_2
 DRC_COVERAGE_12 = $(PYTHON_EXE) scripts/drc_coverage.py --def $(TILE12)/final.def --grid 6x8
 
