@@ -337,9 +337,12 @@ vt-share: $(TOP)/synth.v $(TILE)/synth.v
 
 # The same share over the final layouts of release 1.1, and a block that
 # must fail it
-.PHONY: vt-share-final vt-share-bad
+.PHONY: vt-share-final vt-share-final-1-2 vt-share-bad
 vt-share-final: $(ECO)/final.def $(TILE)/final.def
 	@python3 scripts/vt_share_def.py $(ECO)/final.def '$(TILE)/final.def*8'
+
+vt-share-final-1-2: $(ECO)/final.def $(TILE12)/final.def
+	@python3 scripts/vt_share_def.py $(ECO)/final.def '$(TILE12)/final.def*8'
 
 vt-share-bad:
 	@if python3 scripts/vt_share_def.py tests/cases/slvt_heavy.def; then \
@@ -376,19 +379,42 @@ equiv-final-top: $(TOP)/final.v
 ci: tools-check
 	scripts/ci.sh
 
-# Sign-off of release 1.1 from the sources: the tile, the released top as
-# the ECO's start, and the ECO'd top, then other DRC draws of the ECO'd top
-# and the own checks on the ECO'd design. The tile's whole run comes first,
+# Sign-off from the sources: release 1.1 (the tile, the released top as the
+# ECO's start, and the ECO'd top) with both of its fingerprint checks, then
+# release 1.2 (the new tile, its boundary against release 1.0.1, and the top
+# of release 1.1 around it). A tile's whole run comes before its top's,
 # because the top's levels check reads it.
-.PHONY: signoff
-signoff: tools-preflight tile top eco-ring
+.PHONY: signoff signoff-1-1 signoff-1-2
+signoff: tools-preflight
+	$(MAKE) --no-print-directory signoff-1-1
+	$(MAKE) --no-print-directory signoff-1-2
+
+signoff-1-1: tile top eco-ring
+	$(MAKE) --no-print-directory eco-tile-unchanged
 	signoff run signoff/eps_tile.toml
 	signoff run signoff/eps_top_ring_eco.toml
 	$(MAKE) --no-print-directory eco-drc-draws
 	$(MAKE) --no-print-directory --keep-going own-checks vt-share-final vt-share-bad \
-	  check-floorplan-tile check-floorplan-top check-floorplan-bad eco-fingerprint-bad eco-tile-unchanged \
-	  eco-drc-windows eco-drc-windows-bad eco-tests-released
+	  check-floorplan-tile check-floorplan-top check-floorplan-bad eco-fingerprint-bad \
+	  eco-drc-windows eco-drc-windows-bad eco-tests-released eco-mutant-proof eco-mutant-proof-bad \
+	  sync-slack sync-slack-bad tools-preflight-bad
 	$(MAKE) --no-print-directory --keep-going equiv-final-tile equiv-eco equiv-final-bad equiv-eco-bad
+
+signoff-1-2: tile-1-2
+	signoff run signoff/eps_tile_baseline.toml --only bench,power --out $(BUILD)/signoff_baseline
+	signoff run signoff/eps_tile_1_2.toml
+	signoff run signoff/eps_tile_1_2_whole_run.toml --only power
+	$(MAKE) --no-print-directory --keep-going lef-tile-1-2 lef-tile-1-2-bad equiv-tile-1-2 equiv-tile-1-2-bad
+	$(MAKE) --no-print-directory handoff-tile-1-2
+	$(MAKE) --no-print-directory boundary-compare
+	$(MAKE) --no-print-directory gds-1-2
+	signoff run signoff/eps_top_1_2.toml
+	$(MAKE) --no-print-directory drc-draws-1-2
+	$(MAKE) --no-print-directory --keep-going own-checks-1-2 vt-share-final-1-2 drc-coverage-1-2 drc-coverage-1-2-bad \
+	  boundary-compare-bad hold-compare hold-compare-bad scan-hold-count-bad
+	$(MAKE) --no-print-directory scan-hold-count HOLD_WINDOW_POWER=
+	$(MAKE) --no-print-directory --keep-going hold-compare scan-hold-count HOLD_TILE=$(TILE) HOLD_TILE_CONFIG=eps_tile \
+	  HOLD_COMPARE=$(BUILD)/hold_compare_1_0_1
 
 # Hand-off views for chip integration
 -include flow/handoff.mk

@@ -33,6 +33,10 @@ step tile-function signoff run signoff/eps_tile.toml --only lock,design,bench --
 step eco-source make eco-source
 step eco-function signoff run signoff/eps_top_ring_eco.toml --only lock,design,bench --out "$out/eps_top_ring_eco_function"
 
+# Release 1.2: the lock, design and testbench of the new tile's and top's configurations
+step tile-1-2-function signoff run signoff/eps_tile_1_2.toml --only lock,design,bench --out "$out/eps_tile_1_2_function"
+step top-1-2-function signoff run signoff/eps_top_1_2.toml --only lock,design,bench --out "$out/eps_top_1_2_function"
+
 # Tile through global placement with its chains, and its netlist against the RTL
 step tile-place make ci-tile
 step tile-equivalence make equiv-tile
