@@ -11,7 +11,10 @@ layouts, their reports and the documents as the chip's integration team
 would, and L15 and L16 from reading release 1.0.1 in the same way. E1 to E3
 came from one more reading, against the released RTL of the ring node and the
 register bank, of the change of release 1.1, which brings the ring handshake
-to its documented behaviour as an ECO of the routed top. The fixes are part of the
+to its documented behaviour as an ECO of the routed top. P1 to P5 came from
+a reading of the plan of release 1.2, a tile with lower power that drops into
+the top of release 1.1, and L17 to L21 from reading release 1.1 and its
+tests. The fixes are part of the
 specification "Edge pulse synthesizer: the design" and of "EPS interface".
 The last column names the testbench runs and flow runs that cover each case.
 
@@ -333,3 +336,92 @@ The last column names the testbench runs and flow runs that cover each case.
        ECO's placement stage fails if a start cell has moved. The ECO's
        timing met without repair.
      - the ECO's sign-off (``frozen``, ``goals``); ``make eco-ring-place-bad``
+   * - P1
+     - The levers sit in inputs that the 1.0.1 tile's and the ECO's stages
+       hash (the hold margin, the cells barred from use, the tile's tree
+       and stitch scripts, the tile views that the top reads). Changing one
+       in place reruns the 1.0.1 tile, and the tile and start fingerprints
+       fail.
+     - high
+     - The 1.2 tile is a build of its own (``flow/tile12.mk``, folder
+       ``build/eps_tile_1_2``, scripts ``flow/tile12/``) from the 1.0.1
+       placement. Every input of the 1.0.1 and ECO stages stays byte-equal,
+       and the 1.2 views reach only the GDS merge, the 1.2 top's sign-off,
+       flat timing and the hand-off.
+     - ``make signoff``: ``eco-start`` and ``eco-tile-unchanged`` before
+       any 1.2 step
+   * - P2
+     - The power target averaged over the whole run, mostly reset, shape
+       loads and waiting, undervalues the sustained part the chip budgets
+       for.
+     - high
+     - Baseline and goal are taken on the testbench's sustained window
+       (``workload_start_ns`` to ``workload_end_ns``), with the whole-run
+       figure beside them.
+     - ``signoff/eps_tile_baseline.toml``, ``eps_tile_1_2``,
+       ``eps_tile_1_2_whole_run``
+   * - P3
+     - A tile input register clocked 10 ps later at FF keeps the mean
+       insertion but widens the top's hold requirement on its path by 10 ps,
+       in a top that is frozen.
+     - high
+     - Every boundary arc of the 1.2 views is compared with 1.0.1's at SS
+       and FF in both modes, each within 0.4 of its path's slack in the 1.1
+       top's sign-off. The trunk and the leaves at the port registers are
+       kept, and those registers and their logic are never swapped.
+     - ``make boundary-compare``, ``boundary-compare-bad``
+   * - P4
+     - The hold margin would be set from two unrelated worst paths (tile
+       +8.5 ps, flat +6.2 ps at a top register).
+     - medium
+     - Flat-minus-alone hold measured at every endpoint of all eight tiles
+       at FF: never worse than 0.001 ps. The 1.2 tile's margin is the ECO's
+       3 ps. No scan path needs a buffer for the 8 ps uncertainty alone.
+     - ``make hold-compare``, ``scan-hold-count``; flat hold at FF
+   * - P5
+     - Streaming only the top's GDS again leaves the top's Liberty,
+       insertion and block power on the 1.0.1 tile.
+     - medium
+     - Every top view and integration figure that depends on the tile is
+       made again from the 1.1 layout with the 1.2 views and read back
+       against the 1.2 flat netlist.
+     - ``make handoff-1-2``, ``handoff-readback-1-2``
+   * - L17
+     - ``make signoff`` calls the z3 solver for the ECO's patch, and neither
+       the README nor the tools document named it.
+     - low
+     - Named with its version; ``make tools-preflight`` stops the build at
+       once on any missing tool.
+     - ``make tools-preflight``, ``tools-preflight-bad``
+   * - L18
+     - Mutant 113 (a one-cycle WAIT_RELEASE detour of the bank) survived
+       the ECO's testbench.
+     - low
+     - ``ring_stop_cut`` in ``ring_handshake`` cuts a read with a ring reset
+       while ``clk`` is held, and the next read must be served.
+     - the ECO's sign-off, ``mutants``
+   * - L19
+     - Mutant 103 (``active_slot`` toggling while idle) survived with a
+       written reason only.
+     - low
+     - A proof over the ring node with its registers exposed shows that no
+       output changes; a mutant that the testbench catches fails it.
+     - ``make eco-mutant-proof``, ``eco-mutant-proof-bad``
+   * - L20
+     - After a ring reset with ``clk`` held, while the bank's synchronizer
+       already holds the cut request, a read that starts just as the bank
+       takes the cut request is acknowledged by the cut access and answers
+       OK with another access's word.
+     - medium
+     - None in releases 1.1 and 1.2, whose top is frozen. The test
+       ``ring_stop_cut_held`` fails on the 1.1 RTL and stays out of the
+       run list as a known miss. The interface notes require ``clk`` to run
+       while a ring reset is applied.
+     - ``make eco-known-misses``
+   * - L21
+     - ``eco-tests-released`` and ``known-misses`` read only a run's last
+       line for its verdict, which the simulator's own report follows, so
+       ``eco-tests-released`` could not fail.
+     - low
+     - Both look for the verdict line anywhere in the log.
+     - ``make eco-tests-released``, ``known-misses``

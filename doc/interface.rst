@@ -401,6 +401,14 @@ returned for another frame. A write answered OK was done exactly once, and a
 read answered OK returns the word that its own access read. The handshake is
 given in the specification, section Ring handshake.
 
+One case breaks that rule in releases 1.1 and 1.2. If ``ring_rst_n`` is
+applied while ``clk`` is stopped and the sample side has already taken an
+access's request, and the next read starts just as the sample side picks up
+that cut access, the read can be answered OK with the cut access's word (or
+zeros after a write). Keep ``clk`` running for at least 8 cycles after a ring
+reset that cuts an access. The testbench keeps this case as a known miss
+(``ring_stop_cut_held``).
+
 Release 1.0.1 gives up a started access after 15 ``ring_clk`` cycles, while
 the sample side still completes it, and the next access takes its late
 acknowledge. There a read can return the earlier access's word, and a write can
