@@ -401,20 +401,34 @@ signoff-1-1: tile top eco-ring
 	$(MAKE) --no-print-directory --keep-going equiv-final-tile equiv-eco equiv-final-bad equiv-eco-bad
 
 signoff-1-2: tile-1-2
-	signoff run signoff/eps_tile_baseline.toml --only bench,power --out $(BUILD)/signoff_baseline
-	signoff run signoff/eps_tile_1_2.toml
-	signoff run signoff/eps_tile_1_2_whole_run.toml --only power
-	$(MAKE) --no-print-directory --keep-going lef-tile-1-2 lef-tile-1-2-bad equiv-tile-1-2 equiv-tile-1-2-bad
-	$(MAKE) --no-print-directory handoff-tile-1-2
+	@status=0; signoff run signoff/eps_tile_baseline.toml --only bench,power -j 4 --out $(BUILD)/signoff_baseline \
+	    > $(BUILD)/signoff_baseline.log 2>&1 & baseline=$$!; \
+	  signoff run signoff/eps_tile_1_2.toml || status=1; \
+	  wait $$baseline || status=1; grep -E '^(PASS|FAIL|ERROR) +power|^figures' $(BUILD)/signoff_baseline.log; exit $$status
+	$(MAKE) --no-print-directory -j 4 --keep-going power-whole-run-1-2 lef-tile-1-2 lef-tile-1-2-bad \
+	  equiv-tile-1-2 equiv-tile-1-2-bad handoff-tile-1-2
 	$(MAKE) --no-print-directory boundary-compare
 	$(MAKE) --no-print-directory gds-1-2
 	signoff run signoff/eps_top_1_2.toml
-	$(MAKE) --no-print-directory drc-draws-1-2
-	$(MAKE) --no-print-directory --keep-going own-checks-1-2 vt-share-final-1-2 drc-coverage-1-2 drc-coverage-1-2-bad \
-	  boundary-compare-bad hold-compare hold-compare-bad scan-hold-count-bad
-	$(MAKE) --no-print-directory scan-hold-count HOLD_WINDOW_POWER=
-	$(MAKE) --no-print-directory --keep-going hold-compare scan-hold-count HOLD_TILE=$(TILE) HOLD_TILE_CONFIG=eps_tile \
-	  HOLD_COMPARE=$(BUILD)/hold_compare_1_0_1
+	$(MAKE) --no-print-directory -j 3 --keep-going own-checks-1-2 drc-draws-1-2 hold-measurements
+	$(MAKE) --no-print-directory --keep-going vt-share-final-1-2 drc-coverage-1-2 drc-coverage-1-2-bad \
+	  boundary-compare-bad hold-compare-bad scan-hold-count-bad
+
+# The tile's power over the whole run, beside the sustained window
+.PHONY: power-whole-run-1-2 hold-measurements
+power-whole-run-1-2:
+	@signoff run signoff/eps_tile_1_2_whole_run.toml --only power -j 4 > $(BUILD)/signoff_whole_run_1_2.log 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL|ERROR) +power|^figures' $(BUILD)/signoff_whole_run_1_2.log; exit $$status
+
+# Hold inside the tile, flat against alone, and the scan paths' buffers, for
+# the tiles of release 1.2 and 1.0.1
+hold-measurements:
+	@status=0; \
+	  $(MAKE) --no-print-directory hold-compare || status=1; \
+	  $(MAKE) --no-print-directory scan-hold-count HOLD_WINDOW_POWER= || status=1; \
+	  $(MAKE) --no-print-directory hold-compare scan-hold-count HOLD_TILE=$(TILE) HOLD_TILE_CONFIG=eps_tile \
+	    HOLD_COMPARE=$(BUILD)/hold_compare_1_0_1 || status=1; \
+	  exit $$status
 
 # Hand-off views for chip integration
 -include flow/handoff.mk
