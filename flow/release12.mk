@@ -115,6 +115,14 @@ handoff-views-1-2: $(TOP12)/final.gds $(HANDOFF12_TILE)/views/views.done $(TOP12
 handoff-readback-1-2: handoff-views-1-2
 	@$(HANDOFF_12) handoff-readback
 
+# The planted faults of the hand-off and its read-back, on the 1.2 hand-off
+.PHONY: handoff-bad-1-2 handoff-readback-bad-1-2
+handoff-bad-1-2: handoff-views-1-2
+	@$(HANDOFF_12) HANDOFF_BAD=$(BUILD)/handoff_bad_1_2 handoff-bad
+
+handoff-readback-bad-1-2: handoff-views-1-2
+	@$(HANDOFF_12) HANDOFF_READBACK_BAD=$(BUILD)/handoff_readback_bad_1_2 handoff-readback-bad
+
 # Power of the block
 # The sign-off's power check over the testbench's sustained window, the
 # basis of the tile's own run of release 1.2, and over the whole run with

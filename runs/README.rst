@@ -280,6 +280,42 @@ area is the standard-cell area in um2.
      - 0
      - 1,765.5
      - release_1_1
+   * - eps_tile 1.2 attempt 1 (leaves at 60 ps, broad take-back)
+     - routed, power on the window 5.603 mW
+     - +0.010
+     - 0
+     - +0.009
+     - n/a
+     - n/a
+     - n/a
+     - power_1_2
+   * - eps_tile 1.2 attempt 2 (leaves at 45 ps, hold margin 3 ps)
+     - routed, power 5.619 mW
+     - +0.010
+     - 0
+     - +0.003
+     - n/a
+     - n/a
+     - n/a
+     - power_1_2
+   * - eps_tile 1.2 attempt 3 (take-back nearest the path)
+     - routed, power 5.511 mW; boundary fails
+     - +0.010
+     - 0
+     - +0.004
+     - n/a
+     - n/a
+     - n/a
+     - power_1_2
+   * - eps_tile_1_2 (sign-off --record)
+     - whole run, OPEN on the power goal; power 5.524 mW
+     - +0.015
+     - 0
+     - +0.0089
+     - n/a
+     - 0
+     - 2,360.0
+     - power_1_2
 
 Synthesis slack is the synthesis tool's own figure with ideal clocks and
 fan-out wires, before any repair. Placement figures use ideal clocks and

@@ -110,7 +110,14 @@ the window (``--only power``).
      - As 3 with the hold margin of release 1.0.1, 10 ps
      - 5.524 mW
      - 4.5 %
-     - 11,426 cells swapped. Boundary comparison passed. The release tile
+     - 10,607 cells swapped (10,027 LVT to RVT, 281 SLVT to RVT, 299
+       SLVT to LVT). Boundary comparison passed. The release tile
+
+The counts of attempts 1 to 3 include the tile's 819 taps, which the
+recovery first swapped to RVT as well. The tile's own sign-off passed with
+them, but the top's ``lvs`` check found no n-well of any tile reaching a tap
+(1,088 wells), so the recovery now leaves every cell that is not a logic
+cell as it is. Taps take no power, so the figures do not change.
 
 A guard of 3 ps in place of 15 ps with the broad take-back swapped fewer
 cells (8,528) than attempt 2, since more paths missed and each took back

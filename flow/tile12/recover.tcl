@@ -116,9 +116,10 @@ set guard $::env(RECOVER_GUARD)
 set block [ord::get_db_block]
 
 # Swap rounds
-# Each round swaps every free cell whose slack exceeds the floor by the
-# guard, then takes back the latest swaps nearest to each path that ends
-# below a floor, until none does. A cell taken back is not tried again.
+# Taps and other physical cells keep their masters. Each round swaps every
+# free logic cell whose slack exceeds the floor by the guard, then takes back
+# the latest swaps nearest to each path that ends below a floor, until none
+# does. A cell taken back is not tried again.
 set history {}
 set instances {}
 set barred {}
@@ -128,6 +129,9 @@ for {set round 1} {$round <= $::env(RECOVER_ROUNDS)} {incr round} {
   foreach inst [$block getInsts] {
     set name [string map {\\ {}} [$inst getName]]
     if {[dict exists $protected $name] || [dict exists $barred $name]} {
+      continue
+    }
+    if {[[$inst getMaster] getType] ne "CORE"} {
       continue
     }
     set slower [slower_master [[$inst getMaster] getName]]
