@@ -17,6 +17,24 @@ eps_tile,setup_slack_ns,0.039752
 eps_tile,synth_cells,11405
 eps_tile,timed_endpoints,14212
 eps_tile,wire_length_um,48099.7
+eps_tile_1_2,bench_fifo_capacity,132
+eps_tile_1_2,bench_latency_cycles,17
+eps_tile_1_2,bench_samples_per_cycle,16
+eps_tile_1_2,bench_shape_queue_capacity,17
+eps_tile_1_2,bench_workload_end_ns,11033
+eps_tile_1_2,bench_workload_start_ns,7999
+eps_tile_1_2,cell_area_um2,2359.96
+eps_tile_1_2,core_area_um2,3775.4
+eps_tile_1_2,die_area_um2,4049.74
+eps_tile_1_2,excepted_endpoints,0
+eps_tile_1_2,exceptions,2
+eps_tile_1_2,hold_slack_ns,0.008906
+eps_tile_1_2,period_ns,1
+eps_tile_1_2,power_mw,5.52427
+eps_tile_1_2,setup_slack_ns,0.014627
+eps_tile_1_2,synth_cells,11405
+eps_tile_1_2,timed_endpoints,14212
+eps_tile_1_2,wire_length_um,48622.4
 eps_top,bench_fifo_capacity,132
 eps_top,bench_latency_cycles,17
 eps_top,bench_samples_per_cycle,16
@@ -36,6 +54,25 @@ eps_top,setup_slack_ns,0.075072
 eps_top,synth_cells,7792
 eps_top,timed_endpoints,13662
 eps_top,wire_length_um,223539
+eps_top_1_2,bench_fifo_capacity,132
+eps_top_1_2,bench_latency_cycles,17
+eps_top_1_2,bench_samples_per_cycle,16
+eps_top_1_2,bench_shape_queue_capacity,17
+eps_top_1_2,bench_workload_end_ns,11033
+eps_top_1_2,bench_workload_start_ns,7999
+eps_top_1_2,cell_area_um2,1765.48
+eps_top_1_2,core_area_um2,42176.1
+eps_top_1_2,die_area_um2,42796.6
+eps_top_1_2,excepted_endpoints,868
+eps_top_1_2,exceptions,10
+eps_top_1_2,hold_slack_ns,0.00565
+eps_top_1_2,max_delays_ns,1
+eps_top_1_2,period_ns,1
+eps_top_1_2,power_mw,79.155
+eps_top_1_2,setup_slack_ns,0.07469
+eps_top_1_2,synth_cells,7877
+eps_top_1_2,timed_endpoints,13660
+eps_top_1_2,wire_length_um,224554
 eps_top_ring_eco,bench_fifo_capacity,132
 eps_top_ring_eco,bench_latency_cycles,17
 eps_top_ring_eco,bench_samples_per_cycle,16
