@@ -85,7 +85,50 @@ tests must fail. ``make equiv-eco`` proves the ECO'd top equal to the patched RT
 ``equiv-eco-bad`` requires the released top to differ from it only in the ring node, the register bank
 or the ring outputs.
 
+Since the findings on release 1.1, ``make eco-mutant-proof`` proves that mutant 103 of the ECO's
+draw changes no output of the ring node (with Yosys, sby and Yices, on the node with every register
+exposed), and ``eco-mutant-proof-bad`` requires a mutant that the testbench catches to fail that
+proof, so an undecided or wrong proof cannot pass. ``make sync-slack`` times each ring-side
+synchronizer from its first stage to its second on the ECO'd top's sign-off netlist and extraction,
+and ``sync-slack-bad`` names a synchronizer that is not there and must stop. ``make eco-known-misses``
+runs ``ring_stop_cut_held``, which fails on the patched RTL (design review L20), and fails while it
+does. ``make tools-preflight`` stops a build on a missing tool, and ``tools-preflight-bad`` shows it
+naming a missing z3.
+
 Capture in test mode, clock crossings and the SRAMs' clock pins are not checked here.
+
+The tile of release 1.2
+-----------------------
+
+The tile of release 1.2 must drop into the frozen top of release 1.1, so its abstract and boundary
+are held to release 1.0.1's. ``make lef-tile-1-2`` requires its LEF to equal the 1.0.1 tile's byte
+for byte, and ``lef-tile-1-2-bad`` moves one pin shape of a copy by a grid step and must see the
+comparison fail. ``make equiv-tile-1-2`` proves its final netlist equal to the RTL with the RVT
+libraries read, and ``equiv-tile-1-2-bad`` plants the gate swap of ``equiv-final-bad``.
+
+The sign-off's DRC sample checks 36 of the tile's 48 windows of 8.928 x 9.45 um in each draw.
+``make drc-draws-1-2`` runs the drc check with ``--seed`` 5, 6 and 7, and ``make drc-coverage-1-2``
+places each checked window on the grid by the extent of its vias and fails unless every window was
+checked by the whole run's draw or one of these. It writes the draws that checked each window to
+``build/eps_tile_1_2/drc_coverage.txt``. ``drc-coverage-1-2-bad`` fails a draw of one window. Window
+c5r0, the south-east corner, is drawn only by seeds 5 and 6 of the seeds tried on release 1.0.1.
+
+``make hold-compare`` times every hold endpoint inside the tile at FF alone (the tile's sign-off
+netlist, extraction and mode constraints) and flat across the hierarchy (the top's sign-off netlist
+and extraction with each tile's by ``-path``), in both modes, and writes the difference for each
+endpoint and its distribution per tile. It fails when an endpoint is timed on one side only, a slack
+cannot be read or an input is missing or older than the layout, as ``hold-compare-bad`` shows on
+planted tables. ``make scan-hold-count`` times every scan path of the tile, QN to the next SI, with
+zero wire, zero buffer and zero skew against the hold uncertainty, counts the buffers that each
+would need in any chain order and in the present one, and counts the hold buffers that the final
+tile carries on scan and functional paths with their power. ``scan-hold-count-bad`` gives it a chain
+through a flip-flop that is not in the netlist. ``make signoff`` runs both for the tiles of release
+1.0.1 and 1.2.
+
+For the block of release 1.2, ``make own-checks-1-2`` runs scan shift through every chain and flat
+timing at SS and FF with the 1.2 tile's netlist and extraction in all eight instances, with the
+same failing cases, into ``build/own_checks_1_2``, and ``make vt-share-final-1-2`` gives the
+threshold mix of the 1.2 block.
 
 Boundary timing of a new tile
 -----------------------------
