@@ -337,12 +337,9 @@ vt-share: $(TOP)/synth.v $(TILE)/synth.v
 
 # The same share over the final layouts of release 1.1, and a block that
 # must fail it
-.PHONY: vt-share-final vt-share-final-1-2 vt-share-bad
+.PHONY: vt-share-final vt-share-bad
 vt-share-final: $(ECO)/final.def $(TILE)/final.def
 	@python3 scripts/vt_share_def.py $(ECO)/final.def '$(TILE)/final.def*8'
-
-vt-share-final-1-2: $(ECO)/final.def $(TILE12)/final.def
-	@python3 scripts/vt_share_def.py $(ECO)/final.def '$(TILE12)/final.def*8'
 
 vt-share-bad:
 	@if python3 scripts/vt_share_def.py tests/cases/slvt_heavy.def; then \

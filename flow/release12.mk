@@ -164,3 +164,8 @@ handoff-figures-1-2: power-1-2 flat-timing-1-2
 	  } > $(HANDOFF12_FIGURES).new
 	@mv $(HANDOFF12_FIGURES).new $(HANDOFF12_FIGURES)
 	@cat $(HANDOFF12_FIGURES)
+
+# Threshold mix of the block of release 1.2: the top and eight 1.2 tiles
+.PHONY: vt-share-final-1-2
+vt-share-final-1-2: $(ECO)/final.def $(TOP12_TILE)/final.def
+	@python3 scripts/vt_share_def.py $(ECO)/final.def '$(TOP12_TILE)/final.def*8'
