@@ -226,3 +226,9 @@ drc-coverage-1-2-bad:
 	  cat $(TILE12)/drc_coverage_bad/check.log; echo "the coverage check passed a draw of one window"; exit 1; fi
 	@grep 'checked by no draw$$' $(TILE12)/drc_coverage_bad/check.log | tail -1
 	@echo "the coverage check failed a draw of one window, as it must"
+
+# Picture of the routed 1.2 tile, its clock and upper signal wires
+.PHONY: image-tile-1-2
+image-tile-1-2: $(TILE12)/final.odb
+	IMAGE_DEF=$(TILE12)/final.def IMAGE_EXTRA_LEFS=$(TILE12_SLOW_LEF) IMAGE_PNG=$(TILE12)/final.png \
+	  IMAGE_WIDTH=400 IMAGE_LAYERS="M4 M5" IMAGE_SUPPLIES=0 $(IMAGE)
