@@ -140,7 +140,7 @@ flat-timing:
 	  $(MAKE) --no-print-directory flat-timing-$$corner || status=1; done; exit $$status
 
 flat-timing-SS flat-timing-FF: flat-timing-%: flat-parasitics
-	@$(FLAT_ENV) FLAT_CORNER=$* FLAT_LIBS="$(LIB_FILES_$*) $(SRAM_LIBS)" \
+	@$(FLAT_ENV) FLAT_CORNER=$* FLAT_LIBS="$(strip $(LIB_FILES_$*) $(EXTRA_CELL_LIBS_$*)) $(SRAM_LIBS)" \
 	  FLAT_BLOCK_NETLIST=$(call flat_netlist,$(CHECK_TILE),$(TILE_FLAT)) \
 	  FLAT_TOP_NETLIST=$(call flat_netlist,$(CHECK_TOP),$(TOP_FLAT)) \
 	  FLAT_BLOCK_SPEF=$(call flat_spef,$(CHECK_TILE),$(TILE_FLAT),$*) \

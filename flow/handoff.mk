@@ -15,7 +15,8 @@ HANDOFF_TILE_VIEWS ?= $(TILE_VIEWS)
 HANDOFF_TILE_VIEWS_BUILT ?= $(TILE_VIEWS_BUILT)
 HANDOFF_TILE_LEF = $(HANDOFF_TILE_VIEWS)/eps_tile.lef
 HANDOFF_TILE_LIBS = $(foreach corner,SS FF TT,$(HANDOFF_TILE_VIEWS)/eps_tile_$(corner).lib)
-HANDOFF_TILE_ENV = $(subst $(TILE),$(HANDOFF_TILE),$(TILE_ENV))
+HANDOFF_TILE_ENV = $(subst $(TILE),$(HANDOFF_TILE),$(TILE_ENV))$(if $(EXTRA_CELL_LIBS_SS), \
+  $(foreach corner,SS FF TT,LIB_FILES_$(corner)="$(LIB_FILES_$(corner)) $(EXTRA_CELL_LIBS_$(corner))"))
 
 handoff: handoff-tile handoff-top
 handoff-tile: $(HANDOFF)/eps_tile/MANIFEST.txt
@@ -198,7 +199,8 @@ handoff-bad: $(HANDOFF)/eps_tile/MANIFEST.txt
 HANDOFF_READBACK := $(BUILD)/handoff_readback
 GDS_PYTHON ?= $(PYTHON_EXE)
 READBACK = python3 scripts/handoff_readback.py --kit-lef $(TECH_LEF) $(SC_LEF) \
-  --libs-SS "$(LIB_FILES_SS)" --libs-FF "$(LIB_FILES_FF)" --libs-TT "$(LIB_FILES_TT)" --macro-libs "$(SRAM_LIBS)" \
+  --libs-SS "$(strip $(LIB_FILES_SS) $(EXTRA_CELL_LIBS_SS))" --libs-FF "$(strip $(LIB_FILES_FF) $(EXTRA_CELL_LIBS_FF))" \
+  --libs-TT "$(strip $(LIB_FILES_TT) $(EXTRA_CELL_LIBS_TT))" --macro-libs "$(SRAM_LIBS)" \
   --power signoff/eps_top.toml --clock-gates '$(CLOCK_GATE_CELLS)' --threads $(THREADS) \
   --gds-python "$(GDS_PYTHON)" --layer-names $(PLATFORM_DIR)/KLayout/asap7.lyp
 

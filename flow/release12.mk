@@ -62,8 +62,10 @@ OWN_CHECKS_12 := $(BUILD)/own_checks_1_2
 OWN_CHECK_TARGETS_12 := scan-shift-tile scan-shift-top scan-shift-bad flat-timing-SS flat-timing-FF flat-timing-bad
 TOP12_PARASITICS = $(if $(wildcard $(BUILD)/signoff/$(TOP12_CONFIG)/parasitics/SS.spef),$(TOP12_CONFIG),eps_top_ring_eco)
 # The tile of release 1.2 holds RVT cells, so every timing session of the
-# block reads the libraries of all three flavours.
-TOP12_LIBS = $(foreach corner,SS FF TT,LIB_FILES_$(corner)="$(strip $(call tile12_libs,$(corner)))")
+# block reads their libraries too. They go in by a variable of their own:
+# the cell libraries' variables are part of the settings that the stages of
+# release 1.1 hash, and a sub-make that changed them would rebuild those.
+TOP12_LIBS = $(foreach corner,SS FF TT,EXTRA_CELL_LIBS_$(corner)="$(strip $(foreach lib,$(call tile12_libs,$(corner)),$(if $(findstring _RVT_,$(lib)),$(lib))))")
 
 CHECKS_12 = $(MAKE) --no-print-directory $(TOP12_LIBS) OWN_CHECKS=$(OWN_CHECKS_12) CHECK_TOP=$(TOP12) \
   CHECK_TOP_CONFIG=$(TOP12_PARASITICS) CHECK_TILE=$(TOP12_TILE) CHECK_TILE_CONFIG=$(TOP12_TILE_CONFIG)
