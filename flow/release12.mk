@@ -127,8 +127,11 @@ handoff-readback-bad-1-2: handoff-views-1-2
 
 # Power of the block
 # The sign-off's power check over the testbench's sustained window, the
-# basis of the tile's own run of release 1.2, and over the whole run with
-# the tile's run over the whole run. Each tile counts at its run's power.
+# basis of the tile's own run of release 1.2, where each tile counts at its
+# whole sign-off's power. Over the whole run the tile has only a power run,
+# which the top's check does not take for a tile's power, so the tiles count
+# at nothing there and the figures add eight times the tile's whole-run
+# power to it.
 POWER12 := $(HANDOFF12_SIGNOFF)/power_$(TOP12_CONFIG) $(HANDOFF12_SIGNOFF)/power_$(TOP12_CONFIG)_whole_run
 
 # $(call power_run,CONFIG,TILE_CONFIG)
@@ -159,7 +162,11 @@ handoff-figures-1-2: power-1-2 flat-timing-1-2
 	    sed -n '/^parasitics:/p; /^check /,/^$$/p' $(OWN_CHECKS_12)/flat/flat_timing_$$corner.log | sed '/^$$/d; s/^/  /'; done; \
 	  echo; echo "Power at TT"; \
 	  $(call power_line,$(word 1,$(POWER12)),block on the sustained window); \
-	  $(call power_line,$(word 2,$(POWER12)),block on the whole run); \
+	  $(call power_line,$(word 2,$(POWER12)),top and SRAMs on the whole run); \
+	  jq -er '.figures.power_mw' $(word 2,$(POWER12))/report.json > $(HANDOFF12)/whole_run_top.txt; \
+	  jq -er '.figures.power_mw' $(BUILD)/signoff/$(TOP12_TILE_WHOLE_RUN_CONFIG)/report.json \
+	    | awk -v top=$$(cat $(HANDOFF12)/whole_run_top.txt) \
+	      '{printf "  %-30s %8.2f mW, the line above and 8 x %.3f mW of the tile'"'"'s whole run\n", "block on the whole run", top + 8 * $$1, $$1}'; \
 	  for config in $(TOP12_TILE_CONFIG) $(TOP12_TILE_WHOLE_RUN_CONFIG); do \
 	    jq -er '.figures.power_mw' $(BUILD)/signoff/$$config/report.json \
 	      | awk -v config=$$config '{printf "  %-30s %8.2f mW\n", "tile, " config, $$1}'; done; \

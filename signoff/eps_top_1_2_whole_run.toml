@@ -4,7 +4,9 @@
 include = "signoff/eps_top.limits.toml"
 design = "eco/ring_handshake/design.json"
 
-# The tiles count at the power of the tile's own run over the whole workload.
+# The tile's whole-run figure comes from a power run alone, which this check
+# does not take for a tile's power, so the tiles count at nothing here;
+# make handoff-1-2 adds eight times that figure.
 [vars]
 tile = "build/eps_tile_1_2"
 tile_config = "eps_tile_1_2_whole_run"
