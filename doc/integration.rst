@@ -13,9 +13,11 @@ an 8-bit register ring that runs on a separate 100 MHz clock, ``ring_clk``.
 The function is described in the specification ("Edge pulse synthesizer: the
 design") and in "EPS interface".
 
-Release 1.1 is commit ``4ee235c``. The tile and the ECO'd top passed the
-whole sign-off, and the release sign-off, when rebuilt from a clean checkout
-of that commit (run record "Release 1.1"). Release 1.1 is release 1.0.1
+Release 1.2 is commit ``22eeead``: the top of release 1.1 with a tile of
+lower power (section Release 1.2, run record "Release 1.2"). Release 1.1 is
+commit ``4ee235c``. The tile and the ECO'd top passed the whole sign-off,
+and the release sign-off, when rebuilt from a clean checkout of that commit
+(run record "Release 1.1"). Release 1.1 is release 1.0.1
 (commit ``91d31a5``) with the ring handshake changed by an ECO of the routed
 top (section Ring handshake in release 1.1). The RTL in ``rtl/`` is frozen at
 commit ``c935bf4`` (run record "RTL freeze"), and the patch of release 1.1
@@ -789,6 +791,12 @@ sees the following.
 * A write that was answered BUSY or RESET is repeated by software, and a
   read-back before the shape is used remains good practice after a BUSY
   answer, since that write may also have been done.
+* Keep ``clk`` running through a ring reset. If ``ring_rst_n`` cuts an
+  access while ``clk`` is stopped and the sample side has already taken the
+  access's request, the next read can start just as the sample side picks
+  up the cut access and be answered OK with that access's word (design
+  review L20). Releases 1.1 and 1.2 keep this case, and the testbench keeps
+  it as a known miss (``ring_stop_cut_held``).
 
 The change is an ECO of the routed top of release 1.0.1 (run record
 "Release 1.1 ECO"). The tiles, their views and every placed cell of the top
@@ -827,6 +835,90 @@ functional constraints and propagated clocks.
      - +9557.6 ps
      - +31.3 ps
      - 9857.6 ps
+
+
+Release 1.2
+===========
+
+Release 1.2 is the top of release 1.1 with a tile of lower power in its
+eight instances. The chip sees the same abstract: the top's LEF, ports,
+pins, pin order, outline, netlist, placement, clock tree and wiring are
+those of release 1.1, and the tile's LEF equals the one of release 1.0.1
+byte for byte. What is new is the tile's layout inside the GDS, the timing
+views of both levels, and the power and drop. The views are made again from
+the 1.1 layout with the 1.2 tile and read back against the flat netlist of
+the 1.2 block (``make handoff-1-2 handoff-readback-1-2``, run record
+"Release 1.2").
+
+The tile keeps the trunk of its clock tree and the leaves that clock its
+port registers, and its port registers and the logic between them and the
+ports are those of release 1.0.1. Every boundary arc of its views stays
+within 0.4 of the slack that its path has in the sign-off of the 1.1 top
+(``make boundary-compare``). Inside, the other clock leaves are smaller and
+most cells are RVT, so the tile's own setup slack at SS is +14.6 ps where it
+was +39.8 ps, and the accumulator loop's flat slack is +28.3 ps in every tile
+where it was +76.7 ps.
+
+.. list-table:: Figures of release 1.2 that the chip sees (TT power on the testbench's sustained window unless a row says otherwise)
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - Release 1.1
+     - Release 1.2
+     - Run
+   * - Power of a tile
+     - 5.782 mW
+     - 5.524 mW
+     - tile sign-offs
+   * - Power of a tile, whole run
+     - 4.573 mW
+     - 4.389 mW
+     - tile sign-offs
+   * - Power of the block (estimate)
+     - not measured
+     - 79.2 mW
+     - top sign-off, ``make handoff-1-2``
+   * - Power of the block, whole run (estimate)
+     - 70.7 mW
+     - 69.2 mW
+     - ``make handoff-1-2``
+   * - Static drop in a tile
+     - 0.26 %
+     - 0.23 %
+     - tile sign-offs
+   * - Static drop at the top, worse rail
+     - 2.18 % (whole run's power)
+     - 2.23 % (window's power)
+     - top sign-offs
+   * - Clock insertion across the hierarchy, SS
+     - 280 to 300 ps
+     - 279 to 302 ps
+     - flat timing
+   * - Clock insertion across the hierarchy, FF
+     - 174 to 198 ps
+     - 174 to 198 ps
+     - flat timing
+   * - Skew across the hierarchy, SS and FF
+     - 19.7 ps, 23.5 ps
+     - 23.2 ps, 23.5 ps
+     - flat timing
+   * - Flat hold at FF
+     - +6.2 ps
+     - +5.2 ps
+     - flat timing
+
+The block's power counts each tile at its own sign-off's power on the
+window, and the SRAMs at their typical views and the specification's
+figures. Over the whole run the tile has a power run alone, so that figure
+is the top's run with the tiles left out (34.1 mW) plus eight times the
+tile's 4.389 mW. The static drop at the top is judged at the window's
+power, which is higher than the whole run's of release 1.1.
+
+The flat hold at FF falls by 1 ps on a top path from ``desc_data``, because
+the top's input budgets count from the mean clock arrival at the block's
+registers, and the mean of the tiles' registers moved by about 1 ps. The
+sign-off of the top reads it as +5.7 ps, as in release 1.1.
 
 
 Interpretations of the requirements

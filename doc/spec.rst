@@ -1442,3 +1442,44 @@ the last column names an earlier run. The run records under ``runs/`` give the r
 
 The loop's worst path is the same in every tile, because the tiles are copies
 of one layout and their clocks arrive within 6 ps of each other.
+
+The tile of release 1.2 changes these figures, and leaves the others of the
+table as they are (release build of commit ``22eeead``, run records
+"Release 1.2 power" and "Release 1.2").
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 18 22 24
+
+   * - Figure
+     - Plan
+     - Measured
+     - Run
+   * - Tile power on the sustained window (TT)
+     - at most 5.204 mW
+     - 5.524 mW (open)
+     - tile sign-off
+   * - Tile power over the whole run (TT)
+     - none
+     - 4.389 mW
+     - ``eps_tile_1_2_whole_run``
+   * - Setup and hold slack, tile
+     - >= 0
+     - +14.6 ps (SS), +8.9 ps (FF)
+     - tile sign-off
+   * - Setup and hold slack, flat hierarchy
+     - >= 0
+     - +14.6 ps (SS), +5.2 ps (FF)
+     - ``make own-checks-1-2``
+   * - Accumulator loop slack, flat
+     - >= 0
+     - +28.3 ps in every tile
+     - ``make own-checks-1-2``
+   * - Threshold mix of a tile
+     - at most 25 % SLVT
+     - 6.1 % SLVT, 78 % RVT
+     - final reports
+   * - Static IR drop, tile
+     - 0.5 %
+     - 0.23 %
+     - tile sign-off

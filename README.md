@@ -11,41 +11,65 @@ eight hardened sample-slice tiles, `eps_tile`, that compute two lanes each.
 
 ![Routed top level: eight tiles in a row with the central region between tiles 3 and 4](runs/eps_top_routed.png)
 
-**Status: release 1.1, signed off at commit `4ee235c`.** A fresh clone of
-that commit rebuilt with `make signoff` gave SIGNOFF PASS for the tile
-(`eps_tile`) and for the ECO'd top (`eps_top`, configuration
-`eps_top_ring_eco`), the ECO'd top and the tile were proved equal to their
-RTL, and every own check passed. `signoff run --release` then passed on
-both configurations with nothing open, and the hand-off was read back
-([runs/release_1_1.rst](runs/release_1_1.rst)). Nothing stands in the pending
-list.
+**Status: release 1.2, built at commit `2355d7e`, with its power goal
+open.** Release 1.2 puts a tile with lower power into the top of release 1.1,
+whose layout stays as it was. The tile (`eps_tile_1_2`) gave SIGNOFF OPEN
+with every check passed but its power goal: it takes 5.524 mW on the
+testbench's sustained window, 4.5 % below the 5.782 mW of the released tile,
+against the goal of 10 %. Three recorded attempts missed the goal, which
+stands in `signoff/pending`, because 59 % of the tile's power is its
+flip-flops' own clock power ([runs/power_1_2.rst](runs/power_1_2.rst)). The
+top (`eps_top_1_2`) gave SIGNOFF OPEN on the tile's level alone, with its
+frozen table (ports, netlist, clock tree, placement, pins, pin order,
+outline, and the wiring on every layer) kept with no exception. With the
+goal open, `signoff run --release` fails on both. Release 1.1 (commit
+`4ee235c`, [runs/release_1_1.rst](runs/release_1_1.rst)) stays signed off and
+is rebuilt inside the 1.2 build, where both of its fingerprint checks pass
+([runs/release_1_2.rst](runs/release_1_2.rst)).
 
-Release 1.1 fixes the one known defect of release 1.0.1, in the register
+The 1.2 tile keeps the placement, LEF, ports, pins and scan chains of
+release 1.0.1 and changes from the clock tree on: the leaves that clock no
+port register are smaller, and a post-route stage moves 10,607 cells to a
+slower threshold where their slack allows. Every boundary arc of its views
+stays within 0.4 of its path's slack in the 1.1 top, and its LEF equals the
+1.0.1 tile's. The top's GDS, views and figures are made again from the 1.1
+layout with the 1.2 tile, and read back against the 1.2 flat netlist.
+
+Release 1.1 fixed the one known defect of release 1.0.1, in the register
 ring's handshake, as an ECO of the routed top: a patch of the ring node and
 the register bank in `eco/ring_handshake`, applied by make to a copy of the
 RTL, and a script on the released top's routed database that added 79 cells
 and removed 85, moved none and left the tiles untouched
-([runs/eco_ring_1.rst](runs/eco_ring_1.rst)). The released RTL in `rtl/` stays
-frozen (commit `c935bf4`, [runs/rtl_freeze.rst](runs/rtl_freeze.rst)), and
-make still rebuilds release 1.0.1 (commit `91d31a5`) as the ECO's start, which
-must match its committed fingerprint.
+([runs/eco_ring_1.rst](runs/eco_ring_1.rst)). The released RTL in `rtl/` and
+the testbench in `tb/` stay locked (RTL frozen at commit `c935bf4`,
+[runs/rtl_freeze.rst](runs/rtl_freeze.rst)), and make still rebuilds release
+1.0.1 (commit `91d31a5`) as the ECO's start, which must match its committed
+fingerprint.
 
 Closed in the sign-off and our own checks: function, timing at SS and FF in
 both modes, clock, power grid and IR drop, DRC and routing, the outline
-goals, scan, the ECO's frozen placement and its goals, and the hand-off
-views with their read-back.
+goals, scan, the frozen tables and goals of both ECOs of the top, the 1.2
+tile's boundary against the 1.1 top, and the hand-off views with their
+read-back.
 
 Open, and what covers it (details in the integration notes, section Limits
 of the sign-off, [doc/integration.rst](doc/integration.rst)):
 
+- The power goal of release 1.2: 5.524 mW against at most 5.204 mW on the
+  sustained window (`signoff/pending`).
+- After a ring reset with `clk` stopped, a read that starts just as the
+  sample side picks up the cut access can be answered OK with that access's
+  word (design review L20). Releases 1.1 and 1.2 keep it, since their top is
+  frozen; `ring_stop_cut_held` fails and stays out of the run list
+  (`make eco-known-misses`), and the interface asks for `clk` to run through
+  a ring reset.
 - The sign-off's RTL comparison of the tile rests 340 of 10,615 compare
-  points on random cycles. `make signoff` proves the tile's and the ECO'd
+  points on random cycles. `make signoff` proves each tile's and the ECO'd
   top's final netlists equal to their RTL.
 - The sign-off's DRC runs on a sample of windows (36 of the tile's 48, 92 of
-  the top's 459). For the ECO, the whole run's draw and two others together
-  checked all 33 windows that hold a new cell or new wiring. The tile's
-  window c5r0 was in no draw of release 1.0.1
-  ([runs/draws_1.rst](runs/draws_1.rst)).
+  the top's 459). Every window of the 1.2 tile was checked by the whole
+  run's draw or seeds 5 to 7 (`make drc-coverage-1-2`); at the top, only the
+  windows that the ECO of 1.1 changed were all checked.
 - ASAP7 has no LVS deck: the sign-off traces metal and vias to the cells'
   pins and extracts no device. Nothing further covers it.
 - IR drop is static with ideal supplies at the pads' feed points. The chip
@@ -55,43 +79,47 @@ of the sign-off, [doc/integration.rst](doc/integration.rst)):
   of its level's flat netlist.
 - The SRAMs are black boxes with typical-only views, so the top's SRAM
   timing and power are estimates. Capture in test mode is not checked, and
-  mutants that no run can catch stay with written reasons, two of them in
-  the changed modules without a formal proof.
+  mutants that no run can catch stay with written reasons (mutant 103 of the
+  ECO's draw is proved invisible, `make eco-mutant-proof`).
 
 ## Targets and measured results
 
-Every figure below comes from the build of commit `4ee235c` in a fresh clone
-(`make signoff`, then `make handoff handoff-readback`), recorded in
-[runs/release_1_1.rst](runs/release_1_1.rst). Setup is at SS and hold at
-FF, with 5% OCV and the specification's uncertainty. SRAM timing and power
-rest on typical-only views and are estimates.
+Every figure below comes from the build of commit `2355d7e` in a fresh
+clone (`make signoff`, then `make handoff-1-2 handoff-readback-1-2`),
+recorded in [runs/release_1_2.rst](runs/release_1_2.rst), and is of release
+1.2 unless a row says otherwise. Setup is at SS and hold at FF, with 5% OCV
+and the specification's uncertainty. SRAM timing and power rest on
+typical-only views and are estimates.
 
-| Target | Specification | Measured at `4ee235c` | Run |
+| Target | Specification | Measured at `2355d7e` | Run |
 |---|---|---|---|
-| Sample clock at SS, tile | 1.0 GHz, slack >= 0 | setup +39.8 ps, hold +8.5 ps | tile sign-off |
-| Sample clock at SS, top | 1.0 GHz, slack >= 0 | setup +74.7 ps, hold +5.7 ps | ECO'd top sign-off |
-| Flat timing across the hierarchy | slack >= 0 | setup +39.8 ps (SS), hold +6.2 ps (FF) | `make flat-timing` |
-| Accumulator loop slack, each tile | deliverable | +76.7 ps in all eight tiles ([runs/loop_slack.rst](runs/loop_slack.rst)) | `make flat-timing-SS` |
-| Ring clock | 100 MHz | met in both modes | ECO'd top sign-off |
+| Sample clock at SS, tile | 1.0 GHz, slack >= 0 | setup +14.6 ps, hold +8.9 ps (1.0.1 tile: +39.8, +8.5) | tile sign-off |
+| Sample clock at SS, top | 1.0 GHz, slack >= 0 | setup +74.7 ps, hold +5.7 ps | top sign-off |
+| Flat timing across the hierarchy | slack >= 0 | setup +14.6 ps (SS), hold +5.2 ps (FF) | `make own-checks-1-2` |
+| Accumulator loop slack, each tile | deliverable | +28.3 ps in all eight tiles (1.1: +76.7 ps) | `make flat-timing-SS-1-2` |
+| Ring clock | 100 MHz | met in both modes | top sign-off |
 | Scan shift | 100 MHz | setup +5.84 ns tile, +0.75 ns top; hold as above | sign-off, shift mode |
-| Clock insertion delay | at most 595 ps | 280 to 300 ps (SS), 174 to 198 ps (FF) | `make flat-timing` |
-| Clock skew across the hierarchy | at most 100 ps | 19.7 ps (SS), 23.5 ps (FF) | `make flat-timing` |
-| Port registers to their level's mean | within 50 ps | 8.4 ps (top), 4.9 ps (tiles) | `make flat-timing` |
-| SLVT share | at most 25% of cells | 9.5% of 118,118 cells | `make vt-share-final` |
-| Utilization | 58% tile, 52% central region, at sizing | 60.1%, 54.6% placed; 63.3%, 56.8% final | floorplan check, final reports |
+| Clock insertion delay | at most 595 ps | 279 to 302 ps (SS), 174 to 198 ps (FF) | `make own-checks-1-2` |
+| Clock skew across the hierarchy | at most 100 ps | 23.2 ps (SS), 23.5 ps (FF) | `make own-checks-1-2` |
+| Port registers to their level's mean | within 50 ps | 8.4 ps (top), 4.3 ps (tiles) | `make own-checks-1-2` |
+| Tile's boundary against release 1.0.1 | each arc within 0.4 of its path's slack in the 1.1 top | all arcs within, largest use 99.7 % (a hold arc at SS) | `make boundary-compare` |
+| Tile's LEF | equal to release 1.0.1's | equal | `make lef-tile-1-2` |
+| Tile power on the sustained window (TT) | at most 90 % of release 1.0.1's 5.782 mW | 5.524 mW, 95.5 % (open) | tile sign-off |
+| Tile power over the whole run (TT) | reported | 4.389 mW (1.0.1: 4.573 mW) | `signoff/eps_tile_1_2_whole_run.toml` |
+| Block power (TT) | none set | 79.2 mW on the window, 69.2 mW over the whole run (SRAMs estimated) | top sign-off, `make handoff-1-2` |
+| Threshold mix | at most 25% SLVT | 6.1 % SLVT and 78 % RVT in a tile | final reports, `make vt-share-final-1-2` |
+| Utilization | 58% tile, 52% central region, at sizing | 60.1%, 54.6% placed; 63.1%, 56.8% final | floorplan check, final reports |
 | Outline | about 6:1, fixed at RTL freeze | 508.032 x 84.24 um (6.03:1); tile 53.568 x 75.6 um; both die-area goals met | sign-off goals |
-| Nothing outside the outline | every layer within the LEF's size | 41 of 41 layers (top), 30 of 30 (tile) | `make handoff-readback` |
 | Channels between tiles | plain, at most 10 um | 2.16 um, no cells | `make check-floorplan-top` |
-| Static IR drop, tile | 0.5% | 0.26% (1.8 mV) | tile sign-off |
-| Static IR drop, top | 2.5% per rail | 2.18% VDD (15.3 mV), 1.29% VSS | ECO'd top sign-off |
-| Power on the workload | none set | 4.57 mW a tile, 70.7 mW the block (SRAMs estimated) | sign-off power |
+| Static IR drop, tile | 0.5% | 0.23% (1.6 mV) | tile sign-off |
+| Static IR drop, top | 2.5% per rail | 2.23% (15.6 mV) on the window's power | top sign-off |
 | Latency, issue to DAC bus | fixed, at most 21 cycles | 17 cycles on every edge | testbench workload run |
 | Throughput | 16 samples per cycle sustained | 16 | testbench workload run |
-| Cells | about 206,000 placed | 118,118 (8 x 13,197 + 12,542) | final layouts, `make vt-share-final`; see runs/size.rst |
-| DRC, router violations | none | 0 and 0 at both levels, also in two other DRC draws of the ECO'd top | sign-off, `make eco-drc-windows` |
-| Equivalence of the final netlists | proved | tile and ECO'd top proved; the planted tile and the released top against the patched RTL fail | `make equiv-final-tile equiv-eco` |
-| ECO of release 1.1 | frozen ports, pins, outline, placement | 79 cells added, 85 removed, 0 moved or resized, 283 nets rerouted; tiles unchanged | ECO sign-off, `make eco-tile-unchanged` |
-| Hand-off read-back | within 1 ps of sign-off, views within 2 ps of flat | 16 of 16 slacks within 0.61 ps, 78 view comparisons within 1.3 ps | `make handoff-readback` |
+| Cells | about 206,000 placed | 118,302 (8 x 13,220 + 12,542) | final layouts |
+| DRC, router violations | none | 0 and 0 at both levels; every window of the 1.2 tile checked | sign-off, `make drc-coverage-1-2` |
+| Equivalence of the final netlists | proved | 1.2 tile, 1.0.1 tile and ECO'd top proved; planted netlists fail | `make equiv-tile-1-2 equiv-final-tile equiv-eco` |
+| Frozen top of release 1.2 | ports, netlist, clock tree, placement, pins, pin order, outline, wiring | all kept, 0 cells added, removed, moved or resized | top sign-off (`frozen`) |
+| Hand-off read-back | within 1 ps of sign-off, views within 2 ps of flat | 16 of 16 slacks within 0.66 ps, 78 view comparisons within 1.28 ps | `make handoff-readback-1-2` |
 
 ## Interpretations of the requirements
 
@@ -119,8 +147,8 @@ rest on typical-only views and are estimates.
 | `model/` | the bit-exact reference model in Python, its tests and the vector generator |
 | `tb/` | the self-checking testbench, the four-state reset bench, and simulation models of the SRAMs and the clock gate |
 | `constraints/` | SDC for each level and mode |
-| `flow/` | the layout stages of each level as OpenROAD scripts (the post-route ECO stage among them), the stages of the release 1.1 ECO (`flow/eco_ring`), the hand-off scripts, and the make includes |
-| `scripts/` | own checks: floorplan and scan targets, scan shift, flat timing, SLVT share, layout fingerprints, the DRC windows of the ECO; the ECO's patch computation; the hand-off manifest and read-back; CI driver |
+| `flow/` | the layout stages of each level as OpenROAD scripts (the post-route ECO stage among them), the stages of the release 1.1 ECO (`flow/eco_ring`), the 1.2 tile's clock tree and recovery stages (`flow/tile12`), the hand-off scripts, and the make includes |
+| `scripts/` | own checks: floorplan and scan targets, scan shift, flat timing, SLVT share, layout fingerprints, the DRC windows of the ECO and of the 1.2 tile, the boundary comparison, hold flat against alone, scan-path hold, synchronizer slack, the mutant proof; the power split; the ECO's patch computation; the hand-off manifest and read-back; CI driver |
 | `signoff/` | sign-off configurations, the locked limits and the pending list |
 | `tools/` | everything that names the tools, with their versions |
 | `runs/` | the runs table, run records, report excerpts and layout pictures |
@@ -142,10 +170,20 @@ Git and GNU make, and the ASAP7 platform of OpenROAD-flow-scripts under
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: function checks (lock, design file, testbench, coverage, mutants), the tile through global placement with its chains, equivalence of that netlist with the RTL, both levels' early sign-off, and the floorplan and scan checks |
+| `make ci` | the test command: function checks (lock, design file, testbench, coverage, mutants; lock, design and testbench of the ECO and 1.2 configurations), the tile through global placement with its chains, equivalence of that netlist with the RTL, both levels' early sign-off, and the floorplan and scan checks |
 | `make tile`, `make top` | each level from RTL to GDS and views, stage by stage, with the post-route ECO stage between detailed routing and fill; a stage reruns only when the content of its inputs changes |
 | `make eco-planted` | the ECO stage on copies of the tile's routed stage: it must repair planted hold misses and stop on a setup miss it cannot close |
-| `make signoff` | the tile, the released top and the ECO'd top to GDS, the tile's and the ECO'd top's whole sign-off, two more DRC draws of the ECO'd top, and the own checks |
+| `make signoff` | `signoff-1-1`, then `signoff-1-2`; it stops at once if a tool is missing (`make tools-preflight`) |
+| `make signoff-1-1` | release 1.1: the tile, the released top and the ECO'd top to GDS with both fingerprint checks, the tile's and the ECO'd top's whole sign-off, two more DRC draws of the ECO'd top, and the own checks |
+| `make signoff-1-2` | release 1.2: the power baseline on the sustained window, the 1.2 tile and its whole sign-off, its LEF, equivalence and boundary against release 1.0.1, the GDS of the 1.2 top and its whole sign-off, three more DRC draws of the tile with their coverage, the own checks of the 1.2 block, and the hold measurements |
+| `make tile-1-2` | the tile of release 1.2 from the placement of release 1.0.1: clock tree with smaller leaves, routing, post-route ECO, threshold recovery, fill, GDS and views |
+| `make boundary-compare` | every boundary arc of the 1.2 tile's views against release 1.0.1's, within 0.4 of its path's slack in the 1.1 top; `boundary-compare-bad` must fail on planted arcs |
+| `make lef-tile-1-2`, `make equiv-tile-1-2` | the 1.2 tile's LEF equal to release 1.0.1's, and its final netlist proved equal to the RTL, each with a `-bad` case |
+| `make drc-draws-1-2`, `make drc-coverage-1-2` | three more DRC draws of the 1.2 tile, and the draws that checked each of its 48 windows |
+| `make hold-compare`, `make scan-hold-count` | hold inside the tile at FF, flat against alone for every endpoint, and the hold buffers that the scan paths need, each with a `-bad` case |
+| `make own-checks-1-2` | scan shift and flat timing of the 1.2 block, with their failing cases |
+| `make handoff-1-2`, `make handoff-readback-1-2` | the hand-off of release 1.2 (both levels' views from the 1.1 layout with the 1.2 tile, the block's power and the integration figures) and its read-back |
+| `make eco-mutant-proof`, `make sync-slack`, `make eco-known-misses` | the proof that mutant 103 changes no output, the synchronizers' stage-to-stage slack, and the known miss of releases 1.1 and 1.2 (fails while it fails) |
 | `make eco-source`, `make eco-ring` | the patched copy of the RTL and testbench under `build/eco_ring/source`; the ECO of release 1.1 on the released top's routed stage, stage by stage, to GDS and views |
 | `make equiv-eco` | the ECO'd top proved equal to the patched RTL; `make equiv-eco-bad` must see the released top differ from it in the changed modules only |
 | `make eco-tests-released` | the handshake's tests of the patched testbench on the released RTL, where they must fail |
@@ -166,4 +204,7 @@ the commit it was built from. `make handoff-readback` reads the views back
 in KLayout, OpenROAD and OpenSTA and compares them with the sign-off's
 figures and the flat netlists of the same layout (run record "Release
 1.1"). The top's views come from the ECO'd layout, the tile's are those of
-release 1.0.1.
+release 1.0.1. `make handoff-1-2` writes the same files for release 1.2
+into `build/handoff_1_2/`, the tile's from the 1.2 tile and the top's from
+the 1.1 layout with the 1.2 tile's views, with `integration_figures.txt`
+for the block's power and flat timing (run record "Release 1.2").
