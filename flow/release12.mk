@@ -178,3 +178,9 @@ handoff-figures-1-2: power-1-2 flat-timing-1-2
 .PHONY: vt-share-final-1-2
 vt-share-final-1-2: $(ECO)/final.def $(TOP12_TILE)/final.def
 	@python3 scripts/vt_share_def.py $(ECO)/final.def '$(TOP12_TILE)/final.def*8'
+
+# The loop table of the 1.2 block, copied into runs/ as for release 1.1
+.PHONY: record-loop-slack-1-2
+record-loop-slack-1-2:
+	@test -f $(OWN_CHECKS_12)/loop_slack.rst || { echo "no loop table: run make flat-timing-SS-1-2 first"; exit 1; }
+	cp $(OWN_CHECKS_12)/loop_slack.rst runs/loop_slack_1_2.rst
