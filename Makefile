@@ -403,7 +403,7 @@ signoff-1-2: tile-1-2
 	  signoff run signoff/eps_tile_1_2.toml || status=1; \
 	  wait $$baseline || status=1; grep -E '^(PASS|FAIL|ERROR) +power|^figures' $(BUILD)/signoff_baseline.log; exit $$status
 	$(MAKE) --no-print-directory -j 4 --keep-going power-whole-run-1-2 lef-tile-1-2 lef-tile-1-2-bad \
-	  equiv-tile-1-2 equiv-tile-1-2-bad handoff-tile-1-2
+	  equiv-tile-1-2 equiv-tile-1-2-bad handoff-tile-1-2 handoff-tile
 	$(MAKE) --no-print-directory boundary-compare
 	$(MAKE) --no-print-directory gds-1-2
 	signoff run signoff/eps_top_1_2.toml

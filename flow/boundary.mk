@@ -55,6 +55,8 @@ $(BOUNDARY_SLACKS): $(foreach session,$(BOUNDARY_SESSIONS),$(BOUNDARY)/slacks/$(
 boundary_run = $(BOUNDARY_COMPARE) compare --old $(1) --new $(2) --old-shift $(3) --new-shift $(4) \
   --slacks $(BOUNDARY_SLACKS) --share $(BOUNDARY_SHARE) --work $(5)
 
+# The shift views come from the hand-off of each tile, which make builds
+# first (make handoff-tile and handoff-tile-1-2).
 boundary-compare: $(BOUNDARY_SLACKS)
 	@$(call boundary_run,$(BOUNDARY_OLD),$(BOUNDARY_NEW),$(BOUNDARY_OLD_SHIFT),$(BOUNDARY_NEW_SHIFT),$(BOUNDARY)/compare)
 
