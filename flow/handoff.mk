@@ -219,7 +219,12 @@ HANDOFF_READBACK_BAD := $(BUILD)/handoff_readback_bad
 OVERHANG = $(GDS_PYTHON) scripts/handoff_readback_overhang.py
 
 handoff-readback-bad: private RESULTS := $(HANDOFF_READBACK_BAD)
-handoff-readback-bad: $(HANDOFF)/eps_tile/MANIFEST.txt $(HANDOFF)/eps_top/MANIFEST.txt $(HANDOFF_TOP)/views/views.done
+# The planted SS view of the top is the layout flow's own, written on the
+# flow's extraction. Release 1.2 has none with its tile and takes release
+# 1.1's (HANDOFF_TOP_VIEWS).
+HANDOFF_TOP_VIEWS ?= $(HANDOFF_TOP)/views
+
+handoff-readback-bad: $(HANDOFF)/eps_tile/MANIFEST.txt $(HANDOFF)/eps_top/MANIFEST.txt $(HANDOFF_TOP_VIEWS)/views.done
 	@rm -rf $(HANDOFF_READBACK_BAD) && mkdir -p $(HANDOFF_READBACK_BAD)/handoff
 	@cp -rs $(abspath $(HANDOFF))/eps_tile $(abspath $(HANDOFF))/eps_top $(HANDOFF_READBACK_BAD)/handoff/
 	@cd $(HANDOFF_READBACK_BAD)/handoff/eps_top && rm eps_top.lef eps_top_func.sdc eps_top_SS.lib eps_top_TT.lib \
@@ -228,7 +233,7 @@ handoff-readback-bad: $(HANDOFF)/eps_tile/MANIFEST.txt $(HANDOFF)/eps_top/MANIFE
 	  | awk '/^  PIN desc_ready$$/ {pin = 1} pin && /^ +RECT / {$$0 = "        RECT  239.184 0 239.208 0.168 ;"; pin = 0} 1' \
 	    > eps_top.lef \
 	  && sed 's/ -reference_pin \[get_pins {[^}]*}\]//' $(abspath $(HANDOFF))/eps_top/eps_top_func.sdc > eps_top_func.sdc \
-	  && cp $(abspath $(HANDOFF_TOP))/views/eps_top_SS.lib eps_top_SS.lib \
+	  && cp $(abspath $(HANDOFF_TOP_VIEWS))/eps_top_SS.lib eps_top_SS.lib \
 	  && cp $(abspath $(HANDOFF))/eps_top/eps_top_SS.lib eps_top_TT.lib
 	@cd $(HANDOFF_READBACK_BAD)/handoff/eps_tile && rm eps_tile.gds eps_tile_TT.lib eps_tile_shift_SS.lib eps_tile_shift_FF.lib \
 	  && cp $(abspath $(HANDOFF))/eps_tile/eps_tile_SS.lib eps_tile_TT.lib

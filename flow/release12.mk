@@ -123,7 +123,7 @@ handoff-bad-1-2: handoff-views-1-2
 	@$(HANDOFF_12) HANDOFF_BAD=$(BUILD)/handoff_bad_1_2 handoff-bad
 
 handoff-readback-bad-1-2: handoff-views-1-2
-	@$(HANDOFF_12) HANDOFF_READBACK_BAD=$(BUILD)/handoff_readback_bad_1_2 handoff-readback-bad
+	@$(HANDOFF_12) HANDOFF_READBACK_BAD=$(BUILD)/handoff_readback_bad_1_2 HANDOFF_TOP_VIEWS=$(ECO)/views handoff-readback-bad
 
 # Power of the block
 # The sign-off's power check over the testbench's sustained window, the
