@@ -13,7 +13,7 @@ an 8-bit register ring that runs on a separate 100 MHz clock, ``ring_clk``.
 The function is described in the specification ("Edge pulse synthesizer: the
 design") and in "EPS interface".
 
-Release 1.2 is commit ``22eeead``: the top of release 1.1 with a tile of
+Release 1.2 is commit ``3d1787f``: the top of release 1.1 with a tile of
 lower power (section Release 1.2, run record "Release 1.2"). Release 1.1 is
 commit ``4ee235c``. The tile and the ECO'd top passed the whole sign-off,
 and the release sign-off, when rebuilt from a clean checkout of that commit

@@ -1444,7 +1444,7 @@ The loop's worst path is the same in every tile, because the tiles are copies
 of one layout and their clocks arrive within 6 ps of each other.
 
 The tile of release 1.2 changes these figures, and leaves the others of the
-table as they are (release build of commit ``22eeead``, run records
+table as they are (release build that ended at commit ``3d1787f``, run records
 "Release 1.2 power" and "Release 1.2").
 
 .. list-table::

@@ -316,6 +316,33 @@ area is the standard-cell area in um2.
      - 0
      - 2,360.0
      - power_1_2
+   * - eps_top_1_2 (sign-off --record)
+     - whole run, OPEN on the tile's level; power 79.2 mW on the window
+     - +0.075
+     - 0
+     - +0.0057
+     - n/a
+     - 0
+     - 1,765.5
+     - release_1_2
+   * - eps_tile_1_2 release 1.2 (sign-off)
+     - whole run OPEN on the power goal; --release FAIL on it
+     - +0.015
+     - 0
+     - +0.0089
+     - n/a
+     - 0
+     - 2,360.0
+     - release_1_2
+   * - eps_top_1_2 release 1.2 (sign-off)
+     - whole run OPEN on the tile's level; --release FAIL on it
+     - +0.075
+     - 0
+     - +0.0057
+     - n/a
+     - 0
+     - 1,765.5
+     - release_1_2
 
 Synthesis slack is the synthesis tool's own figure with ideal clocks and
 fan-out wires, before any repair. Placement figures use ideal clocks and

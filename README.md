@@ -11,8 +11,8 @@ eight hardened sample-slice tiles, `eps_tile`, that compute two lanes each.
 
 ![Routed top level: eight tiles in a row with the central region between tiles 3 and 4](runs/eps_top_routed.png)
 
-**Status: release 1.2, built at commit `2355d7e`, with its power goal
-open.** Release 1.2 puts a tile with lower power into the top of release 1.1,
+**Status: release 1.2, commit `3d1787f`, built in a fresh clone, with its
+power goal open.** Release 1.2 puts a tile with lower power into the top of release 1.1,
 whose layout stays as it was. The tile (`eps_tile_1_2`) gave SIGNOFF OPEN
 with every check passed but its power goal: it takes 5.524 mW on the
 testbench's sustained window, 4.5 % below the 5.782 mW of the released tile,
@@ -84,14 +84,15 @@ of the sign-off, [doc/integration.rst](doc/integration.rst)):
 
 ## Targets and measured results
 
-Every figure below comes from the build of commit `2355d7e` in a fresh
-clone (`make signoff`, then `make handoff-1-2 handoff-readback-1-2`),
+Every figure below comes from the release build in a fresh clone, which
+ended at commit `3d1787f` (`make signoff`, then
+`make handoff-1-2 handoff-readback-1-2`),
 recorded in [runs/release_1_2.rst](runs/release_1_2.rst), and is of release
 1.2 unless a row says otherwise. Setup is at SS and hold at FF, with 5% OCV
 and the specification's uncertainty. SRAM timing and power rest on
 typical-only views and are estimates.
 
-| Target | Specification | Measured at `2355d7e` | Run |
+| Target | Specification | Measured at `3d1787f` | Run |
 |---|---|---|---|
 | Sample clock at SS, tile | 1.0 GHz, slack >= 0 | setup +14.6 ps, hold +8.9 ps (1.0.1 tile: +39.8, +8.5) | tile sign-off |
 | Sample clock at SS, top | 1.0 GHz, slack >= 0 | setup +74.7 ps, hold +5.7 ps | top sign-off |
