@@ -1483,3 +1483,213 @@ table as they are (release build that ended at commit ``3d1787f``, run records
      - 0.5 %
      - 0.23 %
      - tile sign-off
+
+
+The 1.1 GHz grade
+=================
+
+Release 2.0 is a faster grade of the same block. ``clk`` runs at 1.1 GHz
+(period 0.909 ns) and ``ring_clk`` stays at 100 MHz. Ports, arithmetic, input
+rules and the fixed latency L = 17 are those of release 1.x, so the model, the
+vector files and the testbench serve both. At 0.909 ns the accumulator loop of
+release 1.x would miss by about 14 ps at SS, and the grade cuts its carry
+chain in two without adding a stage.
+
+Pipeline
+--------
+
+The table lists every stage from issue to ``dac_data`` as in section Pipeline
+and fixed latency, and marks the stages that the grade adds or changes. An added
+stage gets a row of its own, marked added, and moves every later cycle by one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 58 20
+
+   * - Cycle
+     - Level
+     - Stage
+     - Grade
+   * - 0
+     - top
+     - issue register
+     - as released
+   * - 1
+     - tile
+     - tile input register
+     - as released
+   * - 2
+     - tile
+     - edge setup: lane start phases, levels, bank select
+     - as released
+   * - 3
+     - tile
+     - phase accumulator, split add with the carry between the halves
+       registered
+     - changed
+   * - 4
+     - tile
+     - lane phases with the pending carry added back, breakpoint and valid-bit
+       read
+     - changed
+   * - 5
+     - tile
+     - partition detect, segment index, coefficient read
+     - as released
+   * - 6
+     - tile
+     - coefficient select
+     - as released
+   * - 7 to 8
+     - tile
+     - Horner step 1
+     - as released
+   * - 9 to 10
+     - tile
+     - Horner step 2
+     - as released
+   * - 11 to 12
+     - tile
+     - Horner step 3
+     - as released
+   * - 13 to 15
+     - tile
+     - interpolation multiply (N - O) * y
+     - as released
+   * - 16
+     - tile
+     - round half up, saturate
+     - as released
+   * - 17
+     - tile
+     - DAC output register, to the port through one top-level buffer
+     - as released
+   * - 0 to 17
+     - both
+     - stages added for the grade
+     - 0
+
+With no stage added, L stays 17 and none of the four spare cycles below the
+limit of 21 is spent. Each added stage raises ``LATENCY`` in the grade's
+package by one. The model reads it from the package it is given
+(``python3 model/eps_model.py --package FILE latency``, or the variable
+``EPS_PACKAGE``), and the testbench takes it from the package it is built
+with. The vector files need no change, because their ``dac`` lines are
+numbered by the cycle of the samples.
+
+Accumulator loop
+----------------
+
+In release 1.x the loop's worst path is the carry of the 35-bit add of 16 D',
+from ``phase_loop_q[4]`` to ``phase_loop_q[33]``. The grade splits the add at
+bit 20. An advance adds the low 20 bits of 16 D' to the low half and registers
+the carry out of it as a pending carry. In the same cycle the high half adds
+the high bits of 16 D' and the pending carry of the cycle before, as the
+carry-in of its own adder. So each half carries over 15 or 16 bits. Both
+copies of the loop register, ``phase_loop_q`` and ``phase_lane_q``, hold the
+split form.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 72
+
+   * - Field
+     - Bits
+     - Holds
+   * - ``low``
+     - 20
+     - phase bits 19:0
+   * - ``high``
+     - 15
+     - phase bits 34:20, without the pending carry
+   * - ``carry``
+     - 1
+     - carry out of the low half in the last advance, not yet added to
+       ``high``
+
+A reload writes the reload value with no pending carry, a hold keeps all three
+fields, and the priority of reload, hold and advance is as released. The lane
+copy adds the carry back. Lane 2t takes ``high`` + ``carry`` above ``low``.
+Lane 2t+1 adds D' with two carries into the high half, the pending carry and
+the carry out of its own low half, and forms both high sums so that the low
+carry only selects one of them.
+
+We write P for the phase (the resolved value), c for the pending carry,
+U = P - c 2^20 for the stored value and S = 16 D'. The end detect reads bits
+34:32 of ``high`` and so judges U, not P. The lanes still get every sample of
+release 1.x, for these reasons.
+
+1. The loop starts at the reload value R = P0 + (2t + 16) D'. Because q is
+   below 16384, P0 >= -16 D', so R >= 0, and with D' <= 2^28 and t <= 7,
+   R < 2^33. A reload has no pending carry, so U = R, and a reload value at or
+   past 2^32 holds at once as in release 1.x.
+2. The grade never holds earlier. For P below 2^20 with a pending carry, U
+   wraps to just below 2^35 and has bit 34 set. For P from 2^20 to 2^32, U is below
+   2^32. So U reads as ended only when P is at or past 2^32, and until release
+   1.x holds, both loops go through the same phases.
+3. The grade holds at most one cycle later. Let P_a be the first phase at or
+   past 2^32 after an advance, so P_a < 2^32 + S. If S >= 2^20, the next stored
+   value is at least P_a + S - 2^20 >= 2^32. If S < 2^20, then P_a = 2^32 + r
+   with r < S, the low half holds r, and the next stored value is
+   2^32 + r + S - c 2^20, where c is set only when r + S >= 2^20. In both cases
+   the detect fires on the next value at the latest. It is late only when
+   U_a < 2^32, that is P_a < 2^32 + 2^20, so the held phase is below
+   2^32 + 2^20 + S <= 2^33 + 2^20. Lane 2t+1 adds D' <= 2^28 and stays below
+   2^34.
+4. A lane whose phase is from 2^32 to 2^34 has bit 34 clear and bit 33 or 32
+   set, so its end flag is set. It then takes the coefficients (0, 0, 0, 2^14)
+   whatever its bank, valid bit and segment, all three Horner steps give
+   y = 2^14 for every x, and the interpolation gives
+   O + (((N - O) 2^14 + 2^13) >>> 14) = N. The position bits do not reach the
+   sample.
+
+So the phases of the two designs differ only after both are at or past 2^32,
+and there every lane outputs N in both. For example, with D' = 65,535
+(S = 1,048,560, just under 2^20), the step that first reaches 2^32 also
+carries out of the low half, so U is 2^20 short and the grade advances once
+more. Both lanes then hold past 2^32, and their samples are N as in release
+1.x.
+
+``scripts/phase_compare.sh`` checks this in simulation. It runs the released
+and the split loop of every tile index side by side on random edges (steps
+from 0 to 2^28, many of them with S near 2^20, ends, cut-short edges and
+edges every cycle), feeds each into two lanes over random shape banks, and
+compares the samples in every cycle. It fails unless it sees phases that
+differ past 2^32 with S both below and above 2^20, and ``--planted``, which
+drops the pending carry from lane 2t, must make it fail.
+
+Synthesis of the phase unit alone at SS with ideal wires, with the clock set
+far too fast and all other paths left out, gives 193 ps from ``phase_loop_q`` back to itself against
+229 ps for release 1.x (8 gates in place of 11), and 208 ps against 211 ps
+from ``phase_lane_q`` to the lanes' first registers. The tile grows by two
+registers and about 80 cells. The placed slack comes from the grade's tile
+runs.
+
+Write window of the grade
+-------------------------
+
+The window of section Shape banks and the loader rests on three delays:
+v = 2 cycles from a bank write at the tile port to the first read that sees
+it, p = 3 cycles from the loader's launch to its first word at the tile port,
+and the read cycles e + 4 (breakpoints) and e + 5 (coefficients and the valid
+bit). Let d be the number of stages that the grade adds between the tile port
+and coefficient select (today 0). The reads then move to e + 4 + d and
+e + 5 + d, and the load of change k + 1 must put
+
+* its first word, which also clears the valid bit, at the tile port no earlier
+  than e_k + 5 + d - v + 1 = e_k + 4 + d, so that the old edge's last lanes,
+  which read the valid bit and coefficients in e_k + 5 + d, still see the old
+  shape, and
+* its last word at the tile port no later than e_(k+1) + 5 + d - v =
+  e_(k+1) + 3 + d, so that change k + 1 finds the whole shape and the valid
+  bit set at its first read.
+
+Both ends move by d, so the width of the window and the margins at the
+spacing of 12 cycles stay as released. The loader's launch rule becomes
+u >= e_k + 4 + d - p = e_k + 1 + d in place of e_k + 1, and the other terms of
+max(a + 2, e_k + 1 + d, previous launch + SEGMENTS) stay. A stage after
+coefficient select changes none of this. With d = 0 the grade launches exactly
+as released.
+
+Ring handshake in the grade
+---------------------------

@@ -23,6 +23,8 @@ Worked example of the specification (section Sample arithmetic):
 
 import argparse
 import bisect
+import os
+import re
 import sys
 from dataclasses import dataclass
 from typing import Optional
@@ -31,7 +33,6 @@ SEGMENTS = 8
 BREAKPOINTS = SEGMENTS - 1
 LANES = 16
 SAMPLE_WIDTH = 14
-LATENCY = 17
 LEAD_MIN = 8
 CHANGE_LEAD_MIN = 12
 SPACING_MIN = 12
@@ -40,6 +41,25 @@ PHASE_END = 1 << 32
 COUNTER_WIDTH = 48
 SAMPLE_MIN = -(1 << (SAMPLE_WIDTH - 1))
 SAMPLE_MAX = (1 << (SAMPLE_WIDTH - 1)) - 1
+
+# Fixed latency, from the RTL package that EPS_PACKAGE or --package names
+DEFAULT_PACKAGE = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "rtl", "eps_pkg.sv")
+
+
+def package_latency(path):
+    """The LATENCY constant of an RTL package file.
+
+    >>> package_latency(DEFAULT_PACKAGE)
+    17
+    """
+    with open(path) as handle:
+        values = re.findall(r"^\s*localparam\s+int\s+LATENCY\s*=\s*(\d+)\s*;", handle.read(), re.MULTILINE)
+    if len(values) != 1:
+        raise ValueError("%s: %d LATENCY constants, expected one" % (path, len(values)))
+    return int(values[0])
+
+
+LATENCY = package_latency(os.environ.get("EPS_PACKAGE") or DEFAULT_PACKAGE)
 
 ERROR_LATE = 1 << 0
 ERROR_SPACING = 1 << 1
@@ -542,8 +562,15 @@ def command_classify(arguments):
     return 0
 
 
+def command_latency(arguments):
+    print("LATENCY %d" % LATENCY)
+    return 0
+
+
 def main(argv=None):
+    global LATENCY
     parser = argparse.ArgumentParser(description="Edge pulse synthesizer reference model")
+    parser.add_argument("--package", help="RTL package that gives LATENCY (default: EPS_PACKAGE, else rtl/eps_pkg.sv)")
     commands = parser.add_subparsers(dest="command", required=True)
     for name, function, text in (("dac", command_dac, "print dac lines for a window"),
                                  ("lanes", command_lanes, "print lane values in decimal"),
@@ -555,7 +582,13 @@ def main(argv=None):
         if name in ("dac", "lanes"):
             command.add_argument("--first", type=int, help="first cycle of the window")
             command.add_argument("--count", type=int, help="number of cycles")
+    commands.add_parser("latency", help="print the fixed latency of the package").set_defaults(function=command_latency)
     arguments = parser.parse_args(argv)
+    if arguments.package:
+        try:
+            LATENCY = package_latency(arguments.package)
+        except (OSError, ValueError) as error:
+            raise SystemExit("eps_model: %s" % error)
     return arguments.function(arguments)
 
 

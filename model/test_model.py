@@ -3,6 +3,8 @@
 import doctest
 import os
 import random
+import subprocess
+import sys
 import tempfile
 import unittest
 
@@ -155,6 +157,42 @@ class Classification(unittest.TestCase):
     def test_step(self):
         edges = [Edge(100, 0, 0, (1 << 28) + 1, 1, 1, accepted=0), Edge(120, 0, 0, 1 << 28, 1, 1, accepted=1)]
         self.assertEqual(self.verdicts(edges), [("issue", "STEP"), ("issue", "")])
+
+
+class Latency(unittest.TestCase):
+
+    def write_package(self, directory, text):
+        path = os.path.join(directory, "eps_pkg.sv")
+        with open(path, "w") as handle:
+            handle.write(text)
+        return path
+
+    def test_released_package(self):
+        self.assertEqual(model.LATENCY, 17)
+        self.assertEqual(model.package_latency(os.path.join(ROOT, "rtl", "eps_pkg.sv")), 17)
+
+    def test_other_package(self):
+        with tempfile.TemporaryDirectory() as directory:
+            path = self.write_package(directory, "package eps_pkg;\n  localparam int LATENCY = 19;\nendpackage\n")
+            self.assertEqual(model.package_latency(path), 19)
+            result = subprocess.run([sys.executable, os.path.join(ROOT, "model", "eps_model.py"),
+                                     "--package", path, "latency"], capture_output=True, text=True, check=True)
+            self.assertEqual(result.stdout, "LATENCY 19\n")
+            result = subprocess.run([sys.executable, os.path.join(ROOT, "model", "eps_model.py"), "latency"],
+                                    capture_output=True, text=True, check=True,
+                                    env=dict(os.environ, EPS_PACKAGE=path))
+            self.assertEqual(result.stdout, "LATENCY 19\n")
+
+    def test_package_without_latency(self):
+        with tempfile.TemporaryDirectory() as directory:
+            path = self.write_package(directory, "package eps_pkg;\n  localparam int LANES = 16;\nendpackage\n")
+            with self.assertRaises(ValueError):
+                model.package_latency(path)
+            result = subprocess.run([sys.executable, os.path.join(ROOT, "model", "eps_model.py"),
+                                     "--package", path, "latency"], capture_output=True, text=True)
+            self.assertNotEqual(result.returncode, 0)
+            with self.assertRaises(OSError):
+                model.package_latency(os.path.join(directory, "missing.sv"))
 
 
 class VectorFiles(unittest.TestCase):

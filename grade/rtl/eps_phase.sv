@@ -4,9 +4,10 @@
 // start phase of lane 2t+1 and the reload value start + 16 D, over two setup
 // stages. The accumulator follows lane 2t of the current edge: it reloads in the
 // cycle after the edge's start cycle, then advances by 16 D a cycle and holds once
-// it is at or past 2^32. In the start cycle every lane picks the new edge or the
-// current one by its index against the edge's first lane, and takes that edge's
-// phase, levels and bank.
+// it is at or past 2^32. Its add is split at bit 20 with the carry between the
+// halves registered, and the lane copy adds that carry back in. In the start
+// cycle every lane picks the new edge or the current one by its index against the
+// edge's first lane, and takes that edge's phase, levels and bank.
 module eps_phase
   import eps_pkg::*;
 (
@@ -120,20 +121,43 @@ module eps_phase
 
   // Accumulator loop
   // Both registers load the same next state. phase_loop_q feeds only the loop
-  // adder, the end detect and the select, and phase_lane_q feeds the lanes, so
+  // adders, the end detect and the select, and phase_lane_q feeds the lanes, so
   // synthesis must keep them apart.
-  logic [PHASE_WIDTH-1:0] phase_loop_q;
-  logic [PHASE_WIDTH-1:0] phase_lane_q;
-  logic [PHASE_WIDTH-1:0] phase_advanced;
-  logic                   phase_ended;
-  logic [PHASE_WIDTH-1:0] phase_next;
+  // The state is the phase less a pending carry into bit PHASE_SPLIT. The end
+  // detect reads the high half without that carry, so it can fire one cycle after
+  // the phase reaches 2^32. The held phase then stays below 2^33 + 2^20, where
+  // every lane outputs the new level whatever its position bits.
+  localparam int PHASE_SPLIT = 20;
+  localparam int HIGH_WIDTH = PHASE_WIDTH - PHASE_SPLIT;
 
-  assign phase_advanced = phase_loop_q + (PHASE_WIDTH'(current_step_q) << 4);
-  assign phase_ended = !phase_loop_q[PHASE_WIDTH-1] && (phase_loop_q[33] || phase_loop_q[32]);
+  typedef struct packed {
+    logic                             carry;
+    logic [PHASE_WIDTH-1:PHASE_SPLIT] high;
+    logic [PHASE_SPLIT-1:0]           low;
+  } split_phase_t;
+
+  split_phase_t           phase_loop_q;
+  split_phase_t           phase_lane_q;
+  split_phase_t           phase_advanced;
+  split_phase_t           phase_reload;
+  split_phase_t           phase_next;
+  logic [PHASE_WIDTH-1:0] phase_increment;
+  logic                   phase_ended;
+
+  assign phase_increment = PHASE_WIDTH'(current_step_q) << 4;
+  assign phase_reload = split_phase_t'({1'b0, setup_reload_s3});
+  assign phase_ended = !phase_loop_q.high[PHASE_WIDTH-1] && (phase_loop_q.high[33] || phase_loop_q.high[32]);
+
+  always_comb begin
+    {phase_advanced.carry, phase_advanced.low} = {1'b0, phase_loop_q.low}
+                                                 + {1'b0, phase_increment[PHASE_SPLIT-1:0]};
+    phase_advanced.high = phase_loop_q.high + phase_increment[PHASE_WIDTH-1:PHASE_SPLIT]
+                          + HIGH_WIDTH'(phase_loop_q.carry);
+  end
 
   always_comb begin
     if (setup_valid_s3) begin
-      phase_next = setup_reload_s3;
+      phase_next = phase_reload;
     end else if (phase_ended) begin
       phase_next = phase_loop_q;
     end else begin
@@ -146,16 +170,31 @@ module eps_phase
     phase_lane_q <= phase_next;
   end
 
+  // Lane phases of the current edge
+  // Lane 2t+1 adds D to the stored phase with two carries into the high half, the
+  // pending one and the one out of its own low half. Both high sums are formed
+  // and the low carry picks one, so the resolve adds no depth after that carry.
+  logic [PHASE_WIDTH-1:0]                step_wide;
+  logic [PHASE_SPLIT:0]                  odd_low_sum;
+  logic [1:0][PHASE_WIDTH-1:PHASE_SPLIT] odd_high_sum;
+  logic [1:0][PHASE_WIDTH-1:0]           current_phase;
+
+  assign step_wide = PHASE_WIDTH'(current_step_q);
+  assign odd_low_sum = {1'b0, phase_lane_q.low} + {1'b0, step_wide[PHASE_SPLIT-1:0]};
+  assign odd_high_sum[0] = phase_lane_q.high + step_wide[PHASE_WIDTH-1:PHASE_SPLIT]
+                           + HIGH_WIDTH'(phase_lane_q.carry);
+  assign odd_high_sum[1] = phase_lane_q.high + step_wide[PHASE_WIDTH-1:PHASE_SPLIT]
+                           + HIGH_WIDTH'(phase_lane_q.carry) + HIGH_WIDTH'(1);
+  assign current_phase[0] = {phase_lane_q.high + HIGH_WIDTH'(phase_lane_q.carry), phase_lane_q.low};
+  assign current_phase[1] = {odd_high_sum[odd_low_sum[PHASE_SPLIT]], odd_low_sum[PHASE_SPLIT-1:0]};
+
   // Lane select, stage 3
   logic [1:0]                  lane_owned_by_new;
   logic [1:0][PHASE_WIDTH-1:0] new_phase;
-  logic [1:0][PHASE_WIDTH-1:0] current_phase;
 
   assign lane_owned_by_new = setup_valid_s3 ? setup_owns_s3 : 2'b00;
   assign new_phase[0] = setup_start_s3;
   assign new_phase[1] = setup_start_odd_s3;
-  assign current_phase[0] = phase_lane_q;
-  assign current_phase[1] = phase_lane_q + PHASE_WIDTH'(current_step_q);
 
   always_comb begin
     for (int lane = 0; lane < 2; lane++) begin
