@@ -417,7 +417,7 @@ def trace_chain(block, index, tile_lengths):
     return None, f"chain {index} does not end"
 
 
-def check_scan(report, block, level, exclude, tile_lengths):
+def check_scan(report, block, level, exclude, tile_lengths, spares=None):
     count = TARGETS[level]["chains"]
     chains, problems = [], []
     for index in range(count):
@@ -465,9 +465,12 @@ def check_scan(report, block, level, exclude, tile_lengths):
                 loose.append(inst.getName())
     report.figure("scan enable", f"{len(loose)} flops not on scan_en", "0", not loose)
 
-    first_stages, outside = [], []
+    first_stages, outside, spare_flops = [], [], []
     for inst in block.getInsts():
         if not FLOP.match(inst.getMaster().getName()):
+            continue
+        if spares and fnmatch.fnmatchcase(inst.getName(), spares):
+            spare_flops.append(inst)
             continue
         if synchronizer_first_stage(inst):
             first_stages.append(inst)
@@ -481,6 +484,26 @@ def check_scan(report, block, level, exclude, tile_lengths):
     report.figure("flops off the chains", f"{len(outside)} unexplained", "0", not outside)
     for name in outside[:5]:
         report.note(name)
+    if spares:
+        check_spare_flops(report, spare_flops, on_chain)
+
+
+def check_spare_flops(report, flops, on_chain):
+    """Spare flip-flops: off the chains, clocked by clk, data tied low."""
+    report.figure("spare flip-flops", len(flops), "> 0", len(flops) > 0)
+    wrong = []
+    for inst in flops:
+        data = inst.findITerm("D")
+        source = driver_through_buffers(data.getNet() if data else None)
+        if inst.getId() in on_chain:
+            wrong.append(f"{inst.getName()} is on a chain")
+        elif clock_port(inst) != "clk":
+            wrong.append(f"{inst.getName()} is clocked by {clock_port(inst)}")
+        elif not (isinstance(source, odb.dbITerm) and source.getInst().getMaster().getName().startswith("TIELO")):
+            wrong.append(f"{inst.getName()} has its data pin untied")
+    report.figure("spare flops on clk, tied, off chains", f"{len(wrong)} wrong", "0", not wrong)
+    for text in wrong[:5]:
+        report.note(text)
 
 
 def synchronizer_first_stage(inst):
@@ -597,6 +620,7 @@ def main():
     parser.add_argument("--lef", action="append", default=[], help="extra LEF, such as the tile's view")
     parser.add_argument("--netlist", help="the synthesized netlist, which names the kept modules")
     parser.add_argument("--tile-def", help="the placed tile, for the top's chain lengths")
+    parser.add_argument("--spares", help="name pattern of spare flip-flops, which stay off the chains")
     arguments = parser.parse_args()
 
     report = Report()
@@ -624,7 +648,8 @@ def main():
             tile_lengths = {}
         else:
             report.note(f"tile chains {' '.join(str(tile_lengths[i]) for i in sorted(tile_lengths))} flops")
-    check_scan(report, block, arguments.level, excluded_patterns(settings, arguments.netlist), tile_lengths)
+    check_scan(report, block, arguments.level, excluded_patterns(settings, arguments.netlist), tile_lengths,
+               arguments.spares)
     check_layers(report, block, arguments.level, settings, arguments.lef)
 
     print(f"{'FAIL' if report.misses else 'PASS'}  {report.misses} miss(es)")
