@@ -441,3 +441,6 @@ hold-measurements:
 
 # Release 1.2: the routed top of release 1.1 with the tile of release 1.2
 -include flow/release12.mk
+
+# Release 2.0: the 1.1 GHz grade
+-include flow/grade.mk

@@ -1,0 +1,124 @@
+# Release 2.0: the 1.1 GHz grade, both levels laid out anew from its RTL
+#
+# The grade runs the stage rules of release 1.x in a make of its own, with
+# its sources, constraints, outline and build folders given on the command
+# line. The 1.x stage scripts are used as they stand, and the grade's own
+# stages are added below for that make only.
+
+.PHONY: grade-synth grade-tile grade-place-tile grade-place-top grade-top grade-diff grade-signoff \
+  grade-own-checks grade-equiv-final grade-vt-share grade-floorplan grade-sync-slack
+
+GRADE_TILE := $(BUILD)/eps_tile_1100
+GRADE_TOP := $(BUILD)/eps_top_1100
+
+# Sources: the released RTL with the grade's changed modules in place of
+# their release 1.1 versions
+GRADE_RTL := $(foreach file,$(RTL),$(or $(wildcard grade/rtl/$(notdir $(file))),$(file)))
+
+# Outline
+# The tile's height comes from the grade's synthesis areas, so that the top
+# is about 6:1 (scripts/grade_outline.py).
+GRADE_TILE_DIE_HEIGHT := 75.6
+
+GRADE_VARIABLES = GRADE_BUILD=1 THREADS=$(THREADS) TILE=$(GRADE_TILE) TOP=$(GRADE_TOP) RTL="$(GRADE_RTL)" \
+  TILE_SDC=constraints/eps_tile_1100_func.sdc TOP_SDC=constraints/eps_top_1100_func.sdc \
+  TILE_DIE_HEIGHT=$(GRADE_TILE_DIE_HEIGHT)
+GRADE_MAKE = $(MAKE) --no-print-directory $(GRADE_VARIABLES)
+
+grade-synth:
+	@$(GRADE_MAKE) synth-tile synth-top
+
+grade-place-tile:
+	@$(GRADE_MAKE) place-tile
+
+grade-tile:
+	@$(GRADE_MAKE) tile
+
+grade-place-top: grade-tile
+	@$(GRADE_MAKE) place-top
+
+grade-top: grade-tile
+	@$(GRADE_MAKE) top
+
+# Sign-off of both levels, the tile's whole run first, since the top's
+# levels check reads it
+grade-signoff: grade-top
+	signoff run signoff/eps_tile_1100.toml
+	signoff run signoff/eps_top_1100.toml
+
+# Own checks: scan shift, the four-state reset, flat timing at 0.909 ns
+GRADE_OWN_CHECKS := $(BUILD)/own_checks_1100
+GRADE_CHECK_VARIABLES = CHECK_TOP=$(GRADE_TOP) CHECK_TOP_CONFIG=eps_top_1100 CHECK_DESIGN=grade/design.json \
+  CHECK_RESET_TB=grade/tb/eps_reset_tb.sv OWN_CHECKS=$(GRADE_OWN_CHECKS)
+
+grade-own-checks:
+	@$(GRADE_MAKE) $(GRADE_CHECK_VARIABLES) own-checks
+
+grade-scan-shift grade-flat-timing-SS grade-flat-timing-FF grade-reset-xcheck: grade-%:
+	@$(GRADE_MAKE) $(GRADE_CHECK_VARIABLES) $*
+
+# Both final netlists against the grade's RTL
+grade-equiv-final:
+	@$(GRADE_MAKE) equiv-final
+
+# SLVT share over the hierarchy, the top and eight tiles
+grade-vt-share:
+	@python3 scripts/vt_share_def.py $(GRADE_TOP)/final.def '$(GRADE_TILE)/final.def*8'
+
+# Floorplan and scan targets of both placed levels, and the outline against
+# the one that the grade's synthesis areas give
+grade-floorplan:
+	@$(GRADE_MAKE) grade-check-floorplan-tile grade-check-floorplan-top
+	@python3 scripts/grade_outline.py --tile $(GRADE_TILE) --top $(GRADE_TOP) \
+	  --check-tile $(GRADE_TILE)/3_place.def --check-top $(GRADE_TOP)/3_place.def
+
+# Stage-to-stage slack of the sample side's synchronizers at SS and FF, on
+# the sign-off's extraction
+GRADE_SYNC_INSTANCES := u_ring_node.u_sample_busy_sync u_ring_node.u_sample_reset_sync
+
+grade-sync-slack:
+	@$(GRADE_MAKE) sync-slack ECO_SIGNOFF=$(BUILD)/signoff/eps_top_1100 SYNC_SLACK=$(BUILD)/sync_slack_1100 \
+	  SYNC_SLACK_INSTANCES="$(GRADE_SYNC_INSTANCES)"
+
+# The grade's difference from release 1.1, as one diff
+grade-diff: eco-source
+	@for file in $(sort $(wildcard grade/rtl/*.sv grade/tb/*.sv grade/tb/*.svh)); do \
+	  diff -u $(ECO_SOURCE)/$${file#grade/} $$file; done; true
+
+# Stages of the grade's own make
+# make warns that these recipes replace those of release 1.x. They do so only
+# in the grade's make, whose build folders are the grade's own.
+ifdef GRADE_BUILD
+
+# Spare cells
+# Groups of spare gates and a spare flip-flop, spread over the core after
+# global placement, about 1% of the cells.
+GRADE_SPARE_SHARE := 0.01
+GRADE_TILE_SPARE_ENV = $(TILE_PLACE_ENV) SPARE_SHARE=$(GRADE_SPARE_SHARE)
+
+$(TILE)/3_1_place_gp.hash: $(TILE)/2_3_scan_swap.odb FORCE
+	$(call inputs_hash,$< $(TILE_SDC) flow/tile/place_global.tcl flow/grade/spares.tcl $(FLOW_COMMON),$(GRADE_TILE_SPARE_ENV))
+
+$(TILE)/3_1_place_gp.odb: $(TILE)/3_1_place_gp.hash
+	$(call layout_stage,flow/tile/place_global.tcl,$(TILE_PLACE_ENV),3_1_place_gp)
+	$(call layout_stage,flow/grade/spares.tcl,$(GRADE_TILE_SPARE_ENV),3_1_spares)
+
+GRADE_TOP_SPARE_ENV = $(TOP_PLACE_ENV) SPARE_SHARE=$(GRADE_SPARE_SHARE)
+
+$(TOP)/3_1_place_gp.hash: $(TOP)/2_4_scan_swap.odb FORCE
+	$(call inputs_hash,$< $(TILE_LIBS) $(TOP_SDC) flow/top/place_global.tcl flow/grade/spares.tcl $(FLOW_COMMON),$(GRADE_TOP_SPARE_ENV))
+
+$(TOP)/3_1_place_gp.odb: $(TOP)/3_1_place_gp.hash
+	$(call layout_stage,flow/top/place_global.tcl,$(TOP_PLACE_ENV),3_1_place_gp)
+	$(call layout_stage,flow/grade/spares.tcl,$(GRADE_TOP_SPARE_ENV),3_1_spares)
+
+# Floorplan and scan check with the spare flip-flops, which stay off the chains
+.PHONY: grade-check-floorplan-tile grade-check-floorplan-top
+grade-check-floorplan-tile: $(TILE)/3_place.odb
+	$(CHECK_FLOORPLAN) --level tile --def $(TILE)/3_place.def --netlist $(TILE)/synth.v --spares 'spare_*'
+
+grade-check-floorplan-top: $(TOP)/3_place.odb $(TILE)/3_place.odb
+	$(TOP_ENV) $(CHECK_FLOORPLAN) --level top --def $(TOP)/3_place.def --lef $(TILE_LEF) \
+	  --tile-def $(TILE)/3_place.def --netlist $(TOP)/synth.v --spares 'spare_*'
+
+endif
