@@ -415,6 +415,89 @@ acknowledge. There a read can return the earlier access's word, and a write can
 be answered OK and not be done (EPS integration notes, section Ring handshake in release 1.1).
 
 
+Handshake in release 2.0
+------------------------
+
+Release 2.0 keeps the ports, formats and timing above and the four-phase
+handshake of release 1.1, with three changes. The sample side answers every
+access with its acknowledge and says with it whether it did the access or
+refused it because of a reset, and the node takes the status from that answer
+alone. The answer of a done access is kept through a later sample reset. A
+ring reset no longer ends a started handshake, so the access is done once and
+the next access starts only when the handshake is idle again. In release 2.0
+RESET means that the sample side refused the access: nothing was done, a write
+answered RESET never changed its register, and read data is 0. The status
+table above is that of releases 1.x. The handshake is given in the
+specification, section Ring handshake.
+
+The sample side refuses an access when the first ``clk`` edge at which it sees
+the request (with its acknowledge low) finds it in reset, and it drops an
+access that a reset meets before the edge that completes it. The completing
+edge is the one at which a register access is carried out or a table write is
+made, and the edge after a table read is granted. A reset at that edge or
+later leaves the access done. When the two resets overlap, the node clears a
+started request once the sample side has granted it that, and the sample side
+refuses every access from its grant until the node has seen the ring reset or
+the sample reset end.
+
+.. list-table:: Outcome at each boundary in release 2.0
+   :header-rows: 1
+   :widths: 40 44 16
+
+   * - Boundary
+     - Outcome
+     - Status
+   * - Sample reset at or before the edge at which the sample side takes the
+       request
+     - refused, not done
+     - RESET
+   * - Sample reset after the access is taken and before its completing edge
+     - dropped, not done
+     - RESET
+   * - Sample reset at the completing edge or later
+     - done exactly once
+     - OK
+   * - Sample reset ending as the request is seen
+     - decided by the first ``clk`` edge at which the request is seen, as in
+       the rows above
+     - RESET or OK
+   * - Acknowledge later than the frame's result bytes, at any clock phase
+     - the access is done exactly once and its result is dropped
+     - BUSY
+   * - ``clk`` stopped before the completing edge
+     - done exactly once when ``clk`` runs again, result dropped
+     - BUSY
+   * - ``clk`` stopped after the acknowledge, before the sample side has seen
+       the request fall
+     - done; no further access starts until ``clk`` runs
+     - OK or BUSY
+   * - Access still waiting when a newer frame for this node is taken
+     - given up, never done
+     - BUSY
+   * - Ring reset before the access has started
+     - given up, never done, frame lost
+     - none
+   * - Ring reset after the access has started
+     - done exactly once, result dropped, frame lost
+     - none
+   * - Ring reset while the sample side is in reset
+     - the request is cleared, and the access is done only if it was
+       completed before the sample side granted the clear, frame lost
+     - none
+   * - Address outside the map
+     - nothing done
+     - ADDRESS
+
+RESET takes precedence over ADDRESS as before. A given-up access leaves the
+sample side untouched, and a result whose slot has passed to a newer frame is
+never returned for it. After power-up, ``rst_n`` and ``ring_rst_n`` must both
+be low for at least 6 ``ring_clk`` cycles at the same time, so that the two
+sides of the handshake start from a known state. The case of releases 1.1 and
+1.2 in which a ring reset with ``clk`` stopped lets a read take a cut access's
+answer cannot occur in release 2.0, so the rule to keep ``clk`` running after
+such a reset does not apply to it.
+
+
 Register map
 ============
 

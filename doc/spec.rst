@@ -1693,3 +1693,156 @@ as released.
 
 Ring handshake in the grade
 ---------------------------
+
+The ring node and the register bank still pass one access at a time through a
+four-phase handshake. The node holds the command stable and raises ``request``.
+The bank copies the command in the cycle in which it sees the synchronized
+request, carries out the access and raises ``acknowledge`` with the response
+held until the request falls. What changes is how the two sides meet a reset.
+The bank answers every request, also while it is in reset, and a flag held
+with the acknowledge (``response_refused``) tells the node whether the access
+was done or refused. The node takes the status from the acknowledge and that
+flag alone, so it no longer has to see the reset itself, however short it is.
+The bank's acknowledge and response registers are not cleared by the sample
+reset, so an access that was done is still reported as done after it. The
+node's handshake registers are not cleared by the ring reset, so the bank never
+sees a request fall before its acknowledge, and a late acknowledge always
+belongs to the request that it answers.
+
+Only single-bit registered levels cross, each through a two-flop synchronizer
+(``eps_sync``) that has no reset, because both sides must see the other's real
+level also while their own reset lasts. The command is held while
+``request`` is high and the response while ``acknowledge`` is high.
+
+.. list-table:: Handshake levels between the two domains
+   :header-rows: 1
+   :widths: 20 16 24 40
+
+   * - Net in ``eps_top``
+     - Direction
+     - Synchronizer
+     - Meaning
+   * - ``request``
+     - node to bank
+     - ``u_request_sync``
+     - an access is asked for, the command is held
+   * - ``acknowledge``
+     - bank to node
+     - ``u_acknowledge_sync``
+     - the access is answered, ``response_data``, ``response_address_error``
+       and ``response_refused`` are held
+   * - ``bank_in_reset``
+     - bank to node (``sample_reset``)
+     - ``u_sample_reset_sync``
+     - the registered sample reset, used only to start a clear
+   * - ``clear_request``
+     - node to bank
+     - ``u_clear_request_sync``
+     - the node is in ring reset and sees the sample side in reset
+   * - ``clear_grant``
+     - bank to node
+     - ``u_clear_grant_sync``
+     - the bank follows ``clear_request`` and refuses every request while it
+       is high
+
+The bank refuses while ``reset_q`` or ``clear_grant`` is high. A request that
+it sees with its acknowledge low while refusing is acknowledged at the next
+edge with ``response_refused`` set, and the command is not copied. An access
+under way is dropped at the first edge at which the bank refuses, unless that
+edge completes it. A table write is made at its completing edge even if the
+reset is high there, because the write guard blocks writes only from the next
+edge, so the access counts as done.
+
+.. list-table:: Register bank states (``acknowledge`` is a register of its own)
+   :header-rows: 1
+   :widths: 16 84
+
+   * - State
+     - Left when
+   * - IDLE
+     - the synchronized request is high, the acknowledge low and the bank not
+       refusing, to EXECUTE, and the command is copied
+   * - EXECUTE
+     - the access needs no table (a register or an unmapped address), or a
+       table write is granted, to IDLE with the acknowledge raised (the
+       completing edge). A granted table read goes to TABLE_DATA. Refusing
+       drops the access, to IDLE
+   * - TABLE_DATA
+     - after one cycle, to IDLE with the acknowledge raised (the completing
+       edge)
+
+.. list-table:: Acknowledge of the bank, at every ``clk`` edge in this order
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Condition
+     - Next acknowledge and ``response_refused``
+   * - completing edge
+     - acknowledge follows the synchronized request, refused 0, response taken
+   * - synchronized request low
+     - acknowledge 0
+   * - refusing, acknowledge low
+     - acknowledge 1, refused 1
+   * - otherwise
+     - held
+
+The node's handshake has three states made of two registers, ``request`` and
+``releasing``. Both set is never entered and acts as REQUEST.
+
+.. list-table:: Ring node handshake states
+   :header-rows: 1
+   :widths: 16 10 10 64
+
+   * - State
+     - request
+     - releasing
+     - Left when
+   * - IDLE
+     - 0
+     - 0
+     - an access is waiting, the synchronized acknowledge is low and the ring
+       side is not in reset, to REQUEST, and the command is held
+   * - REQUEST
+     - 1
+     - 0
+     - the synchronized acknowledge is high, to RELEASE. If the result is still
+       live its slot takes RESET when ``response_refused`` is set, else ADDRESS
+       or OK
+   * - RELEASE
+     - 0
+     - 1
+     - the synchronized acknowledge is low, to IDLE
+
+In any state, ``clear_request`` together with the synchronized ``clear_grant``
+sends the node to RELEASE. ``clear_request`` is registered from the ring reset
+and the synchronized ``bank_in_reset``. The bank grants it only by refusing, and
+it keeps refusing until it has seen ``clear_request`` fall, after the node's
+last clear. A request cleared this way can therefore still be in the bank's
+synchronizer, but it meets a refusing bank and is never copied, also when
+``clk`` stops and runs again in between. The clear is also what gives the
+handshake registers known values after power-up, which needs the two resets to
+overlap for about six ``ring_clk`` cycles (two to see ``bank_in_reset``, one to
+register ``clear_request``, three ``clk`` edges for the grant, two to see it
+and one to clear).
+
+A ring reset alone clears the waiting access, the result slots and
+``active_live``, but the handshake runs on. A started access is therefore done
+once (or refused) and its result dropped, and the next access starts only when
+the handshake is back in IDLE. While ``clk`` is stopped the node waits, and
+every frame whose result bytes leave answers BUSY, as in release 1.1. An
+access still waiting when a newer frame for this node is taken is given up
+before it starts, and ``result_live`` drops a result whose slot has passed to
+a newer frame, as in release 1.1.
+
+For example, with the node in REQUEST and the bank in EXECUTE waiting for a
+table grant, a reset of one ``clk`` cycle makes the bank drop the access and
+acknowledge it with ``response_refused`` at the next edge. The node sees the
+acknowledge two or three ``ring_clk`` edges later and answers RESET, whether
+or not one of its edges fell inside that reset. Had the reset come one edge
+after the table write, the bank would already have raised the acknowledge
+with the flag clear, kept both through the reset, and the frame would answer
+OK.
+
+Release 2.0 changes ``eps_ring_node``, ``eps_reg_bank`` and the nets between
+them in ``eps_top``. The ``busy`` level of release 1.1 is gone, because a
+request can no longer fall while the bank is still working on it.

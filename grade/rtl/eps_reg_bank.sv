@@ -1,12 +1,12 @@
 // Register bank on the sample clock: counts, sticky errors and the ring handshake
 //
 // The ring node raises a request with its command held stable. We copy the command in the cycle
-// the synchronized request is seen, carry out the access (table accesses wait for a grant), hold
-// the response and raise the acknowledge until the request falls. A request that falls before its
-// access is done (a ring reset) is still carried out, but never acknowledged. After a reset we wait
-// for the request to be seen low first, so a request that was already high is never served. The
-// ring node reads two registered levels: busy in every state but IDLE, and in_reset from a reset
-// until that wait is over.
+// the synchronized request is seen, carry out the access (table accesses wait for a grant), and
+// raise the acknowledge with the response held until the request falls. A request met while we
+// are refusing (in reset, or while granting the node a clear) is acknowledged at once with
+// response_refused set and is never carried out, and an access that a reset meets before its
+// last cycle is dropped the same way. The acknowledge and the response are kept through a reset,
+// so an access that was done is never reported as refused.
 module eps_reg_bank
   import eps_pkg::*;
 (
@@ -21,8 +21,10 @@ module eps_reg_bank
   output logic                    acknowledge,
   output logic [63:0]             response_data,
   output logic                    response_address_error,
-  output logic                    busy,
+  output logic                    response_refused,
   output logic                    in_reset,
+  input  logic                    clear_request,
+  output logic                    clear_grant,
 
   input  logic                    issue_pulse,
   input  logic                    drop_pulse,
@@ -42,27 +44,43 @@ module eps_reg_bank
   input  logic [63:0]             access_rdata
 );
 
-  typedef enum logic [2:0] {
-    WAIT_RELEASE,
+  typedef enum logic [1:0] {
     IDLE,
     EXECUTE,
-    TABLE_DATA,
-    RESPOND
+    TABLE_DATA
   } state_t;
 
-  // Request synchronizer
-  // It resets to 1 so that the state machine cannot leave WAIT_RELEASE before the real level
-  // of the request has come through both stages.
+  // Synchronizers
+  // Neither is reset, so that a request is seen and refused also while the reset lasts.
   logic request_sync;
+  logic clear_request_sync;
 
-  eps_sync #(
-    .RESET_VALUE(1'b1)
-  ) u_request_sync (
+  eps_sync u_request_sync (
     .clk(clk),
-    .reset(reset),
+    .reset(1'b0),
     .async_in(request),
     .sync_out(request_sync)
   );
+
+  eps_sync u_clear_request_sync (
+    .clk(clk),
+    .reset(1'b0),
+    .async_in(clear_request),
+    .sync_out(clear_request_sync)
+  );
+
+  // Refusal
+  // The node clears its request only after it has seen clear_grant, and clear_grant falls only
+  // after clear_request has, so a request that the node clears is never taken from the
+  // synchronizer afterwards.
+  logic refusing;
+
+  assign refusing = reset || clear_grant;
+
+  always_ff @(posedge clk) begin
+    in_reset <= reset;
+    clear_grant <= clear_request_sync;
+  end
 
   // Command copy
   state_t      state;
@@ -72,7 +90,7 @@ module eps_reg_bank
   logic [15:0] copied_address;
   logic [63:0] copied_data;
 
-  assign take = state == IDLE && request_sync;
+  assign take = state == IDLE && request_sync && !acknowledge && !refusing;
 
   eps_clock_gate u_copy_gate (
     .clk(clk),
@@ -153,9 +171,9 @@ module eps_reg_bank
   end
 
   // Access state machine
-  // At the end of an access the acknowledge follows the synchronized request, so an access whose
-  // request has been seen low goes back to IDLE without one. The request cannot rise again before
-  // that, because the node waits for busy to fall.
+  // The access is done at the edge where respond_enter is high, even if the reset is high there:
+  // a granted table write happens at that edge, and the write guard blocks writes only from the
+  // next one.
   logic respond_enter;
 
   assign respond_enter = (state == EXECUTE && !table_hit)
@@ -163,54 +181,44 @@ module eps_reg_bank
                          || state == TABLE_DATA;
 
   always_ff @(posedge clk) begin
-    if (reset) begin
-      state <= WAIT_RELEASE;
-      acknowledge <= 1'b0;
-      busy <= 1'b1;
-      in_reset <= 1'b1;
+    if (refusing) begin
+      state <= IDLE;
     end else begin
       case (state)
-        WAIT_RELEASE: begin
-          if (!request_sync) begin
-            state <= IDLE;
-            busy <= 1'b0;
-            in_reset <= 1'b0;
-          end
-        end
         IDLE: begin
-          if (request_sync) begin
+          if (take) begin
             state <= EXECUTE;
-            busy <= 1'b1;
           end
         end
         EXECUTE: begin
           if (respond_enter) begin
-            state <= request_sync ? RESPOND : IDLE;
-            acknowledge <= request_sync;
-            busy <= request_sync;
+            state <= IDLE;
           end else if (access_grant) begin
             state <= TABLE_DATA;
           end
         end
         TABLE_DATA: begin
-          state <= request_sync ? RESPOND : IDLE;
-          acknowledge <= request_sync;
-          busy <= request_sync;
-        end
-        RESPOND: begin
-          if (!request_sync) begin
-            state <= IDLE;
-            acknowledge <= 1'b0;
-            busy <= 1'b0;
-          end
+          state <= IDLE;
         end
         default: begin
-          state <= WAIT_RELEASE;
-          acknowledge <= 1'b0;
-          busy <= 1'b1;
-          in_reset <= 1'b1;
+          state <= IDLE;
         end
       endcase
+    end
+  end
+
+  // Acknowledge, kept through a reset
+  // A done access is acknowledged only if its request is still up, which it is unless the node
+  // cleared it under a clear_grant.
+  always_ff @(posedge clk) begin
+    if (respond_enter) begin
+      acknowledge <= request_sync;
+      response_refused <= 1'b0;
+    end else if (!request_sync) begin
+      acknowledge <= 1'b0;
+    end else if (refusing && !acknowledge) begin
+      acknowledge <= 1'b1;
+      response_refused <= 1'b1;
     end
   end
 

@@ -3,10 +3,11 @@
 // Every byte and frame bit passes a 16-stage pipeline, so it leaves exactly 16 cycles after it
 // arrives. A parser at the first stage takes frames whose hop count is 0 and starts the access
 // towards the register bank, through a four-phase handshake, as soon as the address is complete
-// (read) or the status byte arrives (write). A started handshake ends only with its acknowledge or
-// when the sample side reports that it is in reset, and a new one starts only once the sample side
-// is idle again. A second parser at stage 14 decrements every hop count and fills the data and
-// status bytes of taken frames from one of two result slots, which taken frames use in turn.
+// (read) or the status byte arrives (write). The bank answers every request, and its acknowledge
+// comes with a flag that tells a refused access (RESET) from a done one. The handshake keeps
+// running through a ring reset, so a late acknowledge always belongs to the request it answers.
+// A second parser at stage 14 decrements every hop count and fills the data and status bytes of
+// taken frames from one of two result slots, which taken frames use in turn.
 module eps_ring_node
   import eps_pkg::*;
 (
@@ -21,24 +22,20 @@ module eps_ring_node
   output logic        ring_out_frame,
 
   input  logic        sample_reset,
-  input  logic        sample_busy,
+  output logic        clear_request,
+  input  logic        clear_grant,
   output logic        request,
   output logic        request_write,
   output logic [15:0] request_address,
   output logic [63:0] request_data,
   input  logic        acknowledge,
   input  logic [63:0] response_data,
-  input  logic        response_address_error
+  input  logic        response_address_error,
+  input  logic        response_refused
 );
 
   localparam int LAST_STAGE = RING_FORWARD_CYCLES - 1;
   localparam logic [3:0] LAST_BYTE = 4'(RING_FRAME_BYTES - 1);
-
-  typedef enum logic [1:0] {
-    RELEASE,
-    IDLE,
-    REQUEST
-  } state_t;
 
   // Frame start
   // A frame starts on a rising frame bit only, so bytes after the 13th pass unparsed until the
@@ -154,22 +151,17 @@ module eps_ring_node
   // leaves with status BUSY. A write is ready when byte 11 is at stage 0 and the frame bit at the
   // input is still high, that is when byte 12 arrives, so a frame that ends after its data starts
   // no write.
-  state_t state;
-  logic   sample_in_reset;
-  logic   acknowledge_sync;
-  logic   sample_busy_sync;
-  logic   pending;
-  logic   pending_slot;
-  logic   access_ready;
-  logic   start;
-  logic   refuse;
+  logic pending;
+  logic pending_slot;
+  logic access_ready;
+  logic start;
+  logic releasing;
+  logic acknowledge_sync;
 
   assign access_ready = in_collect
                         && ((in_count == 4'd3 && !command_write)
                             || (in_count == 4'd11 && command_write && ring_in_frame));
-  assign start = state == IDLE && pending
-                 && !sample_in_reset && !sample_busy_sync && !acknowledge_sync;
-  assign refuse = state == IDLE && pending && sample_in_reset;
+  assign start = !request && !releasing && pending && !acknowledge_sync && !reset;
 
   always_ff @(posedge ring_clk) begin
     if (reset) begin
@@ -178,39 +170,36 @@ module eps_ring_node
     end else if (access_ready) begin
       pending <= 1'b1;
       pending_slot <= in_slot;
-    end else if (start || refuse || new_taken) begin
+    end else if (start || new_taken) begin
       pending <= 1'b0;
     end
   end
 
   // Synchronizers
-  // All reset to 1: the sample domain counts as in reset and busy, and the acknowledge as high,
-  // until their real levels have come through.
-  eps_sync #(
-    .RESET_VALUE(1'b1)
-  ) u_sample_reset_sync (
-    .clk(ring_clk),
-    .reset(reset),
-    .async_in(sample_reset),
-    .sync_out(sample_in_reset)
-  );
+  // None is reset, because the handshake runs on through a ring reset and must see the bank's
+  // real levels all the time.
+  logic sample_in_reset;
+  logic clear_grant_sync;
 
-  eps_sync #(
-    .RESET_VALUE(1'b1)
-  ) u_acknowledge_sync (
+  eps_sync u_acknowledge_sync (
     .clk(ring_clk),
-    .reset(reset),
+    .reset(1'b0),
     .async_in(acknowledge),
     .sync_out(acknowledge_sync)
   );
 
-  eps_sync #(
-    .RESET_VALUE(1'b1)
-  ) u_sample_busy_sync (
+  eps_sync u_sample_reset_sync (
     .clk(ring_clk),
-    .reset(reset),
-    .async_in(sample_busy),
-    .sync_out(sample_busy_sync)
+    .reset(1'b0),
+    .async_in(sample_reset),
+    .sync_out(sample_in_reset)
+  );
+
+  eps_sync u_clear_grant_sync (
+    .clk(ring_clk),
+    .reset(1'b0),
+    .async_in(clear_grant),
+    .sync_out(clear_grant_sync)
   );
 
   // Held command
@@ -230,53 +219,56 @@ module eps_ring_node
   end
 
   // Handshake
+  // The ring reset leaves request and releasing alone. Only while both domains are in reset do we
+  // ask the bank to let us clear the request, and we clear it once the bank grants that, because
+  // from then on it refuses every request until clear_request falls. This also gives the two
+  // registers known values after both resets. Both set (never entered) acts as REQUEST.
+  logic clear;
+
+  assign clear = clear_request && clear_grant_sync;
+
+  always_ff @(posedge ring_clk) begin
+    clear_request <= reset && sample_in_reset;
+  end
+
+  always_ff @(posedge ring_clk) begin
+    if (clear) begin
+      request <= 1'b0;
+      releasing <= 1'b1;
+    end else if (request) begin
+      if (acknowledge_sync) begin
+        request <= 1'b0;
+        releasing <= 1'b1;
+      end
+    end else if (releasing) begin
+      if (!acknowledge_sync) begin
+        releasing <= 1'b0;
+      end
+    end else if (start) begin
+      request <= 1'b1;
+    end
+  end
+
+  // Result of the started access
   // A result is dropped once its slot has passed to a newer frame, also when the two come in the
-  // same cycle.
+  // same cycle, and after a ring reset.
   logic active_slot;
   logic active_live;
   logic result_live;
   logic finish;
-  logic abort_reset;
 
   assign result_live = active_live && !(new_taken && active_slot == !in_slot);
-  assign finish = state == REQUEST && acknowledge_sync && result_live;
-  assign abort_reset = state == REQUEST && !acknowledge_sync && sample_in_reset && result_live;
+  assign finish = request && acknowledge_sync && result_live;
 
   always_ff @(posedge ring_clk) begin
     if (reset) begin
-      state <= RELEASE;
-      request <= 1'b0;
       active_slot <= 1'b0;
       active_live <= 1'b0;
-    end else begin
-      if (new_taken && active_slot == !in_slot) begin
-        active_live <= 1'b0;
-      end
-      case (state)
-        RELEASE: begin
-          if (!acknowledge_sync) begin
-            state <= IDLE;
-          end
-        end
-        IDLE: begin
-          if (start) begin
-            state <= REQUEST;
-            request <= 1'b1;
-            active_slot <= pending_slot;
-            active_live <= 1'b1;
-          end
-        end
-        REQUEST: begin
-          if (acknowledge_sync || sample_in_reset) begin
-            state <= RELEASE;
-            request <= 1'b0;
-          end
-        end
-        default: begin
-          state <= RELEASE;
-          request <= 1'b0;
-        end
-      endcase
+    end else if (start) begin
+      active_slot <= pending_slot;
+      active_live <= 1'b1;
+    end else if ((new_taken && active_slot == !in_slot) || (request && acknowledge_sync)) begin
+      active_live <= 1'b0;
     end
   end
 
@@ -294,17 +286,10 @@ module eps_ring_node
       if (new_taken) begin
         slot_valid[!in_slot] <= 1'b0;
       end
-      if (refuse) begin
-        slot_valid[pending_slot] <= 1'b1;
-        slot_status[pending_slot] <= RING_RESET[1:0];
-      end
-      if (abort_reset) begin
-        slot_valid[active_slot] <= 1'b1;
-        slot_status[active_slot] <= RING_RESET[1:0];
-      end
       if (finish) begin
         slot_valid[active_slot] <= 1'b1;
-        slot_status[active_slot] <= response_address_error ? RING_ADDRESS[1:0] : RING_OK[1:0];
+        slot_status[active_slot] <= response_refused ? RING_RESET[1:0]
+                                    : response_address_error ? RING_ADDRESS[1:0] : RING_OK[1:0];
       end
     end
   end

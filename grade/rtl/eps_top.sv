@@ -203,8 +203,10 @@ module eps_top
   logic        acknowledge;
   logic [63:0] response_data;
   logic        response_address_error;
-  logic        bank_busy;
+  logic        response_refused;
   logic        bank_in_reset;
+  logic        clear_request;
+  logic        clear_grant;
 
   eps_reg_bank u_reg_bank (
     .clk(clk),
@@ -217,8 +219,10 @@ module eps_top
     .acknowledge(acknowledge),
     .response_data(response_data),
     .response_address_error(response_address_error),
-    .busy(bank_busy),
+    .response_refused(response_refused),
     .in_reset(bank_in_reset),
+    .clear_request(clear_request),
+    .clear_grant(clear_grant),
     .issue_pulse(issue_pulse),
     .drop_pulse(drop_pulse),
     .lead_error(lead_error),
@@ -246,14 +250,16 @@ module eps_top
     .ring_out_data(ring_out_data),
     .ring_out_frame(ring_out_frame),
     .sample_reset(bank_in_reset),
-    .sample_busy(bank_busy),
+    .clear_request(clear_request),
+    .clear_grant(clear_grant),
     .request(request),
     .request_write(request_write),
     .request_address(request_address),
     .request_data(request_data),
     .acknowledge(acknowledge),
     .response_data(response_data),
-    .response_address_error(response_address_error)
+    .response_address_error(response_address_error),
+    .response_refused(response_refused)
   );
 
   // Tiles
