@@ -6,7 +6,8 @@
 # stages are added below for that make only.
 
 .PHONY: grade-synth grade-tile grade-place-tile grade-place-top grade-top grade-diff grade-signoff \
-  grade-own-checks grade-equiv-final grade-vt-share grade-floorplan grade-sync-slack
+  grade-own-checks grade-equiv-final grade-vt-share grade-floorplan grade-sync-slack \
+  grade-record-loop-slack grade-phase-compare grade-images
 
 GRADE_TILE := $(BUILD)/eps_tile_1100
 GRADE_TOP := $(BUILD)/eps_top_1100
@@ -79,6 +80,22 @@ GRADE_SYNC_INSTANCES := u_ring_node.u_sample_busy_sync u_ring_node.u_sample_rese
 grade-sync-slack:
 	@$(GRADE_MAKE) sync-slack ECO_SIGNOFF=$(BUILD)/signoff/eps_top_1100 SYNC_SLACK=$(BUILD)/sync_slack_1100 \
 	  SYNC_SLACK_INSTANCES="$(GRADE_SYNC_INSTANCES)"
+
+# The loop table of every tile, from the run of flat timing at SS
+grade-record-loop-slack:
+	@test -f $(GRADE_OWN_CHECKS)/loop_slack.rst || { echo "no loop table: run make grade-flat-timing-SS first"; exit 1; }
+	cp $(GRADE_OWN_CHECKS)/loop_slack.rst runs/loop_slack_1100.rst
+
+# The split loop against the released one through the lanes, then a planted
+# loop without the pending carry, which the script passes only if the
+# comparison fails it
+grade-phase-compare:
+	@scripts/phase_compare.sh
+	@scripts/phase_compare.sh --planted | tail -1
+
+# Pictures of both routed levels
+grade-images:
+	@$(GRADE_MAKE) image-top-routed image-tile-routed
 
 # The grade's difference from release 1.1, as one diff
 grade-diff: eco-source

@@ -9,81 +9,81 @@ gds = "build/eps_top_1100/final.gds"
 
 # Supply feed points: along each M9 strap under a bump pad, every 4 um, as
 # the grid's stage finds them (pads 16 um wide at a 50 um pitch, VDD and VSS
-# alternating). Until the grade's grid stage has run, these are release 1.x's.
+# alternating)
 [power]
 sources.VDD = [
-  # pad at 29.016, 17.120
-  ["M9", 32.903, 11.120], ["M9", 32.903, 15.120], ["M9", 32.903, 19.120], ["M9", 32.903, 23.120],
-  ["M9", 26.653, 11.120], ["M9", 26.653, 15.120], ["M9", 26.653, 19.120], ["M9", 26.653, 23.120],
-  # pad at 129.016, 17.120
-  ["M9", 132.903, 11.120], ["M9", 132.903, 15.120], ["M9", 132.903, 19.120], ["M9", 132.903, 23.120],
-  ["M9", 126.653, 11.120], ["M9", 126.653, 15.120], ["M9", 126.653, 19.120], ["M9", 126.653, 23.120],
-  # pad at 229.016, 17.120
-  ["M9", 232.903, 11.120], ["M9", 232.903, 15.120], ["M9", 232.903, 19.120], ["M9", 232.903, 23.120],
-  ["M9", 226.653, 11.120], ["M9", 226.653, 15.120], ["M9", 226.653, 19.120], ["M9", 226.653, 23.120],
-  # pad at 329.016, 17.120
-  ["M9", 332.903, 11.120], ["M9", 332.903, 15.120], ["M9", 332.903, 19.120], ["M9", 332.903, 23.120],
-  ["M9", 326.653, 11.120], ["M9", 326.653, 15.120], ["M9", 326.653, 19.120], ["M9", 326.653, 23.120],
-  # pad at 429.016, 17.120
-  ["M9", 432.903, 11.120], ["M9", 432.903, 15.120], ["M9", 432.903, 19.120], ["M9", 432.903, 23.120],
-  ["M9", 426.653, 11.120], ["M9", 426.653, 15.120], ["M9", 426.653, 19.120], ["M9", 426.653, 23.120],
-  # pad at 79.016, 67.120
-  ["M9", 82.903, 61.120], ["M9", 82.903, 65.120], ["M9", 82.903, 69.120], ["M9", 82.903, 73.120],
-  ["M9", 76.653, 61.120], ["M9", 76.653, 65.120], ["M9", 76.653, 69.120], ["M9", 76.653, 73.120],
-  # pad at 179.016, 67.120
-  ["M9", 182.903, 61.120], ["M9", 182.903, 65.120], ["M9", 182.903, 69.120], ["M9", 182.903, 73.120],
-  ["M9", 176.653, 61.120], ["M9", 176.653, 65.120], ["M9", 176.653, 69.120], ["M9", 176.653, 73.120],
-  # pad at 279.016, 67.120
-  ["M9", 282.903, 61.120], ["M9", 282.903, 65.120], ["M9", 282.903, 69.120], ["M9", 282.903, 73.120],
-  ["M9", 276.653, 61.120], ["M9", 276.653, 65.120], ["M9", 276.653, 69.120], ["M9", 276.653, 73.120],
-  # pad at 379.016, 67.120
-  ["M9", 382.903, 61.120], ["M9", 382.903, 65.120], ["M9", 382.903, 69.120], ["M9", 382.903, 73.120],
-  ["M9", 376.653, 61.120], ["M9", 376.653, 65.120], ["M9", 376.653, 69.120], ["M9", 376.653, 73.120],
-  # pad at 479.016, 67.120
-  ["M9", 482.903, 61.120], ["M9", 482.903, 65.120], ["M9", 482.903, 69.120], ["M9", 482.903, 73.120],
-  ["M9", 476.653, 61.120], ["M9", 476.653, 65.120], ["M9", 476.653, 69.120], ["M9", 476.653, 73.120],
+  # pad at 30.744, 17.120
+  ["M9", 34.632, 11.120], ["M9", 34.632, 15.120], ["M9", 34.632, 19.120], ["M9", 34.632, 23.120],
+  ["M9", 28.382, 11.120], ["M9", 28.382, 15.120], ["M9", 28.382, 19.120], ["M9", 28.382, 23.120],
+  # pad at 130.744, 17.120
+  ["M9", 134.632, 11.120], ["M9", 134.632, 15.120], ["M9", 134.632, 19.120], ["M9", 134.632, 23.120],
+  ["M9", 128.382, 11.120], ["M9", 128.382, 15.120], ["M9", 128.382, 19.120], ["M9", 128.382, 23.120],
+  # pad at 230.744, 17.120
+  ["M9", 234.632, 11.120], ["M9", 234.632, 15.120], ["M9", 234.632, 19.120], ["M9", 234.632, 23.120],
+  ["M9", 228.382, 11.120], ["M9", 228.382, 15.120], ["M9", 228.382, 19.120], ["M9", 228.382, 23.120],
+  # pad at 330.744, 17.120
+  ["M9", 334.632, 11.120], ["M9", 334.632, 15.120], ["M9", 334.632, 19.120], ["M9", 334.632, 23.120],
+  ["M9", 328.382, 11.120], ["M9", 328.382, 15.120], ["M9", 328.382, 19.120], ["M9", 328.382, 23.120],
+  # pad at 430.744, 17.120
+  ["M9", 434.632, 11.120], ["M9", 434.632, 15.120], ["M9", 434.632, 19.120], ["M9", 434.632, 23.120],
+  ["M9", 428.382, 11.120], ["M9", 428.382, 15.120], ["M9", 428.382, 19.120], ["M9", 428.382, 23.120],
+  # pad at 80.744, 67.120
+  ["M9", 84.632, 61.120], ["M9", 84.632, 65.120], ["M9", 84.632, 69.120], ["M9", 84.632, 73.120],
+  ["M9", 78.382, 61.120], ["M9", 78.382, 65.120], ["M9", 78.382, 69.120], ["M9", 78.382, 73.120],
+  # pad at 180.744, 67.120
+  ["M9", 184.632, 61.120], ["M9", 184.632, 65.120], ["M9", 184.632, 69.120], ["M9", 184.632, 73.120],
+  ["M9", 178.382, 61.120], ["M9", 178.382, 65.120], ["M9", 178.382, 69.120], ["M9", 178.382, 73.120],
+  # pad at 280.744, 67.120
+  ["M9", 284.632, 61.120], ["M9", 284.632, 65.120], ["M9", 284.632, 69.120], ["M9", 284.632, 73.120],
+  ["M9", 278.382, 61.120], ["M9", 278.382, 65.120], ["M9", 278.382, 69.120], ["M9", 278.382, 73.120],
+  # pad at 380.744, 67.120
+  ["M9", 384.632, 61.120], ["M9", 384.632, 65.120], ["M9", 384.632, 69.120], ["M9", 384.632, 73.120],
+  ["M9", 378.382, 61.120], ["M9", 378.382, 65.120], ["M9", 378.382, 69.120], ["M9", 378.382, 73.120],
+  # pad at 480.744, 67.120
+  ["M9", 484.632, 61.120], ["M9", 484.632, 65.120], ["M9", 484.632, 69.120], ["M9", 484.632, 73.120],
+  ["M9", 478.382, 61.120], ["M9", 478.382, 65.120], ["M9", 478.382, 69.120], ["M9", 478.382, 73.120],
 ]
 sources.VSS = [
-  # pad at 79.016, 17.120
-  ["M9", 86.028, 11.120], ["M9", 86.028, 15.120], ["M9", 86.028, 19.120], ["M9", 86.028, 23.120],
-  ["M9", 79.778, 11.120], ["M9", 79.778, 15.120], ["M9", 79.778, 19.120], ["M9", 79.778, 23.120],
-  ["M9", 73.528, 11.120], ["M9", 73.528, 15.120], ["M9", 73.528, 19.120], ["M9", 73.528, 23.120],
-  # pad at 179.016, 17.120
-  ["M9", 186.028, 11.120], ["M9", 186.028, 15.120], ["M9", 186.028, 19.120], ["M9", 186.028, 23.120],
-  ["M9", 179.778, 11.120], ["M9", 179.778, 15.120], ["M9", 179.778, 19.120], ["M9", 179.778, 23.120],
-  ["M9", 173.528, 11.120], ["M9", 173.528, 15.120], ["M9", 173.528, 19.120], ["M9", 173.528, 23.120],
-  # pad at 279.016, 17.120
-  ["M9", 286.028, 11.120], ["M9", 286.028, 15.120], ["M9", 286.028, 19.120], ["M9", 286.028, 23.120],
-  ["M9", 279.778, 11.120], ["M9", 279.778, 15.120], ["M9", 279.778, 19.120], ["M9", 279.778, 23.120],
-  ["M9", 273.528, 11.120], ["M9", 273.528, 15.120], ["M9", 273.528, 19.120], ["M9", 273.528, 23.120],
-  # pad at 379.016, 17.120
-  ["M9", 386.028, 11.120], ["M9", 386.028, 15.120], ["M9", 386.028, 19.120], ["M9", 386.028, 23.120],
-  ["M9", 379.778, 11.120], ["M9", 379.778, 15.120], ["M9", 379.778, 19.120], ["M9", 379.778, 23.120],
-  ["M9", 373.528, 11.120], ["M9", 373.528, 15.120], ["M9", 373.528, 19.120], ["M9", 373.528, 23.120],
-  # pad at 479.016, 17.120
-  ["M9", 486.028, 11.120], ["M9", 486.028, 15.120], ["M9", 486.028, 19.120], ["M9", 486.028, 23.120],
-  ["M9", 479.778, 11.120], ["M9", 479.778, 15.120], ["M9", 479.778, 19.120], ["M9", 479.778, 23.120],
-  ["M9", 473.528, 11.120], ["M9", 473.528, 15.120], ["M9", 473.528, 19.120], ["M9", 473.528, 23.120],
-  # pad at 29.016, 67.120
-  ["M9", 36.028, 61.120], ["M9", 36.028, 65.120], ["M9", 36.028, 69.120], ["M9", 36.028, 73.120],
-  ["M9", 29.778, 61.120], ["M9", 29.778, 65.120], ["M9", 29.778, 69.120], ["M9", 29.778, 73.120],
-  ["M9", 23.528, 61.120], ["M9", 23.528, 65.120], ["M9", 23.528, 69.120], ["M9", 23.528, 73.120],
-  # pad at 129.016, 67.120
-  ["M9", 136.028, 61.120], ["M9", 136.028, 65.120], ["M9", 136.028, 69.120], ["M9", 136.028, 73.120],
-  ["M9", 129.778, 61.120], ["M9", 129.778, 65.120], ["M9", 129.778, 69.120], ["M9", 129.778, 73.120],
-  ["M9", 123.528, 61.120], ["M9", 123.528, 65.120], ["M9", 123.528, 69.120], ["M9", 123.528, 73.120],
-  # pad at 229.016, 67.120
-  ["M9", 236.028, 61.120], ["M9", 236.028, 65.120], ["M9", 236.028, 69.120], ["M9", 236.028, 73.120],
-  ["M9", 229.778, 61.120], ["M9", 229.778, 65.120], ["M9", 229.778, 69.120], ["M9", 229.778, 73.120],
-  ["M9", 223.528, 61.120], ["M9", 223.528, 65.120], ["M9", 223.528, 69.120], ["M9", 223.528, 73.120],
-  # pad at 329.016, 67.120
-  ["M9", 336.028, 61.120], ["M9", 336.028, 65.120], ["M9", 336.028, 69.120], ["M9", 336.028, 73.120],
-  ["M9", 329.778, 61.120], ["M9", 329.778, 65.120], ["M9", 329.778, 69.120], ["M9", 329.778, 73.120],
-  ["M9", 323.528, 61.120], ["M9", 323.528, 65.120], ["M9", 323.528, 69.120], ["M9", 323.528, 73.120],
-  # pad at 429.016, 67.120
-  ["M9", 436.028, 61.120], ["M9", 436.028, 65.120], ["M9", 436.028, 69.120], ["M9", 436.028, 73.120],
-  ["M9", 429.778, 61.120], ["M9", 429.778, 65.120], ["M9", 429.778, 69.120], ["M9", 429.778, 73.120],
-  ["M9", 423.528, 61.120], ["M9", 423.528, 65.120], ["M9", 423.528, 69.120], ["M9", 423.528, 73.120],
+  # pad at 80.744, 17.120
+  ["M9", 87.757, 11.120], ["M9", 87.757, 15.120], ["M9", 87.757, 19.120], ["M9", 87.757, 23.120],
+  ["M9", 81.507, 11.120], ["M9", 81.507, 15.120], ["M9", 81.507, 19.120], ["M9", 81.507, 23.120],
+  ["M9", 75.257, 11.120], ["M9", 75.257, 15.120], ["M9", 75.257, 19.120], ["M9", 75.257, 23.120],
+  # pad at 180.744, 17.120
+  ["M9", 187.757, 11.120], ["M9", 187.757, 15.120], ["M9", 187.757, 19.120], ["M9", 187.757, 23.120],
+  ["M9", 181.507, 11.120], ["M9", 181.507, 15.120], ["M9", 181.507, 19.120], ["M9", 181.507, 23.120],
+  ["M9", 175.257, 11.120], ["M9", 175.257, 15.120], ["M9", 175.257, 19.120], ["M9", 175.257, 23.120],
+  # pad at 280.744, 17.120
+  ["M9", 287.757, 11.120], ["M9", 287.757, 15.120], ["M9", 287.757, 19.120], ["M9", 287.757, 23.120],
+  ["M9", 281.507, 11.120], ["M9", 281.507, 15.120], ["M9", 281.507, 19.120], ["M9", 281.507, 23.120],
+  ["M9", 275.257, 11.120], ["M9", 275.257, 15.120], ["M9", 275.257, 19.120], ["M9", 275.257, 23.120],
+  # pad at 380.744, 17.120
+  ["M9", 387.757, 11.120], ["M9", 387.757, 15.120], ["M9", 387.757, 19.120], ["M9", 387.757, 23.120],
+  ["M9", 381.507, 11.120], ["M9", 381.507, 15.120], ["M9", 381.507, 19.120], ["M9", 381.507, 23.120],
+  ["M9", 375.257, 11.120], ["M9", 375.257, 15.120], ["M9", 375.257, 19.120], ["M9", 375.257, 23.120],
+  # pad at 480.744, 17.120
+  ["M9", 487.757, 11.120], ["M9", 487.757, 15.120], ["M9", 487.757, 19.120], ["M9", 487.757, 23.120],
+  ["M9", 481.507, 11.120], ["M9", 481.507, 15.120], ["M9", 481.507, 19.120], ["M9", 481.507, 23.120],
+  ["M9", 475.257, 11.120], ["M9", 475.257, 15.120], ["M9", 475.257, 19.120], ["M9", 475.257, 23.120],
+  # pad at 30.744, 67.120
+  ["M9", 37.757, 61.120], ["M9", 37.757, 65.120], ["M9", 37.757, 69.120], ["M9", 37.757, 73.120],
+  ["M9", 31.507, 61.120], ["M9", 31.507, 65.120], ["M9", 31.507, 69.120], ["M9", 31.507, 73.120],
+  ["M9", 25.257, 61.120], ["M9", 25.257, 65.120], ["M9", 25.257, 69.120], ["M9", 25.257, 73.120],
+  # pad at 130.744, 67.120
+  ["M9", 137.757, 61.120], ["M9", 137.757, 65.120], ["M9", 137.757, 69.120], ["M9", 137.757, 73.120],
+  ["M9", 131.507, 61.120], ["M9", 131.507, 65.120], ["M9", 131.507, 69.120], ["M9", 131.507, 73.120],
+  ["M9", 125.257, 61.120], ["M9", 125.257, 65.120], ["M9", 125.257, 69.120], ["M9", 125.257, 73.120],
+  # pad at 230.744, 67.120
+  ["M9", 237.757, 61.120], ["M9", 237.757, 65.120], ["M9", 237.757, 69.120], ["M9", 237.757, 73.120],
+  ["M9", 231.507, 61.120], ["M9", 231.507, 65.120], ["M9", 231.507, 69.120], ["M9", 231.507, 73.120],
+  ["M9", 225.257, 61.120], ["M9", 225.257, 65.120], ["M9", 225.257, 69.120], ["M9", 225.257, 73.120],
+  # pad at 330.744, 67.120
+  ["M9", 337.757, 61.120], ["M9", 337.757, 65.120], ["M9", 337.757, 69.120], ["M9", 337.757, 73.120],
+  ["M9", 331.507, 61.120], ["M9", 331.507, 65.120], ["M9", 331.507, 69.120], ["M9", 331.507, 73.120],
+  ["M9", 325.257, 61.120], ["M9", 325.257, 65.120], ["M9", 325.257, 69.120], ["M9", 325.257, 73.120],
+  # pad at 430.744, 67.120
+  ["M9", 437.757, 61.120], ["M9", 437.757, 65.120], ["M9", 437.757, 69.120], ["M9", 437.757, 73.120],
+  ["M9", 431.507, 61.120], ["M9", 431.507, 65.120], ["M9", 431.507, 69.120], ["M9", 431.507, 73.120],
+  ["M9", 425.257, 61.120], ["M9", 425.257, 65.120], ["M9", 425.257, 69.120], ["M9", 425.257, 73.120],
 ]
 
 [[mode]]
@@ -131,22 +131,27 @@ reason = "reserved descriptor bits, ignored by the specification"
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_ring_node.request"]
-reason = "four-phase request of the ring side, held until acknowledged"
+reason = "four-phase request of the ring side, held until acknowledged and kept through a ring reset"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_reg_bank.acknowledge"]
-reason = "four-phase acknowledge of the sample side, held until the request falls"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_reg_bank.busy"]
-reason = "registered level of the sample side, high in every state but idle; the ring side starts a request only when it is low"
+reason = "four-phase answer of the sample side to every request, held until the request falls and kept through a sample reset"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_reg_bank.in_reset"]
-reason = "registered level of the sample side, high from a sample reset until the request is seen low after it; the ring side ends a handshake on it with RESET"
+reason = "registered sample reset, which the ring side reads only to start clearing a request while both resets overlap"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.clear_request"]
+reason = "ring reset together with the synchronized sample reset, asking the sample side to let a started request be cleared"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_bank.clear_grant"]
+reason = "follows clear_request; the sample side refuses every access while it is high"
 
 [[crossing]]
 scheme = "qualified"
@@ -155,7 +160,7 @@ reason = "held while the request is high; the sample side copies them after its 
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_reg_bank.response_data", "u_reg_bank.response_address_error"]
+from = ["u_reg_bank.response_data", "u_reg_bank.response_address_error", "u_reg_bank.response_refused"]
 reason = "held while the acknowledge is high; the ring side takes them after its synchronized acknowledge rises"
 
 # The specification budgets the scan ports only in the shift mode. In the
