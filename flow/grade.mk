@@ -55,8 +55,26 @@ GRADE_CHECK_VARIABLES = CHECK_TOP=$(GRADE_TOP) CHECK_TOP_CONFIG=eps_top_1100 CHE
 grade-own-checks:
 	@$(GRADE_MAKE) $(GRADE_CHECK_VARIABLES) own-checks
 
-grade-scan-shift grade-flat-timing-SS grade-flat-timing-FF grade-reset-xcheck: grade-%:
+grade-scan-shift grade-flat-timing-SS grade-flat-timing-FF: grade-%:
 	@$(GRADE_MAKE) $(GRADE_CHECK_VARIABLES) $*
+
+# Four-state reset of the grade's RTL, in a folder of its own. With either
+# reset held off the check must fail on unknown outputs, not on any other
+# error.
+GRADE_RESET_XCHECK = BUILD=$(BUILD)/grade_reset SIM=$(SIM) DESIGN_JSON=grade/design.json \
+  RESET_TB=grade/tb/eps_reset_tb.sv scripts/reset_xcheck.sh
+
+.PHONY: grade-reset-xcheck grade-reset-xcheck-bad
+grade-reset-xcheck:
+	@$(GRADE_RESET_XCHECK)
+
+grade-reset-xcheck-bad:
+	@for hold in sample ring; do \
+	  if $(GRADE_RESET_XCHECK) +hold_off=$$hold > /dev/null 2>&1; then \
+	    echo "reset check passed with the $$hold reset held off"; exit 1; fi; \
+	  grep -q '^RESET XCHECK FAIL' $(BUILD)/grade_reset/reset_xcheck/sim.log \
+	    || { echo "reset check with the $$hold reset held off ended without its verdict"; exit 1; }; \
+	  echo "reset check failed with the $$hold reset held off, as it must"; done
 
 # Both final netlists against the grade's RTL
 grade-equiv-final:

@@ -58,6 +58,10 @@ module eps_reset_tb;
   bit ring_low_seen;
   int sample_since_low;
   int ring_since_low;
+  bit both_released;
+  int ring_since_release;
+  bit handshake_armed;
+  int handshake_edges;
 
   initial begin
     $timeformat(-9, 1, " ns", 0);
@@ -73,18 +77,21 @@ module eps_reset_tb;
     rst_n = (hold_off == "sample") ? 1'b1 : 1'b0;
     ring_rst_n = (hold_off == "ring") ? 1'b1 : 1'b0;
 
-    // Both resets for 5 ring cycles, then 100 ring cycles of idle operation
-    #50;
+    // Both resets for the 6 ring cycles that the interface asks for at power-up, then 100 ring
+    // cycles of idle operation. The handshake has no reset of its own and becomes known only
+    // through the clear of this overlap, so we keep it at the minimum to check that it suffices.
+    #60;
     @(negedge clk);
     rst_n = 1'b1;
     @(negedge ring_clk);
     ring_rst_n = 1'b1;
     #1000;
-    if (sample_edges == 0 || ring_edges == 0) begin
+    if (sample_edges == 0 || ring_edges == 0 || handshake_edges == 0) begin
       report("no edges checked");
     end
     if (failures == 0) begin
-      $display("RESET XCHECK PASS (%0d clk and %0d ring_clk edges checked)", sample_edges, ring_edges);
+      $display("RESET XCHECK PASS (%0d clk and %0d ring_clk edges checked, handshake on %0d clk edges)",
+               sample_edges, ring_edges, handshake_edges);
     end else begin
       $display("RESET XCHECK FAIL (%0d unknown outputs)", failures);
     end
@@ -112,11 +119,17 @@ module eps_reset_tb;
         report($sformatf("scan_out unknown at %0t", $realtime));
       end
     end
-    // Handshake registers of the register bank, one edge after the registered reset
-    if (sample_since_low >= 2) begin
-      if ($isunknown({dut.u_reg_bank.state, dut.u_reg_bank.acknowledge, dut.u_reg_bank.busy,
-                      dut.u_reg_bank.in_reset})) begin
+    // Handshake registers of the register bank. The response flag only counts while the
+    // acknowledge is high, since it is taken with every rise of the acknowledge and not before.
+    if (handshake_armed) begin
+      handshake_edges++;
+      if ($isunknown({dut.u_reg_bank.state, dut.u_reg_bank.acknowledge, dut.u_reg_bank.in_reset,
+                      dut.u_reg_bank.clear_grant, dut.u_reg_bank.request_sync,
+                      dut.u_reg_bank.clear_request_sync})) begin
         report($sformatf("register bank handshake unknown at %0t", $realtime));
+      end
+      if (dut.u_reg_bank.acknowledge !== 1'b0 && $isunknown(dut.u_reg_bank.response_refused)) begin
+        report($sformatf("register bank refusal flag unknown with the acknowledge at %0t", $realtime));
       end
     end
     if (sample_since_low >= 3 && dac_data !== '0) begin
@@ -132,17 +145,31 @@ module eps_reset_tb;
     if (ring_low_seen) begin
       ring_since_low++;
     end
+
+    // Handshake from the third ring_clk edge after the one that first sees both resets ended.
+    // The overlap lets the node clear its request by that first edge, and the cleared levels
+    // then take two more to come back through the bank and the node's acknowledge synchronizer.
+    if (both_released) begin
+      ring_since_release++;
+    end
+    if (ring_since_release >= 3) begin
+      handshake_armed = 1'b1;
+    end
+    if (sample_low_seen && ring_low_seen && rst_n === 1'b1 && ring_rst_n === 1'b1) begin
+      both_released = 1'b1;
+    end
+
     if (ring_since_low >= 1) begin
       ring_edges++;
       if ($isunknown({ring_out_frame, ring_out_data})) begin
         report($sformatf("ring output unknown at %0t: frame %b data %h", $realtime, ring_out_frame, ring_out_data));
       end
     end
-    // Handshake registers of the ring node, one edge after the registered reset
-    if (ring_since_low >= 2) begin
-      if ($isunknown({dut.u_ring_node.state, dut.u_ring_node.request, dut.u_ring_node.pending,
-                      dut.u_ring_node.sample_in_reset, dut.u_ring_node.sample_busy_sync,
-                      dut.u_ring_node.acknowledge_sync})) begin
+    // Handshake registers of the ring node
+    if (handshake_armed) begin
+      if ($isunknown({dut.u_ring_node.request, dut.u_ring_node.releasing, dut.u_ring_node.pending,
+                      dut.u_ring_node.clear_request, dut.u_ring_node.sample_in_reset,
+                      dut.u_ring_node.clear_grant_sync, dut.u_ring_node.acknowledge_sync})) begin
         report($sformatf("ring node handshake unknown at %0t", $realtime));
       end
     end
