@@ -444,3 +444,6 @@ hold-measurements:
 
 # Release 2.0: the 1.1 GHz grade
 -include flow/grade.mk
+
+# Every testbench test at several ratios of clk to ring_clk, for each release
+-include flow/sweep.mk

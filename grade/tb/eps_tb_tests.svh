@@ -1709,12 +1709,16 @@
       end
 
       // With three frames behind, before the acknowledge, at it and once the request is down
+      // The position found by the sweep holds only for the phase of clk against ring_clk that the
+      // sweep saw. Unless the ratio is a whole number that phase moves from trial to trial, and the
+      // bank's acknowledge moves by one clk position with it, so the two stops next to it may
+      // answer either way. A write is done for both answers, and a read carries its own word for OK.
       clock_stop_trial($sformatf("clk stopped three cycles before a %s is acknowledged", access_kind(write[0])),
                        write[0], coef_address(7, 0), 0, offset, acknowledged - 3, ANSWER_BUSY);
       clock_stop_trial($sformatf("clk stopped the cycle before a %s is acknowledged", access_kind(write[0])),
-                       write[0], coef_address(7, 1), 0, offset, acknowledged - 1, ANSWER_BUSY);
+                       write[0], coef_address(7, 1), 0, offset, acknowledged - 1, ANSWER_OK | ANSWER_BUSY);
       clock_stop_trial($sformatf("clk stopped as the bank acknowledges a %s", access_kind(write[0])), write[0],
-                       coef_address(7, 2), 0, offset, acknowledged, ANSWER_OK);
+                       coef_address(7, 2), 0, offset, acknowledged, ANSWER_OK | ANSWER_BUSY);
       // The node drops the request at the third rising ring edge after the acknowledge (two
       // synchronizer flops and its state register), and the bank needs two clk edges to see it low.
       // A stop right after that edge leaves the acknowledge high, which the first frame behind
