@@ -7,6 +7,11 @@ synth = "build/eps_tile_1100/synth.v"
 def = "build/eps_tile_1100/final.def"
 gds = "build/eps_tile_1100/final.gds"
 
+# Power over the testbench's sustained window, at the grade's period
+[power]
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/eps_tile_1100_func.sdc"]

@@ -7,10 +7,15 @@ synth = "build/eps_top_1100/synth.v"
 def = "build/eps_top_1100/final.def"
 gds = "build/eps_top_1100/final.gds"
 
+# Power over the testbench's sustained window, at the grade's period, as the
+# tile's own run takes it
+[power]
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"
+
 # Supply feed points: along each M9 strap under a bump pad, every 4 um, as
 # the grid's stage finds them (pads 16 um wide at a 50 um pitch, VDD and VSS
 # alternating)
-[power]
 sources.VDD = [
   # pad at 30.744, 17.120
   ["M9", 34.632, 11.120], ["M9", 34.632, 15.120], ["M9", 34.632, 19.120], ["M9", 34.632, 23.120],
@@ -112,6 +117,7 @@ name = "eps_tile"
 lef = "build/eps_tile_1100/views/eps_tile.lef"
 gds = "build/eps_tile_1100/final.gds"
 lib = { slow = "build/eps_tile_1100/views/eps_tile_SS.lib", fast = "build/eps_tile_1100/views/eps_tile_FF.lib", typical = "build/eps_tile_1100/views/eps_tile_TT.lib" }
+report = "build/signoff/eps_tile_1100/report.json"
 
 # Scan
 [[inserted]]

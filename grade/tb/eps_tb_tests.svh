@@ -980,6 +980,13 @@
     end
   endtask
 
+  // Loads that hold the tables until two ring cycles or more past ring cycle offset of a frame
+  // sent right after them. hold_tables counts in clk cycles and the frame in ring cycles, so the
+  // count follows the ratio of the two periods.
+  function automatic int hold_past_ring_cycle(int offset);
+    return int'($ceil((offset + 4) * ring_period_ns / (8.0 * period_ns)));
+  endfunction
+
   // rst_n low at exactly one rising clk edge; called at a falling clk edge
   task automatic reset_pulse();
     rst_request = 1'b0;
@@ -1005,6 +1012,15 @@
     wait_frame_edge(id, offset - 1);
     @(posedge ring_clk);
     repeat (cycles + 1) @(negedge clk);
+  endtask
+
+  // The first falling clk edge at least delay ns after a rising ring edge counted from a frame's
+  // first byte
+  task automatic wait_frame_time(int id, int offset, real delay);
+    wait_frame_edge(id, offset - 1);
+    @(posedge ring_clk);
+    #(delay);
+    @(negedge clk);
   endtask
 
   function automatic string access_kind(bit write);
@@ -1063,6 +1079,16 @@
                      new_value));
     end
     commit_write(address, data);
+  endfunction
+
+  // A write answered OK is done and one answered RESET was refused or dropped. BUSY leaves either.
+  function automatic int answered_word(int id);
+    if (!frames[id].lost && frames[id].status === RING_OK) begin
+      return WORD_NEW;
+    end else if (!frames[id].lost && frames[id].status === RING_RESET) begin
+      return WORD_OLD;
+    end
+    return WORD_EITHER;
   endfunction
 
   task automatic check_word(string what, logic [15:0] address, logic [63:0] old_value, logic [63:0] new_value,
@@ -1187,17 +1213,17 @@
     wait_cycles(8 * hold);
     if (write) begin
       check_write_answer(what, id, ANSWER_RESET);
-      check_word(what, address, old_value, value, WORD_EITHER);
+      check_word(what, address, old_value, value, answered_word(id));
     end else begin
       check_read_answer(what, id, old_value, ANSWER_RESET);
     end
     expect_ring_working(what);
   endtask
 
-  // Reset at one clk position of a sweep
+  // Reset at one step of a sweep
   // A read, a write and its read back follow the access, the read being of the written word for a
   // write. A write leaves a longer gap, so that its reset is over before that read starts.
-  task automatic reset_sweep_trial(bit write, int offset, int position, inout int answers);
+  task automatic reset_sweep_trial(bit write, int offset, int step, inout int answers);
     string what;
     int id;
     followers_t after;
@@ -1206,22 +1232,21 @@
     logic [63:0] old_value;
     logic [63:0] value;
     logic [63:0] data;
-    what = $sformatf("one-cycle reset %0d clk cycles after ring cycle %0d of a %s", position, offset,
+    what = $sformatf("one-cycle reset from %.4f ns after ring cycle %0d of a %s", step * period_ns / 2.0, offset,
                      access_kind(write));
-    address = coef_address(7, position % 8);
-    other = write ? address : coef_address(8, position % 8);
+    address = coef_address(7, step % 8);
+    other = write ? address : coef_address(8, step % 8);
     old_value = stored_word(address);
     value = {$urandom, $urandom};
     id = ring_frame(0, write, address, value, write ? 10 : 1);
     after = send_followers(other);
-    wait_frame_clk(id, offset, position);
+    wait_frame_time(id, offset, step * period_ns / 2.0);
     reset_pulse();
     ring_wait(id);
     check_followers(what, after, write, data);
     if (write) begin
       check_write_answer(what, id, ANSWER_OK | ANSWER_RESET);
-      check_word_value(what, address, data, old_value, value,
-                       (frames[id].status === RING_OK) ? WORD_NEW : WORD_EITHER);
+      check_word_value(what, address, data, old_value, value, answered_word(id));
     end else begin
       check_read_answer(what, id, old_value, ANSWER_OK | ANSWER_RESET);
     end
@@ -1256,12 +1281,15 @@
     // Every clk cycle across an access
     // The sweeps start when the access starts (address complete in cycle 3, byte 12 of a write) and
     // run seven ring cycles, past the release, so a reset meets every state of the bank. OK (reset
-    // before the request or after the access) and RESET must both show up.
+    // before the request or after the access) and RESET must both show up. A write answers RESET
+    // for one clk edge only. The reset is placed in steps of half a clk period from each ring edge
+    // over the whole ring cycle, because a count of clk edges from the ring edge drifts in phase
+    // unless the ratio of the periods is a whole number, and then passes over single edges.
     for (int write = 0; write < 2; write++) begin
       answers = 0;
       for (int offset = 3; offset < 10; offset++) begin
-        for (int position = 0; position < clk_per_ring(); position++) begin
-          reset_sweep_trial(write[0], write ? offset + 9 : offset, position, answers);
+        for (int step = 0; step * period_ns < 2.0 * ring_period_ns; step++) begin
+          reset_sweep_trial(write[0], write ? offset + 9 : offset, step, answers);
         end
       end
       if (answers != (ANSWER_OK | ANSWER_RESET)) begin
@@ -1397,7 +1425,7 @@
     end else begin
       check_write_answer($sformatf("%s, third frame", what), third, ANSWER_RESET | ANSWER_BUSY);
     end
-    check_word($sformatf("%s, third frame", what), third_address, third_old, third_value, WORD_EITHER);
+    check_word($sformatf("%s, third frame", what), third_address, third_old, third_value, answered_word(third));
     expect_ring_working(what);
   endtask
 
@@ -1555,7 +1583,10 @@
     end
     ring_wait_forwarded(id);
     wait_cycles((hold > 0) ? 8 * hold : 100);
-    if (write) begin
+    // A shift before the resets may change any flop, so only OK is taken at its word there
+    if (write && frames[id].done && !shift_first) begin
+      check_word(what, address, old_value, value, answered_word(id));
+    end else if (write) begin
       check_word(what, address, old_value, value,
                  (frames[id].done && frames[id].status === RING_OK) ? WORD_NEW : WORD_EITHER);
     end else if (frames[id].done) begin
@@ -1578,8 +1609,8 @@
     end
 
     // A write waiting for its table grant
-    scan_access_trial(1'b1, coef_address(7, 6), 24, 18, 0, 1'b0, 1'b0);
-    scan_access_trial(1'b1, coef_address(7, 7), 24, 18, 0, 1'b1, 1'b1);
+    scan_access_trial(1'b1, coef_address(7, 6), hold_past_ring_cycle(18), 18, 0, 1'b0, 1'b0);
+    scan_access_trial(1'b1, coef_address(7, 7), hold_past_ring_cycle(18), 18, 0, 1'b1, 1'b1);
     expect_handshake_words("after scan");
   endtask
 
@@ -1727,7 +1758,8 @@
                        coef_address(7, 3), 0, offset + acknowledged / clk_per_ring() + 3, 0, ANSWER_OK);
     end
     clock_stop_trial("clk stopped before a register read reaches the bank", 1'b0, REG_ID, 0, 4, 0, ANSWER_BUSY);
-    clock_stop_trial("clk stopped in a write's table wait", 1'b1, coef_address(7, 4), 24, 18, 0, ANSWER_BUSY);
+    clock_stop_trial("clk stopped in a write's table wait", 1'b1, coef_address(7, 4), hold_past_ring_cycle(18), 18, 0,
+                     ANSWER_BUSY);
     expect_handshake_words("after clk stops");
   endtask
 
