@@ -14,7 +14,11 @@ register bank, of the change of release 1.1, which brings the ring handshake
 to its documented behaviour as an ECO of the routed top. P1 to P5 came from
 a reading of the plan of release 1.2, a tile with lower power that drops into
 the top of release 1.1, and L17 to L21 from reading release 1.1 and its
-tests. The fixes are part of the
+tests. G1 to G6 came from a reading of the plan of release 2.0, a faster
+grade at 1.1 GHz, against the released RTL, model and records, and from
+running the locked testbench at the grade's period. S1 to S6 are what the
+bench found when it was run at other ratios of the two clocks, and L22 to
+L24 came from the same work. The fixes are part of the
 specification "Edge pulse synthesizer: the design" and of "EPS interface".
 The last column names the testbench runs and flow runs that cover each case.
 
@@ -425,3 +429,154 @@ The last column names the testbench runs and flow runs that cover each case.
      - low
      - Both look for the verdict line anywhere in the log.
      - ``make eco-tests-released``, ``known-misses``
+   * - G1
+     - The loop's worst path runs from ``phase_loop_q[4]`` to
+       ``phase_loop_q[33]``, the carry of the 35-bit add. The select's
+       controls already come from a register, so deciding hold and reload a
+       cycle earlier removes nothing from that path.
+     - high
+     - The grade splits the add at bit 20 and registers the carry between the
+       halves; the lane copy adds it back. The select is as released, and the
+       specification shows that a one-cycle-late end detect leaves every
+       sample unchanged.
+     - ``make grade-phase-compare`` (with its planted loop), the loop table
+       of every tile, workload, transitions, vectors and random at 0.909 ns
+   * - G2
+     - Three Horner stages, the interpolation and a stage before coefficient
+       select would take L to 22, over the limit of 21, and the model held
+       ``LATENCY = 17`` as a literal.
+     - high
+     - The grade's stage table comes first in the specification and counts
+       every added stage. Placed and routed timing at 0.909 ns needed none,
+       so L stays 17. The model reads ``LATENCY`` from the package it is
+       given.
+     - ``bench_latency_cycles`` of eps_tile_1100 and eps_top_1100, the
+       model's self-test
+   * - G3
+     - A stage before coefficient select would move both ends of the
+       loader's write window, so the old edge's last lanes would read a bank
+       whose valid bit the first word of the next load had cleared.
+     - high
+     - The specification derives the window and the launch rule again with d
+       stages before coefficient select. The grade adds none (d = 0), so the
+       rule is as released.
+     - transitions, loader_window at 0.909 ns and across the ratio sweep
+   * - G4
+     - Added stages would take the tile over the 1.x outline's utilization.
+     - medium
+     - No stage was added; Vt and sizing closed the grade. Its outline is
+       derived from its own synthesis at 58% and 52%, about 6:1, by
+       ``scripts/grade_outline.py``, and its die-area goals are set at its
+       RTL freeze.
+     - ``make grade-floorplan``
+   * - G5
+     - A spare flip-flop kept from optimization stops the tree builder.
+     - medium
+     - Only the spare gates and their tie cells are dont_touch. The spare
+       flip-flops are plain DFFHQNx1 cells with D tied low and their clock on
+       ``clk``, so the tree clocks them and the chains pass them by.
+     - clock tree synthesis of both levels with the spares in,
+       ``make grade-floorplan`` (``--spares``)
+   * - G6
+     - Every bench run had ``clk`` and ``ring_clk`` at exactly 10 to 1, so
+       each crossing was simulated at one phase only. At other ratios the
+       released RTL fails ``reset_sample`` and the ECO's ``ring_clock_stop``.
+     - high
+     - The grade's handshake gives an exact status: the sample side answers
+       every request and says whether it did the access or refused it, and
+       RESET means not done. The interface notes state each boundary's
+       outcome once. The bench runs at 69 ratios for every release; S1 to S6
+       list what it found.
+     - ``make ratio-sweep`` (``ratio-sweep-grade`` passes all 20 tests at
+       all 69 points), ``make ratio-sweep-bad``
+   * - S1
+     - Releases 1.0.1, 1.1 and 1.2: the locked ``reset_sample`` fails at 40
+       of 69 points (``clk`` 1.0 ns with ``ring_clk`` 9.0 or 11.0 ns, and
+       0.909 or 0.908 ns with 9.7 to 10.3 ns). A write answered RESET across
+       a sample reset had been done.
+     - medium
+     - None in 1.x, which stay as released. The 1.x interface allows it (a
+       write that overlapped the start of a reset may have been done), while
+       the locked test does not, so the test stays failing there. The grade
+       passes it: RESET means not done.
+     - ``make ratio-sweep-1-0-1``, ``ratio-sweep-1-1``
+   * - S2
+     - Releases 1.1 and 1.2: ``ring_clock_stop`` stops ``clk`` one cycle
+       before and at the acknowledge and demands BUSY and OK there. Off a
+       whole-number ratio the acknowledge moves by one ``clk`` position
+       between trials, and the answers swap, with the write done in both
+       cases.
+     - low
+     - An outcome at a boundary that the interface leaves free (BUSY means
+       the result had not arrived when the status byte left). The grade's
+       test takes either answer there and still requires the write done and
+       a read's own word for OK; the failing form (BUSY only, OK only) is in
+       the run record. The 1.1 test is unchanged.
+     - ``make ratio-sweep-1-1`` (fails), ``ratio-sweep-grade``
+   * - S3
+     - Releases 1.1 and 1.2: the table-wait trial of ``ring_clock_stop``
+       holds the tables with 24 loads (192 ``clk`` cycles) and stops
+       ``clk`` at ring cycle 18. At 0.909 ns or with a ring period of 10.2 ns
+       and more the hold ends first, so the write is done and answered OK
+       where BUSY was expected.
+     - low
+     - The design's answer is the interface's for a write that finished in
+       time. The stimulus assumed 10 to 1. In the grade's testbench the
+       number of loads follows the clock periods (26 to 35), and the check
+       stays BUSY. The 1.1 test is unchanged.
+     - ``make ratio-sweep-1-1`` (fails at 48 points), ``ratio-sweep-grade``
+   * - S4
+     - Releases 1.1 and 1.2: ``ring_stop_cut_held`` fails at every point.
+     - medium
+     - The defect L20, kept in 1.x. The grade's node keeps its handshake
+       registers through a ring reset, so a late acknowledge always belongs
+       to its own request, and the test passes there in the ring handshake
+       run.
+     - ``make eco-known-misses``, ``ratio-sweep-grade``
+   * - S5
+     - Release 1.0.1: every ring handshake test fails at every point, and
+       ``ring_timeout`` at 67 of 69. At 0.909 and 0.908 ns with a ring
+       period of 11.0 ns its stall, counted in ``clk`` cycles, no longer
+       outlasts the read, so it passes without showing the defect.
+     - medium
+     - The defect L14, fixed in release 1.1. The weakness of
+       ``ring_timeout`` at that ratio is left as it is.
+     - ``make ratio-sweep-1-0-1``, ``known-misses``
+   * - S6
+     - The grade: the write sweep of ``ring_reset_sample`` counts its
+       one-cycle resets in ``clk`` edges from a ring edge. On the grade a
+       table write answers RESET at exactly one ``clk`` edge, and off a
+       whole-number ratio the counted edges skip it, so "OK and RESET must
+       both show up" failed at 17 points.
+     - low
+     - The grade's test steps its resets in half ``clk`` periods across the
+       whole ring period, so it crosses every edge. Its checks are
+       unchanged, and a write answered RESET must keep its old word.
+     - ``make ratio-sweep-grade``
+   * - L22
+     - With every input rule kept no shape change is dropped. If only the
+       rule that start cycles increase is broken, a dropped change lets the
+       next load start at x + 1 into the bank that an edge issued before it
+       still reads, so that edge plays wrong samples. The interface calls the
+       samples after a broken rule unspecified only for the edge that broke
+       it and those after.
+     - low
+     - None in the RTL. The interface notes now say that breaking the order
+       of start cycles can also change the edge issued before.
+     - a directed bench run outside the repository (1,459 wrong lane
+       samples at 1.0 and 0.909 ns), not committed
+   * - L23
+     - The bench toggles each clock every half period rounded to 1 ps, so
+       ``+period_ns=0.909`` runs ``clk`` at 0.910 ns, in the sign-off's
+       bench too.
+     - low
+     - Within the sign-off's 1% for a clock's period. The ratio sweep adds
+       0.908 ns to bracket the grade's period from below.
+     - ``make ratio-sweep``
+   * - L24
+     - ``reset-xcheck-bad`` counts any failure of the held-off runs, so a
+       bench that does not compile would pass it.
+     - low
+     - ``grade-reset-xcheck-bad`` also requires the bench's own FAIL
+       verdict. The 1.x target is left as it is.
+     - ``make grade-reset-xcheck-bad``

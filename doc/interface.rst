@@ -273,6 +273,9 @@ increase in that order, a descriptor must arrive at least 8 cycles before its
 start (12 for a shape change), and successive shape changes must start at
 least 12 cycles apart. The specification states these rules and what happens
 when they are broken, in sections Descriptor path, Input rules and Errors.
+Note that a start cycle at or before an earlier one can also change the
+samples of the edge issued before it: the later shape change is dropped, and
+the next load can then start into the bank that the issued edge still reads.
 
 ``desc_ready`` is 0 while the FIFO and its output queue hold as many
 descriptors as they can (at least 128), while 16 shape changes wait for the
@@ -414,6 +417,49 @@ the sample side still completes it, and the next access takes its late
 acknowledge. There a read can return the earlier access's word, and a write can
 be answered OK and not be done (EPS integration notes, section Ring handshake in release 1.1).
 
+
+Clock ratios in releases 1.x
+----------------------------
+
+Until release 2.0 the testbench ran ``clk`` and ``ring_clk`` at exactly 10 to
+1. Run at other ratios (``clk`` 1.0, 0.909 and 0.908 ns against ``ring_clk``
+9.0 to 11.0 ns, run record "Ratio sweep 1"), releases 1.0.1, 1.1 and 1.2
+fail the tests below. Releases 1.x stay as released, and the table gives
+this interface's reading of each failure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 34 30
+
+   * - Test
+     - Releases
+     - What the design did
+     - Reading
+   * - ``reset_sample`` (locked), at 40 of 69 points
+     - 1.0.1, 1.1, 1.2
+     - a write answered RESET across a sample reset had been done
+     - allowed: a write that overlapped the start of the reset may have been
+       done; the locked test is stricter
+   * - ``ring_clock_stop``, stops next to the acknowledge
+     - 1.1, 1.2
+     - OK where BUSY was expected and the reverse, the write done in both
+     - allowed: whether the result reaches the status byte is left free at
+       that boundary
+   * - ``ring_clock_stop``, stop in a table wait
+     - 1.1, 1.2
+     - OK where BUSY was expected, because the wait had ended before
+       ``clk`` stopped
+     - as specified for a write that finished in time; the test's stimulus
+       assumed 10 to 1
+   * - ``ring_stop_cut_held``, at every point
+     - 1.1, 1.2
+     - a read took the answer of an access cut by a ring reset
+     - defect, as in section Handshake in release 1.1; keep ``clk`` running
+       after such a reset
+   * - every ring handshake test, at every point
+     - 1.0.1
+     - a given-up access took the late acknowledge of the one before
+     - defect of release 1.0.1, fixed in release 1.1
 
 Handshake in release 2.0
 ------------------------

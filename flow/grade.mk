@@ -91,9 +91,10 @@ grade-floorplan:
 	@python3 scripts/grade_outline.py --tile $(GRADE_TILE) --top $(GRADE_TOP) \
 	  --check-tile $(GRADE_TILE)/3_place.def --check-top $(GRADE_TOP)/3_place.def
 
-# Stage-to-stage slack of the sample side's synchronizers at SS and FF, on
+# Stage-to-stage slack of every synchronizer of the handshake at SS and FF, on
 # the sign-off's extraction
-GRADE_SYNC_INSTANCES := u_ring_node.u_sample_busy_sync u_ring_node.u_sample_reset_sync
+GRADE_SYNC_INSTANCES := u_reg_bank.u_request_sync u_reg_bank.u_clear_request_sync \
+  u_ring_node.u_acknowledge_sync u_ring_node.u_sample_reset_sync u_ring_node.u_clear_grant_sync
 
 grade-sync-slack:
 	@$(GRADE_MAKE) sync-slack ECO_SIGNOFF=$(BUILD)/signoff/eps_top_1100 SYNC_SLACK=$(BUILD)/sync_slack_1100 \

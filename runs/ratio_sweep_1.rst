@@ -39,8 +39,8 @@ All runs were made at commit ``f3bc79f`` with ``make ratio-sweep`` and
        patched
    * - grade
      - the files of the grade's design file, that is the grade's RTL at that
-       commit, and its testbench with the correction below (not yet
-       committed)
+       commit, and its testbench with the first correction below (committed
+       next, in ``b7e0e6f``)
 
 Each release has 20 tests: the twelve of the released bench (``random`` with
 ``+seed=2``) and the eight of the ring handshake (its seven grouped tests and
@@ -228,13 +228,26 @@ after the request is dropped OK. With the corrected testbench on release
 1.1's RTL, ``ring_clock_stop`` fails at 48 points, all in the table-wait
 trial.
 
-Not changed and not run
------------------------
+Grade after the stimulus changes
+--------------------------------
 
-The table-wait trial checks an outcome that the interface fixes, so it is
-unchanged. It will fail the grade's bench at 0.909 ns until its load count is
-sized from the ratio, and the same holds for the step of the reset sweep of
-``ring_reset_sample``. The grade's ring handshake tests still accept a write
-answered RESET that was done, which the grade's handshake no longer allows.
-The reset testbench (``eps_reset_tb``), other ``clk`` periods, other seeds
-and ring phases, and the sign-off's bench were not run.
+The table-wait trial kept its check and its stimulus changed instead: the
+grade's testbench sizes the tables' hold from the actual clock periods (26 to
+35 loads), so that ``clk`` stops inside the table wait at every point, and
+``ring_scan_access``'s table-wait trial takes the same hold. The write and
+read sweeps of ``ring_reset_sample`` step their one-cycle resets in half
+``clk`` periods across the whole ring period instead of counting ``clk``
+edges. Writes answered RESET must keep their old word, since in the grade
+RESET means not done. The checks of every trial are otherwise as before.
+
+At commit ``f5aeba8`` (the grade's RTL as in ``62c4111``), ``make
+ratio-sweep-grade`` with four runs at a time::
+
+   1380 runs, 0 not PASS, 455 s wall, longest run 11 s (ring_reset_sample 0.908/9.99)
+
+Not run
+-------
+
+The 1.x columns were not run again after the grade's testbench changed,
+since their benches are their own. The four-state reset bench, other
+``clk`` periods, other seeds and ring phases were not run in the sweep.
