@@ -1691,6 +1691,53 @@ max(a + 2, e_k + 1 + d, previous launch + SEGMENTS) stay. A stage after
 coefficient select changes none of this. With d = 0 the grade launches exactly
 as released.
 
+Outline of the grade
+--------------------
+
+The grade's outline is fixed at its RTL freeze, in the same way as the 1.x
+outline (section Sizes and margins, Outline) and on the same grids, from the
+grade's own synthesis. ``scripts/grade_outline.py`` repeats the floorplans'
+arithmetic for each tile height on the 2.16 um grid and picks the one whose
+top comes closest to 6:1. From the 1.x synthesis it gives the 1.x outline
+exactly.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 26 40
+
+   * - Figure
+     - Value
+     - Derivation
+   * - Tile cells at synthesis
+     - 2,203.4 um2
+     - 11,698 cells, flip-flops at their scan twin's size
+   * - Tile core
+     - 51.84 x 73.44 um
+     - 2,203.4 um2 / 0.58 at the chosen height, on 0.432 um
+   * - Tile die
+     - 54.000 x 75.6 um (4,082.4 um2)
+     - core plus 1.08 um margins
+   * - Central region
+     - 62.208 x 84.24 um (5,240.4 um2)
+     - (1,317.3 um2 of cells + 1,400.2 um2 of SRAMs) / 0.52 = 5,226.0 um2,
+       over 84.24 um, on 0.432 um
+   * - Tile pitch and channel
+     - 56.16 um, 2.16 um
+     - tile width plus a 2.16 um plain channel
+   * - Die
+     - 511.488 x 84.24 um (43,087.7 um2)
+     - 2 x 2.16 + 8 x 54.000 + 6 x 2.16 + 62.208
+   * - Aspect
+     - 6.07
+     - 511.488 / 84.24; 73.44 um tiles would give 6.42, 77.76 um 5.79
+
+The tiles stand at x = 2.16 + 56.16 t for t = 0 to 3 and at
+x = 286.848 + 56.16 (t - 4) for t = 4 to 7, all at y = 4.32 um, with the
+pins on the same edges and in the same order as in release 1.x. The die-area
+goals of the grade's limits are to hold at most 4,082.4 um2 for the tile and
+43,087.7 um2 for the top. ``make grade-floorplan`` compares each placed DEF
+with the derived outline.
+
 Ring handshake in the grade
 ---------------------------
 

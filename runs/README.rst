@@ -343,6 +343,60 @@ area is the standard-cell area in um2.
      - 0
      - 1,765.5
      - release_1_2
+   * - eps_tile_1100 trial 0, released RTL at 0.909 ns
+     - routed, filled
+     - +0.039
+     - 0
+     - +0.011
+     - n/a
+     - n/a
+     - 2,400.1
+     - grade_trial_1
+   * - eps_top_1100 trial 0, released RTL at 0.909 ns
+     - routed, filled
+     - +0.072
+     - 0
+     - +0.004
+     - n/a
+     - n/a
+     - n/a
+     - grade_trial_1
+   * - eps_tile_1100 placement 1
+     - placed, scan, spares
+     - +0.019
+     - 0
+     - +0.010
+     - n/a
+     - n/a
+     - 2,306.7
+     - grade_trial_1
+   * - eps_top_1100 placement 1
+     - placed, scan, spares
+     - +0.080
+     - 0
+     - -0.014
+     - n/a
+     - n/a
+     - n/a
+     - grade_trial_1
+   * - eps_tile_1100 (sign-off --record)
+     - whole run PASS; power 6.537 mW on the window
+     - +0.035
+     - 0
+     - +0.0089
+     - n/a
+     - 0
+     - 2,389.5
+     - grade_pass_1
+   * - eps_top_1100 (sign-off --record)
+     - whole run PASS; power 89.6 mW on the window
+     - +0.020
+     - 0
+     - +0.0051
+     - n/a
+     - 0
+     - 1,781.5
+     - grade_pass_1
 
 Synthesis slack is the synthesis tool's own figure with ideal clocks and
 fan-out wires, before any repair. Placement figures use ideal clocks and

@@ -17,6 +17,24 @@ eps_tile,setup_slack_ns,0.039752
 eps_tile,synth_cells,11405
 eps_tile,timed_endpoints,14212
 eps_tile,wire_length_um,48099.7
+eps_tile_1100,bench_fifo_capacity,132
+eps_tile_1100,bench_latency_cycles,17
+eps_tile_1100,bench_samples_per_cycle,16
+eps_tile_1100,bench_shape_queue_capacity,17
+eps_tile_1100,bench_workload_end_ns,10758
+eps_tile_1100,bench_workload_start_ns,7994
+eps_tile_1100,cell_area_um2,2389.5
+eps_tile_1100,core_area_um2,3807.13
+eps_tile_1100,die_area_um2,4082.4
+eps_tile_1100,excepted_endpoints,0
+eps_tile_1100,exceptions,2
+eps_tile_1100,hold_slack_ns,0.00889
+eps_tile_1100,period_ns,0.909
+eps_tile_1100,power_mw,6.53723
+eps_tile_1100,setup_slack_ns,0.03542
+eps_tile_1100,synth_cells,11698
+eps_tile_1100,timed_endpoints,14220
+eps_tile_1100,wire_length_um,48806.7
 eps_tile_1_2,bench_fifo_capacity,132
 eps_tile_1_2,bench_latency_cycles,17
 eps_tile_1_2,bench_samples_per_cycle,16
@@ -54,6 +72,25 @@ eps_top,setup_slack_ns,0.075072
 eps_top,synth_cells,7792
 eps_top,timed_endpoints,13662
 eps_top,wire_length_um,223539
+eps_top_1100,bench_fifo_capacity,132
+eps_top_1100,bench_latency_cycles,17
+eps_top_1100,bench_samples_per_cycle,16
+eps_top_1100,bench_shape_queue_capacity,17
+eps_top_1100,bench_workload_end_ns,10758
+eps_top_1100,bench_workload_start_ns,7994
+eps_top_1100,cell_area_um2,1781.53
+eps_top_1100,core_area_um2,42463.5
+eps_top_1100,die_area_um2,43087.7
+eps_top_1100,excepted_endpoints,872
+eps_top_1100,exceptions,10
+eps_top_1100,hold_slack_ns,0.005107
+eps_top_1100,max_delays_ns,1.909
+eps_top_1100,period_ns,0.909
+eps_top_1100,power_mw,89.5766
+eps_top_1100,setup_slack_ns,0.020179
+eps_top_1100,synth_cells,7903
+eps_top_1100,timed_endpoints,13666
+eps_top_1100,wire_length_um,228530
 eps_top_1_2,bench_fifo_capacity,132
 eps_top_1_2,bench_latency_cycles,17
 eps_top_1_2,bench_samples_per_cycle,16
