@@ -921,6 +921,238 @@ registers, and the mean of the tiles' registers moved by about 1 ps. The
 sign-off of the top reads it as +5.7 ps, as in release 1.1.
 
 
+Release 2.0, the 1.1 GHz grade
+==============================
+
+The grade runs ``clk`` at 1.1 GHz (0.909 ns) for a 17.6 GS/s generator, with
+``ring_clk`` and scan shift at 100 MHz as before. Ports, formats, input rules
+and the fixed latency of 17 cycles are those of release 1.x, so the chip's
+logic sees no change but the period and the ring handshake of release 2.0
+(EPS interface, section Handshake in release 2.0). One rule is new there:
+after power-up, ``rst_n`` and ``ring_rst_n`` must both be low together for at
+least 6 ``ring_clk`` cycles. The figures below come from the grade's first
+full pass (run record "1.1 GHz grade: first full pass", layout of commit
+``f3bc79f``, sign-offs at ``f5aeba8``). The grade has no hand-off views yet,
+and closure will move these figures a little.
+
+.. list-table:: Figures of the grade that the chip sees (TT power on the testbench's sustained window)
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - Release 1.2
+     - Grade, first pass
+     - Run
+   * - ``clk`` period
+     - 1.0 ns
+     - 0.909 ns
+     -
+   * - Latency
+     - 17 cycles
+     - 17 cycles
+     - testbench
+   * - Tile die
+     - 53.568 x 75.6 um
+     - 54.000 x 75.6 um
+     - floorplan
+   * - Top die
+     - 508.032 x 84.24 um
+     - 511.488 x 84.24 um
+     - floorplan
+   * - Power of a tile
+     - 5.524 mW
+     - 6.537 mW
+     - tile sign-offs
+   * - Power of the block (estimate)
+     - 79.2 mW
+     - 89.6 mW
+     - top sign-offs
+   * - Static drop in a tile
+     - 0.23 %
+     - 0.22 %
+     - tile sign-offs
+   * - Static drop at the top, worse rail
+     - 2.23 %
+     - 2.23 %
+     - top sign-offs
+   * - Clock insertion across the hierarchy, SS
+     - 279 to 302 ps
+     - 282 to 313 ps
+     - flat timing
+   * - Clock insertion across the hierarchy, FF
+     - 174 to 198 ps
+     - 179 to 200 ps
+     - flat timing
+   * - Skew across the hierarchy, SS and FF
+     - 23.2 ps, 23.5 ps
+     - 31.1 ps, 20.8 ps
+     - flat timing
+   * - Flat hold at FF
+     - +5.2 ps
+     - +0.4 ps
+     - flat timing
+
+The tiles stand at x = 2.16 + 56.16 t for t = 0 to 3 and at
+x = 286.848 + 56.16 (t - 4) for t = 4 to 7, at y = 4.32 um. Every pin keeps
+its edge, layer and order, and the pins of the top move with the wider
+tiles. The bump pads keep their 50 um pitch, centred on the wider die, and
+the straps are those of release 1.x, since the top's drop stayed under its
+2.5 %.
+
+The synchronizers of the ring handshake resolve from their first to their
+second stage with these slacks at SS on the sign-off's extraction
+(``make grade-sync-slack``): ``u_reg_bank.u_request_sync`` 781.4 ps and
+``u_reg_bank.u_clear_request_sync`` 780.6 ps on ``clk``, and 9,603.7 to
+9,605.5 ps for the three on ``ring_clk``. Their hold slack at FF is 16.9 to
+18.5 ps.
+
+Spare cells
+-----------
+
+Each tile holds 15 groups of spare cells and the central region 13, for
+metal-only changes of the grade. A group is an inverter, a buffer, a NAND2,
+a NOR2, an AOI21, an OAI21, an AO22 (the libraries have no mux, so the group's
+inverter drives the AO22's select) and a DFFHQNx1, with every input and the
+flip-flop's D tied low by the group's TIELOx1. The flip-flop's clock is on
+``clk``, so the tree clocks it, and it is on no scan chain. The gates and
+ties are dont_touch, the flip-flops are not. The cells are named
+``spare_<group>_<kind>`` (``scripts/spare_list.py`` writes these tables from
+a final DEF).
+
+.. list-table:: Spare groups of eps_tile_1100 (south-west corner of each group, tile coordinates) (15 groups, 135 cells, 15 flip-flops)
+   :header-rows: 1
+
+   * - Group
+     - x (um)
+     - y (um)
+     - Cells
+   * - ``spare_0_*``
+     - 9.342
+     - 6.480
+     - all
+   * - ``spare_1_*``
+     - 24.840
+     - 5.940
+     - all
+   * - ``spare_2_*``
+     - 42.552
+     - 8.640
+     - all
+   * - ``spare_3_*``
+     - 8.532
+     - 22.140
+     - all
+   * - ``spare_4_*``
+     - 25.542
+     - 22.410
+     - all
+   * - ``spare_5_*``
+     - 43.254
+     - 22.410
+     - all
+   * - ``spare_6_*``
+     - 8.424
+     - 35.910
+     - all
+   * - ``spare_7_*``
+     - 24.354
+     - 36.720
+     - all
+   * - ``spare_8_*``
+     - 42.498
+     - 35.640
+     - all
+   * - ``spare_9_*``
+     - 8.100
+     - 51.300
+     - all
+   * - ``spare_10_*``
+     - 25.002
+     - 51.840
+     - all
+   * - ``spare_11_*``
+     - 42.444
+     - 51.300
+     - all
+   * - ``spare_12_*``
+     - 8.208
+     - 66.960
+     - all
+   * - ``spare_13_*``
+     - 25.704
+     - 66.150
+     - all
+   * - ``spare_14_*``
+     - 42.876
+     - 67.230
+     - all
+
+.. list-table:: Spare groups of eps_top_1100 (south-west corner of each group, die coordinates) (13 groups, 117 cells, 13 flip-flops)
+   :header-rows: 1
+
+   * - Group
+     - x (um)
+     - y (um)
+     - Cells
+   * - ``spare_0_*``
+     - 231.768
+     - 11.340
+     - all
+   * - ``spare_1_*``
+     - 254.772
+     - 10.530
+     - all
+   * - ``spare_2_*``
+     - 275.076
+     - 10.530
+     - all
+   * - ``spare_3_*``
+     - 234.684
+     - 31.590
+     - all
+   * - ``spare_4_*``
+     - 254.772
+     - 30.510
+     - all
+   * - ``spare_5_*``
+     - 274.860
+     - 29.430
+     - all
+   * - ``spare_6_*``
+     - 235.548
+     - 51.840
+     - all
+   * - ``spare_7_*``
+     - 257.148
+     - 52.110
+     - all
+   * - ``spare_8_*``
+     - 261.900
+     - 49.950
+     - all
+   * - ``spare_9_*``
+     - 231.876
+     - 74.520
+     - all
+   * - ``spare_10_*``
+     - 244.620
+     - 74.250
+     - all
+   * - ``spare_11_*``
+     - 250.074
+     - 74.520
+     - all
+   * - ``spare_12_*``
+     - 250.074
+     - 74.790
+     - all
+
+Positions are the south-west corner of the group's cells. Cells of a group: aoi21 (AOI21x1_ASAP7_75t_L), buf (BUFx2_ASAP7_75t_L), flop (DFFHQNx1_ASAP7_75t_L), inv (INVx1_ASAP7_75t_L), mux (AO22x1_ASAP7_75t_L), nand2 (NAND2x1_ASAP7_75t_L), nor2 (NOR2x1_ASAP7_75t_L), oai21 (OAI21x1_ASAP7_75t_L), tie (TIELOx1_ASAP7_75t_L).
+
+In the top, groups 11 and 12 landed 0.27 um apart below the north strip,
+where the SRAMs leave the central region narrow. A later run should spread
+them better.
+
 Interpretations of the requirements
 ===================================
 

@@ -27,6 +27,26 @@ goal open, `signoff run --release` fails on both. Release 1.1 (commit
 is rebuilt inside the 1.2 build, where both of its fingerprint checks pass
 ([runs/release_1_2.rst](runs/release_1_2.rst)).
 
+**Release 2.0, the 1.1 GHz grade: first full pass signed off, RTL frozen
+at commit `f5aeba8`, closure and release open.** The grade runs `clk` at
+0.909 ns for a 17.6 GS/s generator, with the same ports, latency (17 cycles)
+and function. Its sources are the released RTL with four changed modules in
+`grade/rtl` (a loop add split at bit 20 with a registered carry, and a ring
+handshake whose status is exact at every clock phase), and its testbench is
+release 1.1's with the ring tests' stimulus sized from the clock ratio
+(`grade/tb`); `make grade-diff` shows the difference from release 1.1. No
+pipeline stage was added. Both levels were laid out anew on the 1.x
+floorplan at an outline derived from the grade's synthesis (tile 54.000 x
+75.6 um, top 511.488 x 84.24 um), with spare cells, and both give SIGNOFF
+PASS in both modes (`eps_tile_1100`, `eps_top_1100`; setup +35.4 and +20.2
+ps at SS, 6.537 mW a tile, 89.6 mW for the block, drop 0.22 % and 2.23 %).
+Flat timing across the hierarchy passes with hold +0.4 ps at FF, the
+grade's narrowest figure. The grade's limits have no die-area goal yet, and
+it has no hand-off views ([runs/grade_pass_1.rst](runs/grade_pass_1.rst),
+[runs/grade_rtl_freeze.rst](runs/grade_rtl_freeze.rst)).
+
+![Routed top of the 1.1 GHz grade](runs/eps_top_1100_routed.png)
+
 The 1.2 tile keeps the placement, LEF, ports, pins and scan chains of
 release 1.0.1 and changes from the clock tree on: the leaves that clock no
 port register are smaller, and a post-route stage moves 10,607 cells to a
@@ -57,6 +77,20 @@ of the sign-off, [doc/integration.rst](doc/integration.rst)):
 
 - The power goal of release 1.2: 5.524 mW against at most 5.204 mW on the
   sustained window (`signoff/pending`).
+- Releases 1.0.1, 1.1 and 1.2 fail tests when `clk` and `ring_clk` are not
+  at exactly 10 to 1 (`make ratio-sweep`, [runs/ratio_sweep_1.rst](runs/ratio_sweep_1.rst),
+  interface notes section Clock ratios in releases 1.x). The locked
+  `reset_sample` fails at 40 of 69 points: a write answered RESET had been
+  done, which the 1.x interface allows and the test does not. On 1.1 and 1.2,
+  `ring_clock_stop` fails near the acknowledge (an answer the interface leaves
+  free) and in its table wait (a stimulus that assumed 10 to 1), and
+  `ring_stop_cut_held` fails everywhere (L20). On 1.0.1 every ring test fails
+  (L14). The 1.x releases stay as released; the grade passes all 20 tests at
+  all 69 points.
+- The grade: closure and release, its die-area goals, hand-off views, flat
+  hold at FF of +0.4 ps on a `desc_data` register, one spare group pair at
+  the top placed 0.27 um apart, and one mutant of a changed module
+  (`u_clear_grant_sync`'s first stage stuck at 0) that needs a better test.
 - After a ring reset with `clk` stopped, a read that starts just as the
   sample side picks up the cut access can be answered OK with that access's
   word (design review L20). Releases 1.1 and 1.2 keep it, since their top is
@@ -144,6 +178,7 @@ typical-only views and are estimates.
 |---|---|
 | `doc/` | the specification (`spec.rst`), the interface (`interface.rst`), the integration notes (`integration.rst`), the design review table, the own checks |
 | `rtl/` | SystemVerilog, one module per file; SRAMs, clock gates and synchronizers behind wrappers (as released in 1.0.1) |
+| `grade/` | the 1.1 GHz grade: its changed modules, testbench and design files, and the loop comparison's bench |
 | `eco/` | the ECO of release 1.1: the RTL and testbench patches, its design file, and the fingerprints of its start and of the tile |
 | `model/` | the bit-exact reference model in Python, its tests and the vector generator |
 | `tb/` | the self-checking testbench, the four-state reset bench, and simulation models of the SRAMs and the clock gate |
@@ -193,6 +228,9 @@ Git and GNU make, and the ASAP7 platform of OpenROAD-flow-scripts under
 | `make handoff` | the hand-off views of both levels from their final layouts; `make handoff-bad` shows their constraints check and the shift views' writer failing on planted faults |
 | `make handoff-readback` | the hand-off read back in fresh sessions against the sign-off and the flat netlists; `make handoff-readback-bad` shows it failing on planted faults |
 | `make known-misses` | testbench runs that fail on the frozen RTL of release 1.0.1 and stay out of its sign-off (`ring_timeout`); it fails while they do. In release 1.1 the same test passes within the `ring_handshake` run |
+| `make grade-tile`, `make grade-top` | the 1.1 GHz grade's levels from its RTL to GDS and views, with the spare cells, in `build/eps_tile_1100` and `build/eps_top_1100`; `make grade-signoff` runs both whole sign-offs |
+| `make grade-own-checks`, `grade-flat-timing-SS`, `grade-flat-timing-FF`, `grade-scan-shift`, `grade-reset-xcheck` | the grade's own checks, with `grade-reset-xcheck-bad`; `grade-sync-slack`, `grade-vt-share`, `grade-equiv-final`, `grade-floorplan` (outline against its synthesis), `grade-phase-compare` (the split loop against the released one, with a planted loop) |
+| `make ratio-sweep` | every test of releases 1.0.1, 1.1 and the grade at 69 ratios of `clk` to `ring_clk`, ending in a table; fails while any cell fails (it fails on 1.x); `ratio-sweep-bad` must end ERROR on planted inputs |
 | `python3 -m unittest discover -s model` | the reference model's self-test |
 
 `build/` holds every result and is never committed. `make handoff` writes
