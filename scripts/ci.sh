@@ -37,6 +37,13 @@ step eco-function signoff run signoff/eps_top_ring_eco.toml --only lock,design,b
 step tile-1-2-function signoff run signoff/eps_tile_1_2.toml --only lock,design,bench --out "$out/eps_tile_1_2_function"
 step top-1-2-function signoff run signoff/eps_top_1_2.toml --only lock,design,bench --out "$out/eps_top_1_2_function"
 
+# Release 2.0, the 1.1 GHz grade: lock, design file and testbench at its
+# period, coverage since its RTL freeze, and mutants drawn in the modules
+# that it changes; then its loop against the released one
+step tile-1100-function signoff run signoff/eps_tile_1100_changed.toml --only lock,design,bench,mutants --out "$out/eps_tile_1100_function"
+step top-1100-function signoff run signoff/eps_top_1100_changed.toml --only lock,design,bench,coverage,mutants --out "$out/eps_top_1100_function"
+step grade-phase-compare make grade-phase-compare
+
 # Tile through global placement with its chains, and its netlist against the RTL
 step tile-place make ci-tile
 step tile-equivalence make equiv-tile
