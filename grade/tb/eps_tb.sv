@@ -912,6 +912,9 @@ module eps_tb;
   int frame_count = 0;
   int ring_queue[$];
 
+  // Bytes of a long frame from RING_MAX_BYTES on, by frame and position
+  logic [7:0] frame_tail[int][int];
+
   longint ring_edges = 0;
   logic [7:0] ring_in_history[RING_HISTORY];
   logic ring_frame_history[RING_HISTORY];
@@ -1050,7 +1053,8 @@ module eps_tb;
     end
     if (drive_id >= 0) begin
       ring_in_frame <= 1'b1;
-      ring_in_data <= frames[drive_id].bytes[drive_pos];
+      ring_in_data <= (drive_pos < RING_MAX_BYTES) ? frames[drive_id].bytes[drive_pos]
+                                                   : frame_tail[drive_id][drive_pos];
     end else begin
       ring_in_frame <= 1'b0;
       ring_in_data <= ring_idle_random ? 8'($urandom) : 8'h00;
@@ -1416,7 +1420,8 @@ module eps_tb;
 
   // Tests of the ring handshake, run one after another under one name
   string handshake_tests[$] = '{"ring_timeout", "ring_reset_sample", "ring_slot_race", "ring_reset_phase",
-                                "ring_scan_access", "ring_clock_stop", "ring_stop_cut"};
+                                "ring_scan_access", "ring_clock_stop", "ring_stop_cut",
+                                "ring_frame_order", "ring_reset_overlap"};
 
   // +test takes one name or several separated by commas
   function automatic void test_list(string text, ref string names[$]);
@@ -1458,6 +1463,9 @@ module eps_tb;
       "ring_clock_stop": bench.test_ring_clock_stop();
       "ring_stop_cut": bench.test_ring_stop_cut();
       "ring_stop_cut_held": bench.test_ring_stop_cut_held();
+      "ring_frame_order": bench.test_ring_frame_order();
+      "ring_reset_overlap": bench.test_ring_reset_overlap();
+      "ring_clear_stop": bench.test_ring_clear_stop();
       "table_rewrite": bench.test_table_rewrite();
       "scan_guard": bench.test_scan_guard();
       "vectors": bench.test_vectors();
