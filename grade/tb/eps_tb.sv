@@ -1418,10 +1418,12 @@ module eps_tb;
     finish_run();
   end
 
-  // Tests of the ring handshake, run one after another under one name
+  // Tests run one after another under the name ring_handshake
+  // start_phase checks the sample path. It runs here because the run list of the
+  // sign-off is fixed at twelve runs.
   string handshake_tests[$] = '{"ring_timeout", "ring_reset_sample", "ring_slot_race", "ring_reset_phase",
                                 "ring_scan_access", "ring_clock_stop", "ring_stop_cut",
-                                "ring_frame_order", "ring_reset_overlap"};
+                                "ring_frame_order", "ring_reset_overlap", "start_phase"};
 
   // +test takes one name or several separated by commas
   function automatic void test_list(string text, ref string names[$]);
@@ -1449,6 +1451,7 @@ module eps_tb;
     case (name)
       "workload": bench.test_workload();
       "transitions": bench.test_transitions();
+      "start_phase": bench.test_start_phase();
       "loader_window": bench.test_loader_window();
       "reset_sample": bench.test_reset_sample();
       "reset_ring": bench.test_reset_ring();

@@ -207,6 +207,51 @@
   endtask
 
   // ------------------------------------------------------------------
+  // Start cycles of the steepest edges
+
+  task automatic test_start_phase();
+    shape_coef_t coef;
+    shape_bp_t bp;
+    int fractions[$];
+    int level;
+    longint start;
+
+    reset_both();
+    bp = uniform_breakpoints();
+
+    // Ramp from 0.25 and a staircase below zero, both far from 0 at phase 0
+    for (int g = 0; g < 8; g++) begin
+      coef[64*g +: 64] = coef_word(0, 0, 8192, 4096);
+    end
+    write_shape(1, coef, bp);
+    for (int g = 0; g < 8; g++) begin
+      coef[64*g +: 64] = coef_word(0, 0, 0, -2048 * (g + 1));
+    end
+    write_shape(2, coef, bp);
+    wait_tables();
+
+    // D' at or just below 2^28 puts lane 14 at 14 D' in the start cycle, the largest
+    // start phase. Every second edge follows one cycle behind, so the lanes below its
+    // first lane still ramp the edge before.
+    fractions = '{0, 1, 511, 1023};
+    level = 8191;
+    start = now() + 40;
+    for (int shape = 1; shape <= 2; shape++) begin
+      for (int offset = 0; offset < 16; offset++) begin
+        foreach (fractions[i]) begin
+          queue_edge(start, offset, fractions[i], longint'(STEP_MAX) - longint'(i % 2), shape, level,
+                     start - CHANGE_LEAD_MIN, 1'b1);
+          level = (level > 0) ? -8192 : 8191;
+          start += 1 + longint'(i % 2);
+        end
+      end
+      start += SPACING_MIN;
+    end
+    wait_settled();
+    expect_registers();
+  endtask
+
+  // ------------------------------------------------------------------
   // Loader window
 
   task automatic test_loader_window();
