@@ -483,8 +483,9 @@ edge is the one at which a register access is carried out or a table write is
 made, and the edge after a table read is granted. A reset at that edge or
 later leaves the access done. When the two resets overlap, the node clears a
 started request once the sample side has granted it that, and the sample side
-refuses every access from its grant until the node has seen the ring reset or
-the sample reset end.
+refuses every access from the edge of its grant until the node has seen the
+ring reset or the sample reset end. The node starts no new access until it
+has seen the grant fall.
 
 .. list-table:: Outcome at each boundary in release 2.0
    :header-rows: 1
@@ -528,7 +529,8 @@ the sample reset end.
      - none
    * - Ring reset while the sample side is in reset
      - the request is cleared, and the access is done only if it was
-       completed before the sample side granted the clear, frame lost
+       completed by the edge at which the sample side granted the clear,
+       frame lost
      - none
    * - Address outside the map
      - nothing done

@@ -1792,13 +1792,13 @@ level also while their own reset lasts. The command is held while
      - the bank follows ``clear_request`` and refuses every request while it
        is high
 
-The bank refuses while ``reset_q`` or ``clear_grant`` is high. A request that
-it sees with its acknowledge low while refusing is acknowledged at the next
-edge with ``response_refused`` set, and the command is not copied. An access
-under way is dropped at the first edge at which the bank refuses, unless that
-edge completes it. A table write is made at its completing edge even if the
-reset is high there, because the write guard blocks writes only from the next
-edge, so the access counts as done.
+The bank refuses while ``reset_q``, the synchronized ``clear_request`` or
+``clear_grant`` is high. A request that it sees with its acknowledge low while
+refusing is acknowledged at the next edge with ``response_refused`` set, and
+the command is not copied. An access under way is dropped at the first edge at
+which the bank refuses, unless that edge completes it. A table write is made
+at its completing edge even if the reset is high there, because the write
+guard blocks writes only from the next edge, so the access counts as done.
 
 .. list-table:: Register bank states (``acknowledge`` is a register of its own)
    :header-rows: 1
@@ -1847,8 +1847,9 @@ The node's handshake has three states made of two registers, ``request`` and
    * - IDLE
      - 0
      - 0
-     - an access is waiting, the synchronized acknowledge is low and the ring
-       side is not in reset, to REQUEST, and the command is held
+     - an access is waiting, the synchronized acknowledge and ``clear_grant``
+       are low and the ring side is not in reset, to REQUEST, and the command
+       is held
    * - REQUEST
      - 1
      - 0
@@ -1871,6 +1872,22 @@ handshake registers known values after power-up, which needs the two resets to
 overlap for about six ``ring_clk`` cycles (two to see ``bank_in_reset``, one to
 register ``clear_request``, three ``clk`` edges for the grant, two to see it
 and one to clear).
+
+The bank starts refusing in the cycle in which it sees the synchronized
+``clear_request`` high, a cycle before ``clear_grant`` rises. The edge that
+raises the grant therefore copies no command, and it completes or drops the
+access under way, so every answer to an access done for the node is given by
+that edge at the latest. A refusal of the cleared request can still come
+later, and while ``clk`` is stopped it can come at any time after the node has
+cleared. The node therefore starts no access while it sees the grant. The
+grant falls one edge after the bank sees ``clear_request`` low, and the node
+cleared its request no later than ``clear_request`` fell, so the synchronized
+request is low by the edge after the grant falls and the old request is never
+taken. Once the node has seen both the grant and the acknowledge low, the bank
+holds no answer for the old request and will give none. For example, with ``clk`` stopped just after the
+edge that raises the grant, the node clears its request and the ring reset
+ends, but the next read waits until ``clk`` runs again and the grant falls,
+and it is then carried out and answers OK (or BUSY if its frame has left).
 
 A ring reset alone clears the waiting access, the result slots and
 ``active_live``, but the handshake runs on. A started access is therefore done

@@ -70,12 +70,14 @@ module eps_reg_bank
   );
 
   // Refusal
-  // The node clears its request only after it has seen clear_grant, and clear_grant falls only
-  // after clear_request has, so a request that the node clears is never taken from the
-  // synchronizer afterwards.
+  // We refuse already at the edge that raises clear_grant, so that edge copies nothing and either
+  // completes or drops an access under way. Every answer to a request seen before the grant is
+  // then given by that edge at the latest. The node clears its request only after it has seen
+  // clear_grant, and clear_grant falls only after clear_request has, so a request that the node
+  // clears is never taken from the synchronizer afterwards.
   logic refusing;
 
-  assign refusing = reset || clear_grant;
+  assign refusing = reset || clear_request_sync || clear_grant;
 
   always_ff @(posedge clk) begin
     in_reset <= reset;

@@ -157,11 +157,13 @@ module eps_ring_node
   logic start;
   logic releasing;
   logic acknowledge_sync;
+  logic clear_grant_sync;
 
   assign access_ready = in_collect
                         && ((in_count == 4'd3 && !command_write)
                             || (in_count == 4'd11 && command_write && ring_in_frame));
-  assign start = !request && !releasing && pending && !acknowledge_sync && !reset;
+  assign start = !request && !releasing && pending && !acknowledge_sync && !clear_grant_sync
+                 && !reset;
 
   always_ff @(posedge ring_clk) begin
     if (reset) begin
@@ -179,7 +181,6 @@ module eps_ring_node
   // None is reset, because the handshake runs on through a ring reset and must see the bank's
   // real levels all the time.
   logic sample_in_reset;
-  logic clear_grant_sync;
 
   eps_sync u_acknowledge_sync (
     .clk(ring_clk),
@@ -222,7 +223,9 @@ module eps_ring_node
   // The ring reset leaves request and releasing alone. Only while both domains are in reset do we
   // ask the bank to let us clear the request, and we clear it once the bank grants that, because
   // from then on it refuses every request until clear_request falls. This also gives the two
-  // registers known values after both resets. Both set (never entered) acts as REQUEST.
+  // registers known values after both resets. Both set (never entered) acts as REQUEST. No access
+  // starts while we see clear_grant, because until the bank drops it, it may still answer the
+  // request that we cleared, and that answer must not be taken for the next one.
   logic clear;
 
   assign clear = clear_request && clear_grant_sync;

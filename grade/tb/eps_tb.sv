@@ -1423,7 +1423,7 @@ module eps_tb;
   // sign-off is fixed at twelve runs.
   string handshake_tests[$] = '{"ring_timeout", "ring_reset_sample", "ring_slot_race", "ring_reset_phase",
                                 "ring_scan_access", "ring_clock_stop", "ring_stop_cut",
-                                "ring_frame_order", "ring_reset_overlap", "start_phase"};
+                                "ring_frame_order", "ring_reset_overlap", "ring_clear_stop", "start_phase"};
 
   // +test takes one name or several separated by commas
   function automatic void test_list(string text, ref string names[$]);
