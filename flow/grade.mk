@@ -148,6 +148,18 @@ $(TOP)/3_1_place_gp.odb: $(TOP)/3_1_place_gp.hash
 	$(call layout_stage,flow/top/place_global.tcl,$(TOP_PLACE_ENV),3_1_place_gp)
 	$(call layout_stage,flow/grade/spares.tcl,$(GRADE_TOP_SPARE_ENV),3_1_spares)
 
+# Post-route ECO of the top, with hold repaired below a floor of the ECO's
+# hold margin rather than below 0 (flow/grade/top_eco.tcl says why)
+GRADE_TOP_ECO_ENV = $(TOP_ECO_ENV) ECO_HOLD_FLOOR=$(TOP_ECO_HOLD_MARGIN)
+
+$(TOP)/5_3_eco.hash: $(TOP)/5_2_route.odb FORCE
+	$(call inputs_hash,$< $(TOP)/5_2_route.spef $(TILE_LIBS) $(TOP_SDC) $(TOP_SHIFT_SDC) flow/grade/top_eco.tcl flow/top/figures.tcl $(FLOW_ECO) $(FLOW_COMMON),$(GRADE_TOP_ECO_ENV))
+
+$(TOP)/5_3_eco.odb: $(TOP)/5_3_eco.hash
+	$(call layout_stage,flow/grade/top_eco.tcl,$(GRADE_TOP_ECO_ENV),5_3_eco)
+	$(call layout_stage,flow/common/eco_check.tcl,$(GRADE_TOP_ECO_ENV),5_3_eco_check)
+	@cat $(TOP)/reports/5_3_eco.txt
+
 # Floorplan and scan check with the spare flip-flops, which stay off the chains
 .PHONY: grade-check-floorplan-tile grade-check-floorplan-top
 grade-check-floorplan-tile: $(TILE)/3_place.odb
