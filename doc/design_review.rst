@@ -18,7 +18,7 @@ tests. G1 to G6 came from a reading of the plan of release 2.0, a faster
 grade at 1.1 GHz, against the released RTL, model and records, and from
 running the locked testbench at the grade's period. S1 to S6 are what the
 bench found when it was run at other ratios of the two clocks, and L22 to
-L24 came from the same work. The fixes are part of the
+L25 came from the same work. The fixes are part of the
 specification "Edge pulse synthesizer: the design" and of "EPS interface".
 The last column names the testbench runs and flow runs that cover each case.
 
@@ -580,3 +580,15 @@ The last column names the testbench runs and flow runs that cover each case.
      - ``grade-reset-xcheck-bad`` also requires the bench's own FAIL
        verdict. The 1.x target is left as it is.
      - ``make grade-reset-xcheck-bad``
+   * - L25
+     - The grade: with ``clk`` held through both resets, the edge at which
+       the bank granted a clear could still copy a waiting read. The node
+       then cleared its request and started the next read, which took the
+       late answer and answered OK with the ID register's value.
+     - high
+     - The bank refuses from the edge that raises the grant, and the node
+       starts no access while it sees the grant. Found while writing a test
+       for a surviving mutant of the new synchronizer; the grade's RTL freeze
+       moved to the fix.
+     - ``ring_clear_stop`` in the ring handshake run, ``make
+       ratio-sweep-grade``

@@ -1719,7 +1719,7 @@ exactly.
      - core plus 1.08 um margins
    * - Central region
      - 62.208 x 84.24 um (5,240.4 um2)
-     - (1,317.3 um2 of cells + 1,400.2 um2 of SRAMs) / 0.52 = 5,226.0 um2,
+     - (1,316.5 um2 of cells + 1,400.2 um2 of SRAMs) / 0.52 = 5,224.4 um2,
        over 84.24 um, on 0.432 um
    * - Tile pitch and channel
      - 56.16 um, 2.16 um

@@ -78,19 +78,19 @@ eps_top_1100,bench_samples_per_cycle,16
 eps_top_1100,bench_shape_queue_capacity,17
 eps_top_1100,bench_workload_end_ns,10758
 eps_top_1100,bench_workload_start_ns,7994
-eps_top_1100,cell_area_um2,1781.53
+eps_top_1100,cell_area_um2,1827.94
 eps_top_1100,core_area_um2,42463.5
 eps_top_1100,die_area_um2,43087.7
 eps_top_1100,excepted_endpoints,872
 eps_top_1100,exceptions,10
-eps_top_1100,hold_slack_ns,0.005107
+eps_top_1100,hold_slack_ns,0.003437
 eps_top_1100,max_delays_ns,1.909
 eps_top_1100,period_ns,0.909
-eps_top_1100,power_mw,89.5766
-eps_top_1100,setup_slack_ns,0.020179
-eps_top_1100,synth_cells,7903
+eps_top_1100,power_mw,89.7567
+eps_top_1100,setup_slack_ns,0.035752
+eps_top_1100,synth_cells,7843
 eps_top_1100,timed_endpoints,13666
-eps_top_1100,wire_length_um,228530
+eps_top_1100,wire_length_um,227225
 eps_top_1_2,bench_fifo_capacity,132
 eps_top_1_2,bench_latency_cycles,17
 eps_top_1_2,bench_samples_per_cycle,16
