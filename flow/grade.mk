@@ -76,6 +76,26 @@ grade-reset-xcheck-bad:
 	    || { echo "reset check with the $$hold reset held off ended without its verdict"; exit 1; }; \
 	  echo "reset check failed with the $$hold reset held off, as it must"; done
 
+# Mutant 13 of the top's sign-off draw (u_clear_grant_sync's first stage
+# stuck at 0) survives the testbench, since only a power-up state that a
+# two-state bench cannot present at the ports needs the clear. The
+# four-state reset check must fail it, on unknown outputs.
+GRADE_MUTANT13 := $(BUILD)/grade_reset_mutant13
+.PHONY: grade-reset-xcheck-mutant13
+grade-reset-xcheck-mutant13:
+	@mkdir -p $(GRADE_MUTANT13)
+	@sed 's/\.async_in(clear_grant),/.async_in(1'"'"'b0),/' grade/rtl/eps_ring_node.sv > $(GRADE_MUTANT13)/eps_ring_node.sv
+	@! cmp -s grade/rtl/eps_ring_node.sv $(GRADE_MUTANT13)/eps_ring_node.sv || { echo "mutant 13 not applied"; exit 1; }
+	@python3 -c 'import json, sys; d = json.load(open("grade/design.json")); \
+	  d["files"] = [sys.argv[1] if f.endswith("/eps_ring_node.sv") else f for f in d["files"]]; \
+	  json.dump(d, open(sys.argv[2], "w"), indent=1)' $(GRADE_MUTANT13)/eps_ring_node.sv $(GRADE_MUTANT13)/design.json
+	@if BUILD=$(GRADE_MUTANT13) SIM=$(SIM) DESIGN_JSON=$(GRADE_MUTANT13)/design.json \
+	  RESET_TB=grade/tb/eps_reset_tb.sv scripts/reset_xcheck.sh > /dev/null 2>&1; then \
+	  echo "reset check passed with mutant 13"; exit 1; fi
+	@grep '^RESET XCHECK FAIL' $(GRADE_MUTANT13)/reset_xcheck/sim.log \
+	  || { echo "reset check of mutant 13 ended without its verdict"; exit 1; }
+	@echo "reset check failed mutant 13, as it must"
+
 # Both final netlists against the grade's RTL
 grade-equiv-final:
 	@$(GRADE_MAKE) equiv-final

@@ -39,10 +39,12 @@ step top-1-2-function signoff run signoff/eps_top_1_2.toml --only lock,design,be
 
 # Release 2.0, the 1.1 GHz grade: lock, design file and testbench at its
 # period, coverage since its RTL freeze, and mutants drawn in the modules
-# that it changes; then its loop against the released one
+# that it changes; then its loop against the released one, and its
+# four-state reset check with its failing cases
 step tile-1100-function signoff run signoff/eps_tile_1100_changed.toml --only lock,design,bench,mutants --out "$out/eps_tile_1100_function"
 step top-1100-function signoff run signoff/eps_top_1100_changed.toml --only lock,design,bench,coverage,mutants --out "$out/eps_top_1100_function"
 step grade-phase-compare make grade-phase-compare
+step grade-reset-xcheck make grade-reset-xcheck grade-reset-xcheck-bad grade-reset-xcheck-mutant13
 
 # Tile through global placement with its chains, and its netlist against the RTL
 step tile-place make ci-tile
