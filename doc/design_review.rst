@@ -487,8 +487,8 @@ The last column names the testbench runs and flow runs that cover each case.
        RESET means not done. The interface notes state each boundary's
        outcome once. The bench runs at 69 ratios for every release; S1 to S6
        list what it found.
-     - ``make ratio-sweep`` (``ratio-sweep-grade`` passes all 20 tests at
-       all 69 points), ``make ratio-sweep-bad``
+     - ``make ratio-sweep`` (``ratio-sweep-grade`` passes all 24 of the
+       grade's tests at all 69 points), ``make ratio-sweep-bad``
    * - S1
      - Releases 1.0.1, 1.1 and 1.2: the locked ``reset_sample`` fails at 40
        of 69 points (``clk`` 1.0 ns with ``ring_clk`` 9.0 or 11.0 ns, and

@@ -931,9 +931,10 @@ logic sees no change but the period and the ring handshake of release 2.0
 (EPS interface, section Handshake in release 2.0). One rule is new there:
 after power-up, ``rst_n`` and ``ring_rst_n`` must both be low together for at
 least 6 ``ring_clk`` cycles. The figures below come from the grade's first
-full pass (run record "1.1 GHz grade: first full pass", layout of commit
-``f3bc79f``, sign-offs at ``f5aeba8``). The grade has no hand-off views yet,
-and closure will move these figures a little.
+full pass after the grade's last RTL change (run record "1.1 GHz grade:
+first full pass", section After the last RTL change: RTL of ``2cb589f``,
+layout at ``18b1c37``). The grade has no hand-off views yet, and closure
+will move these figures a little.
 
 .. list-table:: Figures of the grade that the chip sees (TT power on the testbench's sustained window)
    :header-rows: 1
@@ -941,7 +942,7 @@ and closure will move these figures a little.
 
    * - Figure
      - Release 1.2
-     - Grade, first pass
+     - Grade, at its RTL freeze
      - Run
    * - ``clk`` period
      - 1.0 ns
@@ -965,7 +966,7 @@ and closure will move these figures a little.
      - tile sign-offs
    * - Power of the block (estimate)
      - 79.2 mW
-     - 89.6 mW
+     - 89.8 mW
      - top sign-offs
    * - Static drop in a tile
      - 0.23 %
@@ -977,19 +978,19 @@ and closure will move these figures a little.
      - top sign-offs
    * - Clock insertion across the hierarchy, SS
      - 279 to 302 ps
-     - 282 to 313 ps
+     - 282 to 301 ps
      - flat timing
    * - Clock insertion across the hierarchy, FF
      - 174 to 198 ps
-     - 179 to 200 ps
+     - 179 to 193 ps
      - flat timing
    * - Skew across the hierarchy, SS and FF
      - 23.2 ps, 23.5 ps
-     - 31.1 ps, 20.8 ps
+     - 19.3 ps, 14.5 ps
      - flat timing
    * - Flat hold at FF
      - +5.2 ps
-     - +0.4 ps
+     - +3.4 ps
      - flat timing
 
 The tiles stand at x = 2.16 + 56.16 t for t = 0 to 3 and at
@@ -1001,10 +1002,10 @@ the straps are those of release 1.x, since the top's drop stayed under its
 
 The synchronizers of the ring handshake resolve from their first to their
 second stage with these slacks at SS on the sign-off's extraction
-(``make grade-sync-slack``): ``u_reg_bank.u_request_sync`` 781.4 ps and
-``u_reg_bank.u_clear_request_sync`` 780.6 ps on ``clk``, and 9,603.7 to
-9,605.5 ps for the three on ``ring_clk``. Their hold slack at FF is 16.9 to
-18.5 ps.
+(``make grade-sync-slack``): ``u_reg_bank.u_request_sync`` 749.1 ps and
+``u_reg_bank.u_clear_request_sync`` 784.8 ps on ``clk``, and 9,604.4 to
+9,605.2 ps for the three on ``ring_clk``. Their hold slack at FF is 16.8 to
+19.6 ps.
 
 Spare cells
 -----------
@@ -1095,61 +1096,64 @@ a final DEF).
      - y (um)
      - Cells
    * - ``spare_0_*``
-     - 231.768
-     - 11.340
+     - 233.280
+     - 9.720
      - all
    * - ``spare_1_*``
-     - 254.772
+     - 254.934
      - 10.530
      - all
    * - ``spare_2_*``
-     - 275.076
+     - 274.860
      - 10.530
      - all
    * - ``spare_3_*``
-     - 234.684
-     - 31.590
+     - 233.820
+     - 31.320
      - all
    * - ``spare_4_*``
-     - 254.772
-     - 30.510
+     - 255.420
+     - 30.780
      - all
    * - ``spare_5_*``
-     - 274.860
-     - 29.430
+     - 274.212
+     - 28.620
      - all
    * - ``spare_6_*``
-     - 235.548
+     - 236.088
      - 51.840
      - all
    * - ``spare_7_*``
      - 257.148
-     - 52.110
-     - all
-   * - ``spare_8_*``
-     - 261.900
      - 49.950
      - all
+   * - ``spare_8_*``
+     - 263.466
+     - 48.870
+     - all
    * - ``spare_9_*``
-     - 231.876
-     - 74.520
+     - 230.148
+     - 74.790
      - all
    * - ``spare_10_*``
-     - 244.620
-     - 74.250
+     - 245.862
+     - 74.790
      - all
    * - ``spare_11_*``
-     - 250.074
+     - 250.182
      - 74.520
      - all
    * - ``spare_12_*``
-     - 250.074
+     - 250.830
      - 74.790
      - all
 
 Positions are the south-west corner of the group's cells. Cells of a group: aoi21 (AOI21x1_ASAP7_75t_L), buf (BUFx2_ASAP7_75t_L), flop (DFFHQNx1_ASAP7_75t_L), inv (INVx1_ASAP7_75t_L), mux (AO22x1_ASAP7_75t_L), nand2 (NAND2x1_ASAP7_75t_L), nor2 (NOR2x1_ASAP7_75t_L), oai21 (OAI21x1_ASAP7_75t_L), tie (TIELOx1_ASAP7_75t_L).
 
-In the top, groups 11 and 12 landed 0.27 um apart below the north strip,
+Positions are the south-west corner of the group's cells. Cells of a group: aoi21 (AOI21x1_ASAP7_75t_L), buf (BUFx2_ASAP7_75t_L), flop (DFFHQNx1_ASAP7_75t_L), inv (INVx1_ASAP7_75t_L), mux (AO22x1_ASAP7_75t_L), nand2 (NAND2x1_ASAP7_75t_L), nor2 (NOR2x1_ASAP7_75t_L), oai21 (OAI21x1_ASAP7_75t_L), tie (TIELOx1_ASAP7_75t_L).
+
+In the top, groups 11 and 12 landed with their south-west corners 0.65 um
+apart below the north strip (the layout after the grade's last RTL change),
 where the SRAMs leave the central region narrow. A later run should spread
 them better.
 

@@ -16,7 +16,11 @@ if ``desc_ready``, ``ring_out_frame``, ``ring_out_data`` or ``scan_out`` is unkn
 ``dac_data`` is not zero from the second edge after reset. On the patched design of release 1.1 the
 handshake registers of both sides (the bank's state, ``acknowledge``, ``busy`` and ``in_reset``, the
 node's state, ``request``, ``pending`` and its three synchronizers) must also be known from the second
-edge after each reset. With either reset held off it must fail.
+edge after each reset. With either reset held off it must fail. The 1.1 GHz grade has the same
+check on its own RTL and reset bench (``make grade-reset-xcheck``, with ``grade-reset-xcheck-bad``),
+and it must also fail the grade's mutant 13 (``make grade-reset-xcheck-mutant13``: the ring node's
+``u_clear_grant_sync`` fed 0, so the node never clears its request under the bank's grant), which the
+two-state testbench does not catch.
 
 ``make scan-shift`` simulates the tile, then the top with the tile's netlist in every instance, with
 ``scan_en`` high and both clocks at 100 MHz. Each chain shifts a walking one, then pseudo-random bits,

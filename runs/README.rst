@@ -397,6 +397,33 @@ area is the standard-cell area in um2.
      - 0
      - 1,781.5
      - grade_pass_1
+   * - eps_top_1100 after the RTL change of 2cb589f (sign-off)
+     - whole run FAIL on slack only
+     - +0.036
+     - 0
+     - -0.0002
+     - n/a
+     - 0
+     - 1,794.1
+     - grade_pass_1
+   * - eps_tile_1100 at 2cb589f (sign-off --record)
+     - whole run PASS; same figures as before
+     - +0.035
+     - 0
+     - +0.0089
+     - n/a
+     - 0
+     - 2,389.5
+     - grade_pass_1
+   * - eps_top_1100 with the hold floor of its ECO stage (sign-off --record)
+     - whole run PASS; power 89.8 mW on the window
+     - +0.036
+     - 0
+     - +0.0034
+     - n/a
+     - 0
+     - 1,827.9
+     - grade_pass_1
 
 Synthesis slack is the synthesis tool's own figure with ideal clocks and
 fan-out wires, before any repair. Placement figures use ideal clocks and

@@ -245,6 +245,16 @@ ratio-sweep-grade`` with four runs at a time::
 
    1380 runs, 0 not PASS, 455 s wall, longest run 11 s (ring_reset_sample 0.908/9.99)
 
+The grade's testbench then gained ``ring_frame_order``,
+``ring_reset_overlap`` and ``ring_clear_stop`` in the ring handshake run and
+``start_phase``, and its RTL changed once more
+(``2cb589f``, design review L25). At commit ``f03451e``, ``make
+ratio-sweep-grade`` with four runs at a time::
+
+   1656 runs, 0 not PASS, 149 s wall, longest run 4 s (ring_reset_sample 0.909/10.01)
+
+That is 24 tests at the same 69 points.
+
 Not run
 -------
 

@@ -28,7 +28,7 @@ is rebuilt inside the 1.2 build, where both of its fingerprint checks pass
 ([runs/release_1_2.rst](runs/release_1_2.rst)).
 
 **Release 2.0, the 1.1 GHz grade: first full pass signed off, RTL frozen
-at commit `f5aeba8`, closure and release open.** The grade runs `clk` at
+at commit `2cb589f`, closure and release open.** The grade runs `clk` at
 0.909 ns for a 17.6 GS/s generator, with the same ports, latency (17 cycles)
 and function. Its sources are the released RTL with four changed modules in
 `grade/rtl` (a loop add split at bit 20 with a registered carry, and a ring
@@ -37,11 +37,12 @@ release 1.1's with the ring tests' stimulus sized from the clock ratio
 (`grade/tb`); `make grade-diff` shows the difference from release 1.1. No
 pipeline stage was added. Both levels were laid out anew on the 1.x
 floorplan at an outline derived from the grade's synthesis (tile 54.000 x
-75.6 um, top 511.488 x 84.24 um), with spare cells, and both give SIGNOFF
-PASS in both modes (`eps_tile_1100`, `eps_top_1100`; setup +35.4 and +20.2
-ps at SS, 6.537 mW a tile, 89.6 mW for the block, drop 0.22 % and 2.23 %).
-Flat timing across the hierarchy passes with hold +0.4 ps at FF, the
-grade's narrowest figure. The grade's limits have no die-area goal yet, and
+75.6 um, top 511.488 x 84.24 um), with spare cells. On the frozen RTL (top
+laid out at `18b1c37`) both give SIGNOFF PASS in both modes
+(`eps_tile_1100`, `eps_top_1100`; setup +35.4 and +35.8 ps at SS, hold +8.9
+and +3.4 ps at FF, 6.537 mW a tile, 89.8 mW for the block, drop 0.22 % and
+2.23 %), and flat timing across the hierarchy passes with hold +3.4 ps at
+FF and the loop +93.3 ps in every tile. The grade's limits have no die-area goal yet, and
 it has no hand-off views ([runs/grade_pass_1.rst](runs/grade_pass_1.rst),
 [runs/grade_rtl_freeze.rst](runs/grade_rtl_freeze.rst)).
 
@@ -85,12 +86,15 @@ of the sign-off, [doc/integration.rst](doc/integration.rst)):
   `ring_clock_stop` fails near the acknowledge (an answer the interface leaves
   free) and in its table wait (a stimulus that assumed 10 to 1), and
   `ring_stop_cut_held` fails everywhere (L20). On 1.0.1 every ring test fails
-  (L14). The 1.x releases stay as released; the grade passes all 20 tests at
+  (L14). The 1.x releases stay as released; the grade passes all 24 of its tests at
   all 69 points.
-- The grade: closure and release, its die-area goals, hand-off views, flat
-  hold at FF of +0.4 ps on a `desc_data` register, one spare group pair at
-  the top placed 0.27 um apart, and one mutant of a changed module
-  (`u_clear_grant_sync`'s first stage stuck at 0) that needs a better test.
+- The grade: closure and release, its die-area goals, hand-off views, a
+  narrow hold at FF (+3.4 ps flat, after the top's ECO stage padded the
+  input ports that the sign-off read at -0.2 ps), and one spare group pair
+  at the top placed 0.65 um apart. One mutant of a changed module
+  (`u_clear_grant_sync`'s first stage stuck at 0) survives the testbench and
+  is caught only by the four-state reset check (`make
+  grade-reset-xcheck-mutant13`).
 - After a ring reset with `clk` stopped, a read that starts just as the
   sample side picks up the cut access can be answered OK with that access's
   word (design review L20). Releases 1.1 and 1.2 keep it, since their top is
@@ -229,7 +233,7 @@ Git and GNU make, and the ASAP7 platform of OpenROAD-flow-scripts under
 | `make handoff-readback` | the hand-off read back in fresh sessions against the sign-off and the flat netlists; `make handoff-readback-bad` shows it failing on planted faults |
 | `make known-misses` | testbench runs that fail on the frozen RTL of release 1.0.1 and stay out of its sign-off (`ring_timeout`); it fails while they do. In release 1.1 the same test passes within the `ring_handshake` run |
 | `make grade-tile`, `make grade-top` | the 1.1 GHz grade's levels from its RTL to GDS and views, with the spare cells, in `build/eps_tile_1100` and `build/eps_top_1100`; `make grade-signoff` runs both whole sign-offs |
-| `make grade-own-checks`, `grade-flat-timing-SS`, `grade-flat-timing-FF`, `grade-scan-shift`, `grade-reset-xcheck` | the grade's own checks, with `grade-reset-xcheck-bad`; `grade-sync-slack`, `grade-vt-share`, `grade-equiv-final`, `grade-floorplan` (outline against its synthesis), `grade-phase-compare` (the split loop against the released one, with a planted loop) |
+| `make grade-own-checks`, `grade-flat-timing-SS`, `grade-flat-timing-FF`, `grade-scan-shift`, `grade-reset-xcheck` | the grade's own checks, with `grade-reset-xcheck-bad` and `grade-reset-xcheck-mutant13` (its two failing cases); `grade-sync-slack`, `grade-vt-share`, `grade-equiv-final`, `grade-floorplan` (outline against its synthesis), `grade-phase-compare` (the split loop against the released one, with a planted loop) |
 | `make ratio-sweep` | every test of releases 1.0.1, 1.1 and the grade at 69 ratios of `clk` to `ring_clk`, ending in a table; fails while any cell fails (it fails on 1.x); `ratio-sweep-bad` must end ERROR on planted inputs |
 | `python3 -m unittest discover -s model` | the reference model's self-test |
 
