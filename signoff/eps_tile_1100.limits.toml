@@ -23,3 +23,8 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# Outline fixed at the grade's RTL freeze: 54.000 x 75.6 um, the cells at 58% of the core
+[[goal]]
+figure = "die_area_um2"
+max = 4082.41

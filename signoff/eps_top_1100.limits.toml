@@ -79,3 +79,8 @@ min = 16
 [[goal]]
 figure = "bench_latency_cycles"
 max = 21
+
+# Outline fixed at the grade's RTL freeze: 511.488 x 84.24 um, about 6:1, the central region at 52%
+[[goal]]
+figure = "die_area_um2"
+max = 43087.75
