@@ -1017,140 +1017,10 @@ inverter drives the AO22's select) and a DFFHQNx1, with every input and the
 flip-flop's D tied low by the group's TIELOx1. The flip-flop's clock is on
 ``clk``, so the tree clocks it, and it is on no scan chain. The gates and
 ties are dont_touch, the flip-flops are not. The cells are named
-``spare_<group>_<kind>`` (``scripts/spare_list.py`` writes these tables from
-a final DEF).
+``spare_<group>_<kind>``. The list below gives every spare cell of both
+levels from their final DEFs (``make grade-spare-list`` writes it).
 
-.. list-table:: Spare groups of eps_tile_1100 (south-west corner of each group, tile coordinates) (15 groups, 135 cells, 15 flip-flops)
-   :header-rows: 1
-
-   * - Group
-     - x (um)
-     - y (um)
-     - Cells
-   * - ``spare_0_*``
-     - 9.342
-     - 6.480
-     - all
-   * - ``spare_1_*``
-     - 24.840
-     - 5.940
-     - all
-   * - ``spare_2_*``
-     - 42.552
-     - 8.640
-     - all
-   * - ``spare_3_*``
-     - 8.532
-     - 22.140
-     - all
-   * - ``spare_4_*``
-     - 25.542
-     - 22.410
-     - all
-   * - ``spare_5_*``
-     - 43.254
-     - 22.410
-     - all
-   * - ``spare_6_*``
-     - 8.424
-     - 35.910
-     - all
-   * - ``spare_7_*``
-     - 24.354
-     - 36.720
-     - all
-   * - ``spare_8_*``
-     - 42.498
-     - 35.640
-     - all
-   * - ``spare_9_*``
-     - 8.100
-     - 51.300
-     - all
-   * - ``spare_10_*``
-     - 25.002
-     - 51.840
-     - all
-   * - ``spare_11_*``
-     - 42.444
-     - 51.300
-     - all
-   * - ``spare_12_*``
-     - 8.208
-     - 66.960
-     - all
-   * - ``spare_13_*``
-     - 25.704
-     - 66.150
-     - all
-   * - ``spare_14_*``
-     - 42.876
-     - 67.230
-     - all
-
-.. list-table:: Spare groups of eps_top_1100 (south-west corner of each group, die coordinates) (13 groups, 117 cells, 13 flip-flops)
-   :header-rows: 1
-
-   * - Group
-     - x (um)
-     - y (um)
-     - Cells
-   * - ``spare_0_*``
-     - 233.280
-     - 9.720
-     - all
-   * - ``spare_1_*``
-     - 254.934
-     - 10.530
-     - all
-   * - ``spare_2_*``
-     - 274.860
-     - 10.530
-     - all
-   * - ``spare_3_*``
-     - 233.820
-     - 31.320
-     - all
-   * - ``spare_4_*``
-     - 255.420
-     - 30.780
-     - all
-   * - ``spare_5_*``
-     - 274.212
-     - 28.620
-     - all
-   * - ``spare_6_*``
-     - 236.088
-     - 51.840
-     - all
-   * - ``spare_7_*``
-     - 257.148
-     - 49.950
-     - all
-   * - ``spare_8_*``
-     - 263.466
-     - 48.870
-     - all
-   * - ``spare_9_*``
-     - 230.148
-     - 74.790
-     - all
-   * - ``spare_10_*``
-     - 245.862
-     - 74.790
-     - all
-   * - ``spare_11_*``
-     - 250.182
-     - 74.520
-     - all
-   * - ``spare_12_*``
-     - 250.830
-     - 74.790
-     - all
-
-Positions are the south-west corner of the group's cells. Cells of a group: aoi21 (AOI21x1_ASAP7_75t_L), buf (BUFx2_ASAP7_75t_L), flop (DFFHQNx1_ASAP7_75t_L), inv (INVx1_ASAP7_75t_L), mux (AO22x1_ASAP7_75t_L), nand2 (NAND2x1_ASAP7_75t_L), nor2 (NOR2x1_ASAP7_75t_L), oai21 (OAI21x1_ASAP7_75t_L), tie (TIELOx1_ASAP7_75t_L).
-
-Positions are the south-west corner of the group's cells. Cells of a group: aoi21 (AOI21x1_ASAP7_75t_L), buf (BUFx2_ASAP7_75t_L), flop (DFFHQNx1_ASAP7_75t_L), inv (INVx1_ASAP7_75t_L), mux (AO22x1_ASAP7_75t_L), nand2 (NAND2x1_ASAP7_75t_L), nor2 (NOR2x1_ASAP7_75t_L), oai21 (OAI21x1_ASAP7_75t_L), tie (TIELOx1_ASAP7_75t_L).
+.. include:: spares_1100.rst
 
 In the top, groups 11 and 12 landed with their south-west corners 0.65 um
 apart below the north strip (the layout after the grade's last RTL change),

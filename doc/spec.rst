@@ -1738,6 +1738,16 @@ goals of the grade's limits are to hold at most 4,082.4 um2 for the tile and
 43,087.7 um2 for the top. ``make grade-floorplan`` compares each placed DEF
 with the derived outline.
 
+The N spare groups of a level stand on a grid over the tile's core, or over
+the central region within the top's core, of R = round(sqrt(N H / W)) rows
+and C = ceil(N / R) columns, where W and H are the region's width and height.
+Each group sits on the free row stretch nearest its grid point and within the
+smaller pitch of it, and the C R - N points farthest from free rows stay
+empty. No two group centres (the middles of their bounding boxes) may be
+closer than half the smaller pitch, which gives 7.344 um in the tile (5 rows
+of 3) and 7.776 um in the top (4 rows of 4), and ``make grade-floorplan``
+fails on a closer pair.
+
 Ring handshake in the grade
 ---------------------------
 

@@ -1,6 +1,8 @@
 # Floorplan and scan check of a placed level; run as: openroad -python -exit check_floorplan.py ARGS
 import argparse
 import fnmatch
+import itertools
+import math
 import os
 import re
 import sys
@@ -506,6 +508,82 @@ def check_spare_flops(report, flops, on_chain):
         report.note(text)
 
 
+def spare_region(block, level):
+    """The region that the spare groups spread over, found as the flow finds it."""
+    if os.environ.get("SPARE_REGION", "").strip():
+        try:
+            region = [float(value) for value in os.environ["SPARE_REGION"].split()]
+        except ValueError:
+            return None
+        return region if len(region) == 4 else None
+    region = box_of(block, block.getCoreArea())
+    copies = {}
+    for inst in block.getInsts():
+        if inst.getMaster().isBlock():
+            copies.setdefault(inst.getMaster().getName(), []).append(inst)
+    repeated = [insts for insts in copies.values() if len(insts) > 1]
+    if not repeated:
+        return None if level == "top" else region
+
+    # The widest gap in the row of hardened blocks, over the core's height
+    row = max(repeated, key=len)
+    edges = sorted((microns(block, inst.getBBox().xMin()), microns(block, inst.getBBox().xMax())) for inst in row)
+    widest = 0.0
+    for west, east in zip(edges, edges[1:]):
+        if east[0] - west[1] > widest:
+            widest = east[0] - west[1]
+            region[0], region[2] = west[1], east[0]
+    return region if widest > 0 else None
+
+
+def spare_grid(groups, region):
+    """Rows, columns and least distance of the spare groups' grid."""
+    width, height = region[2] - region[0], region[3] - region[1]
+    rows = max(1, min(groups, math.floor(math.sqrt(groups * height / width) + 0.5)))
+    columns = math.ceil(groups / rows)
+    return rows, columns, min(width / columns, height / rows) / 2
+
+
+def check_spare_spacing(report, block, level, pattern):
+    """Centres of the spare groups at least half the grid's smaller pitch apart."""
+    cells, unnamed = {}, []
+    for inst in block.getInsts():
+        name = inst.getName().replace("\\", "")
+        if not fnmatch.fnmatchcase(inst.getName(), pattern):
+            continue
+        match = re.search(r"_(\d+)_[A-Za-z0-9]+$", name)
+        if match:
+            cells.setdefault(int(match.group(1)), []).append(box_of(block, inst.getBBox()))
+        else:
+            unnamed.append(name)
+    region = spare_region(block, level)
+    if not cells or unnamed or region is None:
+        found = "no region" if region is None else f"{len(cells)} groups, {len(unnamed)} cells without a group number"
+        report.figure("spare group distance", found, "groups over the region", False)
+        for name in unnamed[:5]:
+            report.note(name)
+        return
+
+    rows, columns, least = spare_grid(len(cells), region)
+    report.note(f"{len(cells)} spare groups, grid of {rows} rows by {columns} columns over "
+                f"{' '.join(f'{value:.3f}' for value in region)} um")
+    centres = {}
+    for group, boxes in cells.items():
+        centres[group] = ((min(box[0] for box in boxes) + max(box[2] for box in boxes)) / 2,
+                          (min(box[1] for box in boxes) + max(box[3] for box in boxes)) / 2)
+    pairs = sorted((math.dist(centres[a], centres[b]), a, b)
+                   for a, b in itertools.combinations(sorted(centres), 2))
+    if not pairs:
+        report.figure("spare group distance", "one group", f">= {least:.3f} um", True)
+        return
+    distance, first, second = pairs[0]
+    close = [pair for pair in pairs if pair[0] < least]
+    report.figure("spare group distance", f"{distance:.3f} um, groups {first} and {second}",
+                  f">= {least:.3f} um", not close)
+    for distance, first, second in close[:10]:
+        report.note(f"groups {first} and {second} are {distance:.3f} um apart")
+
+
 def synchronizer_first_stage(inst):
     """A flop fed from another clock's flop that drives one flop of its own clock, at most through one gate."""
     domain = clock_port(inst)
@@ -620,7 +698,7 @@ def main():
     parser.add_argument("--lef", action="append", default=[], help="extra LEF, such as the tile's view")
     parser.add_argument("--netlist", help="the synthesized netlist, which names the kept modules")
     parser.add_argument("--tile-def", help="the placed tile, for the top's chain lengths")
-    parser.add_argument("--spares", help="name pattern of spare flip-flops, which stay off the chains")
+    parser.add_argument("--spares", help="name pattern of the spare cells, spare_<group>_<kind>")
     arguments = parser.parse_args()
 
     report = Report()
@@ -650,6 +728,8 @@ def main():
             report.note(f"tile chains {' '.join(str(tile_lengths[i]) for i in sorted(tile_lengths))} flops")
     check_scan(report, block, arguments.level, excluded_patterns(settings, arguments.netlist), tile_lengths,
                arguments.spares)
+    if arguments.spares:
+        check_spare_spacing(report, block, arguments.level, arguments.spares)
     check_layers(report, block, arguments.level, settings, arguments.lef)
 
     print(f"{'FAIL' if report.misses else 'PASS'}  {report.misses} miss(es)")

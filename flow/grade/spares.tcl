@@ -143,7 +143,7 @@ foreach row [$block getRows] {
   foreach piece $pieces {
     lassign $piece x0 x1
     if {$x1 - $x0 >= [micron $group_width] + 1.0} {
-      lappend stretches [list $x0 $x1 $y0 $row]
+      lappend stretches [list $x0 $x1 [expr {($y0 + $y1) / 2}] $row]
     }
   }
 }
@@ -151,47 +151,112 @@ if {![llength $stretches]} {
   error "spares: no row inside the region holds a group"
 }
 
-# Grid of group sites
-# Grid rows follow the region's shape, and each grid row spaces its own
-# groups evenly, so the count need not fill a rectangle.
+# Free spot for a group's centre nearest a point, at least a distance from
+# the centres given, as {offset x y row place_x} or {} if there is none
+proc free_spot {x y centres distance} {
+  set width $::group_width
+  set best {}
+  foreach stretch $::stretches {
+    lassign $stretch x0 x1 centre_y row
+    set site [[$row getSite] getWidth]
+    set origin [lindex [$row getOrigin] 0]
+    set first [expr {int(ceil(($x0 * $::dbu - $origin) / double($site)))}]
+    set last [expr {int(floor(($x1 * $::dbu - $width - $origin) / double($site)))}]
+    set steps [list [expr {round(($x * $::dbu - $width / 2.0 - $origin) / $site)}]]
+    foreach centre $centres {
+      lassign $centre other_x other_y
+      set dy [expr {abs($centre_y - $other_y)}]
+      if {$dy < $distance} {
+        set reach [expr {sqrt($distance * $distance - $dy * $dy)}]
+        lappend steps [expr {int(floor((($other_x - $reach) * $::dbu - $width / 2.0 - $origin) / $site))}]
+        lappend steps [expr {int(ceil((($other_x + $reach) * $::dbu - $width / 2.0 - $origin) / $site))}]
+      }
+    }
+    foreach step $steps {
+      set step [expr {min(max($step, $first), $last)}]
+      set centre_x [expr {($origin + $step * $site + $width / 2.0) / $::dbu}]
+      set offset [expr {hypot($centre_x - $x, $centre_y - $y)}]
+      if {[llength $best] && $offset >= [lindex $best 0]} {
+        continue
+      }
+      set clear 1
+      foreach centre $centres {
+        lassign $centre other_x other_y
+        if {hypot($centre_x - $other_x, $centre_y - $other_y) < $distance} {
+          set clear 0
+          break
+        }
+      }
+      if {$clear} {
+        set best [list $offset $centre_x $centre_y $row [expr {$origin + $step * $site}]]
+      }
+    }
+  }
+  return $best
+}
+
+# Grid of group points
+# Rule: N groups on R = round(sqrt(N H / W)) rows by C = ceil(N / R) columns over the W x H region, each at the free row spot nearest its point and within the smaller pitch of it, no two centres closer than half the smaller pitch
 set width [expr {$region_x1 - $region_x0}]
 set height [expr {$region_y1 - $region_y0}]
 set grid_rows [expr {max(1, min($groups, round(sqrt($groups * $height / $width))))}]
-set targets {}
+set columns [expr {int(ceil(double($groups) / $grid_rows))}]
+set pitch_x [expr {$width / $columns}]
+set pitch_y [expr {$height / $grid_rows}]
+set pitch [expr {min($pitch_x, $pitch_y)}]
+set least [expr {$pitch / 2}]
+
+set points {}
 for {set grid_row 0} {$grid_row < $grid_rows} {incr grid_row} {
-  set count [expr {($grid_row + 1) * $groups / $grid_rows - $grid_row * $groups / $grid_rows}]
-  set y [expr {$region_y0 + ($grid_row + 0.5) * $height / $grid_rows}]
-  for {set column 0} {$column < $count} {incr column} {
-    lappend targets [list [expr {$region_x0 + ($column + 0.5) * $width / $count}] $y]
+  for {set column 0} {$column < $columns} {incr column} {
+    set x [expr {$region_x0 + ($column + 0.5) * $pitch_x}]
+    set y [expr {$region_y0 + ($grid_row + 0.5) * $pitch_y}]
+    lappend points [list $x $y [lindex [free_spot $x $y {} 0] 0] [llength $points]]
   }
 }
 
+# The points farthest from a free row stay empty
+set points [lsort -integer -index 3 [lrange [lsort -real -index 2 $points] 0 $groups-1]]
+
+# Spots, south-west first
+# A spot is sought a group's width clear of the least distance first, since
+# the final detailed placement still moves spare cells by up to about 2 um.
+set planned [expr {$least + [micron $group_width]}]
+set spots {}
+set centres {}
+foreach point $points {
+  lassign $point x y
+  set spot {}
+  foreach distance [list $planned $least] {
+    set spot [free_spot $x $y $centres $distance]
+    if {[llength $spot] && [lindex $spot 0] <= $pitch} {
+      break
+    }
+    set spot {}
+  }
+  if {![llength $spot]} {
+    error [format "spares: no free spot within %.3f um of grid point %.3f %.3f and %.3f um clear of the other groups" \
+      $pitch $x $y $least]
+  }
+  lappend spots $spot
+  lappend centres [lrange $spot 1 2]
+}
+puts [format "spares: grid of %d rows by %d columns, pitch %.3f x %.3f um, least distance %.3f um" \
+  $grid_rows $columns $pitch_x $pitch_y $least]
+
 # Groups
-# Each group goes on the nearest row stretch, its cells side by side on
-# sites, and its tie cell drives every input and the flip-flop's data.
+# Each group goes on its spot, its cells side by side on sites, and its tie
+# cell drives every input and the flip-flop's data.
 set clock [$block findNet clk]
 if {$clock eq "NULL"} {
   error "spares: no clock net clk"
 }
-set half_width [expr {[micron $group_width] / 2}]
 set spares {}
 set touched {}
+set group_members {}
 set group 0
-foreach target $targets {
-  lassign $target x y
-  set best {}
-  foreach stretch $stretches {
-    lassign $stretch x0 x1 y0 row
-    set clamped [expr {min(max($x, $x0 + $half_width), $x1 - $half_width)}]
-    set distance [expr {abs($clamped - $x) + abs($y0 - $y)}]
-    if {![llength $best] || $distance < [lindex $best 0]} {
-      set best [list $distance $clamped $row]
-    }
-  }
-  lassign $best distance clamped row
-  set site [[$row getSite] getWidth]
-  set origin [lindex [$row getOrigin] 0]
-  set place_x [expr {$origin + round(($clamped - $half_width) * $dbu - $origin) / $site * $site}]
+foreach spot $spots {
+  lassign $spot offset centre_x centre_y row place_x
 
   set tie [odb::dbInst_create $block [$db findMaster $tie_master] spare_${group}_tie]
   set low [odb::dbNet_create $block spare_${group}_low]
@@ -218,6 +283,7 @@ foreach target $targets {
     set place_x [expr {$place_x + [[$inst getMaster] getWidth]}]
     lappend spares $inst
   }
+  lappend group_members $members
   incr group
 }
 global_connect
@@ -278,6 +344,32 @@ foreach inst [$block getInsts] {
     }
   }
 }
+
+# Group centres as legalized, the middles of their bounding boxes
+set centres {}
+foreach members $group_members {
+  set cell_boxes [lmap inst $members {$inst getBBox}]
+  set x0 [tcl::mathfunc::min {*}[lmap box $cell_boxes {$box xMin}]]
+  set y0 [tcl::mathfunc::min {*}[lmap box $cell_boxes {$box yMin}]]
+  set x1 [tcl::mathfunc::max {*}[lmap box $cell_boxes {$box xMax}]]
+  set y1 [tcl::mathfunc::max {*}[lmap box $cell_boxes {$box yMax}]]
+  lappend centres [list [micron [expr {($x0 + $x1) / 2.0}]] [micron [expr {($y0 + $y1) / 2.0}]]]
+}
+set closest {inf - -}
+for {set i 0} {$i < $groups} {incr i} {
+  for {set j [expr {$i + 1}]} {$j < $groups} {incr j} {
+    lassign [lindex $centres $i] ax ay
+    lassign [lindex $centres $j] bx by
+    set distance [expr {hypot($ax - $bx, $ay - $by)}]
+    if {$distance < $least} {
+      lappend faults [format "groups %d and %d are %.3f um apart" $i $j $distance]
+    }
+    if {$distance < [lindex $closest 0]} {
+      set closest [list $distance $i $j]
+    }
+  }
+}
+
 if {[llength $faults]} {
   error "spares: [llength $faults] misplaced: [join [lrange $faults 0 9] {, }]"
 }
@@ -287,12 +379,16 @@ file mkdir $results/reports
 set channel [open $results/reports/spares.txt w]
 puts $channel [format "# %d groups, %d spare cells and %d tie cells; %d cells before" \
   $groups [expr {$groups * $cells_per_group}] $groups $cells]
+puts $channel [format "# grid of %d rows by %d columns, pitch %.3f x %.3f um, least distance %.3f um" \
+  $grid_rows $columns $pitch_x $pitch_y $least]
+puts $channel [format "# closest groups %s and %s, %.3f um apart" {*}[lrange $closest 1 2] [lindex $closest 0]]
 puts $channel [format "%-20s %-22s %9s %9s" name master x y]
 foreach inst $spares {
   lassign [$inst getLocation] x y
   puts $channel [format "%-20s %-22s %9.3f %9.3f" [$inst getName] [[$inst getMaster] getName] [micron $x] [micron $y]]
 }
 close $channel
+puts [format "spares: closest groups %s and %s, %.3f um apart" {*}[lrange $closest 1 2] [lindex $closest 0]]
 puts "spares: [llength $spares] cells placed, list in $results/reports/spares.txt"
 
 save_stage 3_1_place_gp
