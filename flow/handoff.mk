@@ -7,6 +7,22 @@ HANDOFF_SIGNOFF := $(BUILD)/handoff_signoff
 MANIFEST = python3 scripts/manifest.py
 HANDOFF_FLOW := $(sort $(wildcard flow/common/handoff*.tcl) $(FLOW_COMMON))
 
+# Corners of the shift views. Release 1.x has them at SS and FF, and a
+# build may add TT.
+HANDOFF_SHIFT_CORNERS ?= SS FF
+comma := ,
+empty :=
+space := $(empty) $(empty)
+HANDOFF_SHIFT_NAMES = $(subst $(space),$(comma)$(space),$(addprefix shift_,$(HANDOFF_SHIFT_CORNERS)))
+
+# Threads of the hand-off's own sessions and sign-off runs. No layout stage
+# inherits them, so a build whose stages hash their thread count can give
+# its hand-off another.
+HANDOFF_THREADS ?= $(THREADS)
+$(HANDOFF)/eps_tile/MANIFEST.txt $(HANDOFF)/eps_top/MANIFEST.txt $(HANDOFF_SIGNOFF)/eps_tile/report.json \
+  $(HANDOFF_SIGNOFF)/eps_top/report.json handoff-bad handoff-readback handoff-readback-bad: \
+  private override THREADS := $(HANDOFF_THREADS)
+
 # The tile in the top's instances: its folder, views and sign-off
 # configuration. Release 1.2 sets them to its own tile.
 HANDOFF_TILE ?= $(TILE)
@@ -36,9 +52,11 @@ define handoff_signoff
 	@grep '^figures:' $(HANDOFF_SIGNOFF)/$(2).log
 endef
 
+HANDOFF_TILE_LIMITS ?= signoff/eps_tile.limits.toml
+
 $(HANDOFF_TILE)/handoff_signoff.hash: $(HANDOFF_TILE)/final.gds FORCE
 	$(call inputs_hash,$(HANDOFF_TILE)/final.def $(HANDOFF_TILE)/synth.v $(TILE_SDC) $(TILE_SHIFT_SDC) \
-	  signoff/$(HANDOFF_TILE_CONFIG).toml signoff/eps_tile.limits.toml,$(BUILD))
+	  signoff/$(HANDOFF_TILE_CONFIG).toml $(HANDOFF_TILE_LIMITS),$(BUILD))
 
 $(HANDOFF_SIGNOFF)/eps_tile/report.json: $(HANDOFF_TILE)/handoff_signoff.hash
 	$(call handoff_signoff,$(HANDOFF_TILE_CONFIG),eps_tile)
@@ -47,11 +65,12 @@ $(HANDOFF_SIGNOFF)/eps_tile/report.json: $(HANDOFF_TILE)/handoff_signoff.hash
 HANDOFF_TOP ?= $(ECO)
 HANDOFF_TOP_CONFIG ?= eps_top_ring_eco
 HANDOFF_TOP_VARS ?=
+HANDOFF_TOP_LIMITS ?= signoff/eps_top.limits.toml
 HANDOFF_TOP_ENV = $(subst $(TILE_VIEWS)/,$(HANDOFF_TILE_VIEWS)/,$(subst $(TOP),$(HANDOFF_TOP),$(TOP_ENV)))
 
 $(HANDOFF_TOP)/handoff_signoff.hash: $(HANDOFF_TOP)/final.gds $(HANDOFF_TILE_VIEWS_BUILT) FORCE
 	$(call inputs_hash,$(HANDOFF_TOP)/final.def $(HANDOFF_TOP)/synth.v $(TOP_SDC) $(TOP_SHIFT_SDC) $(HANDOFF_TILE_LEF) $(HANDOFF_TILE_LIBS) \
-	  signoff/$(HANDOFF_TOP_CONFIG).toml signoff/eps_top.limits.toml,$(BUILD))
+	  signoff/$(HANDOFF_TOP_CONFIG).toml $(HANDOFF_TOP_LIMITS),$(BUILD))
 
 $(HANDOFF_SIGNOFF)/eps_top/report.json: $(HANDOFF_TOP)/handoff_signoff.hash
 	$(call handoff_signoff,$(HANDOFF_TOP_CONFIG),eps_top,$(HANDOFF_TOP_VARS))
@@ -92,7 +111,7 @@ HANDOFF_NOTES = --note "The three SPEF files are one extraction of the final lay
   --note "In scan shift OpenSTA passes no clock through a clock gate whose SE pin is held at 1, and" \
   --note "leaves the registers behind it untimed. set_logic_dc on those SE pins times them as the" \
   --note "sign-off does." \
-  --note "The shift Liberty files (shift_SS, shift_FF) time the level in scan shift. They hold setup" \
+  --note "The shift Liberty files ($(HANDOFF_SHIFT_NAMES)) time the level in scan shift. They hold setup" \
   --note "and hold arcs of scan_in and scan_en and clock-to-output arcs of scan_out, written a session" \
   --note "a corner on the sign-off's extraction from the shift SDC of this folder without its case" \
   --note "analysis on scan_en and its driving cells. With scan_en free it is timed as a port, and the" \
@@ -104,7 +123,7 @@ TILE_HANDOFF_NOTES = --note "The functional Liberty files (SS, TT, FF) are the v
 TOP_HANDOFF_NOTES = --note "The Liberty files are written on the sign-off's extraction, which the SPEF files carry." \
   $(HANDOFF_NOTES)
 
-handoff_files = $(1).gds $(1).lef $(1)_SS.lib $(1)_TT.lib $(1)_FF.lib $(1)_shift_SS.lib $(1)_shift_FF.lib \
+handoff_files = $(1).gds $(1).lef $(1)_SS.lib $(1)_TT.lib $(1)_FF.lib $(foreach corner,$(HANDOFF_SHIFT_CORNERS),$(1)_shift_$(corner).lib) \
   $(1).v $(1).pg.v $(1)_SS.spef $(1)_TT.spef $(1)_FF.spef $(1)_func.sdc $(1)_shift.sdc
 
 # Tile
@@ -115,7 +134,7 @@ $(HANDOFF)/eps_tile/%: DESIGN := eps_tile
 $(HANDOFF_TILE)/handoff.hash: $(HANDOFF_TILE)/final.gds $(HANDOFF_TILE)/views/views.done $(HANDOFF_SIGNOFF)/eps_tile/report.json FORCE
 	$(call inputs_hash,$(HANDOFF_TILE)/final.odb $(HANDOFF_TILE)/final.spef $(HANDOFF_TILE)/final.v $(HANDOFF_TILE)/final.gds \
 	  $(wildcard $(HANDOFF_TILE)/views/*.lef $(HANDOFF_TILE)/views/*.lib) $(HANDOFF_SIGNOFF)/eps_tile/parasitics/SS.spef \
-	  $(TILE_SDC) $(TILE_SHIFT_SDC) $(HANDOFF_FLOW) flow/handoff.mk scripts/manifest.py,$(HANDOFF_TILE_ENV))
+	  $(TILE_SDC) $(TILE_SHIFT_SDC) $(HANDOFF_FLOW) flow/handoff.mk scripts/manifest.py,$(HANDOFF_TILE_ENV) SHIFT_CORNERS="$(HANDOFF_SHIFT_CORNERS)")
 
 $(HANDOFF)/eps_tile/MANIFEST.txt: $(HANDOFF_TILE)/handoff.hash
 	@rm -rf $(@D) && mkdir -p $(@D)
@@ -129,6 +148,7 @@ $(HANDOFF)/eps_tile/MANIFEST.txt: $(HANDOFF_TILE)/handoff.hash
 	$(call handoff_mode,$(HANDOFF_TILE_ENV),$(TILE_SHIFT_SDC),shift)
 	$(call handoff_model,$(HANDOFF_TILE_ENV),shift,SS,eps_tile_shift_SS.lib)
 	$(call handoff_model,$(HANDOFF_TILE_ENV),shift,FF,eps_tile_shift_FF.lib)
+	$(if $(filter TT,$(HANDOFF_SHIFT_CORNERS)),$(call handoff_model,$(HANDOFF_TILE_ENV),shift,TT,eps_tile_shift_TT.lib))
 	@$(MANIFEST) --folder $(@D) --design eps_tile --source "final.def=$(HANDOFF_TILE)/final.def" $(TILE_HANDOFF_NOTES) \
 	  $(call handoff_files,eps_tile)
 
@@ -145,7 +165,7 @@ $(HANDOFF)/eps_top/%: DESIGN := eps_top
 $(HANDOFF_TOP)/handoff.hash: $(HANDOFF_TOP)/final.gds $(HANDOFF_TILE_VIEWS_BUILT) $(HANDOFF_SIGNOFF)/eps_top/report.json FORCE
 	$(call inputs_hash,$(HANDOFF_TOP)/final.odb $(HANDOFF_TOP)/final.spef $(HANDOFF_TOP)/final.v $(HANDOFF_TOP)/final.gds \
 	  $(HANDOFF_TILE_LEF) $(HANDOFF_TILE_LIBS) $(HANDOFF_SIGNOFF)/eps_top/parasitics/SS.spef $(TOP_SDC) $(TOP_SHIFT_SDC) \
-	  flow/top/handoff_lef.tcl $(HANDOFF_FLOW) flow/handoff.mk scripts/manifest.py,$(TOP_HANDOFF_ENV))
+	  flow/top/handoff_lef.tcl $(HANDOFF_FLOW) flow/handoff.mk scripts/manifest.py,$(TOP_HANDOFF_ENV) SHIFT_CORNERS="$(HANDOFF_SHIFT_CORNERS)")
 
 $(HANDOFF)/eps_top/MANIFEST.txt: $(HANDOFF_TOP)/handoff.hash
 	@rm -rf $(@D) && mkdir -p $(@D)
@@ -161,6 +181,7 @@ $(HANDOFF)/eps_top/MANIFEST.txt: $(HANDOFF_TOP)/handoff.hash
 	$(call handoff_model,$(HANDOFF_TOP_ENV),func,TT,eps_top_TT.lib)
 	$(call handoff_model,$(HANDOFF_TOP_ENV),shift,SS,eps_top_shift_SS.lib)
 	$(call handoff_model,$(HANDOFF_TOP_ENV),shift,FF,eps_top_shift_FF.lib)
+	$(if $(filter TT,$(HANDOFF_SHIFT_CORNERS)),$(call handoff_model,$(HANDOFF_TOP_ENV),shift,TT,eps_top_shift_TT.lib))
 	@$(MANIFEST) --folder $(@D) --design eps_top --source "final.def=$(HANDOFF_TOP)/final.def" $(TOP_HANDOFF_NOTES) \
 	  $(call handoff_files,eps_top)
 
@@ -198,11 +219,19 @@ handoff-bad: $(HANDOFF)/eps_tile/MANIFEST.txt
 # timed in scan shift on the tiles' shift views. Not part of CI.
 HANDOFF_READBACK := $(BUILD)/handoff_readback
 GDS_PYTHON ?= $(PYTHON_EXE)
+
+# The top's supply feed points, and the tiles' places in the top. Left
+# empty, the places are those of the specification's outline.
+HANDOFF_FEED_POINTS ?= signoff/eps_top.toml
+HANDOFF_TILE_ORIGINS ?=
+HANDOFF_TILE_WIDTH ?=
+
 READBACK = python3 scripts/handoff_readback.py --kit-lef $(TECH_LEF) $(SC_LEF) \
   --libs-SS "$(strip $(LIB_FILES_SS) $(EXTRA_CELL_LIBS_SS))" --libs-FF "$(strip $(LIB_FILES_FF) $(EXTRA_CELL_LIBS_FF))" \
   --libs-TT "$(strip $(LIB_FILES_TT) $(EXTRA_CELL_LIBS_TT))" --macro-libs "$(SRAM_LIBS)" \
-  --power signoff/eps_top.toml --clock-gates '$(CLOCK_GATE_CELLS)' --threads $(THREADS) \
-  --gds-python "$(GDS_PYTHON)" --layer-names $(PLATFORM_DIR)/KLayout/asap7.lyp
+  --power $(HANDOFF_FEED_POINTS) --clock-gates '$(CLOCK_GATE_CELLS)' --threads $(THREADS) \
+  --gds-python "$(GDS_PYTHON)" --layer-names $(PLATFORM_DIR)/KLayout/asap7.lyp --shift-corners $(HANDOFF_SHIFT_CORNERS) \
+  $(if $(HANDOFF_TILE_ORIGINS),--tile-origins $(HANDOFF_TILE_ORIGINS)) $(if $(HANDOFF_TILE_WIDTH),--tile-width $(HANDOFF_TILE_WIDTH))
 
 handoff-readback: $(HANDOFF)/eps_tile/MANIFEST.txt $(HANDOFF)/eps_top/MANIFEST.txt
 	@$(READBACK) --handoff $(HANDOFF) --signoff $(HANDOFF_SIGNOFF) --work $(HANDOFF_READBACK)
@@ -211,11 +240,13 @@ handoff-readback: $(HANDOFF)/eps_tile/MANIFEST.txt $(HANDOFF)/eps_top/MANIFEST.t
 # the LEF without its M8 obstruction and with desc_ready on the south edge,
 # the functional SDC with the budgets counted from the clocks' sources, the
 # SS Liberty from the flow's views, which rest on the layout tool's
-# extraction, and the SS Liberty under the TT name. In the tile: an M5 box
-# 23 nm past the north edge of the GDS, the SS Liberty under the TT name, an
-# SS shift view written with ideal clocks, and an FF shift view written with
+# extraction, the SS Liberty under the TT name, and the SS shift view under
+# the name of any shift corner past SS and FF. In the tile: an M5 box 23 nm
+# past the north edge of the GDS, the SS Liberty under the TT name, an SS
+# shift view written with ideal clocks, and an FF shift view written with
 # scan_en held at 1. Each must fail the checks that the case file names.
 HANDOFF_READBACK_BAD := $(BUILD)/handoff_readback_bad
+HANDOFF_READBACK_BAD_CASES ?= tests/cases/handoff_readback_bad.expected
 OVERHANG = $(GDS_PYTHON) scripts/handoff_readback_overhang.py
 
 handoff-readback-bad: private RESULTS := $(HANDOFF_READBACK_BAD)
@@ -235,6 +266,8 @@ handoff-readback-bad: $(HANDOFF)/eps_tile/MANIFEST.txt $(HANDOFF)/eps_top/MANIFE
 	  && sed 's/ -reference_pin \[get_pins {[^}]*}\]//' $(abspath $(HANDOFF))/eps_top/eps_top_func.sdc > eps_top_func.sdc \
 	  && cp $(abspath $(HANDOFF_TOP_VIEWS))/eps_top_SS.lib eps_top_SS.lib \
 	  && cp $(abspath $(HANDOFF))/eps_top/eps_top_SS.lib eps_top_TT.lib
+	@cd $(HANDOFF_READBACK_BAD)/handoff/eps_top && for corner in $(filter-out SS FF,$(HANDOFF_SHIFT_CORNERS)); do \
+	  rm eps_top_shift_$$corner.lib && cp $(abspath $(HANDOFF))/eps_top/eps_top_shift_SS.lib eps_top_shift_$$corner.lib || exit 1; done
 	@cd $(HANDOFF_READBACK_BAD)/handoff/eps_tile && rm eps_tile.gds eps_tile_TT.lib eps_tile_shift_SS.lib eps_tile_shift_FF.lib \
 	  && cp $(abspath $(HANDOFF))/eps_tile/eps_tile_SS.lib eps_tile_TT.lib
 	@$(OVERHANG) --gds $(HANDOFF)/eps_tile/eps_tile.gds --lef $(HANDOFF)/eps_tile/eps_tile.lef --layer 50/0 --past 0.023 \
@@ -249,7 +282,7 @@ handoff-readback-bad: $(HANDOFF)/eps_tile/MANIFEST.txt $(HANDOFF)/eps_top/MANIFE
 	@if $(READBACK) --handoff $(HANDOFF_READBACK_BAD)/handoff --signoff $(HANDOFF_SIGNOFF) \
 	    --work $(HANDOFF_READBACK_BAD)/work > $(HANDOFF_READBACK_BAD)/readback.log 2>&1; then \
 	  cat $(HANDOFF_READBACK_BAD)/readback.log; echo "the read-back passed a faulty hand-off"; exit 1; fi
-	@grep -v '^#' tests/cases/handoff_readback_bad.expected | while read -r check; do \
+	@grep -v '^#' $(HANDOFF_READBACK_BAD_CASES) | while read -r check; do \
 	  grep -E "^$$check.*FAIL$$" $(HANDOFF_READBACK_BAD)/readback.log > /dev/null \
 	    || { echo "no failure of: $$check"; exit 1; }; done
 	@echo "the read-back failed the planted faults, as it must"

@@ -194,7 +194,12 @@ def main():
     parser.add_argument("--work", required=True)
     parser.add_argument("--clock-gates", required=True, help="pattern of the integrated clock gate cells")
     parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--shift-corners", nargs="+", default=list(CORNERS), choices=("SS", "FF", "TT"),
+                        help="corners of the shift views")
+    parser.add_argument("--tile-origins", nargs=8, type=float, help="x of each tile in the top, in um")
+    parser.add_argument("--tile-width", type=float, help="width of the tile, in um")
     arguments = parser.parse_args()
+    shift_corners = tuple(arguments.shift_corners)
     os.makedirs(arguments.work, exist_ok=True)
     handoff = {level: os.path.join(arguments.handoff, level) for level in LEVELS}
     script_folder = os.path.dirname(os.path.abspath(__file__))
@@ -224,7 +229,9 @@ def main():
                   "--kit-lef", *arguments.kit_lef,
                   "--tile-lef", f"{handoff['eps_tile']}/eps_tile.lef", "--top-lef", f"{handoff['eps_top']}/eps_top.lef",
                   "--tile-netlist", f"{handoff['eps_tile']}/eps_tile.v",
-                  "--top-netlist", f"{handoff['eps_top']}/eps_top.v", "--power", arguments.power], {}, lef_log)
+                  "--top-netlist", f"{handoff['eps_top']}/eps_top.v", "--power", arguments.power,
+                  *(["--tile-origins", *map(str, arguments.tile_origins)] if arguments.tile_origins else []),
+                  *(["--tile-width", str(arguments.tile_width)] if arguments.tile_width else [])], {}, lef_log)
     lef_lines = [line for line in open(lef_log) if not line.startswith("[")]
     print("".join(lef_lines), end="")
     finished = re.search(r"^LEF read-back: (\d+) failed$", "".join(lef_lines), re.M)
@@ -264,7 +271,7 @@ def main():
     sessions = {}
     for level in LEVELS:
         for mode in MODES:
-            for corner in CORNERS:
+            for corner in shift_corners if mode == "shift" else CORNERS:
                 env = {"READBACK_LIBS": flat_libs(level, corner),
                        "READBACK_NETLIST": f"{handoff[level]}/{level}.v", "READBACK_DESIGN": level,
                        "READBACK_SDC": f"{handoff[level]}/{level}_{mode}.sdc",
@@ -306,7 +313,7 @@ def main():
         shift = release_case(open(f"{handoff[level]}/{level}_shift.sdc").read(), "scan_en")
         model_sdc = write(f"{level}_model_shift.sdc", boundary_sdc(shift, SHIFT_DELAYS[level]))
         flat_sdc = write(f"{level}_flat_shift.sdc", boundary_sdc(shift, SHIFT_DELAYS[level], cell_derates=True))
-        for corner in CORNERS:
+        for corner in shift_corners:
             sessions[(level, "shift_free", corner)] = {
                 **sessions[(level, "shift", corner)], "READBACK_SDC": flat_sdc,
                 "READBACK_INPUTS": inputs, "READBACK_OUTPUTS": outputs}
@@ -406,7 +413,7 @@ def main():
     # Each level's Liberty against its flat paths at its ports
     arcs = Table()
     comparisons = [(level, "func", corner) for level in LEVELS for corner in ("SS", "FF", "TT")]
-    comparisons += [(level, "shift", corner) for level in LEVELS for corner in CORNERS]
+    comparisons += [(level, "shift", corner) for level in LEVELS for corner in shift_corners]
     for level, mode, corner in comparisons:
         flat = results.get((level, "shift_free" if mode == "shift" else mode, corner))
         model = results.get((f"{level}_model", mode, corner))

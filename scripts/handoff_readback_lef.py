@@ -14,10 +14,7 @@ LANE_OFFSET_MAX = 0.05
 
 # Tile origins at the top (specification, section Outline)
 TILE_WIDTH = 53.568
-
-
-def tile_x(index):
-    return 2.16 + 55.728 * index if index < 4 else 285.12 + 55.728 * (index - 4)
+TILE_ORIGINS = [2.16 + 55.728 * index for index in range(4)] + [285.12 + 55.728 * index for index in range(4)]
 
 
 # Pins by edge (specification, section Floorplan)
@@ -212,7 +209,7 @@ def check_block(report, master, netlist, feed_points):
     return placed, pins
 
 
-def check_lanes(report, top_placed, tile_pins, tile_width, tile_height):
+def check_lanes(report, top_placed, tile_pins, tile_width, tile_height, origins, outline_width):
     """dac_data bits 28t to 28t + 27 straight under tile t's dac_lanes pins."""
     worst, misses = 0.0, []
     for bit in range(224):
@@ -224,11 +221,11 @@ def check_lanes(report, top_placed, tile_pins, tile_width, tile_height):
             continue
         edge, x = top_placed[name]
         lane_edge, lane_x = edge_of(lane_pin[1], tile_width, tile_height)
-        offset = abs(tile_x(tile) + lane_x - x)
-        under = tile_x(tile) <= x <= tile_x(tile) + TILE_WIDTH
+        offset = abs(origins[tile] + lane_x - x)
+        under = origins[tile] <= x <= origins[tile] + outline_width
         worst = max(worst, offset)
         if edge != "south" or lane_edge != "south" or offset > LANE_OFFSET_MAX or not under:
-            misses.append(f"{name} at x {x:.3f}, lane {lane} of tile {tile} at {tile_x(tile) + lane_x:.3f}")
+            misses.append(f"{name} at x {x:.3f}, lane {lane} of tile {tile} at {origins[tile] + lane_x:.3f}")
     report.line("dac_data bits 28t..28t+27 under tile t's lanes", f"{224 - len(misses)} of 224, worst {worst:.3f} um",
                 f"offset <= {LANE_OFFSET_MAX} um", not misses)
     for text in misses[:5]:
@@ -243,6 +240,8 @@ def main():
     parser.add_argument("--tile-netlist", required=True)
     parser.add_argument("--top-netlist", required=True)
     parser.add_argument("--power", required=True, help="sign-off configuration with the supply feed points")
+    parser.add_argument("--tile-origins", nargs=8, type=float, default=TILE_ORIGINS, help="x of each tile in the top, in um")
+    parser.add_argument("--tile-width", type=float, default=TILE_WIDTH, help="width of the tile, in um")
     arguments = parser.parse_args(sys.argv[1:])
 
     db = odb.dbDatabase.create()
@@ -263,7 +262,8 @@ def main():
     tile_placed, tile_pins = check_block(report, tile, arguments.tile_netlist, None)
     top_placed, _ = check_block(report, top, arguments.top_netlist, feed_points)
     dbu = db.getTech().getDbUnitsPerMicron()
-    check_lanes(report, top_placed, tile_pins, tile.getWidth() / dbu, tile.getHeight() / dbu)
+    check_lanes(report, top_placed, tile_pins, tile.getWidth() / dbu, tile.getHeight() / dbu,
+                arguments.tile_origins, arguments.tile_width)
     print(f"\nLEF read-back: {report.misses} failed")
     sys.exit(1 if report.misses else 0)
 
