@@ -1,17 +1,17 @@
 # Post-route ECO of the grade's top
 #
-# The stage of release 1.x (flow/top/eco.tcl), with one change: hold counts
-# as missed below ECO_HOLD_FLOOR (ps) instead of below 0. On the grade's
-# first routed top the flow's extraction read hold at FF at +1.0 ps while
-# the sign-off read -0.2 ps on the same path (input port desc_data[97] to
-# u_desc_fifo.desc_q[97], through the port's input budget), so a repair that
-# waits for a miss in the flow's reading leaves the sign-off's. Endpoints
-# under the floor are padded to the ECO's hold margin.
+# The stage of release 1.x (flow/top/eco.tcl), timed and repaired on
+# OpenROAD's extraction (flow/grade/extraction.tcl says why), and with hold
+# counted as missed below ECO_HOLD_FLOOR (ps) instead of below 0. The floor
+# covers what remains between the flow's timing and the sign-off's on the
+# same extraction. Endpoints under the floor are padded to the ECO's hold
+# margin.
 
 set flow [file dirname [file dirname [file normalize [info script]]]]
 source $flow/common/setup.tcl
 source $flow/common/eco.tcl
 source $flow/top/figures.tcl
+source $flow/grade/extraction.tcl
 
 # Hold figures lowered by the floor, so that the released procedures see a
 # miss wherever hold is under it
@@ -37,4 +37,5 @@ proc eco_repair {figures} {
 
 load_stage 5_2_route
 set_layers
-eco_repair_stage 5_2_route 5_3_eco
+extract_def 5_2_route 5_2_route_openroad
+eco_repair_stage 5_2_route_openroad 5_3_eco
