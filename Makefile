@@ -64,9 +64,12 @@ export IO_PLACER_V := M5
 
 # Content hash of a stage's inputs and settings, rewritten only when it
 # changes, so that a stage is redone for new content and never for a date
+# Settings that change a result but reach no stage's environment, such as
+# the thread count of a build whose layout must repeat, go in STAGE_SETTINGS.
+# Left empty, it leaves every hash as it was.
 define inputs_hash
 	@mkdir -p $(@D)
-	@{ echo '$(strip $(2))'; sha256sum $(1); } | sha256sum > $@.next
+	@{ echo '$(strip $(2))';$(if $(STAGE_SETTINGS), echo '$(STAGE_SETTINGS)';) sha256sum $(1); } | sha256sum > $@.next
 	@if cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; echo "$(@F): inputs changed"; fi
 endef
 
@@ -169,11 +172,14 @@ $(TILE)/2_3_scan_swap.odb: $(TILE)/2_3_scan_swap.hash
 TILE_PLACE_ENV = $(TILE_ENV) PLACE_DENSITY=$(TILE_PLACE_DENSITY) SCAN_CHAINS=$(TILE_SCAN_CHAINS) \
   LOOP_REGISTER="$(TILE_LOOP)"
 
+# A build may add a step after global placement (TILE_AFTER_GP_SCRIPT, with
+# its settings in TILE_AFTER_GP_ENV).
 $(TILE)/3_1_place_gp.hash: $(TILE)/2_3_scan_swap.odb FORCE
-	$(call inputs_hash,$< $(TILE_SDC) flow/tile/place_global.tcl $(FLOW_COMMON),$(TILE_PLACE_ENV))
+	$(call inputs_hash,$< $(TILE_SDC) flow/tile/place_global.tcl $(TILE_AFTER_GP_SCRIPT) $(FLOW_COMMON),$(TILE_PLACE_ENV) $(TILE_AFTER_GP_ENV))
 
 $(TILE)/3_1_place_gp.odb: $(TILE)/3_1_place_gp.hash
 	$(call layout_stage,flow/tile/place_global.tcl,$(TILE_PLACE_ENV),3_1_place_gp)
+	$(if $(TILE_AFTER_GP_SCRIPT),$(call layout_stage,$(TILE_AFTER_GP_SCRIPT),$(TILE_PLACE_ENV) $(TILE_AFTER_GP_ENV),3_1_after_gp))
 
 $(TILE)/3_2_place_scan.hash: $(TILE)/3_1_place_gp.odb FORCE
 	$(call inputs_hash,$< $(TILE_SDC) flow/tile/scan_stitch.tcl $(FLOW_COMMON),$(TILE_PLACE_ENV))
@@ -238,11 +244,15 @@ $(TILE)/5_2_route.odb: $(TILE)/5_2_route.hash
 TILE_ECO_HOLD_MARGIN := 3
 TILE_ECO_ENV = $(TILE_ROUTE_ENV) SHIFT_SDC_FILE=$(TILE_SHIFT_SDC) ECO_HOLD_MARGIN=$(TILE_ECO_HOLD_MARGIN)
 
+# A build may give the ECO a script of its own (TILE_ECO_SCRIPT), with the
+# scripts that it sources in TILE_ECO_EXTRA_FILES.
+TILE_ECO_SCRIPT ?= flow/tile/eco.tcl
+
 $(TILE)/5_3_eco.hash: $(TILE)/5_2_route.odb FORCE
-	$(call inputs_hash,$< $(TILE)/5_2_route.spef $(TILE_SDC) $(TILE_SHIFT_SDC) flow/tile/eco.tcl $(TILE_FLOW) $(FLOW_ECO) $(FLOW_COMMON),$(TILE_ECO_ENV))
+	$(call inputs_hash,$< $(TILE)/5_2_route.spef $(TILE_SDC) $(TILE_SHIFT_SDC) $(TILE_ECO_SCRIPT) $(TILE_ECO_EXTRA_FILES) $(TILE_FLOW) $(FLOW_ECO) $(FLOW_COMMON),$(TILE_ECO_ENV))
 
 $(TILE)/5_3_eco.odb: $(TILE)/5_3_eco.hash
-	$(call layout_stage,flow/tile/eco.tcl,$(TILE_ECO_ENV),5_3_eco)
+	$(call layout_stage,$(TILE_ECO_SCRIPT),$(TILE_ECO_ENV),5_3_eco)
 	$(call layout_stage,flow/common/eco_check.tcl,$(TILE_ECO_ENV),5_3_eco_check)
 	@cat $(TILE)/reports/5_3_eco.txt
 
@@ -379,17 +389,29 @@ ci: tools-check
 # Sign-off from the sources: release 1.1 (the tile, the released top as the
 # ECO's start, and the ECO'd top) with both of its fingerprint checks, then
 # release 1.2 (the new tile, its boundary against release 1.0.1, and the top
-# of release 1.1 around it). A tile's whole run comes before its top's,
-# because the top's levels check reads it.
+# of release 1.1 around it), and beside them release 2.0 (the 1.1 GHz grade,
+# flow/grade.mk). A tile's whole run comes before its top's, because the
+# top's levels check reads it. Whole runs take turns, since one of a top can
+# need most of the machine's memory.
 .PHONY: signoff signoff-1-1 signoff-1-2
+WHOLE_SIGNOFF = flock $(BUILD)/whole_signoff.lock signoff run
+RELEASES_1 := $(BUILD)/signoff_1_x.log
+RELEASE_2 := $(BUILD)/signoff_2_0.log
+
 signoff: tools-preflight
-	$(MAKE) --no-print-directory signoff-1-1
-	$(MAKE) --no-print-directory signoff-1-2
+	@mkdir -p $(BUILD)
+	@status=0; \
+	  { $(MAKE) --no-print-directory signoff-1-1 && $(MAKE) --no-print-directory signoff-1-2; } > $(RELEASES_1) 2>&1 & releases=$$!; \
+	  $(MAKE) --no-print-directory signoff-2-0 2>&1 | tee $(RELEASE_2); status=$${PIPESTATUS[0]}; \
+	  wait $$releases || { status=1; echo "releases 1.1 and 1.2 failed:"; tail -30 $(RELEASES_1); }; \
+	  echo "releases 1.1 and 1.2 ($(RELEASES_1)):"; grep -E '^SIGNOFF|^fingerprint' $(RELEASES_1); \
+	  echo "release 2.0 ($(RELEASE_2)):"; grep -E '^SIGNOFF' $(RELEASE_2); \
+	  exit $$status
 
 signoff-1-1: tile top eco-ring
 	$(MAKE) --no-print-directory eco-tile-unchanged
-	signoff run signoff/eps_tile.toml
-	signoff run signoff/eps_top_ring_eco.toml
+	$(WHOLE_SIGNOFF) signoff/eps_tile.toml
+	$(WHOLE_SIGNOFF) signoff/eps_top_ring_eco.toml
 	$(MAKE) --no-print-directory eco-drc-draws
 	$(MAKE) --no-print-directory --keep-going own-checks vt-share-final vt-share-bad \
 	  check-floorplan-tile check-floorplan-top check-floorplan-bad eco-fingerprint-bad \
@@ -400,13 +422,13 @@ signoff-1-1: tile top eco-ring
 signoff-1-2: tile-1-2
 	@status=0; signoff run signoff/eps_tile_baseline.toml --only bench,power -j 4 --out $(BUILD)/signoff_baseline \
 	    > $(BUILD)/signoff_baseline.log 2>&1 & baseline=$$!; \
-	  signoff run signoff/eps_tile_1_2.toml || status=1; \
+	  $(WHOLE_SIGNOFF) signoff/eps_tile_1_2.toml || status=1; \
 	  wait $$baseline || status=1; grep -E '^(PASS|FAIL|ERROR) +power|^figures' $(BUILD)/signoff_baseline.log; exit $$status
 	$(MAKE) --no-print-directory -j 4 --keep-going power-whole-run-1-2 lef-tile-1-2 lef-tile-1-2-bad \
 	  equiv-tile-1-2 equiv-tile-1-2-bad handoff-tile-1-2 handoff-tile
 	$(MAKE) --no-print-directory boundary-compare
 	$(MAKE) --no-print-directory gds-1-2
-	signoff run signoff/eps_top_1_2.toml
+	$(WHOLE_SIGNOFF) signoff/eps_top_1_2.toml
 	$(MAKE) --no-print-directory -j 3 --keep-going own-checks-1-2 drc-draws-1-2 hold-measurements
 	$(MAKE) --no-print-directory --keep-going vt-share-final-1-2 drc-coverage-1-2 drc-coverage-1-2-bad \
 	  boundary-compare-bad hold-compare-bad scan-hold-count-bad

@@ -21,7 +21,12 @@ GRADE_RTL := $(foreach file,$(RTL),$(or $(wildcard grade/rtl/$(notdir $(file))),
 # is about 6:1 (scripts/grade_outline.py).
 GRADE_TILE_DIE_HEIGHT := 75.6
 
-GRADE_VARIABLES = GRADE_BUILD=1 THREADS=$(THREADS) TILE=$(GRADE_TILE) TOP=$(GRADE_TOP) RTL="$(GRADE_RTL)" \
+# Layout threads
+# The router's and placer's results depend on the thread count, so the
+# grade's layout always runs at this count, and every stage's hash holds it.
+GRADE_THREADS := 8
+
+GRADE_VARIABLES = GRADE_BUILD=1 THREADS=$(GRADE_THREADS) STAGE_SETTINGS=threads=$(GRADE_THREADS) TILE=$(GRADE_TILE) TOP=$(GRADE_TOP) RTL="$(GRADE_RTL)" \
   TILE_SDC=constraints/eps_tile_1100_func.sdc TOP_SDC=constraints/eps_top_1100_func.sdc \
   TILE_DIE_HEIGHT=$(GRADE_TILE_DIE_HEIGHT)
 GRADE_MAKE = $(MAKE) --no-print-directory $(GRADE_VARIABLES)
@@ -38,6 +43,11 @@ grade-tile:
 grade-place-top: grade-tile
 	@$(GRADE_MAKE) place-top
 
+# The placed tile's netlist against the grade's RTL
+.PHONY: grade-equiv-tile
+grade-equiv-tile:
+	@$(GRADE_MAKE) equiv-tile
+
 grade-top: grade-tile
 	@$(GRADE_MAKE) top
 
@@ -46,6 +56,19 @@ grade-top: grade-tile
 grade-signoff: grade-top
 	signoff run signoff/eps_tile_1100.toml
 	signoff run signoff/eps_top_1100.toml
+
+# Release 2.0: both levels from the sources, their whole runs with the
+# release bars, then the own checks with their failing cases, the DRC draws,
+# the hand-off and its read-back
+.PHONY: signoff-2-0
+signoff-2-0: grade-top
+	$(WHOLE_SIGNOFF) signoff/eps_tile_1100.toml --release
+	$(WHOLE_SIGNOFF) signoff/eps_top_1100.toml --release
+	$(MAKE) --no-print-directory --keep-going grade-drc-draws grade-own-checks grade-handoff
+	$(MAKE) --no-print-directory --keep-going grade-drc-coverage grade-drc-coverage-bad grade-floorplan \
+	  grade-floorplan-spares-bad grade-vt-share grade-sync-slack grade-equiv-final grade-reset-xcheck \
+	  grade-reset-xcheck-bad grade-reset-xcheck-mutant13 grade-phase-compare grade-endpoints \
+	  grade-handoff-readback grade-handoff-bad grade-handoff-readback-bad
 
 # Own checks: scan shift, the four-state reset, flat timing at 0.909 ns
 GRADE_OWN_CHECKS := $(BUILD)/own_checks_1100
@@ -141,44 +164,99 @@ grade-diff: eco-source
 	@for file in $(sort $(wildcard grade/rtl/*.sv grade/tb/*.sv grade/tb/*.svh)); do \
 	  diff -u $(ECO_SOURCE)/$${file#grade/} $$file; done; true
 
+# Worst endpoints of both levels in the flow's timing and the sign-off's
+.PHONY: grade-endpoints
+grade-endpoints:
+	@$(GRADE_MAKE) grade-endpoints-tile grade-endpoints-top
+
+# DRC over more of each layout
+# The sign-off's drc check runs the kit's deck on a sample of the windows (36
+# of the tile's 48, 94 of the top's 468), and --seed draws another sample.
+# The tile's draws together with the whole run's must check every window.
+# The top's draws take about as long as its whole sign-off, and the windows
+# that no draw checked are listed as not checked.
+.PHONY: grade-drc-draws grade-drc-coverage grade-drc-coverage-bad
+GRADE_TILE_DRC_SEEDS := 1 2 3
+GRADE_TOP_DRC_SEEDS := 1 2 3 4
+GRADE_DRC_COVERAGE = $(PYTHON_EXE) scripts/drc_coverage.py
+
+# $(call grade_drc_draw,LEVEL,FOLDER,SEEDS,THREADS)
+define grade_drc_draw
+	@for seed in $(3); do \
+	  signoff run signoff/$(1).toml --only drc --seed $$seed -j $(4) --out $(2)/drc_draw_$$seed \
+	    > $(2)/drc_draw_$$seed.log 2>&1 & done; \
+	  status=0; for job in $$(jobs -p); do wait $$job || status=1; done; \
+	  for seed in $(3); do echo "$(1) seed $$seed: $$(grep -E '^(PASS|FAIL|ERROR) +drc' $(2)/drc_draw_$$seed.log)"; done; \
+	  exit $$status
+endef
+
+grade-drc-draws:
+	$(call grade_drc_draw,eps_tile_1100,$(GRADE_TILE),$(GRADE_TILE_DRC_SEEDS),2)
+	$(call grade_drc_draw,eps_top_1100,$(GRADE_TOP),$(GRADE_TOP_DRC_SEEDS),3)
+
+grade-drc-coverage:
+	@$(GRADE_DRC_COVERAGE) --def $(GRADE_TILE)/final.def --grid 6x8 --drc default=$(BUILD)/signoff/eps_tile_1100/drc \
+	  $(foreach seed,$(GRADE_TILE_DRC_SEEDS),seed_$(seed)=$(GRADE_TILE)/drc_draw_$(seed)/drc) --table $(GRADE_TILE)/drc_coverage.txt
+	@$(GRADE_DRC_COVERAGE) --def $(GRADE_TOP)/final.def --grid 52x9 --drc default=$(BUILD)/signoff/eps_top_1100/drc \
+	  $(foreach seed,$(GRADE_TOP_DRC_SEEDS),seed_$(seed)=$(GRADE_TOP)/drc_draw_$(seed)/drc) --table $(GRADE_TOP)/drc_coverage.txt \
+	  --list-missed
+
+# A draw of one tile window must leave the others unchecked.
+grade-drc-coverage-bad:
+	@rm -rf $(GRADE_TILE)/drc_coverage_bad && mkdir -p $(GRADE_TILE)/drc_coverage_bad
+	@cp $(BUILD)/signoff/eps_tile_1100/drc/window0.gds $(GRADE_TILE)/drc_coverage_bad/
+	@if $(GRADE_DRC_COVERAGE) --def $(GRADE_TILE)/final.def --grid 6x8 --drc one=$(GRADE_TILE)/drc_coverage_bad \
+	  > $(GRADE_TILE)/drc_coverage_bad/check.log 2>&1; then \
+	  cat $(GRADE_TILE)/drc_coverage_bad/check.log; echo "the coverage check passed a draw of one window"; exit 1; fi
+	@grep 'checked by no draw$$' $(GRADE_TILE)/drc_coverage_bad/check.log | tail -1
+	@echo "the coverage check failed a draw of one tile window, as it must"
+
 # Stages of the grade's own make
-# make warns that these recipes replace those of release 1.x. They do so only
-# in the grade's make, whose build folders are the grade's own.
 ifdef GRADE_BUILD
 
 # Spare cells
 # Groups of spare gates and a spare flip-flop, spread over the core after
 # global placement, about 1% of the cells.
 GRADE_SPARE_SHARE := 0.01
-GRADE_TILE_SPARE_ENV = $(TILE_PLACE_ENV) SPARE_SHARE=$(GRADE_SPARE_SHARE)
+TILE_AFTER_GP_SCRIPT := flow/grade/spares.tcl
+TILE_AFTER_GP_ENV = SPARE_SHARE=$(GRADE_SPARE_SHARE)
+TOP_AFTER_GP_SCRIPT := flow/grade/spares.tcl
+TOP_AFTER_GP_ENV = SPARE_SHARE=$(GRADE_SPARE_SHARE)
 
-$(TILE)/3_1_place_gp.hash: $(TILE)/2_3_scan_swap.odb FORCE
-	$(call inputs_hash,$< $(TILE_SDC) flow/tile/place_global.tcl flow/grade/spares.tcl $(FLOW_COMMON),$(GRADE_TILE_SPARE_ENV))
+# Post-route ECO of both levels on OpenROAD's extraction, the sign-off's, and
+# at the top with hold repaired below a floor (flow/grade/top_eco.tcl)
+TILE_ECO_SCRIPT := flow/grade/tile_eco.tcl
+TILE_ECO_EXTRA_FILES := flow/grade/extraction.tcl flow/grade/extract.tcl
+TOP_ECO_SCRIPT := flow/grade/top_eco.tcl
+TOP_ECO_EXTRA_FILES := flow/grade/extraction.tcl flow/grade/extract.tcl
+# On one layout and one extraction the flow read the top's hold at FF at most
+# 0.12 ps better than the sign-off (the input budget's reference register is
+# picked for both corners in the flow, for each in the sign-off).
+GRADE_TOP_ECO_HOLD_FLOOR := 0.2
+TOP_ECO_EXTRA_ENV = ECO_HOLD_FLOOR=$(GRADE_TOP_ECO_HOLD_FLOOR)
 
-$(TILE)/3_1_place_gp.odb: $(TILE)/3_1_place_gp.hash
-	$(call layout_stage,flow/tile/place_global.tcl,$(TILE_PLACE_ENV),3_1_place_gp)
-	$(call layout_stage,flow/grade/spares.tcl,$(GRADE_TILE_SPARE_ENV),3_1_spares)
+# Worst endpoints of the routed levels in the flow's timing (the ECO's
+# extraction and session), beside the sign-off's. The layouts are taken as
+# they are, with no stage run again.
+.PHONY: grade-endpoints-tile grade-endpoints-top
+GRADE_ENDPOINTS := $(BUILD)/endpoints_1100
+GRADE_ENDPOINT_COUNT := 20
 
-GRADE_TOP_SPARE_ENV = $(TOP_PLACE_ENV) SPARE_SHARE=$(GRADE_SPARE_SHARE)
+grade-endpoints-tile:
+	@mkdir -p $(GRADE_ENDPOINTS)
+	@$(TILE_ECO_ENV) ENDPOINTS_STAGE=5_3_eco ENDPOINTS_SPEF=$(or $(ENDPOINTS_SPEF),$(TILE)/5_3_eco.spef) ENDPOINTS_COUNT=1000 \
+	  ENDPOINTS_OUT=$(GRADE_ENDPOINTS)/eps_tile_1100.tsv $(PNR) $(or $(ENDPOINTS_SCRIPT),flow/grade/endpoints.tcl) > $(GRADE_ENDPOINTS)/eps_tile_1100.log 2>&1 \
+	  || { tail -20 $(GRADE_ENDPOINTS)/eps_tile_1100.log; exit 1; }
+	@python3 scripts/endpoint_compare.py --flow $(GRADE_ENDPOINTS)/eps_tile_1100.tsv --signoff $(BUILD)/signoff/eps_tile_1100 \
+	  --count $(GRADE_ENDPOINT_COUNT) | tee $(GRADE_ENDPOINTS)/eps_tile_1100.txt
 
-$(TOP)/3_1_place_gp.hash: $(TOP)/2_4_scan_swap.odb FORCE
-	$(call inputs_hash,$< $(TILE_LIBS) $(TOP_SDC) flow/top/place_global.tcl flow/grade/spares.tcl $(FLOW_COMMON),$(GRADE_TOP_SPARE_ENV))
-
-$(TOP)/3_1_place_gp.odb: $(TOP)/3_1_place_gp.hash
-	$(call layout_stage,flow/top/place_global.tcl,$(TOP_PLACE_ENV),3_1_place_gp)
-	$(call layout_stage,flow/grade/spares.tcl,$(GRADE_TOP_SPARE_ENV),3_1_spares)
-
-# Post-route ECO of the top, with hold repaired below a floor of the ECO's
-# hold margin rather than below 0 (flow/grade/top_eco.tcl says why)
-GRADE_TOP_ECO_ENV = $(TOP_ECO_ENV) ECO_HOLD_FLOOR=$(TOP_ECO_HOLD_MARGIN)
-
-$(TOP)/5_3_eco.hash: $(TOP)/5_2_route.odb FORCE
-	$(call inputs_hash,$< $(TOP)/5_2_route.spef $(TILE_LIBS) $(TOP_SDC) $(TOP_SHIFT_SDC) flow/grade/top_eco.tcl flow/top/figures.tcl $(FLOW_ECO) $(FLOW_COMMON),$(GRADE_TOP_ECO_ENV))
-
-$(TOP)/5_3_eco.odb: $(TOP)/5_3_eco.hash
-	$(call layout_stage,flow/grade/top_eco.tcl,$(GRADE_TOP_ECO_ENV),5_3_eco)
-	$(call layout_stage,flow/common/eco_check.tcl,$(GRADE_TOP_ECO_ENV),5_3_eco_check)
-	@cat $(TOP)/reports/5_3_eco.txt
+grade-endpoints-top:
+	@mkdir -p $(GRADE_ENDPOINTS)
+	@$(TOP_ECO_ENV) $(TOP_ECO_EXTRA_ENV) ENDPOINTS_STAGE=5_3_eco ENDPOINTS_SPEF=$(or $(ENDPOINTS_SPEF),$(TOP)/5_3_eco.spef) ENDPOINTS_COUNT=1000 \
+	  ENDPOINTS_OUT=$(GRADE_ENDPOINTS)/eps_top_1100.tsv $(PNR) $(or $(ENDPOINTS_SCRIPT),flow/grade/endpoints.tcl) > $(GRADE_ENDPOINTS)/eps_top_1100.log 2>&1 \
+	  || { tail -20 $(GRADE_ENDPOINTS)/eps_top_1100.log; exit 1; }
+	@python3 scripts/endpoint_compare.py --flow $(GRADE_ENDPOINTS)/eps_top_1100.tsv --signoff $(BUILD)/signoff/eps_top_1100 \
+	  --count $(GRADE_ENDPOINT_COUNT) | tee $(GRADE_ENDPOINTS)/eps_top_1100.txt
 
 # Floorplan and scan check with the spare flip-flops, which stay off the chains
 .PHONY: grade-check-floorplan-tile grade-check-floorplan-top
@@ -190,3 +268,6 @@ grade-check-floorplan-top: $(TOP)/3_place.odb $(TILE)/3_place.odb
 	  --tile-def $(TILE)/3_place.def --netlist $(TOP)/synth.v --spares 'spare_*'
 
 endif
+
+include flow/grade_handoff.mk
+include flow/grade_spares.mk

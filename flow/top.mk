@@ -127,11 +127,14 @@ $(TOP)/2_4_scan_swap.odb: $(TOP)/2_4_scan_swap.hash
 # Global placement and scan chains
 TOP_PLACE_ENV = $(TOP_ENV) PLACE_DENSITY=$(TOP_PLACE_DENSITY)
 
+# A build may add a step after global placement (TOP_AFTER_GP_SCRIPT, with
+# its settings in TOP_AFTER_GP_ENV).
 $(TOP)/3_1_place_gp.hash: $(TOP)/2_4_scan_swap.odb FORCE
-	$(call inputs_hash,$< $(TILE_LIBS) $(TOP_SDC) flow/top/place_global.tcl $(FLOW_COMMON),$(TOP_PLACE_ENV))
+	$(call inputs_hash,$< $(TILE_LIBS) $(TOP_SDC) flow/top/place_global.tcl $(TOP_AFTER_GP_SCRIPT) $(FLOW_COMMON),$(TOP_PLACE_ENV) $(TOP_AFTER_GP_ENV))
 
 $(TOP)/3_1_place_gp.odb: $(TOP)/3_1_place_gp.hash
 	$(call layout_stage,flow/top/place_global.tcl,$(TOP_PLACE_ENV),3_1_place_gp)
+	$(if $(TOP_AFTER_GP_SCRIPT),$(call layout_stage,$(TOP_AFTER_GP_SCRIPT),$(TOP_PLACE_ENV) $(TOP_AFTER_GP_ENV),3_1_after_gp))
 
 $(TOP)/3_2_place_scan.hash: $(TOP)/3_1_place_gp.odb FORCE
 	$(call inputs_hash,$< $(TILE_LIBS) $(TOP_SDC) flow/top/scan_stitch.tcl $(FLOW_COMMON),$(TOP_PLACE_ENV))
@@ -224,12 +227,17 @@ $(TOP)/5_2_route.odb: $(TOP)/5_2_route.hash
 TOP_ECO_HOLD_MARGIN := 3
 TOP_ECO_ENV = $(TOP_ROUTE_ENV) SHIFT_SDC_FILE=$(TOP_SHIFT_SDC) ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN)
 
+# A build may give the ECO a script of its own (TOP_ECO_SCRIPT), with the
+# scripts that it sources in TOP_ECO_EXTRA_FILES and more settings in
+# TOP_ECO_EXTRA_ENV.
+TOP_ECO_SCRIPT ?= flow/top/eco.tcl
+
 $(TOP)/5_3_eco.hash: $(TOP)/5_2_route.odb FORCE
-	$(call inputs_hash,$< $(TOP)/5_2_route.spef $(TILE_LIBS) $(TOP_SDC) $(TOP_SHIFT_SDC) flow/top/eco.tcl flow/top/figures.tcl $(FLOW_ECO) $(FLOW_COMMON),$(TOP_ECO_ENV))
+	$(call inputs_hash,$< $(TOP)/5_2_route.spef $(TILE_LIBS) $(TOP_SDC) $(TOP_SHIFT_SDC) $(TOP_ECO_SCRIPT) $(TOP_ECO_EXTRA_FILES) flow/top/figures.tcl $(FLOW_ECO) $(FLOW_COMMON),$(TOP_ECO_ENV) $(TOP_ECO_EXTRA_ENV))
 
 $(TOP)/5_3_eco.odb: $(TOP)/5_3_eco.hash
-	$(call layout_stage,flow/top/eco.tcl,$(TOP_ECO_ENV),5_3_eco)
-	$(call layout_stage,flow/common/eco_check.tcl,$(TOP_ECO_ENV),5_3_eco_check)
+	$(call layout_stage,$(TOP_ECO_SCRIPT),$(TOP_ECO_ENV) $(TOP_ECO_EXTRA_ENV),5_3_eco)
+	$(call layout_stage,flow/common/eco_check.tcl,$(TOP_ECO_ENV) $(TOP_ECO_EXTRA_ENV),5_3_eco_check)
 	@cat $(TOP)/reports/5_3_eco.txt
 
 # Fill, final database, netlist and parasitics

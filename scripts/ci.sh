@@ -60,6 +60,15 @@ step floorplan-tile make check-floorplan-tile
 step floorplan-top make check-floorplan-top
 step floorplan-bad make check-floorplan-bad
 
+# Release 2.0: both levels of the grade through global placement, the placed
+# tile against the grade's RTL, the early runs, and the floorplan check with
+# the spare rule and its planted pair
+step grade-place make grade-place-tile grade-place-top
+step grade-tile-equivalence make grade-equiv-tile
+step grade-tile-early signoff run signoff/eps_tile_1100.toml --early build/eps_tile_1100/3_2_place_scan.def --out "$out/eps_tile_1100_early"
+step grade-top-early signoff run signoff/eps_top_1100.toml --early build/eps_top_1100/3_2_place_scan.def --out "$out/eps_top_1100_early"
+step grade-floorplan make grade-floorplan grade-floorplan-spares-bad
+
 for name in "${failures[@]}"; do
   echo "failed: $name (log $out/$name.log)"
 done

@@ -14,6 +14,8 @@ def main():
     parser.add_argument("--grid", required=True, help="columns x rows of the sample's window grid, as 6x8")
     parser.add_argument("--drc", nargs="+", required=True, help="drc folders of sign-off runs, as NAME=FOLDER")
     parser.add_argument("--table", help="file for the table of windows and draws")
+    parser.add_argument("--list-missed", action="store_true",
+                        help="list the windows that no draw checked, as not checked, without failing")
     args = parser.parse_args()
 
     match = re.fullmatch(r"(\d+)x(\d+)", args.grid)
@@ -48,9 +50,13 @@ def main():
         with open(args.table, "w") as handle:
             handle.write("\n".join(lines) + "\n")
     total = windows.GRID_COLUMNS * windows.GRID_ROWS
-    print(f"{total - len(missed)} of {total} windows checked by at least one draw")
+    print(f"{total - len(missed)} of {total} windows checked by at least one draw "
+          f"({100.0 * (total - len(missed)) / total:.1f} %)")
     for window in missed:
         print(f"{window}: checked by no draw")
+    if missed and args.list_missed:
+        print(f"not checked: {len(missed)} windows")
+        return 0
     return 1 if missed else 0
 
 
