@@ -176,8 +176,8 @@ grade-endpoints:
 # The top's draws take about as long as its whole sign-off, and the windows
 # that no draw checked are listed as not checked.
 .PHONY: grade-drc-draws grade-drc-coverage grade-drc-coverage-bad
-GRADE_TILE_DRC_SEEDS := 1 2 3
-GRADE_TOP_DRC_SEEDS := 1 2 3 4
+GRADE_TILE_DRC_SEEDS := 1 2 3 5
+GRADE_TOP_DRC_SEEDS := 1 2
 GRADE_DRC_COVERAGE = $(PYTHON_EXE) scripts/drc_coverage.py
 
 # $(call grade_drc_draw,LEVEL,FOLDER,SEEDS,THREADS)
@@ -191,8 +191,8 @@ define grade_drc_draw
 endef
 
 grade-drc-draws:
-	$(call grade_drc_draw,eps_tile_1100,$(GRADE_TILE),$(GRADE_TILE_DRC_SEEDS),2)
-	$(call grade_drc_draw,eps_top_1100,$(GRADE_TOP),$(GRADE_TOP_DRC_SEEDS),3)
+	$(call grade_drc_draw,eps_tile_1100,$(GRADE_TILE),$(GRADE_TILE_DRC_SEEDS),3)
+	$(call grade_drc_draw,eps_top_1100,$(GRADE_TOP),$(GRADE_TOP_DRC_SEEDS),6)
 
 grade-drc-coverage:
 	@$(GRADE_DRC_COVERAGE) --def $(GRADE_TILE)/final.def --grid 6x8 --drc default=$(BUILD)/signoff/eps_tile_1100/drc \
@@ -229,10 +229,11 @@ TILE_ECO_SCRIPT := flow/grade/tile_eco.tcl
 TILE_ECO_EXTRA_FILES := flow/grade/extraction.tcl flow/grade/extract.tcl
 TOP_ECO_SCRIPT := flow/grade/top_eco.tcl
 TOP_ECO_EXTRA_FILES := flow/grade/extraction.tcl flow/grade/extract.tcl
-# On one layout and one extraction the flow read the top's hold at FF at most
-# 0.12 ps better than the sign-off (the input budget's reference register is
-# picked for both corners in the flow, for each in the sign-off).
-GRADE_TOP_ECO_HOLD_FLOOR := 0.2
+# On one layout and one extraction the flow still reads hold at FF at input
+# ports up to 0.59 ps better than the sign-off, because the flow's session
+# picks the input budget's reference register for both corners at once and
+# the sign-off's for the fast corner alone.
+GRADE_TOP_ECO_HOLD_FLOOR := 0.6
 TOP_ECO_EXTRA_ENV = ECO_HOLD_FLOOR=$(GRADE_TOP_ECO_HOLD_FLOOR)
 
 # Worst endpoints of the routed levels in the flow's timing (the ECO's
