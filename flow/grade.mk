@@ -26,7 +26,21 @@ GRADE_TILE_DIE_HEIGHT := 75.6
 # grade's layout always runs at this count, and every stage's hash holds it.
 GRADE_THREADS := 8
 
-GRADE_VARIABLES = GRADE_BUILD=1 THREADS=$(GRADE_THREADS) STAGE_SETTINGS=threads=$(GRADE_THREADS) TILE=$(GRADE_TILE) TOP=$(GRADE_TOP) RTL="$(GRADE_RTL)" \
+# SRAM views marked as macros
+# The SRAMs' Liberty files do not say that they are macros, which OpenROAD
+# reads from their LEF. The layout tool reads it from Liberty, so its port
+# budgets counted the SRAMs' clock pins as register sinks of the mean clock
+# arrival and could take one of them as the reference, which the sign-off
+# never does. The grade's steps read copies with is_macro_cell set.
+GRADE_SRAM_VIEWS := $(GRADE_TOP)/sram_views
+GRADE_SRAM_LIBS := $(foreach sram,$(SRAMS),$(GRADE_SRAM_VIEWS)/$(sram).lib)
+
+$(GRADE_SRAM_VIEWS)/%.lib: $(LIB_DIR)/%.lib
+	@mkdir -p $(@D)
+	@sed 's/^cell(\($*\)) {$$/&\n    is_macro_cell : true;/' $< > $@
+	@grep -q 'is_macro_cell : true' $@ || { echo "$@: no cell($*) line to mark"; exit 1; }
+
+GRADE_VARIABLES = GRADE_BUILD=1 THREADS=$(GRADE_THREADS) STAGE_SETTINGS=threads=$(GRADE_THREADS) SRAM_LIBS="$(GRADE_SRAM_LIBS)" TILE=$(GRADE_TILE) TOP=$(GRADE_TOP) RTL="$(GRADE_RTL)" \
   TILE_SDC=constraints/eps_tile_1100_func.sdc TOP_SDC=constraints/eps_top_1100_func.sdc \
   TILE_DIE_HEIGHT=$(GRADE_TILE_DIE_HEIGHT)
 GRADE_MAKE = $(MAKE) --no-print-directory $(GRADE_VARIABLES)
@@ -229,12 +243,14 @@ TILE_ECO_SCRIPT := flow/grade/tile_eco.tcl
 TILE_ECO_EXTRA_FILES := flow/grade/extraction.tcl flow/grade/extract.tcl
 TOP_ECO_SCRIPT := flow/grade/top_eco.tcl
 TOP_ECO_EXTRA_FILES := flow/grade/extraction.tcl flow/grade/extract.tcl
-# On one layout and one extraction the flow still reads hold at FF at input
-# ports up to 0.59 ps better than the sign-off, because the flow's session
-# picks the input budget's reference register for both corners at once and
-# the sign-off's for the fast corner alone.
+# On one layout and one extraction the flow still read hold at FF at the
+# ring's input ports up to 0.59 ps better than the sign-off, because the
+# flow's session picks the port budgets' reference register for both corners
+# at once and the sign-off's session for the fast corner alone.
 GRADE_TOP_ECO_HOLD_FLOOR := 0.6
 TOP_ECO_EXTRA_ENV = ECO_HOLD_FLOOR=$(GRADE_TOP_ECO_HOLD_FLOOR)
+
+$(TOP)/synth.hash: $(GRADE_SRAM_LIBS)
 
 # Worst endpoints of the routed levels in the flow's timing (the ECO's
 # extraction and session), beside the sign-off's. The layouts are taken as

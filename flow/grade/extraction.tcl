@@ -3,9 +3,9 @@
 # The router's own extraction gives the nets about 15% more capacitance than
 # OpenROAD's extractor with the same rule file and via resistances, which the
 # sign-off runs. Data wires then read slower in the flow than in the
-# sign-off, so hold at FF read up to 1.2 ps better (the top's input port
-# desc_data[97]). The ECO stages therefore time and repair on OpenROAD's
-# extraction of the stage's DEF, run in a session of its own.
+# sign-off, so hold at FF read up to 1.1 ps better at the top's input ports.
+# The ECO stages therefore time and repair on OpenROAD's extraction of the
+# stage's DEF, run in a session of its own.
 
 set ::grade_extract_script [file join [file dirname [file normalize [info script]]] extract.tcl]
 
