@@ -18,7 +18,8 @@ tests. G1 to G6 came from a reading of the plan of release 2.0, a faster
 grade at 1.1 GHz, against the released RTL, model and records, and from
 running the locked testbench at the grade's period. S1 to S6 are what the
 bench found when it was run at other ratios of the two clocks, and L22 to
-L25 came from the same work. The fixes are part of the
+L25 came from the same work. L26 to L32 came from reading the grade's first
+full pass and its reports during its closure. The fixes are part of the
 specification "Edge pulse synthesizer: the design" and of "EPS interface".
 The last column names the testbench runs and flow runs that cover each case.
 
@@ -592,3 +593,71 @@ The last column names the testbench runs and flow runs that cover each case.
        moved to the fix.
      - ``ring_clear_stop`` in the ring handshake run, ``make
        ratio-sweep-grade``
+   * - L26
+     - The grade's top: the flow read hold at FF at the input port
+       ``desc_data[97]`` 1.2 ps better than the sign-off, so the post-route
+       ECO left a miss that only the sign-off saw. The router's own
+       extraction gives the nets 13 to 15 % more capacitance than OpenROAD's
+       with the same rules, which the sign-off runs, and the slower data
+       wires read hold better (up to 1.14 ps at the top's input ports).
+     - high
+     - The grade's ECO stages time and repair on OpenROAD's extraction of the
+       stage's DEF. On one layout the flow's hold at FF then matches the
+       sign-off's within 0.03 ps at register paths. A floor of 0.6 ps stays
+       in the top's ECO for what is left at the input ports (L27).
+     - ``make grade-endpoints``, run record "1.1 GHz grade: closure" and
+       its endpoint lists
+   * - L27
+     - The port budgets count from the mean clock arrival at the registers.
+       The layout tool reads whether a cell is a macro from Liberty, where
+       the kit's SRAMs do not say so, and took the SRAMs' clock pins as
+       sinks and one of them as the reference. The sign-off never does. The
+       hand-off's stand-alone constraints then named an SRAM pin, and the
+       read-back found the top's FF setup 1.06 ps off its limit of 1 ps.
+     - medium
+     - The grade's top reads copies of the SRAM views with
+       ``is_macro_cell`` set (the layout did not change). The flow still
+       picks one reference register for both corners and the sign-off one
+       for each, which leaves up to 0.59 ps at the ring's inputs. The top's
+       ECO repairs hold below 0.6 ps.
+     - ``make grade-handoff-readback`` (0.895 ps), ``make grade-endpoints``
+   * - L28
+     - The grade's layout was made at 8 threads, and no stage's hash held
+       the thread count, so a clean build at another count gave another
+       layout.
+     - medium
+     - The grade's make pins 8 threads (``GRADE_THREADS``), and every grade
+       stage hashes it. The 1.x hashes are unchanged.
+     - ``make signoff`` from a fresh clone (run record "Release 2.0")
+   * - L29
+     - Spare groups 11 and 12 of the grade's top lay 0.65 um apart, where the
+       central region narrows under the north strip.
+     - low
+     - The groups stand on a grid with a least distance of half the smaller
+       pitch (specification, section Outline of the grade), and the
+       floorplan check applies the rule.
+     - ``make grade-floorplan``, ``make grade-floorplan-spares-bad``
+   * - L30
+     - The grade's make replaced two recipes of release 1.x (the spares step
+       and the top's ECO), and make warned about both on every run.
+     - low
+     - The 1.x rules take the grade's scripts through variables that are
+       empty for release 1.x, so no recipe is replaced.
+     - ``make -n grade-top`` prints no warning
+   * - L31
+     - The record of the grade's first full pass gave the sign-off's cell
+       limits as 48,000 and 28,000 in one table and 72,000 and 42,000 in
+       another.
+     - low
+     - The record gives the size check's line once: at most 72,000 and
+       42,000 cells, 48,000 and 28,000 planned.
+     - run record "1.1 GHz grade: first full pass"
+   * - L32
+     - The sign-off's DRC draws a sample of the windows (36 of the tile's 48,
+       94 of the top's 468), and both grade layouts are new.
+     - medium
+     - More draws (``--seed``) check every window of the tile and as many of
+       the top's as a whole top sign-off's time allows. The top's windows
+       that no draw checked are listed as not checked.
+     - ``make grade-drc-draws grade-drc-coverage``,
+       ``make grade-drc-coverage-bad``

@@ -54,10 +54,10 @@ started after it.
      - 4,082.4 um2
      - 43,087.7 um2
      - none yet
-   * - Cells in the sign-off's count
-     - 11,698 synthesized
-     - 7,903 synthesized, 101,444 over all levels
-     - 48,000, 28,000
+   * - Cells synthesized
+     - 11,698
+     - 7,903, 101,444 over all levels
+     -
    * - DRC windows drawn
      - 36 of 48
      - 94 of 468
@@ -215,10 +215,10 @@ Then, on inputs equal to those of ``2cb589f``, each with ``--record``::
      - 0.22 %
      - 2.23 %
      - 0.5 %, 2.5 %
-   * - Cells in the sign-off's count
-     - 11,693 (buffers and ties aside)
-     - 7,840 (buffers and ties aside)
-     - 72,000, 42,000
+   * - Cells in the sign-off's size check, buffers and ties aside
+     - 11,693
+     - 7,840
+     - at most 72,000 and 42,000 (48,000 and 28,000 planned)
    * - DRC windows drawn
      - 36 of 48
      - 94 of 468
