@@ -928,13 +928,11 @@ The grade runs ``clk`` at 1.1 GHz (0.909 ns) for a 17.6 GS/s generator, with
 ``ring_clk`` and scan shift at 100 MHz as before. Ports, formats, input rules
 and the fixed latency of 17 cycles are those of release 1.x, so the chip's
 logic sees no change but the period and the ring handshake of release 2.0
-(EPS interface, section Handshake in release 2.0). One rule is new there:
-after power-up, ``rst_n`` and ``ring_rst_n`` must both be low together for at
-least 6 ``ring_clk`` cycles. The figures below come from the grade's first
-full pass after the grade's last RTL change (run record "1.1 GHz grade:
-first full pass", section After the last RTL change: RTL of ``2cb589f``,
-layout at ``18b1c37``). The grade has no hand-off views yet, and closure
-will move these figures a little.
+(EPS interface, section Handshake in release 2.0). The grade is not a drop-in
+for the 1.x outline: the tile and the die are wider, and the pins of the top
+move with the tiles. The figures below are those of the grade's closure
+layout and its sign-off runs (run record "1.1 GHz grade: closure"); the
+release build gives them again from a fresh clone (run record "Release 2.0").
 
 .. list-table:: Figures of the grade that the chip sees (TT power on the testbench's sustained window)
    :header-rows: 1
@@ -942,11 +940,11 @@ will move these figures a little.
 
    * - Figure
      - Release 1.2
-     - Grade, at its RTL freeze
+     - Release 2.0
      - Run
-   * - ``clk`` period
-     - 1.0 ns
-     - 0.909 ns
+   * - ``clk`` period, sample rate
+     - 1.0 ns, 16 GS/s
+     - 0.909 ns, 17.6 GS/s
      -
    * - Latency
      - 17 cycles
@@ -962,50 +960,113 @@ will move these figures a little.
      - floorplan
    * - Power of a tile
      - 5.524 mW
-     - 6.537 mW
+     - 6.615 mW
      - tile sign-offs
    * - Power of the block (estimate)
      - 79.2 mW
-     - 89.8 mW
+     - 90.3 mW
      - top sign-offs
-   * - Static drop in a tile
+   * - Static drop in a tile, worse rail
      - 0.23 %
-     - 0.22 %
+     - 0.21 %
      - tile sign-offs
    * - Static drop at the top, worse rail
      - 2.23 %
-     - 2.23 %
+     - 2.41 % (VDD)
      - top sign-offs
    * - Clock insertion across the hierarchy, SS
      - 279 to 302 ps
-     - 282 to 301 ps
+     - 283 to 314 ps
      - flat timing
    * - Clock insertion across the hierarchy, FF
      - 174 to 198 ps
-     - 179 to 193 ps
+     - 180 to 199 ps
      - flat timing
    * - Skew across the hierarchy, SS and FF
      - 23.2 ps, 23.5 ps
-     - 19.3 ps, 14.5 ps
+     - 30.9 ps, 18.9 ps
      - flat timing
-   * - Flat hold at FF
-     - +5.2 ps
-     - +3.4 ps
+   * - Port registers from their level's mean, SS
+     - 4.5 ps (tile)
+     - 10.5 ps (top), 4.9 ps (tiles)
+     - flat timing
+   * - Mean clock arrival at the top's registers, SS, TT, FF
+     -
+     - 302.9, 230.7, 189.3 ps
+     - top sign-off
+   * - Flat setup at SS, hold at FF
+     - +14.6 ps, +5.2 ps
+     - +34.6 ps, +2.2 ps
      - flat timing
 
-The tiles stand at x = 2.16 + 56.16 t for t = 0 to 3 and at
-x = 286.848 + 56.16 (t - 4) for t = 4 to 7, at y = 4.32 um. Every pin keeps
-its edge, layer and order, and the pins of the top move with the wider
-tiles. The bump pads keep their 50 um pitch, centred on the wider die, and
-the straps are those of release 1.x, since the top's drop stayed under its
-2.5 %.
+Clock ratios. The grade's testbench passes every one of its 24 tests at 69
+points: ``clk`` at 1.0, 0.909 and 0.908 ns against ``ring_clk`` from 9.0 to
+11.0 ns, finely spaced around 10.0 ns (``make ratio-sweep-grade``, run record
+"Ratio sweep 1"). The two clocks may therefore stand at any ratio in that range
+and need no phase relation.
+
+Outline and pins. The tiles stand at x = 2.16 + 56.16 t for t = 0 to 3 and
+at x = 286.848 + 56.16 (t - 4) for t = 4 to 7, at y = 4.32 um. Every pin
+keeps its edge, layer and order, and the DAC pins of each tile stay under
+its lanes (``dac_data`` bits 28t to 28t + 27). The bump pads keep their
+50 um pitch, centred on the wider die, and the straps are those of release
+1.x, since the top's drop stayed under its 2.5 %. The hand-off's LEF gives
+every position (``make grade-handoff``, ``build/handoff_1100``).
+
+Clock insertion. The chip balances ``clk`` against the mean arrival at the
+top's registers, 302.9 ps at SS and 189.3 ps at FF from the pin, and the
+tiles' registers sit 289 ps (SS) and 184 ps (FF) from it on average, so the
+port budgets of the grade's Liberty views count from those means. The flat
+hold at FF is +2.2 ps (``u_desc_fifo.desc_q[96]``): flat timing counts the
+input budget from the mean over every register of the hierarchy, about
+5 ps earlier than the top's own mean, which the sign-off and the views use
+(+7.0 ps there).
 
 The synchronizers of the ring handshake resolve from their first to their
 second stage with these slacks at SS on the sign-off's extraction
-(``make grade-sync-slack``): ``u_reg_bank.u_request_sync`` 749.1 ps and
-``u_reg_bank.u_clear_request_sync`` 784.8 ps on ``clk``, and 9,604.4 to
-9,605.2 ps for the three on ``ring_clk``. Their hold slack at FF is 16.8 to
-19.6 ps.
+(``make grade-sync-slack``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 16 16 14 14
+
+   * - Synchronizer
+     - Clock
+     - Setup, SS
+     - Hold, FF
+     - Resolution, SS
+   * - ``u_reg_bank.u_request_sync``
+     - ``clk``
+     - 783.7 ps
+     - 18.5 ps
+     - 813.7 ps
+   * - ``u_reg_bank.u_clear_request_sync``
+     - ``clk``
+     - 765.9 ps
+     - 10.4 ps
+     - 795.9 ps
+   * - ``u_ring_node.u_acknowledge_sync``
+     - ``ring_clk``
+     - 9,605.2 ps
+     - 17.2 ps
+     - 9,905.2 ps
+   * - ``u_ring_node.u_sample_reset_sync``
+     - ``ring_clk``
+     - 9,606.2 ps
+     - 18.0 ps
+     - 9,906.2 ps
+   * - ``u_ring_node.u_clear_grant_sync``
+     - ``ring_clk``
+     - 9,606.1 ps
+     - 17.9 ps
+     - 9,906.1 ps
+
+Resets. Both resets stay synchronous and active low, as in section Resets,
+with one rule added: after power-up, ``rst_n`` and ``ring_rst_n`` must both be
+low together for at least 6 ``ring_clk`` cycles, so that the two sides of the
+handshake start from a known state. A ring reset with ``clk`` stopped is safe
+in release 2.0, so the 1.x rule to keep ``clk`` running through it does not
+apply.
 
 Spare cells
 -----------
@@ -1017,15 +1078,40 @@ inverter drives the AO22's select) and a DFFHQNx1, with every input and the
 flip-flop's D tied low by the group's TIELOx1. The flip-flop's clock is on
 ``clk``, so the tree clocks it, and it is on no scan chain. The gates and
 ties are dont_touch, the flip-flops are not. The cells are named
-``spare_<group>_<kind>``. The list below gives every spare cell of both
-levels from their final DEFs (``make grade-spare-list`` writes it).
+``spare_<group>_<kind>``.
+
+The groups stand on a grid over the tile's core, or over the central region
+(specification, section Outline of the grade): 5 rows of 3 in a tile and 4
+rows of 4 in the central region, where three grid points over SRAMs stay
+empty. No two groups are closer than half the smaller pitch, 7.344 um in a
+tile and 7.776 um at the top; the closest pairs are 13.8 um apart in the tile
+and 12.0 um in the top (``make grade-floorplan``). The list below gives
+every spare cell of both levels from their final DEFs (``make
+grade-spare-list`` writes it).
 
 .. include:: spares_1100.rst
 
-In the top, groups 11 and 12 landed with their south-west corners 0.65 um
-apart below the north strip (the layout after the grade's last RTL change),
-where the SRAMs leave the central region narrow. A later run should spread
-them better.
+Limits of the sign-off for the grade
+------------------------------------
+
+The limits of section Limits of the sign-off stand for the grade, with these
+figures.
+
+* DRC draws a sample of windows. For the grade, the whole run's draw and
+  further draws checked every one of the tile's 48 windows, and part of the
+  top's 468; the windows that no draw checked are listed in the run record
+  "Release 2.0" and were not checked.
+* The flow's timing matches the sign-off's within 0.03 ps at register
+  paths and reads hold at input ports up to 0.59 ps better, so the top's
+  post-route ECO repairs hold below 0.6 ps (run record "1.1 GHz grade:
+  closure").
+* One mutant of the grade's changed modules (the first stage of
+  ``u_clear_grant_sync`` stuck at 0) survives the testbench, since only a
+  power-up state that a two-state testbench cannot present needs the clear.
+  The four-state reset check fails it (``make grade-reset-xcheck-mutant13``).
+* LVS without devices, static drop with ideal supplies, the SRAMs as black
+  boxes with typical-only views, and capture in test mode not checked, as
+  for release 1.x.
 
 Interpretations of the requirements
 ===================================

@@ -1734,9 +1734,9 @@ exactly.
 The tiles stand at x = 2.16 + 56.16 t for t = 0 to 3 and at
 x = 286.848 + 56.16 (t - 4) for t = 4 to 7, all at y = 4.32 um, with the
 pins on the same edges and in the same order as in release 1.x. The die-area
-goals of the grade's limits are to hold at most 4,082.4 um2 for the tile and
-43,087.7 um2 for the top. ``make grade-floorplan`` compares each placed DEF
-with the derived outline.
+goals of the grade's limits are to hold at most 4,082.41 um2 for the tile and
+43,087.75 um2 for the top (the die as drawn is 43,087.749 um2). ``make
+grade-floorplan`` compares each placed DEF with the derived outline.
 
 The N spare groups of a level stand on a grid over the tile's core, or over
 the central region within the top's core, of R = round(sqrt(N H / W)) rows
@@ -1747,6 +1747,16 @@ empty. No two group centres (the middles of their bounding boxes) may be
 closer than half the smaller pitch, which gives 7.344 um in the tile (5 rows
 of 3) and 7.776 um in the top (4 rows of 4), and ``make grade-floorplan``
 fails on a closer pair.
+
+The grade's layout runs at 8 threads, which every stage's hash includes,
+because the placer's and router's results depend on the thread count. Its
+post-route ECO stages time and repair on OpenROAD's extraction, which the
+sign-off uses, since the router's own gives the nets 13 to 15 % more
+capacitance and read hold up to 1.1 ps better. The flow's session still
+picks one reference register for the port budgets of both corners, where
+the sign-off picks one for each, and reads hold at input ports up to 0.59 ps
+better. The top's ECO therefore repairs hold below 0.6 ps, to its margin of
+3 ps.
 
 Ring handshake in the grade
 ---------------------------
