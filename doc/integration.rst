@@ -930,9 +930,10 @@ and the fixed latency of 17 cycles are those of release 1.x, so the chip's
 logic sees no change but the period and the ring handshake of release 2.0
 (EPS interface, section Handshake in release 2.0). The grade is not a drop-in
 for the 1.x outline: the tile and the die are wider, and the pins of the top
-move with the tiles. The figures below are those of the grade's closure
-layout and its sign-off runs (run record "1.1 GHz grade: closure"); the
-release build gives them again from a fresh clone (run record "Release 2.0").
+move with the tiles. The figures below are those of release 2.0 (commit
+``000741d``), whose release build in a fresh clone gave the closure layout
+byte for byte and the same figures (run records "1.1 GHz grade: closure" and
+"Release 2.0").
 
 .. list-table:: Figures of the grade that the chip sees (TT power on the testbench's sustained window)
    :header-rows: 1
@@ -1098,9 +1099,9 @@ The limits of section Limits of the sign-off stand for the grade, with these
 figures.
 
 * DRC draws a sample of windows. For the grade, the whole run's draw and
-  further draws checked every one of the tile's 48 windows, and part of the
-  top's 468; the windows that no draw checked are listed in the run record
-  "Release 2.0" and were not checked.
+  four more checked every one of the tile's 48 windows, and three draws at
+  the top checked 172 of its 468. The other 296, most of them over the
+  tiles, are listed in the run record "Release 2.0" and were not checked.
 * The flow's timing matches the sign-off's within 0.03 ps at register
   paths and reads hold at input ports up to 0.59 ps better, so the top's
   post-route ECO repairs hold below 0.6 ps (run record "1.1 GHz grade:

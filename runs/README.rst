@@ -424,6 +424,42 @@ area is the standard-cell area in um2.
      - 0
      - 1,827.9
      - grade_pass_1
+   * - eps_tile_1100 closure layout (sign-off)
+     - whole run PASS; ECO on OpenROAD's extraction, spare grid, 8 threads hashed
+     - +0.035
+     - 0
+     - +0.0085
+     - n/a
+     - 0
+     - 2,408.9
+     - grade_closure_1
+   * - eps_top_1100 closure layout (sign-off)
+     - whole run PASS; ECO repaired nothing, hold floor 0.6 ps
+     - +0.044
+     - 0
+     - +0.0060
+     - n/a
+     - 0
+     - 1,814.2
+     - grade_closure_1
+   * - eps_tile_1100, release build of 000741d (sign-off --release)
+     - whole run PASS; final DEF equal to the closure layout's
+     - +0.035
+     - 0
+     - +0.0085
+     - n/a
+     - 0
+     - 2,408.9
+     - release_2_0
+   * - eps_top_1100, release build of 000741d (sign-off --release)
+     - whole run PASS; final DEF equal to the closure layout's
+     - +0.044
+     - 0
+     - +0.0060
+     - n/a
+     - 0
+     - 1,814.2
+     - release_2_0
 
 Synthesis slack is the synthesis tool's own figure with ideal clocks and
 fan-out wires, before any repair. Placement figures use ideal clocks and

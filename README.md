@@ -11,42 +11,44 @@ eight hardened sample-slice tiles, `eps_tile`, that compute two lanes each.
 
 ![Routed top level: eight tiles in a row with the central region between tiles 3 and 4](runs/eps_top_routed.png)
 
-**Status: release 1.2, commit `3d1787f`, built in a fresh clone, with its
-power goal open.** Release 1.2 puts a tile with lower power into the top of release 1.1,
-whose layout stays as it was. The tile (`eps_tile_1_2`) gave SIGNOFF OPEN
-with every check passed but its power goal: it takes 5.524 mW on the
-testbench's sustained window, 4.5 % below the 5.782 mW of the released tile,
-against the goal of 10 %. Three recorded attempts missed the goal, which
-stands in `signoff/pending`, because 59 % of the tile's power is its
-flip-flops' own clock power ([runs/power_1_2.rst](runs/power_1_2.rst)). The
-top (`eps_top_1_2`) gave SIGNOFF OPEN on the tile's level alone, with its
-frozen table (ports, netlist, clock tree, placement, pins, pin order,
-outline, and the wiring on every layer) kept with no exception. With the
-goal open, `signoff run --release` fails on both. Release 1.1 (commit
-`4ee235c`, [runs/release_1_1.rst](runs/release_1_1.rst)) stays signed off and
-is rebuilt inside the 1.2 build, where both of its fingerprint checks pass
-([runs/release_1_2.rst](runs/release_1_2.rst)).
-
-**Release 2.0, the 1.1 GHz grade: first full pass signed off, RTL frozen
-at commit `2cb589f`, closure and release open.** The grade runs `clk` at
+**Status: release 2.0, the 1.1 GHz grade, commit `000741d`, built
+in a fresh clone and signed off with `--release`.** The grade runs `clk` at
 0.909 ns for a 17.6 GS/s generator, with the same ports, latency (17 cycles)
 and function. Its sources are the released RTL with four changed modules in
 `grade/rtl` (a loop add split at bit 20 with a registered carry, and a ring
-handshake whose status is exact at every clock phase), and its testbench is
-release 1.1's with the ring tests' stimulus sized from the clock ratio
-(`grade/tb`); `make grade-diff` shows the difference from release 1.1. No
-pipeline stage was added. Both levels were laid out anew on the 1.x
-floorplan at an outline derived from the grade's synthesis (tile 54.000 x
-75.6 um, top 511.488 x 84.24 um), with spare cells. On the frozen RTL (top
-laid out at `18b1c37`) both give SIGNOFF PASS in both modes
-(`eps_tile_1100`, `eps_top_1100`; setup +35.4 and +35.8 ps at SS, hold +8.9
-and +3.4 ps at FF, 6.537 mW a tile, 89.8 mW for the block, drop 0.22 % and
-2.23 %), and flat timing across the hierarchy passes with hold +3.4 ps at
-FF and the loop +93.3 ps in every tile. The grade's limits have no die-area goal yet, and
-it has no hand-off views ([runs/grade_pass_1.rst](runs/grade_pass_1.rst),
-[runs/grade_rtl_freeze.rst](runs/grade_rtl_freeze.rst)).
+handshake whose status is exact at every clock phase), frozen at `2cb589f`,
+and its testbench is release 1.1's with the ring tests' stimulus sized from
+the clock ratio (`grade/tb`); `make grade-diff` shows the difference from
+release 1.1. Both levels are laid out anew on the 1.x floorplan at the
+outline that the grade's synthesis gave (tile 54.000 x 75.6 um, top 511.488 x
+84.24 um, the locked die-area goals), with spare cells on a grid, so the grade
+is not a drop-in for the 1.x outline. `make signoff` in a fresh clone built
+both levels and gave SIGNOFF PASS with `--release` for `eps_tile_1100` and
+`eps_top_1100` (setup +34.6 and +44.2 ps at SS, hold +8.5 and +6.0 ps at FF,
+6.615 mW a tile, 90.3 mW for the block, drop 0.21 % and 2.41 %), with the
+final layouts equal byte for byte to those of the working build. Flat timing
+across the hierarchy passes with hold +2.2 ps at FF and the loop +119.2 ps in
+every tile, the hand-off views are read back, and DRC checked every window of
+the tile and 172 of the top's 468 ([runs/release_2_0.rst](runs/release_2_0.rst),
+[runs/grade_closure_1.rst](runs/grade_closure_1.rst)).
 
 ![Routed top of the 1.1 GHz grade](runs/eps_top_1100_routed.png)
+
+**Release 1.2, commit `3d1787f`, with its power goal open,** stays as
+released and is rebuilt beside the grade. It puts a tile with lower power
+into the top of release 1.1, whose layout stays as it was. The tile
+(`eps_tile_1_2`) gave SIGNOFF OPEN with every check passed but its power
+goal: it takes 5.524 mW on the testbench's sustained window, 4.5 % below the
+5.782 mW of the released tile, against the goal of 10 %. Three recorded
+attempts missed the goal, which stands in `signoff/pending`, because 59 % of
+the tile's power is its flip-flops' own clock power
+([runs/power_1_2.rst](runs/power_1_2.rst)). The top (`eps_top_1_2`) gave
+SIGNOFF OPEN on the tile's level alone, with its frozen table kept with no
+exception. With the goal open, `signoff run --release` fails on both.
+Release 1.1 (commit `4ee235c`, [runs/release_1_1.rst](runs/release_1_1.rst))
+stays signed off, and both of its fingerprint checks pass inside the release
+build ([runs/release_1_2.rst](runs/release_1_2.rst),
+[runs/release_2_0.rst](runs/release_2_0.rst)).
 
 The 1.2 tile keeps the placement, LEF, ports, pins and scan chains of
 release 1.0.1 and changes from the clock tree on: the leaves that clock no
@@ -69,9 +71,13 @@ fingerprint.
 
 Closed in the sign-off and our own checks: function, timing at SS and FF in
 both modes, clock, power grid and IR drop, DRC and routing, the outline
-goals, scan, the frozen tables and goals of both ECOs of the top, the 1.2
-tile's boundary against the 1.1 top, and the hand-off views with their
-read-back.
+goals (the grade's too), scan, the frozen tables and goals of both ECOs of
+the top, the 1.2 tile's boundary against the 1.1 top, and the hand-off views
+of releases 1.2 and 2.0 with their read-back. For the grade, closure also
+fixed the flow's hold correlation with the sign-off at its cause (the
+router's extraction, and SRAM clock pins counted as register sinks), pinned
+the layout's thread count in the stage hashes, and spread the spare groups
+by a rule that the floorplan check applies.
 
 Open, and what covers it (details in the integration notes, section Limits
 of the sign-off, [doc/integration.rst](doc/integration.rst)):
@@ -88,13 +94,16 @@ of the sign-off, [doc/integration.rst](doc/integration.rst)):
   `ring_stop_cut_held` fails everywhere (L20). On 1.0.1 every ring test fails
   (L14). The 1.x releases stay as released; the grade passes all 24 of its tests at
   all 69 points.
-- The grade: closure and release, its die-area goals, hand-off views, a
-  narrow hold at FF (+3.4 ps flat, after the top's ECO stage padded the
-  input ports that the sign-off read at -0.2 ps), and one spare group pair
-  at the top placed 0.65 um apart. One mutant of a changed module
-  (`u_clear_grant_sync`'s first stage stuck at 0) survives the testbench and
-  is caught only by the four-state reset check (`make
-  grade-reset-xcheck-mutant13`).
+- The grade: DRC checked 172 of the top's 468 windows over three draws
+  (every one of the tile's 48); the other 296 were not checked. Flat hold at
+  FF is +2.2 ps at an input port, because flat timing counts the port
+  budget from the mean over every register of the hierarchy, about 5 ps
+  earlier than the top's own mean that the sign-off and the views use. The
+  flow's timing reads hold at the ring's input ports up to 0.59 ps better
+  than the sign-off, so the top's ECO repairs hold below 0.6 ps. One mutant
+  of a changed module (`u_clear_grant_sync`'s first stage stuck at 0)
+  survives the testbench and is caught only by the four-state reset check
+  (`make grade-reset-xcheck-mutant13`).
 - After a ring reset with `clk` stopped, a read that starts just as the
   sample side picks up the cut access can be answered OK with that access's
   word (design review L20). Releases 1.1 and 1.2 keep it, since their top is
@@ -106,8 +115,8 @@ of the sign-off, [doc/integration.rst](doc/integration.rst)):
   top's final netlists equal to their RTL.
 - The sign-off's DRC runs on a sample of windows (36 of the tile's 48, 92 of
   the top's 459). Every window of the 1.2 tile was checked by the whole
-  run's draw or seeds 5 to 7 (`make drc-coverage-1-2`); at the top, only the
-  windows that the ECO of 1.1 changed were all checked.
+  run's draw or seeds 5 to 7 (`make drc-coverage-1-2`); at the 1.x top, only
+  the windows that the ECO of 1.1 changed were all checked.
 - ASAP7 has no LVS deck: the sign-off traces metal and vias to the cells'
   pins and extracts no device. Nothing further covers it.
 - IR drop is static with ideal supplies at the pads' feed points. The chip
@@ -121,6 +130,39 @@ of the sign-off, [doc/integration.rst](doc/integration.rst)):
   ECO's draw is proved invisible, `make eco-mutant-proof`).
 
 ## Targets and measured results
+
+### Release 2.0, the 1.1 GHz grade
+
+Every figure in this table comes from the release build of commit
+`000741d` in a fresh clone (`make signoff`, recorded in
+[runs/release_2_0.rst](runs/release_2_0.rst)). Setup is at SS and hold at
+FF, with 5% OCV and the specification's uncertainty. SRAM timing and power
+rest on typical-only views and are estimates.
+
+| Target | Specification | Measured at `000741d` | Run |
+|---|---|---|---|
+| Sample clock at SS, tile | 1.1 GHz (0.909 ns), slack >= 0 | setup +34.6 ps, hold +8.5 ps | `eps_tile_1100` sign-off |
+| Sample clock at SS, top | 1.1 GHz, slack >= 0 | setup +44.2 ps, hold +6.0 ps | `eps_top_1100` sign-off |
+| Flat timing across the hierarchy | slack >= 0 | setup +34.6 ps (SS), hold +2.2 ps (FF) | `make grade-own-checks` |
+| Accumulator loop slack, each tile | deliverable | +119.2 ps in all eight tiles | `make grade-flat-timing-SS` |
+| Ring clock, scan shift | 100 MHz | met in both modes | sign-offs |
+| Clock insertion delay | at most 595 ps | 283 to 314 ps (SS), 180 to 199 ps (FF) | `make grade-own-checks` |
+| Clock skew across the hierarchy | at most 100 ps | 30.9 ps (SS), 18.9 ps (FF) | `make grade-own-checks` |
+| Port registers to their level's mean | within 50 ps | 10.5 ps (top), 4.9 ps (tiles) | `make grade-own-checks` |
+| Power on the sustained window (TT) | reported | 6.615 mW a tile, 90.3 mW for the block | sign-offs |
+| Threshold mix | at most 25% SLVT | 10.4 % of 121,919 cells | `make grade-vt-share` |
+| Utilization | 58% tile, 52% central region, at sizing | 60.6%, 54.8% placed | `make grade-floorplan` |
+| Outline | about 6:1, die-area goals at RTL freeze | 511.488 x 84.24 um (6.07:1), tile 54.000 x 75.6 um; both goals met | sign-off goals |
+| Static IR drop | 0.5% tile, 2.5% top | 0.21%, 2.41% | sign-offs |
+| Latency, throughput | fixed, at most 21 cycles; 16 samples a cycle | 17 cycles, 16 | testbench |
+| Clock ratios | none set | 24 tests pass at 69 points of `clk` and `ring_clk` (at `f03451e`, RTL since unchanged) | `make ratio-sweep-grade` |
+| Spare cells | about 1%, spread evenly | 15 groups a tile, 13 at the top, closest 13.8 and 12.0 um apart (rule: at least 7.3 and 7.8 um) | `make grade-floorplan` |
+| DRC, router violations | none | 0 and 0; 48 of 48 tile windows, 172 of 468 top windows checked | sign-offs, `make grade-drc-coverage` |
+| Equivalence of the final netlists | proved | both proved | `make grade-equiv-final` |
+| Hand-off read-back | within 1 ps of sign-off, views within 2 ps of flat | 16 of 16 slacks within 0.90 ps, 0 failed | `make grade-handoff-readback` |
+| Layout repeats from a clean build | the signed-off layout | both final DEFs equal byte for byte | release build |
+
+### Release 1.2
 
 Every figure below comes from the release build in a fresh clone, which
 ended at commit `3d1787f` (`make signoff`, then
@@ -210,10 +252,11 @@ Git and GNU make, and the ASAP7 platform of OpenROAD-flow-scripts under
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: function checks (lock, design file, testbench, coverage, mutants; lock, design and testbench of the ECO and 1.2 configurations), the tile through global placement with its chains, equivalence of that netlist with the RTL, both levels' early sign-off, and the floorplan and scan checks |
+| `make ci` | the test command: function checks (lock, design file, testbench, coverage, mutants; lock, design and testbench of the ECO, 1.2 and grade configurations, the grade's mutants in its changed modules), the grade's loop comparison and four-state reset check with their failing cases, the tile through global placement with its chains, equivalence of that netlist with the RTL, both levels' early sign-off, the same for both grade levels, and the floorplan and scan checks with the grade's spare rule and its planted pair |
 | `make tile`, `make top` | each level from RTL to GDS and views, stage by stage, with the post-route ECO stage between detailed routing and fill; a stage reruns only when the content of its inputs changes |
 | `make eco-planted` | the ECO stage on copies of the tile's routed stage: it must repair planted hold misses and stop on a setup miss it cannot close |
-| `make signoff` | `signoff-1-1`, then `signoff-1-2`; it stops at once if a tool is missing (`make tools-preflight`) |
+| `make signoff` | `signoff-2-0` beside `signoff-1-1` followed by `signoff-1-2`, whole sign-off runs taking turns; it stops at once if a tool is missing (`make tools-preflight`) |
+| `make signoff-2-0` | release 2.0: the grade's tile and top from RTL to GDS (8 layout threads, part of every stage's hash), both whole sign-offs with `--release`, four more DRC draws of the tile and two of the top with their coverage, the own checks with their failing cases, the endpoint lists against the sign-off's, and the hand-off with its read-back and planted faults |
 | `make signoff-1-1` | release 1.1: the tile, the released top and the ECO'd top to GDS with both fingerprint checks, the tile's and the ECO'd top's whole sign-off, two more DRC draws of the ECO'd top, and the own checks |
 | `make signoff-1-2` | release 1.2: the power baseline on the sustained window, the 1.2 tile and its whole sign-off, its LEF, equivalence and boundary against release 1.0.1, the GDS of the 1.2 top and its whole sign-off, three more DRC draws of the tile with their coverage, the own checks of the 1.2 block, and the hold measurements |
 | `make tile-1-2` | the tile of release 1.2 from the placement of release 1.0.1: clock tree with smaller leaves, routing, post-route ECO, threshold recovery, fill, GDS and views |
@@ -233,6 +276,10 @@ Git and GNU make, and the ASAP7 platform of OpenROAD-flow-scripts under
 | `make handoff-readback` | the hand-off read back in fresh sessions against the sign-off and the flat netlists; `make handoff-readback-bad` shows it failing on planted faults |
 | `make known-misses` | testbench runs that fail on the frozen RTL of release 1.0.1 and stay out of its sign-off (`ring_timeout`); it fails while they do. In release 1.1 the same test passes within the `ring_handshake` run |
 | `make grade-tile`, `make grade-top` | the 1.1 GHz grade's levels from its RTL to GDS and views, with the spare cells, in `build/eps_tile_1100` and `build/eps_top_1100`; `make grade-signoff` runs both whole sign-offs |
+| `make grade-endpoints` | the 20 worst setup (SS) and hold (FF) endpoints of each grade level in the flow's ECO session and in the sign-off, side by side |
+| `make grade-handoff`, `grade-handoff-readback` | the grade's hand-off views (LEF, Liberty in both modes at SS, TT and FF, netlists, SPEF, SDC, GDS, manifest) in `build/handoff_1100`, read back against the flat netlist; `grade-handoff-bad` and `grade-handoff-readback-bad` must fail their planted faults |
+| `make grade-drc-draws`, `grade-drc-coverage` | more DRC draws of both grade levels and the table of which draw checked each window; `grade-drc-coverage-bad` must fail a draw of one window |
+| `make grade-floorplan-spares-bad`, `grade-spare-list` | the floorplan check on a planted pair of spare groups, which must fail; the list of every spare cell in `doc/spares_1100.rst` |
 | `make grade-own-checks`, `grade-flat-timing-SS`, `grade-flat-timing-FF`, `grade-scan-shift`, `grade-reset-xcheck` | the grade's own checks, with `grade-reset-xcheck-bad` and `grade-reset-xcheck-mutant13` (its two failing cases); `grade-sync-slack`, `grade-vt-share`, `grade-equiv-final`, `grade-floorplan` (outline against its synthesis), `grade-phase-compare` (the split loop against the released one, with a planted loop) |
 | `make ratio-sweep` | every test of releases 1.0.1, 1.1 and the grade at 69 ratios of `clk` to `ring_clk`, ending in a table; fails while any cell fails (it fails on 1.x); `ratio-sweep-bad` must end ERROR on planted inputs |
 | `python3 -m unittest discover -s model` | the reference model's self-test |
