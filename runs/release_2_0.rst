@@ -45,9 +45,10 @@ most 5.204 mW, ``signoff/pending``), and its top is open on that tile's
 level. Release 1.1's two fingerprints pass, and its configurations give
 SIGNOFF PASS as before.
 
-The grade's final DEFs of the release build equal those of the working
-build byte for byte (``eps_tile_1100`` ``33996fbb...``, ``eps_top_1100``
-``5966813d...``), so a clean build gives the layout that was signed off.
+The grade's final DEFs of the release build equal those of the closure
+runs (run record "1.1 GHz grade: closure") byte for byte (MD5
+``33996fbb...`` for ``eps_tile_1100``, ``5966813d...`` for
+``eps_top_1100``), so a clean build gives the layout that was signed off.
 
 Own checks of the grade
 -----------------------

@@ -25,8 +25,8 @@ outline that the grade's synthesis gave (tile 54.000 x 75.6 um, top 511.488 x
 is not a drop-in for the 1.x outline. `make signoff` in a fresh clone built
 both levels and gave SIGNOFF PASS with `--release` for `eps_tile_1100` and
 `eps_top_1100` (setup +34.6 and +44.2 ps at SS, hold +8.5 and +6.0 ps at FF,
-6.615 mW a tile, 90.3 mW for the block, drop 0.21 % and 2.41 %), with the
-final layouts equal byte for byte to those of the working build. Flat timing
+6.615 mW a tile, 90.3 mW for the block, drop 0.21 % and 2.41 %), and its
+final layouts equal those of the closure runs byte for byte. Flat timing
 across the hierarchy passes with hold +2.2 ps at FF and the loop +119.2 ps in
 every tile, the hand-off views are read back, and DRC checked every window of
 the tile and 172 of the top's 468 ([runs/release_2_0.rst](runs/release_2_0.rst),
