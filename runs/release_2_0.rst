@@ -180,3 +180,11 @@ The build printed one make warning, in release 1.2's hold measurements
 (``-j4 forced in submake: resetting jobserver mode``), where the hold
 comparison starts a make of its own at the thread count; the grade's make
 printed none.
+
+CI
+--
+
+``.ci/run`` on a fresh clone with an empty HOME passed 23 of 23 steps in
+10 min 58 s at ``0a08327`` (the grade's places, early runs, placed tile's
+equivalence and the spare rule among them). The commits after it change
+documents only.
