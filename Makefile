@@ -66,10 +66,12 @@ export IO_PLACER_V := M5
 # changes, so that a stage is redone for new content and never for a date
 # Settings that change a result but reach no stage's environment, such as
 # the thread count of a build whose layout must repeat, go in STAGE_SETTINGS.
-# Left empty, it leaves every hash as it was.
+# Files that a build gives to some stages only, such as its own copies of a
+# view, go in STAGE_FILES, set on those stages' hash targets.
+# Left empty, both leave every hash as it was.
 define inputs_hash
 	@mkdir -p $(@D)
-	@{ echo '$(strip $(2))';$(if $(STAGE_SETTINGS), echo '$(STAGE_SETTINGS)';) sha256sum $(1); } | sha256sum > $@.next
+	@{ echo '$(strip $(2))';$(if $(STAGE_SETTINGS), echo '$(STAGE_SETTINGS)';) sha256sum $(1)$(if $(STAGE_FILES), $(STAGE_FILES)); } | sha256sum > $@.next
 	@if cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; echo "$(@F): inputs changed"; fi
 endef
 

@@ -225,6 +225,44 @@ grade-drc-coverage-bad:
 	@grep 'checked by no draw$$' $(GRADE_TILE)/drc_coverage_bad/check.log | tail -1
 	@echo "the coverage check failed a draw of one tile window, as it must"
 
+# A changed SRAM view must rerun the top's stages and no stage of the tile,
+# and an unchanged one no stage at all. Only hashes are made, in a scratch
+# top whose floorplan database is a stand-in.
+.PHONY: grade-sram-hash-bad grade-sram-hashes-top grade-sram-hashes-tile
+GRADE_SRAM_HASH_BAD := $(BUILD)/grade_sram_hash_bad
+GRADE_SRAM_HASH_MAKE = $(MAKE) --no-print-directory GRADE_TOP=$(GRADE_SRAM_HASH_BAD)/eps_top_1100 \
+  GRADE_TILE=$(GRADE_SRAM_HASH_BAD)/eps_tile_1100
+GRADE_SRAM_CHANGED := $(GRADE_SRAM_HASH_BAD)/eps_top_1100/sram_views/fakeram_32x46.lib
+
+grade-sram-hashes-top:
+	@$(GRADE_MAKE) -o $(GRADE_TOP)/2_1_floorplan.odb $(GRADE_TOP)/synth.hash $(GRADE_TOP)/2_2_pins.hash
+
+grade-sram-hashes-tile:
+	@$(GRADE_MAKE) $(GRADE_TILE)/synth.hash
+
+grade-sram-hash-bad:
+	@rm -rf $(GRADE_SRAM_HASH_BAD) && mkdir -p $(GRADE_SRAM_HASH_BAD)/eps_top_1100
+	@echo "stand-in" > $(GRADE_SRAM_HASH_BAD)/eps_top_1100/2_1_floorplan.odb
+	@for run in first same; do for level in top tile; do \
+	  $(GRADE_SRAM_HASH_MAKE) grade-sram-hashes-$$level > $(GRADE_SRAM_HASH_BAD)/$$level.$$run.log || exit 1; done; done
+	@grep -q '^2_2_pins.hash: inputs changed' $(GRADE_SRAM_HASH_BAD)/top.first.log \
+	  || { echo "the scratch top's hashes were not written"; exit 1; }
+	@! grep 'inputs changed' $(GRADE_SRAM_HASH_BAD)/top.same.log $(GRADE_SRAM_HASH_BAD)/tile.same.log \
+	  || { echo "unchanged SRAM views reran the stages above"; exit 1; }
+	@cp $(GRADE_SRAM_CHANGED) $(GRADE_SRAM_HASH_BAD)/unchanged.lib
+	@sed -i '0,/is_macro_cell : true/s//is_macro_cell : True/' $(GRADE_SRAM_CHANGED)
+	@test "$$(cmp -l $(GRADE_SRAM_HASH_BAD)/unchanged.lib $(GRADE_SRAM_CHANGED) | wc -l)" = 1 \
+	  || { echo "$(GRADE_SRAM_CHANGED): not one character changed"; exit 1; }
+	@for level in top tile; do \
+	  $(GRADE_SRAM_HASH_MAKE) grade-sram-hashes-$$level > $(GRADE_SRAM_HASH_BAD)/$$level.changed.log || exit 1; done
+	@! cmp -s $(GRADE_SRAM_HASH_BAD)/unchanged.lib $(GRADE_SRAM_CHANGED) \
+	  || { echo "$(GRADE_SRAM_CHANGED) was made again from the platform's view"; exit 1; }
+	@for stage in synth 2_2_pins; do grep "^$$stage.hash: inputs changed" $(GRADE_SRAM_HASH_BAD)/top.changed.log \
+	  || { echo "a changed SRAM view left the top's $$stage hash as it was"; exit 1; }; done
+	@! grep 'inputs changed' $(GRADE_SRAM_HASH_BAD)/tile.changed.log \
+	  || { echo "a changed SRAM view reran the tile's synthesis"; exit 1; }
+	@echo "the top's stage hashes took the changed SRAM view and only that, as they must"
+
 # Stages of the grade's own make
 ifdef GRADE_BUILD
 
@@ -250,7 +288,17 @@ TOP_ECO_EXTRA_FILES := flow/grade/extraction.tcl flow/grade/extract.tcl
 GRADE_TOP_ECO_HOLD_FLOOR := 0.6
 TOP_ECO_EXTRA_ENV = ECO_HOLD_FLOOR=$(GRADE_TOP_ECO_HOLD_FLOOR)
 
-$(TOP)/synth.hash: $(GRADE_SRAM_LIBS)
+# SRAM views in the stage hashes
+# Every stage of the top and of its hand-off reads the SRAMs' Liberty and
+# the tile's stages none, so only the top's hashes hold the copies' content.
+# The setting is private, since a target's variables otherwise pass to its
+# prerequisites, among them the tile's views.
+GRADE_SRAM_STAGES := synth 2_1_floorplan 2_2_pins 2_3_pdn 2_4_scan_swap 3_1_place_gp 3_2_place_scan 3_place \
+  4_1_trunk 4_cts 5_1_grt 5_2_route 5_3_eco final views/views handoff
+GRADE_SRAM_HASHES := $(foreach stage,$(GRADE_SRAM_STAGES),$(TOP)/$(stage).hash)
+
+$(GRADE_SRAM_HASHES): $(SRAM_LIBS)
+$(GRADE_SRAM_HASHES): private STAGE_FILES = $(SRAM_LIBS)
 
 # Worst endpoints of the routed levels in the flow's timing (the ECO's
 # extraction and session), beside the sign-off's. The layouts are taken as
