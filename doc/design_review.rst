@@ -170,7 +170,7 @@ The last column names the testbench runs and flow runs that cover each case.
      - low
      - Every figure in the README, and its status line, names the commit
        whose build gave it.
-     - README, release record
+     - README, document "EPS releases", release records
    * - L4
      - The top's LEF had no supply pins and no obstructions on M8 and M9, so
        the chip would see the supply mesh as free routing space and have
@@ -245,8 +245,9 @@ The last column names the testbench runs and flow runs that cover each case.
        is timed through the tile's Liberty. Equivalence was proved only for
        the tile's placed netlist.
      - medium
-     - The release record keeps each level's notes, and the README and the
-       integration notes name each limit with what covers it. ``make
+     - The release record keeps each level's notes, and the document "EPS
+       releases" (section Closed and open items) and the integration notes
+       name each limit with what covers it. ``make
        signoff`` proves both levels' final netlists equal to the RTL, and a
        planted netlist must fail. The sign-off's ``drc`` and ``mutants`` ran
        with four other draws at each level.

@@ -1117,8 +1117,8 @@ figures.
 Interpretations of the requirements
 ===================================
 
-The project overview ("Schooner-EPS: edge pulse synthesizer", section
-Interpretations of the requirements) reads the requirements as follows, and
+The releases document ("EPS releases", section Interpretations of the
+requirements) reads the requirements as follows, and
 the chip's sender and software must follow the same reading.
 
 * A sample belongs to the edge whose start time (cycle, offset and fraction)

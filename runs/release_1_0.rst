@@ -9,7 +9,7 @@ We then ran ``make handoff handoff-readback``, and last
 ``signoff run signoff/NAME.toml --release`` at both levels, each into a
 folder of its own. Both levels gave SIGNOFF PASS in the whole run and again
 with ``--release``, nothing is open, and ``signoff/pending`` does not exist.
-Every figure here and in the README comes from this build.
+Every figure here comes from this build.
 
 Sign-off
 --------

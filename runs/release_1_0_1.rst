@@ -33,7 +33,7 @@ ended with exit 0 after 34 min on 4 layout threads. We then ran
 ``signoff run signoff/NAME.toml --release`` at both levels, each into a
 folder of its own, and ``make handoff handoff-readback``, ``handoff-bad``,
 ``handoff-readback-bad``, ``eco-planted`` and ``known-misses``. Every figure
-here and in the README comes from this build.
+here comes from this build.
 
 Sign-off
 --------

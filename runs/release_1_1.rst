@@ -21,8 +21,8 @@ ended with exit 0 after 52 min on 4 layout threads, and left the checkout
 clean. We then ran ``signoff run signoff/NAME.toml --release`` for
 ``eps_tile`` and ``eps_top_ring_eco``, each into a folder of its own, and
 ``make handoff handoff-readback``, ``handoff-bad`` and
-``handoff-readback-bad`` and ``known-misses``. Every figure here and in the
-README comes from this build.
+``handoff-readback-bad`` and ``known-misses``. Every figure here comes from
+this build.
 
 Sign-off
 --------

@@ -1,0 +1,393 @@
+============
+EPS releases
+============
+
+The edge pulse synthesizer has been released four times since release 1.0,
+each time as a commit that ``make signoff`` builds in a fresh clone. Releases
+1.0.1, 1.1 and 1.2 run the sample clock at 1.0 GHz on one floorplan, and
+release 2.0 is a faster grade at 1.1 GHz on an outline of its own. The newest
+release comes first below. Setup is at SS and hold at FF throughout, with 5%
+OCV and the specification's uncertainty. SRAM timing and power rest on
+typical-only views and are estimates.
+
+
+Release 2.0, the 1.1 GHz grade
+==============================
+
+Release 2.0, the 1.1 GHz grade, is commit ``000741d``, built in a fresh
+clone and signed off with ``--release``. The grade runs ``clk`` at 0.909 ns
+for a 17.6 GS/s generator, with the same ports, latency (17 cycles) and
+function. Its sources are the released RTL with four changed modules in
+``grade/rtl`` (a loop add split at bit 20 with a registered carry, and a ring
+handshake whose status is exact at every clock phase), frozen at
+``2cb589f``, and its testbench is release 1.1's with the ring tests'
+stimulus sized from the clock ratio (``grade/tb``). ``make grade-diff``
+shows the difference from release 1.1.
+
+Both levels are laid out anew on the 1.x floorplan at the outline that the
+grade's synthesis gave (tile 54.000 x 75.6 um, top 511.488 x 84.24 um, the
+locked die-area goals), with spare cells on a grid, so the grade is not a
+drop-in for the 1.x outline. ``make signoff`` in a fresh clone built both
+levels and gave SIGNOFF PASS with ``--release`` for ``eps_tile_1100`` and
+``eps_top_1100`` (setup +34.6 and +44.2 ps at SS, hold +8.5 and +6.0 ps at
+FF, 6.615 mW a tile, 90.3 mW for the block, drop 0.21 % and 2.41 %), and its
+final layouts equal those of the closure runs byte for byte. Flat timing
+across the hierarchy passes with hold +2.2 ps at FF and the loop +119.2 ps
+in every tile, the hand-off views are read back, and DRC checked every
+window of the tile and 172 of the top's 468 (run records "Release 2.0" and
+"1.1 GHz grade: closure").
+
+For the grade, closure also fixed the flow's hold correlation with the
+sign-off at its cause (the router's extraction, and SRAM clock pins counted
+as register sinks), pinned the layout's thread count in the stage hashes,
+and spread the spare groups by a rule that the floorplan check applies.
+
+Every figure in this table comes from the release build of commit
+``000741d`` in a fresh clone (``make signoff``, recorded in run record
+"Release 2.0"). The clock ratios are the exception, and name their commit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 22 34 24
+
+   * - Target
+     - Specification
+     - Measured at ``000741d``
+     - Run
+   * - Sample clock at SS, tile
+     - 1.1 GHz (0.909 ns), slack >= 0
+     - setup +34.6 ps, hold +8.5 ps
+     - ``eps_tile_1100`` sign-off
+   * - Sample clock at SS, top
+     - 1.1 GHz, slack >= 0
+     - setup +44.2 ps, hold +6.0 ps
+     - ``eps_top_1100`` sign-off
+   * - Flat timing across the hierarchy
+     - slack >= 0
+     - setup +34.6 ps (SS), hold +2.2 ps (FF)
+     - ``make grade-own-checks``
+   * - Accumulator loop slack, each tile
+     - deliverable
+     - +119.2 ps in all eight tiles
+     - ``make grade-flat-timing-SS``
+   * - Ring clock, scan shift
+     - 100 MHz
+     - met in both modes
+     - sign-offs
+   * - Clock insertion delay
+     - at most 595 ps
+     - 283 to 314 ps (SS), 180 to 199 ps (FF)
+     - ``make grade-own-checks``
+   * - Clock skew across the hierarchy
+     - at most 100 ps
+     - 30.9 ps (SS), 18.9 ps (FF)
+     - ``make grade-own-checks``
+   * - Port registers to their level's mean
+     - within 50 ps
+     - 10.5 ps (top), 4.9 ps (tiles)
+     - ``make grade-own-checks``
+   * - Power on the sustained window (TT)
+     - reported
+     - 6.615 mW a tile, 90.3 mW for the block
+     - sign-offs
+   * - Threshold mix
+     - at most 25% SLVT
+     - 10.4 % of 121,919 cells
+     - ``make grade-vt-share``
+   * - Utilization
+     - 58% tile, 52% central region, at sizing
+     - 60.6%, 54.8% placed
+     - ``make grade-floorplan``
+   * - Outline
+     - about 6:1, die-area goals at RTL freeze
+     - 511.488 x 84.24 um (6.07:1), tile 54.000 x 75.6 um; both goals met
+     - sign-off goals
+   * - Static IR drop
+     - 0.5% tile, 2.5% top
+     - 0.21%, 2.41%
+     - sign-offs
+   * - Latency, throughput
+     - fixed, at most 21 cycles; 16 samples a cycle
+     - 17 cycles, 16
+     - testbench
+   * - Clock ratios
+     - none set
+     - 24 tests pass at 69 points of ``clk`` and ``ring_clk`` (at
+       ``f03451e``, RTL since unchanged)
+     - ``make ratio-sweep-grade``
+   * - Spare cells
+     - about 1%, spread evenly
+     - 15 groups a tile, 13 at the top, closest 13.8 and 12.0 um apart
+       (rule: at least 7.3 and 7.8 um)
+     - ``make grade-floorplan``
+   * - DRC, router violations
+     - none
+     - 0 and 0; 48 of 48 tile windows, 172 of 468 top windows checked
+     - sign-offs, ``make grade-drc-coverage``
+   * - Equivalence of the final netlists
+     - proved
+     - both proved
+     - ``make grade-equiv-final``
+   * - Hand-off read-back
+     - within 1 ps of sign-off, views within 2 ps of flat
+     - 16 of 16 slacks within 0.90 ps, 0 failed
+     - ``make grade-handoff-readback``
+   * - Layout repeats from a clean build
+     - the signed-off layout
+     - both final DEFs equal byte for byte
+     - release build
+
+
+Release 1.2
+===========
+
+Release 1.2, commit ``3d1787f``, with its power goal open, stays as
+released and is rebuilt beside the grade. It puts a tile with lower power
+into the top of release 1.1, whose layout stays as it was. The tile
+(``eps_tile_1_2``) gave SIGNOFF OPEN with every check passed but its power
+goal: it takes 5.524 mW on the testbench's sustained window, 4.5 % below the
+5.782 mW of the released tile, against the goal of 10 %. Three recorded
+attempts missed the goal, which stands in ``signoff/pending``, because 59 %
+of the tile's power is its flip-flops' own clock power (run record "Release
+1.2 power"). The top (``eps_top_1_2``) gave SIGNOFF OPEN on the tile's level
+alone, with its frozen table kept with no exception. With the goal open,
+``signoff run --release`` fails on both. Release 1.1 stays signed off, and
+both of its fingerprint checks pass inside the release build (run records
+"Release 1.2" and "Release 2.0").
+
+The 1.2 tile keeps the placement, LEF, ports, pins and scan chains of
+release 1.0.1 and changes from the clock tree on: the leaves that clock no
+port register are smaller, and a post-route stage moves 10,607 cells to a
+slower threshold where their slack allows. Every boundary arc of its views
+stays within 0.4 of its path's slack in the 1.1 top, and its LEF equals the
+1.0.1 tile's. The top's GDS, views and figures are made again from the 1.1
+layout with the 1.2 tile, and read back against the 1.2 flat netlist.
+
+Every figure below comes from the release build in a fresh clone, which
+ended at commit ``3d1787f`` (``make signoff``, then
+``make handoff-1-2 handoff-readback-1-2``), recorded in run record "Release
+1.2", and is of release 1.2 unless a row says otherwise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 22 34 24
+
+   * - Target
+     - Specification
+     - Measured at ``3d1787f``
+     - Run
+   * - Sample clock at SS, tile
+     - 1.0 GHz, slack >= 0
+     - setup +14.6 ps, hold +8.9 ps (1.0.1 tile: +39.8, +8.5)
+     - tile sign-off
+   * - Sample clock at SS, top
+     - 1.0 GHz, slack >= 0
+     - setup +74.7 ps, hold +5.7 ps
+     - top sign-off
+   * - Flat timing across the hierarchy
+     - slack >= 0
+     - setup +14.6 ps (SS), hold +5.2 ps (FF)
+     - ``make own-checks-1-2``
+   * - Accumulator loop slack, each tile
+     - deliverable
+     - +28.3 ps in all eight tiles (1.1: +76.7 ps)
+     - ``make flat-timing-SS-1-2``
+   * - Ring clock
+     - 100 MHz
+     - met in both modes
+     - top sign-off
+   * - Scan shift
+     - 100 MHz
+     - setup +5.84 ns tile, +0.75 ns top; hold as above
+     - sign-off, shift mode
+   * - Clock insertion delay
+     - at most 595 ps
+     - 279 to 302 ps (SS), 174 to 198 ps (FF)
+     - ``make own-checks-1-2``
+   * - Clock skew across the hierarchy
+     - at most 100 ps
+     - 23.2 ps (SS), 23.5 ps (FF)
+     - ``make own-checks-1-2``
+   * - Port registers to their level's mean
+     - within 50 ps
+     - 8.4 ps (top), 4.3 ps (tiles)
+     - ``make own-checks-1-2``
+   * - Tile's boundary against release 1.0.1
+     - each arc within 0.4 of its path's slack in the 1.1 top
+     - all arcs within, largest use 99.7 % (a hold arc at SS)
+     - ``make boundary-compare``
+   * - Tile's LEF
+     - equal to release 1.0.1's
+     - equal
+     - ``make lef-tile-1-2``
+   * - Tile power on the sustained window (TT)
+     - at most 90 % of release 1.0.1's 5.782 mW
+     - 5.524 mW, 95.5 % (open)
+     - tile sign-off
+   * - Tile power over the whole run (TT)
+     - reported
+     - 4.389 mW (1.0.1: 4.573 mW)
+     - ``signoff/eps_tile_1_2_whole_run.toml``
+   * - Block power (TT)
+     - none set
+     - 79.2 mW on the window, 69.2 mW over the whole run (SRAMs estimated)
+     - top sign-off, ``make handoff-1-2``
+   * - Threshold mix
+     - at most 25% SLVT
+     - 6.1 % SLVT and 78 % RVT in a tile
+     - final reports, ``make vt-share-final-1-2``
+   * - Utilization
+     - 58% tile, 52% central region, at sizing
+     - 60.1%, 54.6% placed; 63.1%, 56.8% final
+     - floorplan check, final reports
+   * - Outline
+     - about 6:1, fixed at RTL freeze
+     - 508.032 x 84.24 um (6.03:1); tile 53.568 x 75.6 um; both die-area
+       goals met
+     - sign-off goals
+   * - Channels between tiles
+     - plain, at most 10 um
+     - 2.16 um, no cells
+     - ``make check-floorplan-top``
+   * - Static IR drop, tile
+     - 0.5%
+     - 0.23% (1.6 mV)
+     - tile sign-off
+   * - Static IR drop, top
+     - 2.5% per rail
+     - 2.23% (15.6 mV) on the window's power
+     - top sign-off
+   * - Latency, issue to DAC bus
+     - fixed, at most 21 cycles
+     - 17 cycles on every edge
+     - testbench workload run
+   * - Throughput
+     - 16 samples per cycle sustained
+     - 16
+     - testbench workload run
+   * - Cells
+     - about 206,000 placed
+     - 118,302 (8 x 13,220 + 12,542)
+     - final layouts
+   * - DRC, router violations
+     - none
+     - 0 and 0 at both levels; every window of the 1.2 tile checked
+     - sign-off, ``make drc-coverage-1-2``
+   * - Equivalence of the final netlists
+     - proved
+     - 1.2 tile, 1.0.1 tile and ECO'd top proved; planted netlists fail
+     - ``make equiv-tile-1-2 equiv-final-tile equiv-eco``
+   * - Frozen top of release 1.2
+     - ports, netlist, clock tree, placement, pins, pin order, outline,
+       wiring
+     - all kept, 0 cells added, removed, moved or resized
+     - top sign-off (``frozen``)
+   * - Hand-off read-back
+     - within 1 ps of sign-off, views within 2 ps of flat
+     - 16 of 16 slacks within 0.66 ps, 78 view comparisons within 1.28 ps
+     - ``make handoff-readback-1-2``
+
+
+Release 1.1
+===========
+
+Release 1.1, commit ``4ee235c`` (run record "Release 1.1"), fixed the one
+known defect of release 1.0.1, in the register ring's handshake, as an ECO
+of the routed top: a patch of the ring node and the register bank in
+``eco/ring_handshake``, applied by make to a copy of the RTL, and a script
+on the released top's routed database that added 79 cells and removed 85,
+moved none and left the tiles untouched (run record "Release 1.1 ECO").
+
+.. figure:: ../runs/eps_top_routed.png
+   :alt: Routed top level of release 1.1
+
+   Routed top level: eight tiles in a row with the central region between
+   tiles 3 and 4.
+
+
+Release 1.0.1
+=============
+
+Release 1.0.1 is commit ``91d31a5``. The released RTL in ``rtl/`` and the
+testbench in ``tb/`` stay locked (RTL frozen at commit ``c935bf4``, run
+record "RTL freeze"), and make still rebuilds release 1.0.1 as the start of
+release 1.1's ECO, which must match its committed fingerprint.
+
+
+Closed and open items
+=====================
+
+Closed in the sign-off and our own checks: function, timing at SS and FF in
+both modes, clock, power grid and IR drop, DRC and routing, the outline
+goals (the grade's too), scan, the frozen tables and goals of both ECOs of
+the top, the 1.2 tile's boundary against the 1.1 top, and the hand-off views
+of releases 1.2 and 2.0 with their read-back.
+
+Open, and what covers it (details in the integration notes, section Limits
+of the sign-off):
+
+* The power goal of release 1.2: 5.524 mW against at most 5.204 mW on the
+  sustained window (``signoff/pending``).
+* Releases 1.0.1, 1.1 and 1.2 fail tests when ``clk`` and ``ring_clk`` are
+  not at exactly 10 to 1 (``make ratio-sweep``, run record "Ratio sweep 1",
+  interface notes section Clock ratios in releases 1.x). The locked
+  ``reset_sample`` fails at 40 of 69 points: a write answered RESET had been
+  done, which the 1.x interface allows and the test does not. On 1.1 and
+  1.2, ``ring_clock_stop`` fails near the acknowledge (an answer the
+  interface leaves free) and in its table wait (a stimulus that assumed 10
+  to 1), and ``ring_stop_cut_held`` fails everywhere (L20). On 1.0.1 every
+  ring test fails (L14). The 1.x releases stay as released; the grade passes
+  all 24 of its tests at all 69 points.
+* The grade: DRC checked 172 of the top's 468 windows over three draws
+  (every one of the tile's 48); the other 296 were not checked. Flat hold at
+  FF is +2.2 ps at an input port, because flat timing counts the port budget
+  from the mean over every register of the hierarchy, about 5 ps earlier
+  than the top's own mean that the sign-off and the views use. The flow's
+  timing reads hold at the ring's input ports up to 0.59 ps better than the
+  sign-off, so the top's ECO repairs hold below 0.6 ps. One mutant of a
+  changed module (``u_clear_grant_sync``'s first stage stuck at 0) survives
+  the testbench and is caught only by the four-state reset check
+  (``make grade-reset-xcheck-mutant13``).
+* After a ring reset with ``clk`` stopped, a read that starts just as the
+  sample side picks up the cut access can be answered OK with that access's
+  word (design review L20). Releases 1.1 and 1.2 keep it, since their top is
+  frozen; ``ring_stop_cut_held`` fails and stays out of the run list
+  (``make eco-known-misses``), and the interface asks for ``clk`` to run
+  through a ring reset.
+* The sign-off's RTL comparison of the tile rests 340 of 10,615 compare
+  points on random cycles. ``make signoff`` proves each tile's and the ECO'd
+  top's final netlists equal to their RTL.
+* The sign-off's DRC runs on a sample of windows (36 of the tile's 48, 92 of
+  the top's 459). Every window of the 1.2 tile was checked by the whole
+  run's draw or seeds 5 to 7 (``make drc-coverage-1-2``); at the 1.x top,
+  only the windows that the ECO of 1.1 changed were all checked.
+* ASAP7 has no LVS deck: the sign-off traces metal and vias to the cells'
+  pins and extracts no device. Nothing further covers it.
+* IR drop is static with ideal supplies at the pads' feed points. The chip
+  must repeat it with its bumps and package.
+* The sign-off times the top through the tile's Liberty. Our flat timing
+  covers the whole hierarchy, and the read-back holds every view within 2 ps
+  of its level's flat netlist.
+* The SRAMs are black boxes with typical-only views, so the top's SRAM
+  timing and power are estimates. Capture in test mode is not checked, and
+  mutants that no run can catch stay with written reasons (mutant 103 of the
+  ECO's draw is proved invisible, ``make eco-mutant-proof``).
+
+
+Interpretations of the requirements
+===================================
+
+* A sample belongs to the edge whose start time (cycle, offset and
+  fraction) it has reached, so when an edge starts at a fraction, its first
+  lane is ``s + 1``. The previous edge keeps lane ``s``.
+* One loader and two banks cannot follow a shape change on every cycle. We
+  read the requirement that a shape change arrives at least 12 cycles before
+  its edge, together with the plan, as two input rules: a shape change is
+  accepted at least 12 cycles before it starts, and successive shape changes
+  start at least 12 cycles apart. Same-shape edges may follow every cycle.
+  The sequencer flags a broken rule and still issues the edge on time.
+* The block is about half the planned cell count with 8 segments, the
+  largest number the requirements accept. No logic was added to reach a
+  size.
+* The specification sets no budget for the scan ports in the functional
+  mode; they take the descriptor link's 500 ps.
