@@ -273,9 +273,24 @@ increase in that order, a descriptor must arrive at least 8 cycles before its
 start (12 for a shape change), and successive shape changes must start at
 least 12 cycles apart. The specification states these rules and what happens
 when they are broken, in sections Descriptor path, Input rules and Errors.
-Note that a start cycle at or before an earlier one can also change the
-samples of the edge issued before it: the later shape change is dropped, and
-the next load can then start into the bank that the issued edge still reads.
+In releases 1.x and 2.0, a start cycle at or before an earlier one can also
+change the samples of the edge issued before it: the later shape change is
+dropped, and the next load can then start into the bank that the issued edge
+still reads.
+
+From release 2.1 on, a dropped descriptor never changes a sample of an edge
+issued before it: in every cycle and lane that such an edge owns both in the
+stream as sent and in the stream without the dropped descriptors, ``dac_data``
+is the same. The edges after a drop are treated as after any broken rule.
+They issue on time or are dropped, an edge that starts in the cycle after a
+drop being dropped too, and their samples are not specified, though never
+unknown, until the second following shape change that meets both rules. LEAD
+and SPACING can be set for a descriptor accepted behind a dropped one, because
+it was classed as a shape change or a same-shape edge against the dropped one.
+The loader launches a load at e_k + 1 after change k issues in cycle e_k, or at
+x + 1 after change k is dropped in cycle x, and never for a change that has
+already retired. The specification gives the details in section Release 2.1:
+dropped shape changes.
 
 ``desc_ready`` is 0 while the FIFO and its output queue hold as many
 descriptors as they can (at least 128), while 16 shape changes wait for the

@@ -1930,3 +1930,93 @@ OK.
 Release 2.0 changes ``eps_ring_node``, ``eps_reg_bank`` and the nets between
 them in ``eps_top``. The ``busy`` level of release 1.1 is gone, because a
 request can no longer fall while the bank is still working on it.
+
+
+Release 2.1: dropped shape changes
+==================================
+
+Every release up to 2.0 gives each shape change its bank at acceptance, the
+banks alternating from change to change, dropped changes included. When a
+shape change is dropped as late, the changes queued behind it therefore take
+the bank that the last issued shape change still reads, and its load can
+overwrite that bank while the edge plays. Release 2.1 brings the block to the
+Errors table, which says that a dropped descriptor only counts.
+
+Edges issued before a drop
+--------------------------
+
+A dropped descriptor never changes a sample of an edge issued before it. Take
+the stream as sent and the same stream with the dropped descriptors struck
+out. In every cycle and lane that such an edge owns in both streams, the two
+DAC buses are equal. This holds for both kinds of drop (start cycle passed at
+the head, or at or before the start of an edge that issued), for a dropped
+shape change and a dropped same-shape edge, for several drops in a row, for a
+dropped change whose load has not started, is running or has finished, and for
+a drop in the same cycle as a sample reset, a clearing write to ERRORS or a
+full shape-change queue.
+
+The lanes that count are those owned in both streams, because a drop can move
+the end of the edge ahead of it. For example, with A (shape 1, start 100),
+X (shape 1, start 100) and B (shape 1, start 101), X is dropped at the head in
+cycle 100. A drop holds the head for that cycle, so B reaches the head in 101,
+after its start, and is dropped too (DROPPED reads 2). A then plays on into the
+lanes that B would have owned, which it does not own in the stream without X.
+
+Edges after a drop
+------------------
+
+Edges after a drop keep the rule of section Input rules for a broken rule.
+They issue on time or are dropped as section Descriptor path says, their
+samples are not specified until the loader has caught up, and they are never
+unknown. The loader catches up by the second following shape change that meets
+both input rules. Two effects make this necessary.
+
+* A shape change queued behind a drop can launch its load only after the drop
+  (in x + 1 for a drop in cycle x), so it can miss its window. With A (shape 1,
+  start 100), A2 (shape 1, 109), X (shape 2, start 105, dropped behind A2 in
+  109) and B (shape 3, start 112, accepted in 83), B launches in 110, its words
+  reach the tiles in 113 to 120, past its deadline of 115, and B plays the old
+  level in 112 to 116.
+* A descriptor accepted behind a dropped one was classed as a shape change or a
+  same-shape edge against it, and that is not undone. LEAD and SPACING can
+  therefore be set for a descriptor accepted behind a dropped one. With
+  X (shape 2, start 100, accepted 90) and C (shape 1, start 102, accepted 93),
+  C is a shape change, LEAD is set in 94, before X is dropped, and SPACING at
+  C's issue in 102.
+
+Banks and loads
+---------------
+
+A register (``bank_flip`` in the sequencer) toggles in every cycle in which a
+shape change is dropped at the head, and a sample reset clears it. The bank of
+every edge at issue (``edge_bank``) and of every load at its launch is the
+bank given at acceptance exclusive-ored with it. At issue it counts exactly the
+dropped changes accepted before the edge, which have all left the head. At a
+launch it counts the dropped changes ahead of the load's change, which have all
+retired by then, because a load waits for the change before it.
+
+No load starts for a shape change that has already retired. The loader's count
+of loads started against changes retired (``outstanding``) is negative exactly
+when the change at the head of its queue has retired without a load. In the
+next launch cycle that entry is passed over without a load, and the following
+entry can launch one cycle later. This covers a dropped change, and also a
+change that issued ahead of its load after a broken input rule, whose late load
+would only write the bank that its edge plays. A load that is running when its
+change is dropped goes on, and writes the bank that its change was given at its
+launch, which no issued edge reads. A dropped change whose load has finished
+leaves that free bank loaded, and the next change loads the same bank again.
+
+The load window and launch rule of section Write window of the grade are
+unchanged: the load of change k + 1 launches in max(a + 2, e_k + 1,
+previous launch + SEGMENTS), with x + 1 in place of e_k + 1 after a drop of
+change k in cycle x, and its words reach the tiles in u + 3 to u + 10, so
+e_k + 4 to e_k + 11 after a retire. When the change ahead was dropped before
+its load started, the skip takes the cycle x + 1, and the next launch is in
+x + 2 at the earliest.
+
+The change is in the top alone: ``eps_sequencer`` gains ``bank_flip`` and the
+correction at issue, ``eps_shape_loader`` the correction at launch and the
+skip, and ``eps_top`` the net between them. The tiles take ``edge_bank`` and
+``load_bank`` from the top and are unchanged. ``bank_flip`` is built from one
+of the top's spare flip-flops, which lies on no scan chain, so it takes the
+sample reset through its data input.
