@@ -471,3 +471,6 @@ hold-measurements:
 
 # Every testbench test at several ratios of clk to ring_clk, for each release
 -include flow/sweep.mk
+
+# Release 2.1: the dropped shape change as a metal-only ECO of the grade's top
+-include flow/drop_eco.mk
