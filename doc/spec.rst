@@ -1968,8 +1968,18 @@ Edges after a drop
 Edges after a drop keep the rule of section Input rules for a broken rule.
 They issue on time or are dropped as section Descriptor path says, their
 samples are not specified until the loader has caught up, and they are never
-unknown. The loader catches up by the second following shape change that meets
-both input rules. Two effects make this necessary.
+unknown. How soon the loader catches up depends on the loads queued behind
+the drop. Each of them waits for the load before it and for the change before
+it to retire, and a shape change whose load still fits its window after those
+waits plays its own shape again. The rule of section Input rules,
+the second following shape change that meets both rules, does not hold after a
+drop. With X dropped in cycle x and B (start x + 3) right behind it, B's load
+launches in x + 1 or later, and a change C that meets both rules 12 cycles
+after B (start x + 15) gets its last word at the tiles a cycle after its
+deadline, so C plays 15 wrong samples in its first cycle. The testbench checks
+the catch-up by the first shape change that meets both rules and starts in
+x + 16 or later, in the streams of its tests. A general bound is not given.
+Two effects make the edges right after a drop unspecified.
 
 * A shape change queued behind a drop can launch its load only after the drop
   (in x + 1 for a drop in cycle x), so it can miss its window. With A (shape 1,
@@ -2013,6 +2023,10 @@ change k in cycle x, and its words reach the tiles in u + 3 to u + 10, so
 e_k + 4 to e_k + 11 after a retire. When the change ahead was dropped before
 its load started, the skip takes the cycle x + 1, and the next launch is in
 x + 2 at the earliest.
+
+The testbench of release 2.1 keeps the tables busy for its register tests
+with shape changes that issue 8 cycles apart, because a dropped change no
+longer loads.
 
 The change is in the top alone: ``eps_sequencer`` gains ``bank_flip`` and the
 correction at issue, ``eps_shape_loader`` the correction at launch and the
