@@ -19,7 +19,10 @@ grade at 1.1 GHz, against the released RTL, model and records, and from
 running the locked testbench at the grade's period. S1 to S6 are what the
 bench found when it was run at other ratios of the two clocks, and L22 to
 L25 came from the same work. L26 to L32 came from reading the grade's first
-full pass and its reports during its closure. The fixes are part of the
+full pass and its reports during its closure. D1 to D5 came from a reading of
+the plan of release 2.1, which fixes L22 as a metal-only ECO of the grade's
+top, against the released specification and RTL, and L33 to L35 from writing
+its tests. The fixes are part of the
 specification "Edge pulse synthesizer: the design" and of "EPS interface".
 The last column names the testbench runs and flow runs that cover each case.
 
@@ -563,10 +566,12 @@ The last column names the testbench runs and flow runs that cover each case.
        samples after a broken rule unspecified only for the edge that broke
        it and those after.
      - low
-     - None in the RTL. The interface notes now say that breaking the order
-       of start cycles can also change the edge issued before.
-     - a directed bench run outside the repository (1,459 wrong lane
-       samples at 1.0 and 0.909 ns), not committed
+     - Release 2.1 fixes it in the top (cases D1 to D5). Releases 1.x and
+       2.0 keep it, and the interface notes say so for them.
+     - ``make drop-eco-tests-released``: on release 2.0 nine of the twelve
+       drop tests fail, with 4,610 wrong samples in ``drop_d1``, 5,460 in
+       ``drop_two`` and 36,550 in ``drop_clear``; ``make drop-eco-tests``
+       passes all twelve on release 2.1
    * - L23
      - The bench toggles each clock every half period rounded to 1 ps, so
        ``+period_ns=0.909`` runs ``clk`` at 0.910 ns, in the sign-off's
@@ -662,3 +667,82 @@ The last column names the testbench runs and flow runs that cover each case.
        that no draw checked are listed as not checked.
      - ``make grade-drc-draws grade-drc-coverage``,
        ``make grade-drc-coverage-bad``
+   * - D1
+     - A (shape 1, start 100, bank 0) issues at 99 and X (shape 2, start 90,
+       accepted 81, bank 1) is dropped at the head at 100. A bank corrected
+       at load time sends X's own load, launched at 101, into bank 0, which A
+       plays, so A plays the old level from 106 and then shape 2.
+     - high
+     - No load is launched for a change that has retired, a running load
+       writes the bank that its change was given, and the correction applies
+       only to the entries behind the drop (``bank_flip``, and the loader's
+       skip).
+     - ``drop_d1`` (X's load not started, running and finished, A still
+       playing), ``drop_two``, ``drop_three``
+   * - D2
+     - A (shape 1, start 100), A2 (shape 1, 109), X (shape 2, start 105,
+       dropped behind A2 at 109) and B (shape 3, start 112, accepted 83). B
+       can launch only at 110, its words reach the tiles from 113 to 120, past
+       its deadline of 115, so the whole stream cannot equal the stream
+       without X.
+     - high
+     - The promise covers the edges issued before a drop. The edges after it
+       keep the rule for a broken input rule (specification, section Release
+       2.1: dropped shape changes).
+     - ``drop_d2`` (A compared, the catch-up shown), ``drop_catch_up``
+   * - D3
+     - Z (shape 2) accepted behind X (shape 2, dropped) is tagged a same-shape
+       edge in X's bank. C (shape 1) accepted 9 cycles before X's drop is
+       classed a change against X, and LEAD and SPACING are set for it.
+     - high
+     - As D2. The specification says that LEAD and SPACING can be set for a
+       descriptor accepted behind a dropped one.
+     - ``drop_d3`` (both streams, the earlier edges and the error bits)
+   * - D4
+     - A (shape 1, start 100, 16 samples), X (shape 1, start 100) and B
+       (shape 1, start 101): X is dropped at 100, B reaches the head at 101
+       and is dropped too, and DROPPED reads 2.
+     - medium
+     - The promise and the comparison cover only the lanes that the earlier
+       edges own in both streams.
+     - ``drop_d4``
+   * - D5
+     - The plan quoted a first write at e_k + 2 (x + 2 after a drop), the
+       example for an added stage. A check written from it would accept a
+       first word at e_k + 3, seen at e_k + 5, when the old edge's last lanes
+       read the valid bit.
+     - low
+     - The plan and the specification quote the launch rule as it stands:
+       e_k + 1, or x + 1 after a drop, words at the tiles from u + 3 to
+       u + 10.
+     - ``transitions,loader_window`` on the patched sources, and the sweep
+       (``make ratio-sweep-drop-eco``)
+   * - L33
+     - After a drop in cycle x, B (start x + 3) right behind it launches its
+       load in x + 1 or later, and C (start x + 15), which meets both input
+       rules 12 cycles after B, gets its last word a cycle late and plays 15
+       wrong samples. The plan's catch-up by the second following shape
+       change that meets both rules does not hold after a drop.
+     - low
+     - The specification drops that bound for release 2.1 and gives no
+       general one. The tests check the catch-up by the first shape change
+       that meets both rules and starts in x + 16 or later.
+     - ``drop_catch_up``, ``drop_d2`` (C placed at 126, with the reason in
+       the test)
+   * - L34
+     - Each skipped entry takes a launch cycle, so after three drops in 100
+       to 102 the next load launched at 104, where the specification's table
+       gives 103.
+     - low
+     - The samples of that edge are not specified, and the specification
+       says that a skip takes a cycle.
+     - ``drop_three``
+   * - L35
+     - The rule that an error raised in the cycle of a clearing write stays
+       set is checked only against STEP, since the cycle of a clearing write
+       cannot be seen at the ports.
+     - low
+     - ``drop_clear`` moves the drop over 25 cycles around the write and
+       needs LATE and STEP to read the same, with LATE both kept and cleared
+       among the trials.
+     - ``drop_clear`` at all 69 points of ``make ratio-sweep-drop-eco``

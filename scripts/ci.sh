@@ -46,6 +46,15 @@ step top-1100-function signoff run signoff/eps_top_1100_changed.toml --only lock
 step grade-phase-compare make grade-phase-compare
 step grade-reset-xcheck make grade-reset-xcheck grade-reset-xcheck-bad grade-reset-xcheck-mutant13
 
+# Release 2.1: the patched sources with the configuration's lock, design
+# file, testbench, coverage and mutants drawn in the changed modules; the
+# drop tests on release 2.0, where they must fail, with their planted
+# inputs; the four-state reset check of bank_flip with its failing case
+step drop-eco-source make drop-eco-source
+step drop-eco-function signoff run signoff/eps_top_1100_drop_eco_changed.toml --only lock,design,bench,coverage,mutants --out "$out/eps_top_1100_drop_eco_function"
+step drop-eco-tests make drop-eco-tests drop-eco-tests-released drop-eco-tests-bad drop-eco-tests-released-bad
+step drop-eco-reset-xcheck make drop-eco-reset-xcheck drop-eco-reset-xcheck-bad
+
 # Tile through global placement with its chains, and its netlist against the RTL
 step tile-place make ci-tile
 step tile-equivalence make equiv-tile

@@ -12,8 +12,28 @@ def fail(text):
     sys.exit(1)
 
 
-def read_spares(path):
-    """Spare cells of a DEF as (group, instance, master, x, y), x and y in um."""
+def spare_states(text, path):
+    """For each spare cell, the signal nets on its pins other than the clock and its group's tie net."""
+    section = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.M | re.S)
+    if not section:
+        fail(f"{path}: no NETS section")
+    states = {}
+    for entry in section.group(1).split(";"):
+        fields = entry.split()
+        if len(fields) < 2 or fields[0] != "-":
+            continue
+        net = fields[1].replace("\\", "")
+        for instance, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", entry.split("+")[0]):
+            instance = instance.replace("\\", "")
+            match = SPARE.match(instance)
+            if not match or pin == "CLK" or net == f"spare_{match.group(1)}_low":
+                continue
+            states.setdefault(instance, set()).add(net)
+    return states
+
+
+def read_spares(path, with_state=False):
+    """Spare cells of a DEF as (group, instance, master, x, y[, state]), x and y in um."""
     try:
         text = open(path).read()
     except OSError as error:
@@ -36,6 +56,9 @@ def read_spares(path):
         if not place:
             fail(f"{path}: {name} is not placed")
         cells.append((int(match.group(1)), name, fields[2], int(place.group(2)) / scale, int(place.group(3)) / scale))
+    if with_state:
+        states = spare_states(text, path)
+        cells = [cell + ("used" if cell[1] in states else "free",) for cell in cells]
     if not cells:
         fail(f"{path}: no spare cells (spare_<group>_<kind>)")
     return sorted(cells)
@@ -46,6 +69,8 @@ def main():
     parser.add_argument("levels", nargs="+", metavar="LEVEL=DEF", help="a level's name and its DEF")
     parser.add_argument("--target", required=True, help="the make target that writes the table")
     parser.add_argument("--out", help="file for the table, else standard output")
+    parser.add_argument("--state", action="store_true",
+                        help="add whether each cell is used (on a net besides its clock and its group's tie) or free")
     arguments = parser.parse_args()
 
     rows, counts = [], []
@@ -53,14 +78,16 @@ def main():
         level, separator, path = item.partition("=")
         if not separator or not level or not path:
             fail(f"{item} is not LEVEL=DEF")
-        cells = read_spares(path)
+        cells = read_spares(path, arguments.state)
         groups = sorted({cell[0] for cell in cells})
         if groups != list(range(len(groups))):
             fail(f"{path}: groups {' '.join(map(str, groups))} are not numbered from 0 without a gap")
-        counts.append(f"{level} ({len(groups)} groups, {len(cells)} cells)")
-        rows += [(level, str(group), name, master, f"{x:.3f}", f"{y:.3f}") for group, name, master, x, y in cells]
+        used = sum(1 for cell in cells if arguments.state and cell[5] == "used")
+        counts.append(f"{level} ({len(groups)} groups, {len(cells)} cells"
+                      + (f", {used} used)" if arguments.state else ")"))
+        rows += [(level, str(cell[0]), cell[1], cell[2], f"{cell[3]:.3f}", f"{cell[4]:.3f}", *cell[5:]) for cell in cells]
 
-    header = ("Level", "Group", "Instance", "Cell", "x (um)", "y (um)")
+    header = ("Level", "Group", "Instance", "Cell", "x (um)", "y (um)") + (("State",) if arguments.state else ())
     widths = [max(len(row[column]) for row in rows + [header]) for column in range(len(header))]
     rule = "   " + " ".join("=" * width for width in widths)
 
