@@ -1114,6 +1114,103 @@ figures.
   boxes with typical-only views, and capture in test mode not checked, as
   for release 1.x.
 
+Release 2.1, dropped shape changes
+==================================
+
+Release 2.1 is release 2.0 with one functional fix, made as a metal-only ECO
+of the grade's routed top. A dropped descriptor no longer changes a sample of
+an edge issued before it (EPS interface, section Descriptor link, and the
+specification, section Release 2.1: dropped shape changes). Ports, pins,
+outline, timing views of the tile and every figure of section Release 2.0,
+the 1.1 GHz grade stand as they are, except where this section says
+otherwise. The tile is release 2.0's, shown equal by the fingerprint of its
+final DEF (``eco/dropped_change/tile.fingerprint``).
+
+The change
+----------
+
+The sequencer gains ``bank_flip``, a register that toggles on each dropped
+shape change and is cleared by the sample reset. The bank of every edge at
+issue and of every load at its launch is exclusive-ored with it, and the
+loader passes over the entry of a change that has retired before its load
+started. The ECO connects 11 spare cells of the top into the logic and routes
+the 26 nets whose pins changed. No cell was added, removed, moved or resized,
+fill included, and the clock tree is as it was, since the spare flip-flop was
+already one of its sinks.
+
+.. list-table:: Spare cells used by release 2.1
+   :header-rows: 1
+   :widths: 22 18 60
+
+   * - Instance
+     - Cell
+     - Function
+   * - ``spare_5_flop``
+     - DFFHQNx1
+     - ``bank_flip`` (QN gives its complement)
+   * - ``spare_5_nor2``
+     - NOR2x1
+     - dropped shape change (drop, ``slot_change[0]``, not reset)
+   * - ``spare_4_nor2``, ``spare_5_aoi21``
+     - NOR2x1, AOI21x1
+     - toggle of ``bank_flip`` (exclusive-or)
+   * - ``spare_9_nor2``
+     - NOR2x1
+     - next state with the sample reset
+   * - ``spare_12_nor2``, ``spare_12_aoi21``
+     - NOR2x1, AOI21x1
+     - ``slot_bank[0]`` exclusive-or ``bank_flip`` into ``edge_bank``
+   * - ``spare_6_nor2``
+     - NOR2x1
+     - launch and ``bank_flip``
+   * - ``spare_2_nor2``, ``spare_6_aoi21``
+     - NOR2x1, AOI21x1
+     - corrected bank into ``bank_active``
+   * - ``spare_6_nand2``
+     - NAND2x1
+     - launch unless ``outstanding`` is negative, into ``load_active``
+
+The other 106 spare cells of the top and all 135 of each tile are free. The
+list below gives every spare cell of release 2.1 from the final DEFs, with its
+state (``make drop-eco-spare-list`` writes it).
+
+.. include:: spares_2_1.rst
+
+Masks
+-----
+
+The changed nets run on M2 to M5. A comparison of the top's final GDS with
+release 2.0's, mask by mask (``make drop-eco-masks``), finds 8 of the 41
+layers drawn different: M2, M3, M4, M5 and the vias V1 to V4. M6 to M9, V5 to
+V9 and every base layer are unchanged, as are all 174 cells below the top
+(library cells, tiles and SRAM abstracts). The sign-off's ``frozen`` check
+holds M6 to M9 and V5 to V8 against the start.
+
+Scan
+----
+
+``bank_flip`` lies on no scan chain, so it takes the sample reset through its
+data input and is known one edge after ``reset_q`` (four-state reset check,
+``make drop-eco-reset-xcheck``). The chains are release 2.0's, and scan shift
+passes through all five of them. The 11 cells used have 36 signal pins, 72 of
+the top's 85,742 uncollapsed stuck-at faults (0.08 %). Scan can neither set
+nor observe ``bank_flip``, so the 32 faults of the flip-flop and of the four
+gates of its next state are not testable by scan. In test mode ``bank_flip``
+stays at 0 after a reset, so the faults of the three exclusive-ors that need
+it at 1 are not testable either. No ATPG run measured the coverage, so these
+are counts of faults, not a measured loss.
+
+Timing and the rest
+-------------------
+
+The ECO's timing on the sign-off's extraction is that of release 2.0 within
+0.3 ps: setup +44.2 ps at SS and hold +6.0 ps at FF, and the paths through
+the new cells have +330 ps of setup and +36 ps of hold. The hand-off views of
+the top are made again from the ECO's layout (``make drop-eco-handoff``) and
+read back. Everything else of section Release 2.0, the 1.1 GHz grade stands,
+with the limits of section Limits of the sign-off for the grade. Releases
+1.x and 2.0 keep the defect that release 2.1 fixes.
+
 Interpretations of the requirements
 ===================================
 

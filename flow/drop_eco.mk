@@ -301,11 +301,12 @@ drop-eco-handoff-readback-bad: drop-eco-handoff
 # the DRC draws of the changed windows, the hand-off and its read-back
 .PHONY: signoff-2-1
 signoff-2-1: drop-eco
-	$(MAKE) --no-print-directory drop-eco-fingerprint-bad drop-eco-wiring-bad
+	$(MAKE) --no-print-directory drop-eco-fingerprint-bad
 	$(WHOLE_SIGNOFF) signoff/eps_top_1100_drop_eco.toml --release
 	$(MAKE) --no-print-directory --keep-going drop-eco-drc-draws DROP_DRC_SEEDS="$(DROP_DRC_CHANGED_SEEDS)" \
 	  drop-eco-own-checks drop-eco-handoff
 	$(MAKE) --no-print-directory --keep-going drop-eco-drc-changed drop-eco-drc-changed-bad drop-eco-masks \
 	  drop-eco-masks-bad drop-eco-equiv drop-eco-equiv-bad drop-eco-reset-xcheck drop-eco-reset-xcheck-bad \
-	  drop-eco-tests drop-eco-tests-released drop-eco-tests-bad drop-eco-tests-released-bad drop-eco-vt-share \
+	  drop-eco-tests drop-eco-tests-released drop-eco-tests-bad drop-eco-tests-released-bad drop-eco-far-start \
+	  drop-eco-far-start-bad drop-eco-vt-share drop-eco-wiring-bad \
 	  drop-eco-handoff-readback drop-eco-handoff-bad drop-eco-handoff-readback-bad

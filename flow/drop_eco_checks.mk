@@ -50,8 +50,9 @@ drop-eco-masks-bad:
 # grid of 52 x 9), and --seed draws other windows. The draws run a few at a
 # time and can be resumed: a seed whose folder holds a finished draw of the
 # current layout is not run again. A draw counts as finished when its report
-# holds a drc verdict and every input that the report lists still has the
-# hash recorded there, so a draw of an earlier layout is run again.
+# holds a drc verdict and every layout file (GDS, DEF, LEF) that the report
+# lists still has the hash recorded there, so a draw of an earlier layout is
+# run again, while a changed testbench, which the deck never reads, keeps it.
 .PHONY: drop-eco-drc-draws drop-eco-drc-coverage drop-eco-drc-changed drop-eco-drc-changed-bad
 DROP_DRC_CONFIG := signoff/eps_top_1100_drop_eco.toml
 DROP_DRC_WHOLE := $(BUILD)/signoff/eps_top_1100_drop_eco
@@ -66,7 +67,8 @@ DROP_DRC_FINISHED = python3 -c 'import hashlib, json, os, sys; folder = sys.argv
   path = os.path.join(folder, "report.json"); report = json.load(open(path)) if os.path.isfile(path) else None; \
   status = (report or {}).get("checks", {}).get("drc", {}).get("status"); \
   stale = " ".join(name for name, digest in (report or {}).get("inputs", {}).items() \
-    if not os.path.isfile(name) or hashlib.sha256(open(name, "rb").read()).hexdigest() != digest); \
+    if name.endswith((".gds", ".def", ".lef")) \
+    and (not os.path.isfile(name) or hashlib.sha256(open(name, "rb").read()).hexdigest() != digest)); \
   sys.exit(f"{folder}: no report" if report is None else f"{folder}: drc {status}" if status not in ("pass", "fail") \
     else f"{folder}: changed since the run: {stale}" if stale else 0)'
 

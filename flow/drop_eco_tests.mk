@@ -102,3 +102,25 @@ drop-eco-tests-released-bad: drop-eco-source
 	  echo "$$passing tests pass on the patched RTL given as the released one"; \
 	  if [ $$passing -eq 0 ]; then tail -20 $(DROP_TESTS_RELEASED_BAD)/check.log; exit 1; fi
 	@echo "the released check failed the patched RTL, as it must"
+
+# far_start sends starts with high bits set down the sequencer's queue. On a
+# copy whose queue shift drops bit 26 of the start (a mutant that survived
+# the sign-off's draw before this test), it must fail.
+.PHONY: drop-eco-far-start drop-eco-far-start-bad
+DROP_FAR_START_BAD := $(DROP)/far_start_bad
+
+drop-eco-far-start: $(DROP_TESTS)/obj/bench
+	@test=far_start; $(call drop_run,$(DROP_TESTS)); \
+	  grep -qx 'BENCH PASS' $$log || { grep -m 3 '^ERROR' $$log; echo "far_start fails on the patched RTL"; exit 1; }
+	@echo "far_start passes on the patched RTL"
+
+drop-eco-far-start-bad: drop-eco-source
+	@mkdir -p $(DROP_FAR_START_BAD)/rtl
+	@sed 's/slot_start\[slot\] <= slot_start\[slot + 1\];/slot_start[slot] <= slot_start[slot + 1] \& ~(48'"'"'d1 << 26);/' \
+	  $(DROP_SOURCE)/rtl/eps_sequencer.sv > $(DROP_FAR_START_BAD)/rtl/eps_sequencer.sv
+	@! cmp -s $(DROP_SOURCE)/rtl/eps_sequencer.sv $(DROP_FAR_START_BAD)/rtl/eps_sequencer.sv || { echo "bit 26 not taken out of the shift"; exit 1; }
+	$(call drop_bench,$(DROP_FAR_START_BAD),$(subst $(DROP_SOURCE)/rtl/eps_sequencer.sv,$(DROP_FAR_START_BAD)/rtl/eps_sequencer.sv,$(DROP_TESTED_RTL)))
+	@test=far_start; $(call drop_run,$(DROP_FAR_START_BAD)); \
+	  if grep -qx 'BENCH PASS' $$log; then echo "far_start passed with bit 26 dropped from the queue shift"; exit 1; fi; \
+	  grep -m 1 '^far_start: ' $$log || { tail -5 $$log; echo "far_start failed without its own message"; exit 1; }
+	@echo "far_start failed the queue shift without bit 26, as it must"

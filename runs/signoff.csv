@@ -91,6 +91,25 @@ eps_top_1100,setup_slack_ns,0.035752
 eps_top_1100,synth_cells,7843
 eps_top_1100,timed_endpoints,13666
 eps_top_1100,wire_length_um,227225
+eps_top_1100_drop_eco,bench_fifo_capacity,132
+eps_top_1100_drop_eco,bench_latency_cycles,17
+eps_top_1100_drop_eco,bench_samples_per_cycle,16
+eps_top_1100_drop_eco,bench_shape_queue_capacity,17
+eps_top_1100_drop_eco,bench_workload_end_ns,10930
+eps_top_1100_drop_eco,bench_workload_start_ns,8173
+eps_top_1100_drop_eco,cell_area_um2,1814.16
+eps_top_1100_drop_eco,core_area_um2,42463.5
+eps_top_1100_drop_eco,die_area_um2,43087.7
+eps_top_1100_drop_eco,excepted_endpoints,872
+eps_top_1100_drop_eco,exceptions,10
+eps_top_1100_drop_eco,hold_slack_ns,0.005999
+eps_top_1100_drop_eco,max_delays_ns,1.909
+eps_top_1100_drop_eco,period_ns,0.909
+eps_top_1100_drop_eco,power_mw,90.331
+eps_top_1100_drop_eco,setup_slack_ns,0.044183
+eps_top_1100_drop_eco,synth_cells,7781
+eps_top_1100_drop_eco,timed_endpoints,13668
+eps_top_1100_drop_eco,wire_length_um,228820
 eps_top_1_2,bench_fifo_capacity,132
 eps_top_1_2,bench_latency_cycles,17
 eps_top_1_2,bench_samples_per_cycle,16

@@ -52,7 +52,7 @@ step grade-reset-xcheck make grade-reset-xcheck grade-reset-xcheck-bad grade-res
 # inputs; the four-state reset check of bank_flip with its failing case
 step drop-eco-source make drop-eco-source
 step drop-eco-function signoff run signoff/eps_top_1100_drop_eco_changed.toml --only lock,design,bench,coverage,mutants --out "$out/eps_top_1100_drop_eco_function"
-step drop-eco-tests make drop-eco-tests drop-eco-tests-released drop-eco-tests-bad drop-eco-tests-released-bad
+step drop-eco-tests make drop-eco-tests drop-eco-tests-released drop-eco-tests-bad drop-eco-tests-released-bad drop-eco-far-start-bad
 step drop-eco-reset-xcheck make drop-eco-reset-xcheck drop-eco-reset-xcheck-bad
 
 # Tile through global placement with its chains, and its netlist against the RTL

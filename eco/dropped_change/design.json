@@ -66,7 +66,7 @@
       "+test=transitions,loader_window,drop_d3",
       "+test=reset_sample,drop_reset",
       "+test=reset_ring,drop_d4",
-      "+test=errors,drop_clear",
+      "+test=errors,drop_clear,far_start",
       "+test=ring_access,drop_catch_up",
       "+test=ring_frames,drop_two",
       "+test=table_rewrite,drop_three",

@@ -227,7 +227,7 @@
        send_queue.push_back(item);
      endfunction
  
-@@ -1473,6 +1564,18 @@
+@@ -1473,6 +1564,19 @@
        "scan_guard": bench.test_scan_guard();
        "vectors": bench.test_vectors();
        "random": bench.test_random();
@@ -243,6 +243,7 @@
 +      "drop_clear": bench.test_drop_clear();
 +      "drop_queue_full": bench.test_drop_queue_full();
 +      "drop_catch_up": bench.test_drop_catch_up();
++      "far_start": bench.test_far_start();
        default: fail($sformatf("no test named %s", name));
      endcase
    endtask
@@ -317,7 +318,7 @@
    // Loads that hold the tables until two ring cycles or more past ring cycle offset of a frame
    // sent right after them. hold_tables counts in clk cycles and the frame in ring cycles, so the
    // count follows the ratio of the two periods.
-@@ -2403,3 +2404,376 @@
+@@ -2403,3 +2404,435 @@
      wait_settled();
      expect_registers();
    endtask
@@ -693,4 +694,63 @@
 +      expect_registers();
 +    end
 +    drop_finish("drop_catch_up", 1'b1);
++  endtask
++
++  // ------------------------------------------------------------------
++  // Start cycles far ahead
++
++  // A1 to A3 fill the edge queue and B waits behind them in the last slot, so B's start moves
++  // through every slot before it reaches the head. B must neither issue in cycle FAR_LOW, where
++  // its low bits alone would put it, nor change the level that A3 holds there. The sample reset
++  // at the end empties the queue. Each trial starts in cycle 0.
++  localparam longint FAR_LOW = 100;
++
++  task automatic far_start_trial(longint ahead, bit late);
++    int errors_before;
++    longint issued_expected;
++    logic [63:0] issued;
++    logic [7:0] status;
++    errors_before = errors;
++    queue_edge(40, 3, 0, step_for(64), 1, 6000, 10, 1'b1);
++    queue_edge(50, 7, 0, step_for(64), 1, -6000, 11, 1'b1);
++    queue_edge(60, 11, 0, step_for(64), 1, 3000, 12, 1'b1);
++    queue_edge(FAR_LOW + ahead, 0, 0, step_for(64), 1, -7000, 13, 1'b1, 1'b0, late);
++    wait_until(FAR_LOW + LATENCY + 24);
++    issued_expected = issued_count;
++
++    ring_read(REG_ISSUED, issued, status);
++    if (status !== RING_OK || issued !== 64'(issued_expected)) begin
++      fail($sformatf("ring read of ISSUED: %h (status %h), expected %0d", issued, status, issued_expected));
++    end
++    ring_expect(REG_DROPPED, {32'h0, 32'(dropped_count)});
++    ring_expect(REG_ERRORS, {60'h0, error_bits});
++    sample_reset(3);
++    if (errors != errors_before) begin
++      $display("far_start: B at %0d + 0x%h fails with %0d errors, ISSUED %0d where %0d edges issued",
++               FAR_LOW, ahead, errors - errors_before, issued, issued_expected);
++    end
++  endtask
++
++  // B ahead by 2^k for each bit k from 12 to 46, then with all these bits set, which is just
++  // under 2^47. The ring reads of a trial end well before cycle 4096. A start 2^47 ahead or more
++  // reads as passed, because compares are modulo 2^48, so that B is dropped as late when it
++  // reaches the head.
++  task automatic test_far_start();
++    int shapes[$];
++    shapes = '{1, 2};
++    start_run(shapes, '{-1, 0});
++    sample_reset(3);
++    for (int bit_index = 12; bit_index < 47; bit_index++) begin
++      far_start_trial(longint'(1) << bit_index, 1'b0);
++    end
++    far_start_trial((longint'(1) << 47) - (longint'(1) << 12), 1'b0);
++    far_start_trial(longint'(1) << 47, 1'b1);
++
++    // Edges and shape changes after the reset that ended B's wait
++    queue_edge(CHANGE_LEAD_MIN, 5, 0, step_for(300), 2, 4000, 0, 1'b1);
++    queue_edge(30, 9, 200, step_for(100), 1, -5000, 1, 1'b1);
++    queue_edge(31, 2, 0, step_for(100), 1, 2000, 2, 1'b1);
++    queue_edge(45, 12, 0, step_for(400), 2, -3000, 3, 1'b1);
++    wait_settled();
++    expect_registers();
 +  endtask
