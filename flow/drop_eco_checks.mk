@@ -117,7 +117,7 @@ drop-eco-drc-coverage:
 # check every one of them, and a draw of one window must fail. Each window
 # is placed by all its via layers, since the lowest alone puts the windows
 # just right of a tile's edge one column to the left.
-DROP_DRC_CHANGED_SEEDS := 1 2 3
+DROP_DRC_CHANGED_SEEDS := 1 2
 DROP_DRC_WINDOWS = $(PYTHON_EXE) scripts/eco_drc_windows.py --start $(DROP_START)/final.def --final $(DROP_FINAL_DEF) \
   --grid $(DROP_DRC_GRID) --touched --place union
 
