@@ -2,13 +2,40 @@
 EPS releases
 ============
 
-The edge pulse synthesizer has been released four times since release 1.0,
+The edge pulse synthesizer has been released five times since release 1.0,
 each time as a commit that ``make signoff`` builds in a fresh clone. Releases
-1.0.1, 1.1 and 1.2 run the sample clock at 1.0 GHz on one floorplan, and
-release 2.0 is a faster grade at 1.1 GHz on an outline of its own. The newest
+1.0.1, 1.1 and 1.2 run the sample clock at 1.0 GHz on one floorplan,
+release 2.0 is a faster grade at 1.1 GHz on an outline of its own, and
+release 2.1 fixes a defect of the grade's top as a metal-only ECO. The newest
 release comes first below. Setup is at SS and hold at FF throughout, with 5%
 OCV and the specification's uncertainty. SRAM timing and power rest on
 typical-only views and are estimates.
+
+
+Release 2.1, dropped shape changes
+==================================
+
+Release 2.1 fixes design review case L22, which every earlier release has:
+when a descriptor carrying a shape change is dropped as late, the changes
+queued behind it keep the bank alternation that counted it, and the next load
+can overwrite the bank that an edge issued before the drop still plays. In
+release 2.1 a dropped descriptor never changes a sample of an edge issued
+before it (specification, section Release 2.1: dropped shape changes). On
+release 2.0 the drop tests find up to 36,550 wrong samples a test; on
+release 2.1 they find none.
+
+The fix is a patch of the sequencer, the loader and the top
+(``eco/dropped_change``), taken into release 2.0's final routed top as a
+metal-only ECO: 11 spare cells connected, 26 nets routed again on M2 to M5,
+no cell added, removed, moved or resized, and M6 to M9 with V5 to V8 held.
+Eight masks differ from release 2.0 (M2 to M5 and V1 to V4). The tile is
+release 2.0's. The figures of release 2.0 stand within 0.3 ps (run records
+"Release 2.1 ECO: dropped shape changes" and "Release 2.1").
+
+The read-back of the top's hand-off views misses its 1 ps tolerance at one
+comparison (setup at FF, 1.49 ps), because the hand-off's constraints count
+the port budgets from one register for both corners and the sign-off from one
+per corner. It stands in ``signoff/pending``.
 
 
 Release 2.0, the 1.1 GHz grade

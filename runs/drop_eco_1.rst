@@ -16,6 +16,24 @@ taken into the grade's final routed top as a metal-only ECO. The figures
 below come from the build of commit ``133ea68`` on this machine; the release
 build in a fresh clone is recorded in "Release 2.1".
 
+Tests
+-----
+
+On the patched sources the twelve drop tests pass with no wrong sample
+(``make drop-eco-tests``), and ``far_start`` kills the one mutant that
+survived the first draw in the changed modules (bit 26 of the start cycle
+lost in the queue's shift; 30 of 30 caught after it). The whole testbench, 37
+tests, passed at every one of the sweep's 69 pairs of clock periods
+(``make ratio-sweep-drop-eco``)::
+
+   2553 runs, 0 not PASS, 479 s wall, longest run 9 s (ring_reset_sample 0.908/11.0)
+
+The old testbench held the tables for its ring tests with dropped shape
+changes, which no longer load, so its four ring tests that rely on a held
+table (``ring_frames``, ``ring_reset_sample``, ``ring_slot_race``,
+``ring_clock_stop``) failed on the patched RTL until the patch held the
+tables with shape changes that issue 8 cycles apart.
+
 Connection
 ----------
 
