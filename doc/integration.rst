@@ -1136,7 +1136,8 @@ loader passes over the entry of a change that has retired before its load
 started. The ECO connects 11 spare cells of the top into the logic and routes
 the 26 nets whose pins changed. No cell was added, removed, moved or resized,
 fill included, and the clock tree is as it was, since the spare flip-flop was
-already one of its sinks.
+already one of its sinks. Every start cell still drives a load after the
+change, so no logic was left dead to tie off as a new spare.
 
 .. list-table:: Spare cells used by release 2.1
    :header-rows: 1

@@ -460,6 +460,24 @@ area is the standard-cell area in um2.
      - 0
      - 1,814.2
      - release_2_0
+   * - eps_top_1100_drop_eco, ECO on release 2.0's final top (sign-off)
+     - whole run PASS; 11 spare cells, 26 nets routed on M2 to M5, nothing repaired
+     - +0.044
+     - 0
+     - +0.0060
+     - n/a
+     - 0
+     - 1,814.2
+     - drop_eco_1
+   * - eps_top_1100_drop_eco, release build of b66cd08 (sign-off --release)
+     - whole run PASS; ECO start and tile fingerprints PASS
+     - +0.044
+     - 0
+     - +0.0060
+     - n/a
+     - 0
+     - 1,814.2
+     - release_2_1
 
 Synthesis slack is the synthesis tool's own figure with ideal clocks and
 fan-out wires, before any repair. Placement figures use ideal clocks and
