@@ -55,7 +55,7 @@ connected, so the figures that the ECO leaves alone are release 2.0's.
 | Clock ratios | none set | 37 tests pass at 69 points | [Release 2.1 ECO](runs/drop_eco_1.rst) |
 | Equivalence, final netlists | proved | both proved | Release 2.1 |
 | Hand-off read-back | within 1 ps of sign-off | 15 of 16 slacks within 0.50 ps, one 1.49 ps (open) | Release 2.1 |
-| DRC | none | 0 in every draw; the top's windows as listed | Release 2.1 |
+| DRC | none | 0 in every draw; 382 of the top's 468 windows and all 15 that the ECO touched checked | [DRC draws](runs/drc_2_1.rst) |
 
 Release 2.0's targets are in [doc/releases.rst](doc/releases.rst).
 
@@ -69,7 +69,8 @@ Release 2.0's targets are in [doc/releases.rst](doc/releases.rst).
   1, and keep the dropped shape change defect, as does release 2.0.
 - After a dropped shape change no general bound is given for the loader's
   catch-up.
-- DRC draws have not checked every window of the grade's top.
+- DRC draws have checked 382 of the grade top's 468 windows; 86 are listed
+  as not checked.
 - The sign-off runs no device LVS and only static IR drop, and the SRAMs are
   black boxes with typical-only views.
 
