@@ -117,7 +117,8 @@ Commands
        the flow's ECO session and in the sign-off, side by side
    * - ``make grade-handoff``, ``grade-handoff-readback``
      - the grade's hand-off views (LEF, Liberty in both modes at SS, TT and
-       FF, netlists, SPEF, SDC, GDS, manifest) in ``build/handoff_1100``,
+       FF, netlists, SPEF, SDC per mode and corner, GDS, manifest) in
+       ``build/handoff_1100``,
        read back against the flat netlist; ``grade-handoff-bad`` and
        ``grade-handoff-readback-bad`` must fail their planted faults
    * - ``make grade-drc-draws``, ``grade-drc-coverage``

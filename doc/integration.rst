@@ -85,7 +85,11 @@ top (``build/eco_ring``), and the tile's from the tile's layout of release
        OpenSTA passes no clock through a clock gate whose SE pin is held at
        1, so in the shift mode it leaves the registers behind the top's
        eight clock gates untimed unless ``set_logic_dc`` is put on those SE
-       pins, as the read-back does.
+       pins, as the read-back does. From release 2.0 on there is one file
+       per mode and corner (``eps_top_func_FF.sdc`` is the functional mode
+       at FF), each written with only that corner loaded. The register
+       nearest the mean arrival differs between corners, as in the
+       sign-off, so each corner must be timed with its own file.
    * - Manifest
      - Generated with the views. It lists the size and checksum of every file
        and the commit the views were built from.
@@ -1211,9 +1215,12 @@ The ECO's timing on the sign-off's extraction is that of release 2.0 within
 0.3 ps: setup +44.2 ps at SS and hold +6.0 ps at FF, and the paths through
 the new cells have +330 ps of setup and +36 ps of hold. The hand-off views of
 the top are made again from the ECO's layout (``make drop-eco-handoff``) and
-read back. Everything else of section Release 2.0, the 1.1 GHz grade stands,
-with the limits of section Limits of the sign-off for the grade. Releases
-1.x and 2.0 keep the defect that release 2.1 fixes.
+read back. With constraints per corner, every one of the read-back's 16 slack
+comparisons is within 0.33 ps of the sign-off's (``make
+drop-eco-handoff-readback``), and within 0.011 ps for release 2.0 (``make
+grade-handoff-readback``). Everything else of section Release 2.0, the 1.1
+GHz grade stands, with the limits of section Limits of the sign-off for the
+grade. Releases 1.x and 2.0 keep the defect that release 2.1 fixes.
 
 Interpretations of the requirements
 ===================================

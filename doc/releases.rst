@@ -32,10 +32,14 @@ Eight masks differ from release 2.0 (M2 to M5 and V1 to V4). The tile is
 release 2.0's. The figures of release 2.0 stand within 0.3 ps (run records
 "Release 2.1 ECO: dropped shape changes" and "Release 2.1").
 
-The read-back of the top's hand-off views misses its 1 ps tolerance at one
-comparison (setup at FF, 1.49 ps), because the hand-off's constraints count
-the port budgets from one register for both corners and the sign-off from one
-per corner. It stands in ``signoff/pending``.
+The read-back of the top's hand-off views first missed its 1 ps tolerance at
+one comparison (setup at FF, 1.49 ps), because the hand-off's constraints
+counted the port budgets from one register for both corners and the sign-off
+from one per corner. The hand-offs of releases 2.0 and 2.1 are now written
+with one SDC per mode and corner, each from a session with that corner alone.
+Release 2.1's 16 slack comparisons are then within 0.33 ps (``make
+drop-eco-handoff-readback``) and release 2.0's within 0.011 ps (``make
+grade-handoff-readback``).
 
 
 Release 2.0, the 1.1 GHz grade

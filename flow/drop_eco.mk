@@ -297,33 +297,19 @@ drop-eco-handoff: drop-eco
 drop-eco-handoff-readback: drop-eco-handoff
 	@$(DROP_HANDOFF_MAKE) handoff-readback
 
-# The read-back of release 2.1 misses its 1 ps at one comparison, which
-# stands in signoff/pending (handoff_readback_2_1). This target passes when
-# that comparison is the only one that failed, and says when it passes too.
-.PHONY: drop-eco-handoff-readback-listed
-DROP_READBACK_LOG := $(BUILD)/handoff_readback_2_1.log
-DROP_READBACK_MISS := ^eps_top +func +FF +setup .* FAIL$$
-
-drop-eco-handoff-readback-listed: drop-eco-handoff
-	@$(DROP_HANDOFF_MAKE) handoff-readback > $(DROP_READBACK_LOG) 2>&1; status=$$?; \
-	  grep -E '^Hand-off read-back: ' $(DROP_READBACK_LOG) || { tail -20 $(DROP_READBACK_LOG); exit 1; }; \
-	  if [ $$status -eq 0 ]; then echo "the listed miss of the read-back is gone"; exit 0; fi; \
-	  listed=$$(grep -Ec '$(DROP_READBACK_MISS)' $(DROP_READBACK_LOG)); \
-	  others=$$(grep -E ' FAIL$$' $(DROP_READBACK_LOG) | grep -Evc '$(DROP_READBACK_MISS)'); \
-	  grep -E ' FAIL$$' $(DROP_READBACK_LOG); \
-	  if [ $$listed -ne 1 ] || [ $$others -ne 0 ] || ! grep -qx 'Hand-off read-back: 1 failed' $(DROP_READBACK_LOG); then \
-	    echo "the read-back failed beyond its listed miss"; exit 1; fi; \
-	  echo "the read-back failed at its listed miss only (signoff/pending, handoff_readback_2_1)"
-
 drop-eco-handoff-bad: drop-eco-handoff
 	@$(DROP_HANDOFF_MAKE) HANDOFF_BAD=$(BUILD)/handoff_bad_2_1 handoff-bad
 
 # The ECO's flow times the top on the sign-off's extraction, so its own views
 # would equal the hand-off's. The planted view not made by the hand-off is
-# release 2.0's flow view instead, from another layout and extraction.
+# release 2.0's flow view instead, from another layout and extraction. The
+# top's FF constraints are release 2.1's first ones, written with SS and FF
+# loaded together, whose one reference register put the FF setup 1.49 ps
+# off the sign-off's.
 drop-eco-handoff-readback-bad: drop-eco-handoff
 	@$(DROP_HANDOFF_MAKE) HANDOFF_READBACK_BAD=$(BUILD)/handoff_readback_bad_2_1 HANDOFF_TOP_VIEWS=$(GRADE_TOP)/views \
-	  HANDOFF_READBACK_BAD_CASES=tests/cases/grade_handoff_readback_bad.expected handoff-readback-bad
+	  HANDOFF_READBACK_BAD_SHARED=FF HANDOFF_READBACK_BAD_CASES=tests/cases/drop_eco_handoff_readback_bad.expected \
+	  handoff-readback-bad
 
 # Release 2.1: the ECO from the rebuilt top of release 2.0, its whole
 # sign-off with the release bars, its own checks with their failing cases,
@@ -338,4 +324,4 @@ signoff-2-1: drop-eco
 	  drop-eco-masks-bad drop-eco-equiv drop-eco-equiv-bad drop-eco-reset-xcheck drop-eco-reset-xcheck-bad \
 	  drop-eco-tests drop-eco-tests-released drop-eco-tests-bad drop-eco-tests-released-bad drop-eco-far-start \
 	  drop-eco-far-start-bad drop-eco-vt-share drop-eco-wiring-bad \
-	  drop-eco-handoff-readback-listed drop-eco-handoff-bad drop-eco-handoff-readback-bad
+	  drop-eco-handoff-readback drop-eco-handoff-bad drop-eco-handoff-readback-bad

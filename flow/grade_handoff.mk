@@ -14,9 +14,11 @@ GRADE_TILE_ORIGINS := 2.16 58.32 114.48 170.64 286.848 343.008 399.168 455.328
 GRADE_TILE_WIDTH := 54
 
 # The grade's make runs its layout at a fixed thread count, which the
-# hand-off takes no part in, so the hand-off gets this make's own.
+# hand-off takes no part in, so the hand-off gets this make's own. The
+# constraints are written a corner at a time, as the sign-off picks each
+# corner's reference register (flow/handoff.mk, HANDOFF_SDC_CORNERS).
 GRADE_HANDOFF_VARIABLES = HANDOFF=$(GRADE_HANDOFF) HANDOFF_SIGNOFF=$(GRADE_HANDOFF_SIGNOFF) \
-  HANDOFF_READBACK=$(BUILD)/handoff_readback_1100 HANDOFF_THREADS=$(THREADS) \
+  HANDOFF_READBACK=$(BUILD)/handoff_readback_1100 HANDOFF_THREADS=$(THREADS) HANDOFF_SDC_CORNERS="SS FF TT" \
   HANDOFF_TILE_CONFIG=eps_tile_1100 HANDOFF_TILE_LIMITS=signoff/eps_tile_1100.limits.toml \
   HANDOFF_TOP=$(GRADE_TOP) HANDOFF_TOP_CONFIG=eps_top_1100 HANDOFF_TOP_LIMITS=signoff/eps_top_1100.limits.toml \
   HANDOFF_SHIFT_CORNERS="SS FF TT" HANDOFF_FEED_POINTS=signoff/eps_top_1100.toml \

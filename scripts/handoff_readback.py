@@ -198,11 +198,19 @@ def main():
                         help="corners of the shift views")
     parser.add_argument("--tile-origins", nargs=8, type=float, help="x of each tile in the top, in um")
     parser.add_argument("--tile-width", type=float, help="width of the tile, in um")
+    parser.add_argument("--sdc-per-corner", action="store_true",
+                        help="each mode has an SDC a corner, LEVEL_MODE_CORNER.sdc, and each session reads its corner's")
     arguments = parser.parse_args()
     shift_corners = tuple(arguments.shift_corners)
     os.makedirs(arguments.work, exist_ok=True)
     handoff = {level: os.path.join(arguments.handoff, level) for level in LEVELS}
     script_folder = os.path.dirname(os.path.abspath(__file__))
+
+    def sdc_name(level, mode, corner):
+        return f"{level}_{mode}_{corner}" if arguments.sdc_per_corner else f"{level}_{mode}"
+
+    def sdc_file(level, mode, corner):
+        return f"{handoff[level]}/{sdc_name(level, mode, corner)}.sdc"
 
     # Every file as its manifest lists it
     delivery = Table()
@@ -274,7 +282,7 @@ def main():
             for corner in shift_corners if mode == "shift" else CORNERS:
                 env = {"READBACK_LIBS": flat_libs(level, corner),
                        "READBACK_NETLIST": f"{handoff[level]}/{level}.v", "READBACK_DESIGN": level,
-                       "READBACK_SDC": f"{handoff[level]}/{level}_{mode}.sdc",
+                       "READBACK_SDC": sdc_file(level, mode, corner),
                        "READBACK_SPEF": f"{handoff[level]}/{level}_{corner}.spef"}
                 if mode == "shift":
                     env["READBACK_GATES"] = arguments.clock_gates
@@ -282,6 +290,7 @@ def main():
                     env.update(READBACK_INPUTS=ARC_PORTS[(level, mode)][0], READBACK_OUTPUTS=ARC_PORTS[(level, mode)][1])
                 sessions[(level, mode, corner)] = env
         sessions[(level, "func", "TT")] = {**sessions[(level, "func", "SS")], "READBACK_LIBS": flat_libs(level, "TT"),
+                                           "READBACK_SDC": sdc_file(level, "func", "TT"),
                                            "READBACK_SPEF": f"{handoff[level]}/{level}_TT.spef"}
 
     # The top in scan shift with the tiles' shift views, its gates released
@@ -300,20 +309,21 @@ def main():
     for level in LEVELS:
         wrapper = write(f"{level}_model.v", wrapper_netlist(f"{handoff[level]}/{level}.v", level, f"{level}_model"))
         inputs, outputs, _ = ARC_PORTS[(level, "func")]
-        func = open(f"{handoff[level]}/{level}_func.sdc").read()
-        boundary = write(f"{level}_model_func.sdc",
-                         boundary_sdc(func, (("input", inputs, "clk"), ("output", outputs, "clk"))))
         for corner in ("SS", "FF", "TT"):
+            func = open(sdc_file(level, "func", corner)).read()
+            boundary = write(f"{sdc_name(level, 'model_func', corner)}.sdc",
+                             boundary_sdc(func, (("input", inputs, "clk"), ("output", outputs, "clk"))))
             sessions[(f"{level}_model", "func", corner)] = {
                 "READBACK_LIBS": " ".join(libs[corner] + [f"{handoff[level]}/{level}_{corner}.lib"]),
                 "READBACK_NETLIST": wrapper, "READBACK_DESIGN": f"{level}_model", "READBACK_SDC": boundary,
                 "READBACK_SPEF": "", "READBACK_INPUTS": inputs, "READBACK_OUTPUTS": outputs}
 
         inputs, outputs, _ = ARC_PORTS[(level, "shift")]
-        shift = release_case(open(f"{handoff[level]}/{level}_shift.sdc").read(), "scan_en")
-        model_sdc = write(f"{level}_model_shift.sdc", boundary_sdc(shift, SHIFT_DELAYS[level]))
-        flat_sdc = write(f"{level}_flat_shift.sdc", boundary_sdc(shift, SHIFT_DELAYS[level], cell_derates=True))
         for corner in shift_corners:
+            shift = release_case(open(sdc_file(level, "shift", corner)).read(), "scan_en")
+            model_sdc = write(f"{sdc_name(level, 'model_shift', corner)}.sdc", boundary_sdc(shift, SHIFT_DELAYS[level]))
+            flat_sdc = write(f"{sdc_name(level, 'flat_shift', corner)}.sdc",
+                             boundary_sdc(shift, SHIFT_DELAYS[level], cell_derates=True))
             sessions[(level, "shift_free", corner)] = {
                 **sessions[(level, "shift", corner)], "READBACK_SDC": flat_sdc,
                 "READBACK_INPUTS": inputs, "READBACK_OUTPUTS": outputs}
