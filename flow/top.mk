@@ -22,6 +22,14 @@ TILE_LIBS := $(foreach corner,SS FF TT,$(TILE_VIEWS)/eps_tile_$(corner).lib)
 TILE_VIEWS_BUILT := $(if $(filter $(TILE)/views,$(TILE_VIEWS)),$(TILE)/views/views.done)
 TILE_PLACED_BUILT := $(if $(filter $(TILE)/3_place,$(TILE_PLACED)),$(TILE)/3_place.odb)
 
+# Stage scripts
+# A derivative of the top may give its own floorplan, pins, scan chains and
+# clock trunk.
+TOP_FLOORPLAN_SCRIPT ?= flow/top/floorplan.tcl
+TOP_PINS_SCRIPT ?= flow/top/pins.tcl
+TOP_SCAN_STITCH_SCRIPT ?= flow/top/scan_stitch.tcl
+TOP_TRUNK_SCRIPT ?= flow/top/trunk.tcl
+
 # Floorplan
 # The central region takes the top's cells and SRAMs at 52% over the full
 # die height, and the tile's view gives the rest of the outline. Steps are
@@ -63,7 +71,11 @@ TOP_ENV = DESIGN_NAME=eps_top RESULTS_DIR=$(TOP) SDC_FILE=$(TOP_SDC) \
   TILE_SCAN_CHAINS=$(TILE_SCAN_CHAINS) SCAN_CHAINS=$(TOP_SCAN_CHAINS) \
   SRAM_HALO=$(TOP_SRAM_HALO)
 
-TOP_SYNTH_ENV = SYNTH_TOP=eps_top SYNTH_RTL="$(RTL)" SYNTH_SDC=$(TOP_SDC) \
+# Sources of the top, which a derivative may take from elsewhere than the
+# tile's
+TOP_RTL = $(RTL)
+
+TOP_SYNTH_ENV = SYNTH_TOP=eps_top SYNTH_RTL="$(TOP_RTL)" SYNTH_SDC=$(TOP_SDC) \
   SYNTH_LIBS="$(LIB_FILES_SS)" SYNTH_MACRO_LIBS="$(SRAM_LIBS)" SYNTH_BLACKBOXES=eps_tile \
   SYNTH_DONT_USE="$(DONT_USE)" SYNTH_THREADS=$(THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) \
   SYNTH_STAGES=$(TOP)/synth_stages SYNTH_REPORTS=$(TOP)/reports \
@@ -81,7 +93,7 @@ views-top: $(TOP)/views/views.done
 
 # Synthesis
 $(TOP)/synth.hash: FORCE
-	$(call inputs_hash,$(RTL) $(TOP_SDC) tools/synth.tcl tools/tools.mk,$(TOP_SYNTH_ENV))
+	$(call inputs_hash,$(TOP_RTL) $(TOP_SDC) tools/synth.tcl tools/tools.mk,$(TOP_SYNTH_ENV))
 
 $(TOP)/synth.v: $(TOP)/synth.hash
 	@mkdir -p $(TOP)/logs $(TOP)/reports
@@ -99,16 +111,18 @@ TOP_FLOORPLAN_ENV = $(TOP_ENV) CENTRAL_UTILIZATION=$(TOP_UTILIZATION) \
   CORE_MARGIN_X=$(TOP_CORE_MARGIN_X) CORE_MARGIN_Y=$(TOP_CORE_MARGIN_Y)
 
 $(TOP)/2_1_floorplan.hash: $(TOP)/synth.v $(TILE_VIEWS_BUILT) FORCE
-	$(call inputs_hash,$< $(TILE_LEF) $(TILE_LIBS) $(TOP_SDC) flow/top/floorplan.tcl $(FLOW_COMMON),$(TOP_FLOORPLAN_ENV))
+	$(call inputs_hash,$< $(TILE_LEF) $(TILE_LIBS) $(TOP_SDC) $(TOP_FLOORPLAN_SCRIPT) $(FLOW_COMMON),$(TOP_FLOORPLAN_ENV))
 
 $(TOP)/2_1_floorplan.odb: $(TOP)/2_1_floorplan.hash
-	$(call layout_stage,flow/top/floorplan.tcl,$(TOP_FLOORPLAN_ENV),2_1_floorplan)
+	$(call layout_stage,$(TOP_FLOORPLAN_SCRIPT),$(TOP_FLOORPLAN_ENV),2_1_floorplan)
+
+TOP_PINS_ENV = $(TOP_ENV)
 
 $(TOP)/2_2_pins.hash: $(TOP)/2_1_floorplan.odb FORCE
-	$(call inputs_hash,$< flow/top/pins.tcl $(FLOW_COMMON),$(TOP_ENV))
+	$(call inputs_hash,$< $(TOP_PINS_SCRIPT) $(FLOW_COMMON),$(TOP_PINS_ENV))
 
 $(TOP)/2_2_pins.odb: $(TOP)/2_2_pins.hash
-	$(call layout_stage,flow/top/pins.tcl,$(TOP_ENV),2_2_pins)
+	$(call layout_stage,$(TOP_PINS_SCRIPT),$(TOP_PINS_ENV),2_2_pins)
 
 TOP_PDN_ENV = $(TOP_ENV) BUMP_PITCH=$(TOP_BUMP_PITCH) BUMP_SIZE=$(TOP_BUMP_SIZE)
 
@@ -137,10 +151,10 @@ $(TOP)/3_1_place_gp.odb: $(TOP)/3_1_place_gp.hash
 	$(if $(TOP_AFTER_GP_SCRIPT),$(call layout_stage,$(TOP_AFTER_GP_SCRIPT),$(TOP_PLACE_ENV) $(TOP_AFTER_GP_ENV),3_1_after_gp))
 
 $(TOP)/3_2_place_scan.hash: $(TOP)/3_1_place_gp.odb FORCE
-	$(call inputs_hash,$< $(TILE_LIBS) $(TOP_SDC) flow/top/scan_stitch.tcl $(FLOW_COMMON),$(TOP_PLACE_ENV))
+	$(call inputs_hash,$< $(TILE_LIBS) $(TOP_SDC) $(TOP_SCAN_STITCH_SCRIPT) $(FLOW_COMMON),$(TOP_PLACE_ENV))
 
 $(TOP)/3_2_place_scan.odb: $(TOP)/3_2_place_scan.hash
-	$(call layout_stage,flow/top/scan_stitch.tcl,$(TOP_PLACE_ENV),3_2_place_scan)
+	$(call layout_stage,$(TOP_SCAN_STITCH_SCRIPT),$(TOP_PLACE_ENV),3_2_place_scan)
 
 # Repair and detailed placement, then the shift mode on the result
 TOP_PORT_BUFFER := BUFx4_ASAP7_75t_L
@@ -165,10 +179,10 @@ TOP_TRUNK_ENV = $(TOP_ENV) TRUNK_ROOT_BUFFER=$(TOP_TRUNK_ROOT_BUFFER) TRUNK_BUFF
   TRUNK_ROW=$(TOP_TRUNK_ROW)
 
 $(TOP)/4_1_trunk.hash: $(TOP)/3_place.odb FORCE
-	$(call inputs_hash,$< $(TILE_LIBS) $(TOP_SDC) flow/top/trunk.tcl $(FLOW_COMMON),$(TOP_TRUNK_ENV))
+	$(call inputs_hash,$< $(TILE_LIBS) $(TOP_SDC) $(TOP_TRUNK_SCRIPT) $(FLOW_COMMON),$(TOP_TRUNK_ENV))
 
 $(TOP)/4_1_trunk.odb: $(TOP)/4_1_trunk.hash
-	$(call layout_stage,flow/top/trunk.tcl,$(TOP_TRUNK_ENV),4_1_trunk)
+	$(call layout_stage,$(TOP_TRUNK_SCRIPT),$(TOP_TRUNK_ENV),4_1_trunk)
 
 # Clock trees below the taps, balance to the tiles and repair
 # The central register tree is built with LVT buffers on M5's wire values,
