@@ -478,3 +478,6 @@ hold-measurements:
 
 # Release 2.1: the dropped shape change as a metal-only ECO of the grade's top
 -include flow/drop_eco.mk
+
+# Release 2.2: the grade in two rows of four tiles
+-include flow/grade_2x4.mk

@@ -2034,3 +2034,199 @@ skip, and ``eps_top`` the net between them. The tiles take ``edge_bank`` and
 ``load_bank`` from the top and are unchanged. ``bank_flip`` is built from one
 of the top's spare flip-flops, which lies on no scan chain, so it takes the
 sample reset through its data input.
+
+Release 2.2: two rows of four tiles
+===================================
+
+Release 2.2 is the grade for chips that place their four channel blocks in a
+two by two array, where each block gets a slot of about 1.5:1. The function,
+ports, clocks, modes, latency and every target of the grade are those of
+release 2.1. The top is synthesized afresh from release 2.1's sources (the
+grade's RTL with the patch of section Release 2.1: dropped shape changes),
+and the tiles are release 2.0's tile as built, shown by its fingerprint. Only
+the outline, the pin places and the clock trunk differ. The level is called
+``eps_top_1100_2x4``.
+
+Outline
+-------
+
+Column c (0 to 3, west to east) holds tile 2c in the south row and tile 2c + 1
+in the north row, all unmirrored. A central column between columns 1 and 2
+runs the full die height and holds the top's cells and its five SRAMs at 52 %,
+as the grade's central region does. Three strips run east to west: the
+north strip above the north row, the middle channel between the rows, and
+the south strip. The figures come from the derivative's floorplan stage
+(``make g2x4-place``), on the grids of section Outline of the grade.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 28 42
+
+   * - Figure
+     - Value
+     - Derivation
+   * - Tile
+     - 54.000 x 75.6 um
+     - release 2.0's tile as built
+   * - Tile pitch and channels
+     - 56.16 um, 2.16 um
+     - as in the grade, and 2.16 um at both ends
+   * - North and south strips
+     - 4.32 um
+     - as in the grade
+   * - Middle channel
+     - 6.48 um
+     - the least on the 2.16 um grid that gives four rows of pads (below)
+   * - Die height
+     - 166.32 um
+     - 4.32 + 75.6 + 6.48 + 75.6 + 4.32
+   * - Central column
+     - 31.536 x 166.32 um (5,245 um2)
+     - (1,319.5 um2 of cells + 1,400.2 um2 of SRAMs) / 0.52 = 5,230.2 um2,
+       over 166.32 um, on 0.432 um
+   * - Die
+     - 256.176 x 166.32 um (42,607.2 um2)
+     - 2.16 + 2 x 56.16 + 31.536 + 56.16 + 54.000 + 2.16
+   * - Aspect
+     - 1.54
+     - against about 1.5:1; the die area goal is at most 43,087.75 um2
+
+The tiles stand at x = 2.16, 58.32, 143.856 and 200.016 um, the south row at
+y = 4.32 um and the north row at y = 86.4 um. Both lie on the tile's step, so
+every copy keeps its pins and rails on the top's tracks.
+
+The middle channel is set by the pads. The grid centres a checkerboard of
+16 um pads at a 50 um pitch on the die, int((side - 16) / 50) + 1 along each
+side. A die of 164.16 um (a 4.32 um channel) gets three rows, eight VDD and
+seven VSS pads, and each pad would carry 25 to 43 % more current than in the
+grade. A channel of 6.48 um gives four rows of five, ten pads of each net as
+in the grade, with the outer rows 0.16 um inside the die's edges and no point
+of the die farther than 64.6 um from a pad of either net (73.8 um in the
+grade). The channel also carries the south row's broadcast inputs, the north
+row's DAC outputs and clock pins, and the north arm of the clock trunk. The
+broadcast to the tiles keeps running over them on M6, as in the grade,
+because about 238 bits do not fit a channel of this height.
+
+The column
+----------
+
+The SRAMs stand on the column's east wall in R0, so their pins, on their
+west edges, face the column's logic. From the north: the FIFO halves stacked
+(the grade's pair side by side would take 31.84 um with halos), the
+coefficient table, and the two breakpoint tables. The top of the stack keeps
+the grade's 10.8 um from the north edge for the descriptor pins' fan-in. An
+SRAM that would stand over the die's middle where the clock trunk crosses
+the middle channel goes below the channel, so the coefficient table's top
+lies 1.08 um under it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 22 18 20
+
+   * - SRAM
+     - Master
+     - x (um)
+     - y (um)
+   * - ``u_desc_fifo.u_rf_high.u_rf``
+     - fakeregfile_128x64
+     - 134.376
+     - 121.920
+   * - ``u_desc_fifo.u_rf_low.u_rf``
+     - fakeregfile_128x64
+     - 134.376
+     - 86.010
+   * - ``u_shape_table.u_coef.u_ram``
+     - fakeram_256x64
+     - 125.736
+     - 36.840
+   * - ``u_shape_table.u_breakpoint_high.u_ram``
+     - fakeram_32x46
+     - 136.536
+     - 23.360
+   * - ``u_shape_table.u_breakpoint_low.u_ram``
+     - fakeram_32x46
+     - 136.536
+     - 9.860
+
+The ring node's cells (179 um2) are held in a region of 370 um2 at the north
+end, in the lane between the FIFO's wall and the coefficient table's wall
+(x = 124.656 to 133.296 um, the top 43.2 um), beside the FIFO halves. The
+logic west of the coefficient table's wall stays free for the spare groups
+and for the FIFO's own logic.
+
+Pins
+----
+
+The pin edges are the grade's. The north pins spread beyond the column, over
+the north strip, since 162 of them do not fit its 31.5 um at the grade's
+spacing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 44
+
+   * - Pins
+     - Edge
+     - Place
+   * - ``desc_data[63:0]``, ``desc_valid``, ``desc_ready``, ``rst_n``,
+       ``desc_data[127:64]``
+     - north
+     - west to east over the column, 0.240 um apart on whole M5 tracks
+       (the grade's least is 0.227 um), from x = 112.476 to 143.676 um
+   * - ``scan_en``, ``scan_in``, ``scan_out``, ``ring_*``
+     - north
+     - west of the descriptor link over the north strip, 0.48 um apart,
+       x = 96.828 to 111.228 um
+   * - ``dac_data[56c + 55:56c]``
+     - south
+     - under column c in bus order, west to east, 0.964 um apart over the
+       column's 54 um
+   * - ``clk``
+     - south
+     - the middle of the south edge (x = 128.076 um), under the column
+
+Under column c lie lanes 4c to 4c + 3: tile 2c's two lanes on the west half
+and tile 2c + 1's on the east half. The south row's wires run up to 27 um
+along the south strip. The north row's DAC wires leave its south edge into
+the middle channel and cross the south row on M7, with their port buffers in
+the south strip, since no top cell can stand over a tile. ``make
+g2x4-floorplan`` checks each port's column and order and the tile that
+drives it.
+
+Clock trunk
+-----------
+
+``clk`` enters under the column. A root buffer over the pin drives a branch
+buffer in the column's logic, 6 um east of its west edge and midway between
+the south strip's trunk row and the middle channel's (y = 42.5 um, not the
+die's mid-height, which lies in the channel). From there equal runs go down
+to an arm buffer in the south strip and up to one in the middle channel, both
+under the clock pin, and each arm drives a buffer midway between the two
+tiles of each half of its row, which drives their clock pins. Every tile's
+path from the pin has four buffers and 202.0 to 204.3 um of wire, against 227
+to 231 um in the grade. The column's tap hangs from the branch buffer through
+one more buffer, as many as a tile's path, and its registers are brought up
+to the tiles' mean by the tree stage's balance buffers. The trunk's buffers
+are BUFx24 at the root and BUFx16f elsewhere, on double width and spacing.
+
+Power grid
+----------
+
+The grid is the grade's (section Power grid of the grade): M8 and M9 meshes
+from the pads, M6 and M7 straps to the tiles' M5 supply pins and M5 straps
+over the SRAMs. The strap widths are the grade's until the first power run
+of the derivative gives its own drop. The feed points are four a pad strap,
+80 on VDD and 120 on VSS, which ``signoff/eps_top_1100_2x4.toml`` lists as
+the grid stage writes them.
+
+Spare cells
+-----------
+
+The grade's rule of section Outline of the grade spreads the spare groups
+over the column's logic west of the coefficient table's wall (x = 112.320 to
+124.656 um, over the core's height): 14 groups on a grid of 14 rows by 1
+column, 12.336 x 11.803 um, so no two group centres may be closer than
+5.901 um. The spare cells are fixed once placed, because in the narrow column
+the rule's spots lie near its least distance and the later legalizations had
+brought two groups 1.6 um too close. The flip-flops stay free for the tree
+builder.

@@ -13,6 +13,7 @@ import odb
 TARGETS = {
     "top": {"utilization": 52.0, "aspect": 6.0, "top_layer": "M7", "chains": 5, "tiles": 8},
     "tile": {"utilization": 58.0, "aspect": None, "top_layer": "M5", "chains": 4, "tiles": 0},
+    "top_2x4": {"utilization": 52.0, "aspect": 1.5, "top_layer": "M7", "chains": 5, "tiles": 8},
 }
 UTILIZATION_BAND = 5.0
 ASPECT_BAND = 0.5
@@ -23,15 +24,27 @@ SRAM_ORIENTATIONS = {"R0", "MY"}
 SRAM_MASTERS = ("fakeram", "fakeregfile")
 LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
 
+# Two rows of four tiles (release 2.2)
+# The die may not exceed the single-row grade's 511.488 x 84.24 um.
+ASPECT_RANGE_2X4 = (1.3, 1.7)
+DIE_AREA_MAX_2X4 = 43087.75
+NORTH_PIN_SPACING_MIN = 0.227
+DAC_BITS_PER_COLUMN = 56
+
 NORTH_PORTS = {
     "top": r"^(desc_\w+|rst_n|ring_\w+|scan_\w+)(\[\d+\])?$",
     "tile": r"^(rst_n|tile_index|edge_\w+|load_\w+)(\[\d+\])?$",
 }
+NORTH_PORTS["top_2x4"] = NORTH_PORTS["top"]
 SOUTH_PORTS = {
     "top": r"^(dac_data\[\d+\]|clk)$",
     "tile": r"^(dac_lanes\[\d+\]|clk)$",
 }
+SOUTH_PORTS["top_2x4"] = SOUTH_PORTS["top"]
+DESCRIPTOR_PORTS = re.compile(r"^(desc_\w+|rst_n)(\[\d+\])?$")
+SIDE_PORTS = re.compile(r"^(ring_\w+|scan_\w+)(\[\d+\])?$")
 PASS_THROUGH = re.compile(r"^(BUF|INV|CKINV|HB)")
+BUFFERS = re.compile(r"^(BUF|HB)")
 FLOP = re.compile(r"^(DFF|SDF)")
 
 
@@ -141,7 +154,7 @@ def scan_load(kind, item):
     return item.getMTerm().getName() == "SI" or item.getMTerm().getName().startswith("scan_in")
 
 
-def driver_through_buffers(net):
+def driver_through_buffers(net, passing=PASS_THROUGH):
     for _ in range(64):
         if net is None:
             return None
@@ -151,7 +164,7 @@ def driver_through_buffers(net):
         for iterm in net.getITerms():
             if iterm.isOutputSignal():
                 inst = iterm.getInst()
-                if PASS_THROUGH.match(inst.getMaster().getName()):
+                if passing.match(inst.getMaster().getName()):
                     net = inst.getFirstInput().getNet()
                     break
                 return iterm
@@ -225,6 +238,61 @@ def check_outline(report, block, level, tiles):
     return die, central
 
 
+def check_outline_2x4(report, block, tiles):
+    """Two rows of four tiles, column c holding tile 2c in the south row and 2c + 1 in the north row."""
+    die = box_of(block, block.getDieArea())
+    width, height = die[2] - die[0], die[3] - die[1]
+    aspect = width / height
+    low, high = ASPECT_RANGE_2X4
+    report.figure("aspect", f"{aspect:.2f} ({width:.1f} x {height:.1f} um)",
+                  f"{TARGETS['top_2x4']['aspect']}:1, {low} to {high}", low <= aspect <= high)
+    report.figure("die area", f"{width * height:.2f} um2", f"<= {DIE_AREA_MAX_2X4:.2f}",
+                  width * height <= DIE_AREA_MAX_2X4)
+
+    count = TARGETS["top_2x4"]["tiles"]
+    report.figure("tiles", len(tiles), count, len(tiles) == count)
+    if len(tiles) != count:
+        return die, None, None
+    boxes = {inst.getId(): box_of(block, inst.getBBox()) for inst in tiles}
+    column_x = sorted({round(box[0], 3) for box in boxes.values()})
+    row_y = sorted({round(box[1], 3) for box in boxes.values()})
+    cells = {}
+    for inst in tiles:
+        box = boxes[inst.getId()]
+        cells.setdefault((column_x.index(round(box[0], 3)), row_y.index(round(box[1], 3))), []).append(inst)
+    full = len(row_y) == 2 and len(column_x) == 4 and all(len(cells.get((c, r), [])) == 1
+                                                          for c in range(4) for r in range(2))
+    report.figure("tiles in two rows of four", f"{len(row_y)} rows, {len(column_x)} columns",
+                  "2 rows, 4 columns", full)
+    if not full:
+        return die, None, None
+    orientations = {inst.getOrient() for inst in tiles}
+    report.figure("tile orientation", " ".join(sorted(orientations)), "R0", orientations == {"R0"})
+    found = " ".join(f"{tile_index(cells[c, 0][0])}/{tile_index(cells[c, 1][0])}" for c in range(4))
+    wanted = " ".join(f"{2 * c}/{2 * c + 1}" for c in range(4))
+    report.figure("tiles by column, south/north", found, wanted, found == wanted)
+
+    # Channels, the middle channel and the strips
+    tile_width = boxes[tiles[0].getId()][2] - boxes[tiles[0].getId()][0]
+    tile_height = boxes[tiles[0].getId()][3] - boxes[tiles[0].getId()][1]
+    spans = [(x, x + tile_width) for x in column_x]
+    gaps = [spans[c + 1][0] - spans[c][1] for c in range(3)]
+    channels = gaps[:1] + gaps[2:]
+    widest = max(channels)
+    report.figure("channels in the rows", f"{min(channels):.3f} .. {widest:.3f} um", f"0 < w <= {CHANNEL_MAX}",
+                  min(channels) > 0 and widest <= CHANNEL_MAX)
+    middle = row_y[1] - (row_y[0] + tile_height)
+    report.figure("middle channel", f"{middle:.3f} um", f"0 < w <= {CHANNEL_MAX}", 0 < middle <= CHANNEL_MAX)
+    strips = (row_y[0] - die[1], die[3] - (row_y[1] + tile_height))
+    report.figure("south and north strips", f"{strips[0]:.2f} {strips[1]:.2f} um", f"0 < w <= {CHANNEL_MAX}",
+                  min(strips) > 0 and max(strips) <= CHANNEL_MAX)
+    report.figure("central column between columns 1 and 2", f"{gaps[1]:.3f} um wide", "widest gap",
+                  gaps[1] > widest)
+    column = [spans[1][1], die[1], spans[2][0], die[3]]
+    grid = {"spans": spans, "rows": [[cells[c, r][0] for c in range(4)] for r in range(2)]}
+    return die, column, grid
+
+
 def tile_index(inst):
     index = 0
     for iterm in inst.getITerms():
@@ -241,7 +309,7 @@ def tile_index(inst):
 
 def check_utilization(report, block, level, die, central):
     cells = 0.0
-    region = central if level == "top" else box_of(block, block.getCoreArea())
+    region = central if level != "tile" else box_of(block, block.getCoreArea())
     for inst in block.getInsts():
         master = inst.getMaster()
         if master.isBlock() and master.getName() == "eps_tile":
@@ -251,21 +319,23 @@ def check_utilization(report, block, level, die, central):
     area = (region[2] - region[0]) * (region[3] - region[1])
     share = 100.0 * cells / area
     target = TARGETS[level]["utilization"]
-    name = "utilization, central region" if level == "top" else "utilization"
+    name = {"top": "utilization, central region", "top_2x4": "utilization, central column"}.get(level, "utilization")
     report.figure(name, f"{share:.1f}% of {area:.0f} um2", f"{target:.0f}% +-{UTILIZATION_BAND:.0f}",
                   abs(share - target) <= UTILIZATION_BAND)
 
 
-def check_macros(report, block, level, settings, die, central, tiles):
+def check_macros(report, block, level, settings, die, central, tiles, rows=None):
     halo = float(settings.get("SRAM_HALO", "0"))
     srams = [inst for inst in block.getInsts() if inst.getMaster().getName().startswith(SRAM_MASTERS)]
     macros = srams + tiles
-    if level != "top" and not macros:
+    if level == "tile" and not macros:
         return
-    if level == "top":
+    if level != "tile":
         report.figure("SRAMs", len(srams), 5, len(srams) == 5)
-    wrong = [f"{inst.getName()} {inst.getOrient()}" for inst in srams if inst.getOrient() not in SRAM_ORIENTATIONS]
-    report.figure("SRAM orientation", f"{len(wrong)} not R0 or MY", "0", not wrong)
+    orientations = {"R0"} if level == "top_2x4" else SRAM_ORIENTATIONS
+    wrong = [f"{inst.getName()} {inst.getOrient()}" for inst in srams if inst.getOrient() not in orientations]
+    report.figure("SRAM orientation", f"{len(wrong)} not {' or '.join(o for o in ('R0', 'MY') if o in orientations)}",
+                  "0", not wrong)
     for text in wrong:
         report.note(text)
 
@@ -297,15 +367,16 @@ def check_macros(report, block, level, settings, die, central, tiles):
     for inst in srams:
         a = box_of(block, inst.getBBox())
         keepouts.append([a[0] - halo, a[1] - halo, a[2] + halo, a[3] + halo])
-    tile_boxes = sorted((box_of(block, inst.getBBox()) for inst in tiles), key=lambda b: b[0])
-    keepouts += tile_boxes
-    for left, right in zip(tile_boxes, tile_boxes[1:]):
-        if central and abs(left[2] - central[0]) < 1e-6:
-            continue
-        keepouts.append([left[2], left[1], right[0], left[3]])
-    if tile_boxes:
-        keepouts.append([die[0], tile_boxes[0][1], tile_boxes[0][0], tile_boxes[0][3]])
-        keepouts.append([tile_boxes[-1][2], tile_boxes[-1][1], die[2], tile_boxes[-1][3]])
+    for row in rows or [tiles]:
+        tile_boxes = sorted((box_of(block, inst.getBBox()) for inst in row), key=lambda b: b[0])
+        keepouts += tile_boxes
+        for left, right in zip(tile_boxes, tile_boxes[1:]):
+            if central and abs(left[2] - central[0]) < 1e-6:
+                continue
+            keepouts.append([left[2], left[1], right[0], left[3]])
+        if tile_boxes:
+            keepouts.append([die[0], tile_boxes[0][1], tile_boxes[0][0], tile_boxes[0][3]])
+            keepouts.append([tile_boxes[-1][2], tile_boxes[-1][1], die[2], tile_boxes[-1][3]])
     intruders = []
     for inst in block.getInsts():
         if inst.getMaster().isBlock() or not inst.isPlaced():
@@ -316,6 +387,29 @@ def check_macros(report, block, level, settings, die, central, tiles):
     report.figure("cells in halos, tiles or channels", len(intruders), "0", not intruders)
     for name in intruders[:5]:
         report.note(name)
+
+
+def check_sram_sides(report, block, column):
+    """SRAM pins on the side where the column holds its logic, the wider side of each SRAM."""
+    away = []
+    for inst in block.getInsts():
+        if not inst.getMaster().getName().startswith(SRAM_MASTERS):
+            continue
+        box = box_of(block, inst.getBBox())
+        centres = []
+        for iterm in inst.getITerms():
+            if iterm.getMTerm().getSigType() in ("POWER", "GROUND"):
+                continue
+            pin = box_of(block, iterm.getBBox())
+            centres.append((pin[0] + pin[2]) / 2)
+        side = "west" if centres and sum(centres) / len(centres) < (box[0] + box[2]) / 2 else "east"
+        room = {"west": box[0] - column[0], "east": column[2] - box[2]}
+        if not centres or room[side] <= room["east" if side == "west" else "west"]:
+            away.append(f"{inst.getName()}: pins {side}, {room['west']:.3f} um of column west, "
+                        f"{room['east']:.3f} um east")
+    report.figure("SRAM pins toward the column's logic", f"{len(away)} facing away", "0", not away)
+    for text in away[:5]:
+        report.note(text)
 
 
 def edge_of(block, bterm, die):
@@ -337,16 +431,19 @@ def edge_of(block, bterm, die):
     return "inside", x, layer
 
 
-def check_pins(report, block, level, die, central, tiles):
-    wrong = []
-    counts = {"north": 0, "south": 0}
+def pin_places(block, die):
+    """Edge, centre x and layer of every signal port."""
     placed = {}
     for bterm in block.getBTerms():
-        if bterm.getSigType() in ("POWER", "GROUND"):
-            continue
-        name = bterm.getName()
-        edge, x, layer = edge_of(block, bterm, die)
-        placed[name] = (edge, x, layer)
+        if bterm.getSigType() not in ("POWER", "GROUND"):
+            placed[bterm.getName()] = edge_of(block, bterm, die)
+    return placed
+
+
+def check_pin_sides(report, level, placed, central=None):
+    wrong = []
+    counts = {"north": 0, "south": 0}
+    for name, (edge, x, _) in placed.items():
         for side, pattern in (("north", NORTH_PORTS[level]), ("south", SOUTH_PORTS[level])):
             if re.match(pattern, name):
                 counts[side] += 1
@@ -357,6 +454,18 @@ def check_pins(report, block, level, die, central, tiles):
     report.figure("pin sides", f"{len(wrong)} misplaced of {counts['north'] + counts['south']}", "0", not wrong)
     for text in wrong[:8]:
         report.note(text)
+
+
+def check_pin_layers(report, level, placed):
+    top_layer = TARGETS[level]["top_layer"]
+    high = [f"{name} on {layer}" for name, (_, _, layer) in placed.items()
+            if layer is None or LAYERS.index(layer) > LAYERS.index(top_layer)]
+    report.figure("pin layers", f"{len(high)} above {top_layer}", "0", not high)
+
+
+def check_pins(report, block, level, die, central, tiles):
+    placed = pin_places(block, die)
+    check_pin_sides(report, level, placed, central)
 
     middle = (die[0] + die[2]) / 2
     edge, x, _ = placed.get("clk", (None, None, None))
@@ -381,10 +490,88 @@ def check_pins(report, block, level, die, central, tiles):
         for text in misaligned[:5]:
             report.note(text)
 
-    top_layer = TARGETS[level]["top_layer"]
-    high = [f"{name} on {layer}" for name, (_, _, layer) in placed.items()
-            if layer is None or LAYERS.index(layer) > LAYERS.index(top_layer)]
-    report.figure("pin layers", f"{len(high)} above {top_layer}", "0", not high)
+    check_pin_layers(report, level, placed)
+
+
+def check_pins_2x4(report, block, die, column, grid):
+    placed = pin_places(block, die)
+    check_pin_sides(report, "top_2x4", placed)
+
+    # North edge: the descriptor link over the column, ring and scan west of it
+    link = {name: x for name, (edge, x, _) in placed.items() if DESCRIPTOR_PORTS.match(name)}
+    outside = {name: x for name, x in link.items() if x is None or not column[0] <= x <= column[2]}
+    beyond = max((max(column[0] - x, x - column[2]) for x in outside.values() if x is not None), default=0.0)
+    report.figure("descriptor link over the column",
+                  f"{len(outside)} of {len(link)} outside" + (f", by {beyond:.3f} um" if outside else ""),
+                  f"0, {column[0]:.3f} to {column[2]:.3f}", bool(link) and not outside)
+    for name in sorted(outside, key=lambda name: outside[name] or 0.0)[:5]:
+        report.note(f"{name} at x {outside[name]:.3f}" if outside[name] is not None else f"{name} not placed")
+    westmost = min((x for x in link.values() if x is not None), default=column[0])
+    side = {name: x for name, (edge, x, _) in placed.items() if SIDE_PORTS.match(name)}
+    east = sorted(name for name, x in side.items() if x is None or x >= westmost)
+    report.figure("ring and scan pins west of the link", f"{len(east)} of {len(side)} not", "0",
+                  bool(side) and not east)
+    for name in east[:5]:
+        report.note(name)
+
+    north = sorted((x, name) for name, (edge, x, _) in placed.items() if edge == "north")
+    pairs = sorted((second[0] - first[0], first[1], second[1]) for first, second in zip(north, north[1:]))
+    if pairs:
+        close = [pair for pair in pairs if pair[0] < NORTH_PIN_SPACING_MIN - 1e-6]
+        report.figure("north pin spacing", f"{pairs[0][0]:.3f} um, {pairs[0][1]} {pairs[0][2]}",
+                      f">= {NORTH_PIN_SPACING_MIN}", not close)
+        for distance, first, second in close[:5]:
+            report.note(f"{first} and {second} are {distance:.3f} um apart")
+    else:
+        report.figure("north pin spacing", "no north pins", f">= {NORTH_PIN_SPACING_MIN}", False)
+
+    edge, x, _ = placed.get("clk", (None, None, None))
+    report.figure("clock pin under the column", f"{edge} edge at x {x:.3f}" if x is not None else "not placed",
+                  f"south, {column[0]:.3f} to {column[2]:.3f}", edge == "south" and column[0] <= x <= column[2])
+
+    # DAC lanes 4c to 4c + 3 under column c, driven by its tiles through buffers only
+    column_of = {inst.getId(): c for row in grid["rows"] for c, inst in enumerate(row)}
+    off, unordered, undriven = [], [], []
+    for c, (west, east_edge) in enumerate(grid["spans"]):
+        previous = None
+        for bit in range(DAC_BITS_PER_COLUMN * c, DAC_BITS_PER_COLUMN * (c + 1)):
+            name = f"dac_data[{bit}]"
+            edge, x, _ = placed.get(name, (None, None, None))
+            if x is None or edge != "south" or not west <= x <= east_edge:
+                off.append(f"{name} at x {x:.3f}, column {c} spans {west:.3f} to {east_edge:.3f}"
+                           if x is not None else f"{name} not placed")
+            if x is not None and previous is not None and x <= previous[1]:
+                unordered.append(f"{name} at x {x:.3f}, west of {previous[0]}")
+            if x is not None:
+                previous = (name, x)
+            port = block.findBTerm(name)
+            driver = driver_through_buffers(port.getNet() if port else None, BUFFERS)
+            if not (isinstance(driver, odb.dbITerm) and driver.getInst().getMaster().getName() == "eps_tile"
+                    and driver.getMTerm().getName().startswith("dac_lanes")
+                    and column_of.get(driver.getInst().getId()) == c):
+                source = (driver.getInst().getName() if isinstance(driver, odb.dbITerm)
+                          else driver.getName() if driver else "no driver")
+                undriven.append(f"{name} from {source}")
+    for title, faults in (("DAC ports under their columns", off), ("DAC ports in bus order", unordered),
+                          ("DAC ports driven by their columns' tiles", undriven)):
+        report.figure(title, f"{len(faults)} of {DAC_BITS_PER_COLUMN * len(grid['spans'])} wrong", "0", not faults)
+        for text in faults[:5]:
+            report.note(text)
+
+    check_pin_layers(report, "top_2x4", placed)
+
+
+def check_spare_region_2x4(report, block, column):
+    """The spares spread over the column's logic, from its west edge to the SRAMs' halo."""
+    region = spare_region(block, "top_2x4")
+    halo = float(os.environ.get("SRAM_HALO", "1.08"))
+    walls = [microns(block, inst.getBBox().xMin()) for inst in block.getInsts()
+             if inst.getMaster().isBlock() and inst.getMaster().getName().startswith(SRAM_MASTERS)
+             and column[0] <= microns(block, inst.getBBox().xMin()) <= column[2]]
+    logic_right = min(walls) - halo if walls else column[2]
+    found = f"{region[0]:.3f} to {region[2]:.3f} um" if region else "none"
+    report.figure("spare region", found, f"the column's logic, {column[0]:.3f} to {logic_right:.3f}",
+                  region is not None and abs(region[0] - column[0]) < 1e-3 and abs(region[2] - logic_right) < 1e-3)
 
 
 def trace_chain(block, index, tile_lengths):
@@ -441,12 +628,12 @@ def check_scan(report, block, level, exclude, tile_lengths, spares=None):
     allowed = max(2, int(BALANCE_SHARE * max(balanced)))
     report.figure("chain balance (chains 0 to 3)", f"{' '.join(map(str, lengths))}", f"spread <= {allowed}",
                   spread <= allowed)
-    if level == "top":
+    if TARGETS[level]["tiles"]:
         passed = [len(chain["tiles"]) for chain in chains]
         report.figure("tiles on chains 0 to 3", " ".join(map(str, passed)), "8 8 8 8 0", passed == [8, 8, 8, 8, 0])
 
     # Clock domains, scan enable and the flops left out
-    wanted = ["clk"] * 4 + ["ring_clk"] if level == "top" else ["clk"] * 4
+    wanted = ["clk"] * 4 + ["ring_clk"] if TARGETS[level]["tiles"] else ["clk"] * 4
     on_chain = set()
     mixed = []
     for index, chain in enumerate(chains):
@@ -523,7 +710,7 @@ def spare_region(block, level):
             copies.setdefault(inst.getMaster().getName(), []).append(inst)
     repeated = [insts for insts in copies.values() if len(insts) > 1]
     if not repeated:
-        return None if level == "top" else region
+        return None if level != "tile" else region
 
     # The widest gap in the row of hardened blocks, over the core's height
     row = max(repeated, key=len)
@@ -657,7 +844,7 @@ def check_layers(report, block, level, settings, lefs):
                 if match:
                     used.add(match.group(1))
         beyond = sorted(layer for layer in used if layer in LAYERS and layer not in LAYERS[:LAYERS.index("M5") + 1])
-        if level == "top" and os.path.basename(lef).startswith("eps_tile"):
+        if level != "tile" and os.path.basename(lef).startswith("eps_tile"):
             report.figure("tile view layers", " ".join(beyond) or "M1-M5 only", "within M1-M5", not beyond)
 
 
@@ -693,7 +880,7 @@ def tile_chain_lengths(arguments):
 
 def main():
     parser = argparse.ArgumentParser(description="Floorplan and scan check of a placed level")
-    parser.add_argument("--level", choices=("top", "tile"), required=True)
+    parser.add_argument("--level", choices=("top", "tile", "top_2x4"), required=True)
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", action="append", default=[], help="extra LEF, such as the tile's view")
     parser.add_argument("--netlist", help="the synthesized netlist, which names the kept modules")
@@ -710,16 +897,26 @@ def main():
     print(f"{arguments.level}: {arguments.def_file}")
 
     tiles = [inst for inst in block.getInsts() if inst.getMaster().getName() == "eps_tile"]
-    die, central = check_outline(report, block, arguments.level, tiles)
-    if arguments.level == "top" and central is None:
-        report.figure("central region", "not found", "between tiles 3 and 4", False)
+    if arguments.level == "top_2x4":
+        die, central, grid = check_outline_2x4(report, block, tiles)
+        if central is None:
+            report.figure("central column", "not found", "between columns 1 and 2", False)
+        else:
+            check_utilization(report, block, arguments.level, die, central)
+            check_macros(report, block, arguments.level, settings, die, central, tiles, grid["rows"])
+            check_sram_sides(report, block, central)
+            check_pins_2x4(report, block, die, central, grid)
     else:
-        check_utilization(report, block, arguments.level, die, central)
-        check_macros(report, block, arguments.level, settings, die, central, tiles)
-        check_pins(report, block, arguments.level, die, central, tiles)
+        die, central = check_outline(report, block, arguments.level, tiles)
+        if arguments.level == "top" and central is None:
+            report.figure("central region", "not found", "between tiles 3 and 4", False)
+        else:
+            check_utilization(report, block, arguments.level, die, central)
+            check_macros(report, block, arguments.level, settings, die, central, tiles)
+            check_pins(report, block, arguments.level, die, central, tiles)
 
     tile_lengths = {}
-    if arguments.level == "top":
+    if arguments.level != "tile":
         tile_lengths = tile_chain_lengths(arguments)
         if tile_lengths is None:
             report.figure("tile chain lengths", "not traced", "from --tile-def", False)
@@ -729,6 +926,11 @@ def main():
     check_scan(report, block, arguments.level, excluded_patterns(settings, arguments.netlist), tile_lengths,
                arguments.spares)
     if arguments.spares:
+        if arguments.level == "top_2x4":
+            if central is None:
+                report.figure("spare region", "no column", "the central column", False)
+            else:
+                check_spare_region_2x4(report, block, central)
         check_spare_spacing(report, block, arguments.level, arguments.spares)
     check_layers(report, block, arguments.level, settings, arguments.lef)
 

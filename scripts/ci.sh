@@ -78,6 +78,12 @@ step grade-tile-early signoff run signoff/eps_tile_1100.toml --early build/eps_t
 step grade-top-early signoff run signoff/eps_top_1100.toml --early build/eps_top_1100/3_2_place_scan.def --out "$out/eps_top_1100_early"
 step grade-floorplan make grade-floorplan grade-floorplan-spares-bad
 
+# Release 2.2: the grade's top in two rows of four, through placement, on
+# release 2.1's sources and the tile above
+step g2x4-place make g2x4-place
+step g2x4-early signoff run signoff/eps_top_1100_2x4.toml --early build/eps_top_1100_2x4/3_2_place_scan.def --out "$out/eps_top_1100_2x4_early"
+step g2x4-floorplan make g2x4-floorplan g2x4-floorplan-bad
+
 for name in "${failures[@]}"; do
   echo "failed: $name (log $out/$name.log)"
 done

@@ -1,0 +1,104 @@
+# Release 2.2: the grade in two rows of four tiles
+#
+# The derivative's top runs the grade's stage rules in a make of its own, on
+# release 2.1's patched sources and release 2.0's tile as built. Its
+# floorplan, pins, scan chains and clock trunk have scripts of their own in
+# flow/grade_2x4/, and its settings stand below.
+
+.PHONY: g2x4-synth g2x4-place g2x4-grt g2x4-top g2x4-early g2x4-image-place g2x4-image-routed \
+  g2x4-tile-fingerprint g2x4-rows
+
+G2X4_TOP := $(BUILD)/eps_top_1100_2x4
+
+G2X4_VARIABLES = GRADE_BUILD=1 GRADE_2X4_BUILD=1 THREADS=$(GRADE_THREADS) STAGE_SETTINGS=threads=$(GRADE_THREADS) \
+  SRAM_LIBS="$(GRADE_SRAM_LIBS)" TILE=$(GRADE_TILE) TOP=$(G2X4_TOP) RTL="$(GRADE_RTL)" TOP_RTL="$(DROP_RTL)" \
+  TILE_SDC=constraints/eps_tile_1100_func.sdc TOP_SDC=constraints/eps_top_1100_func.sdc \
+  TILE_DIE_HEIGHT=$(GRADE_TILE_DIE_HEIGHT)
+G2X4_MAKE = $(MAKE) --no-print-directory $(G2X4_VARIABLES)
+
+# The tile is release 2.0's, as built and signed off
+g2x4-tile-fingerprint:
+	@python3 scripts/layout_fingerprint.py $(GRADE_TILE)/final.def --expect eco/dropped_change/tile.fingerprint
+
+g2x4-synth: drop-eco-source
+	@$(G2X4_MAKE) synth-top
+
+g2x4-place: drop-eco-source g2x4-tile-fingerprint
+	@$(G2X4_MAKE) place-top
+
+g2x4-grt: drop-eco-source g2x4-tile-fingerprint
+	@$(G2X4_MAKE) $(G2X4_TOP)/5_1_grt.odb
+
+g2x4-top: drop-eco-source g2x4-tile-fingerprint
+	@$(G2X4_MAKE) top
+
+g2x4-early: drop-eco-source
+	@$(G2X4_MAKE) $(G2X4_TOP)/3_2_place_scan.odb
+	signoff run signoff/eps_top_1100_2x4.toml --early $(G2X4_TOP)/3_2_place_scan.def --out $(BUILD)/signoff_early/eps_top_1100_2x4
+
+g2x4-image-place:
+	@$(G2X4_MAKE) image-top
+
+g2x4-image-routed:
+	@$(G2X4_MAKE) image-top-routed
+
+# Broadcast and DAC slack by row at a saved stage (G2X4_ROWS_STAGE)
+G2X4_ROWS_STAGE ?= 3_place
+g2x4-rows:
+	@$(G2X4_MAKE) G2X4_ROWS_STAGE=$(G2X4_ROWS_STAGE) g2x4-rows-inner
+
+# Stages of the derivative's own make
+ifdef GRADE_2X4_BUILD
+
+TOP_FLOORPLAN_SCRIPT := flow/grade_2x4/floorplan.tcl
+TOP_PINS_SCRIPT := flow/grade_2x4/pins.tcl
+TOP_SCAN_STITCH_SCRIPT := flow/grade_2x4/scan_stitch.tcl
+TOP_TRUNK_SCRIPT := flow/grade_2x4/trunk.tcl
+
+# Floorplan
+# Four pad rows at the grade's 50 um pitch need a die of at least 166 um,
+# which sets the middle channel (specification, section Release 2.2).
+G2X4_PAD_ROWS := 4
+G2X4_MIDDLE_CHANNEL_MIN := 4.32
+# The ring node's region holds its 179 um2 of cells at about half density.
+G2X4_RING_AREA := 370
+
+TOP_FLOORPLAN_ENV = $(TOP_ENV) CENTRAL_UTILIZATION=$(TOP_UTILIZATION) \
+  CHANNEL_MIN=$(TOP_CHANNEL_MIN) CHANNEL_MAX=$(TOP_CHANNEL_MAX) \
+  NORTH_STRIP=$(TOP_NORTH_STRIP) SOUTH_STRIP=$(TOP_SOUTH_STRIP) NORTH_CLEARANCE=$(TOP_NORTH_CLEARANCE) \
+  MIDDLE_CHANNEL_MIN=$(G2X4_MIDDLE_CHANNEL_MIN) PAD_ROWS=$(G2X4_PAD_ROWS) \
+  BUMP_PITCH=$(TOP_BUMP_PITCH) BUMP_SIZE=$(TOP_BUMP_SIZE) RING_AREA=$(G2X4_RING_AREA) \
+  STEP_X=$(TOP_STEP_X) STEP_Y=$(TOP_STEP_Y) TAP_DISTANCE=$(TOP_TAP_DISTANCE) \
+  CORE_MARGIN_X=$(TOP_CORE_MARGIN_X) CORE_MARGIN_Y=$(TOP_CORE_MARGIN_Y)
+
+# Spare groups by the grade's rule, fixed once placed
+# The region is the column's logic west of the SRAMs, as the floorplan
+# writes it.
+TOP_AFTER_GP_SCRIPT := flow/grade_2x4/spares.tcl
+TOP_AFTER_GP_ENV = SPARE_SHARE=$(GRADE_SPARE_SHARE) SPARE_REGION="$$(cat $(TOP)/spare_region.txt)"
+$(TOP)/3_1_place_gp.hash: private STAGE_FILES = $(SRAM_LIBS) flow/grade/spares.tcl
+
+# Pins
+# The descriptor link stands over the column at the grade's least spacing
+# or more, and the ring and scan pins west of it over the north strip.
+G2X4_DESC_PIN_SPACING := 0.227
+G2X4_RING_PIN_SPACING := 0.48
+TOP_PINS_ENV = $(TOP_ENV) DESC_PIN_SPACING=$(G2X4_DESC_PIN_SPACING) RING_PIN_SPACING=$(G2X4_RING_PIN_SPACING)
+
+
+# Clock trunk
+# The branch point stands in the column's logic, west of the SRAMs, and the
+# column's tap has as many buffers after it as a tile's path.
+G2X4_BRANCH_X := 6.0
+G2X4_CENTRAL_STAGES := 2
+TOP_TRUNK_ENV = $(TOP_ENV) TRUNK_ROOT_BUFFER=$(TOP_TRUNK_ROOT_BUFFER) TRUNK_BUFFER=$(TOP_TRUNK_BUFFER) \
+  TRUNK_ROW=$(TOP_TRUNK_ROW) BRANCH_X=$(G2X4_BRANCH_X) CENTRAL_STAGES=$(G2X4_CENTRAL_STAGES)
+
+.PHONY: g2x4-rows-inner
+g2x4-rows-inner: $(TOP)/$(G2X4_ROWS_STAGE).odb
+	$(call layout_stage,flow/grade_2x4/rows.tcl,$(TOP_ENV) REPORT_STAGE=$(G2X4_ROWS_STAGE),$(G2X4_ROWS_STAGE)_rows)
+	@cat $(TOP)/reports/$(G2X4_ROWS_STAGE)_rows.txt
+
+endif
+
+-include flow/grade_2x4_checks.mk
