@@ -23,12 +23,13 @@ TILE_VIEWS_BUILT := $(if $(filter $(TILE)/views,$(TILE_VIEWS)),$(TILE)/views/vie
 TILE_PLACED_BUILT := $(if $(filter $(TILE)/3_place,$(TILE_PLACED)),$(TILE)/3_place.odb)
 
 # Stage scripts
-# A derivative of the top may give its own floorplan, pins, scan chains and
-# clock trunk.
+# A derivative of the top may give its own floorplan, pins, grid, scan chains
+# and clock trunk.
 TOP_FLOORPLAN_SCRIPT ?= flow/top/floorplan.tcl
 TOP_PINS_SCRIPT ?= flow/top/pins.tcl
 TOP_SCAN_STITCH_SCRIPT ?= flow/top/scan_stitch.tcl
 TOP_TRUNK_SCRIPT ?= flow/top/trunk.tcl
+TOP_PDN_SCRIPT ?= flow/top/pdn.tcl
 
 # Floorplan
 # The central region takes the top's cells and SRAMs at 52% over the full
@@ -127,10 +128,10 @@ $(TOP)/2_2_pins.odb: $(TOP)/2_2_pins.hash
 TOP_PDN_ENV = $(TOP_ENV) BUMP_PITCH=$(TOP_BUMP_PITCH) BUMP_SIZE=$(TOP_BUMP_SIZE)
 
 $(TOP)/2_3_pdn.hash: $(TOP)/2_2_pins.odb FORCE
-	$(call inputs_hash,$< flow/top/pdn.tcl $(FLOW_COMMON),$(TOP_PDN_ENV))
+	$(call inputs_hash,$< $(TOP_PDN_SCRIPT) $(FLOW_COMMON),$(TOP_PDN_ENV))
 
 $(TOP)/2_3_pdn.odb: $(TOP)/2_3_pdn.hash
-	$(call layout_stage,flow/top/pdn.tcl,$(TOP_PDN_ENV),2_3_pdn)
+	$(call layout_stage,$(TOP_PDN_SCRIPT),$(TOP_PDN_ENV),2_3_pdn)
 
 $(TOP)/2_4_scan_swap.hash: $(TOP)/2_3_pdn.odb FORCE
 	$(call inputs_hash,$< $(TOP)/synth.v flow/top/scan_swap.tcl $(FLOW_COMMON),$(TOP_ENV))
