@@ -2117,7 +2117,9 @@ coefficient table, and the two breakpoint tables. The top of the stack keeps
 the grade's 10.8 um from the north edge for the descriptor pins' fan-in. An
 SRAM that would stand over the die's middle where the clock trunk crosses
 the middle channel goes below the channel, so the coefficient table's top
-lies 1.08 um under it.
+lies 1.104 um under it. Each SRAM's bottom edge lies on the M4 pitch
+(0.048 um), since the pins are M4 shapes and the router found no access to
+any of the coefficient table's 541 pins when it stood half a pitch off.
 
 .. list-table::
    :header-rows: 1
@@ -2134,19 +2136,19 @@ lies 1.08 um under it.
    * - ``u_desc_fifo.u_rf_low.u_rf``
      - fakeregfile_128x64
      - 134.376
-     - 86.010
+     - 85.968
    * - ``u_shape_table.u_coef.u_ram``
      - fakeram_256x64
      - 125.736
-     - 36.840
+     - 36.816
    * - ``u_shape_table.u_breakpoint_high.u_ram``
      - fakeram_32x46
      - 136.536
-     - 23.360
+     - 23.328
    * - ``u_shape_table.u_breakpoint_low.u_ram``
      - fakeram_32x46
      - 136.536
-     - 9.860
+     - 9.840
 
 The ring node's cells (179 um2) are held in a region of 370 um2 at the north
 end, in the lane between the FIFO's wall and the coefficient table's wall

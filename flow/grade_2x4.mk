@@ -47,6 +47,64 @@ G2X4_ROWS_STAGE ?= 3_place
 g2x4-rows:
 	@$(G2X4_MAKE) G2X4_ROWS_STAGE=$(G2X4_ROWS_STAGE) g2x4-rows-inner
 
+# Whole sign-off, in both modes, into its own folder
+G2X4_SIGNOFF := $(BUILD)/signoff/eps_top_1100_2x4
+.PHONY: g2x4-signoff
+g2x4-signoff: g2x4-top
+	$(WHOLE_SIGNOFF) signoff/eps_top_1100_2x4.toml -j $(GRADE_THREADS) --out $(G2X4_SIGNOFF)
+
+# Own checks: the four-state reset of release 2.1's sources, scan shift
+# through every chain, and flat timing at 0.909 ns with the rows of tiles
+G2X4_OWN_CHECKS := $(BUILD)/own_checks_2_2
+G2X4_ROWS := south=0,2,4,6 north=1,3,5,7
+G2X4_CHECK_VARIABLES = CHECK_TOP=$(G2X4_TOP) CHECK_TOP_CONFIG=eps_top_1100_2x4 CHECK_DESIGN=$(DROP_DESIGN) \
+  CHECK_RESET_TB=$(DROP_SOURCE)/tb/eps_reset_tb.sv OWN_CHECKS=$(G2X4_OWN_CHECKS) FLAT_ROWS="$(G2X4_ROWS)"
+
+.PHONY: g2x4-own-checks g2x4-flat-timing-SS g2x4-flat-timing-FF g2x4-record-loop-slack
+g2x4-own-checks: drop-eco-source
+	@$(G2X4_MAKE) $(G2X4_CHECK_VARIABLES) own-checks
+
+g2x4-flat-timing-SS g2x4-flat-timing-FF: g2x4-%: drop-eco-source
+	@$(G2X4_MAKE) $(G2X4_CHECK_VARIABLES) $*
+
+g2x4-record-loop-slack:
+	@test -f $(G2X4_OWN_CHECKS)/loop_slack.rst || { echo "no loop table: run make g2x4-flat-timing-SS first"; exit 1; }
+	cp $(G2X4_OWN_CHECKS)/loop_slack.rst runs/loop_slack_2_2.rst
+
+# SLVT share over the hierarchy, the top and eight tiles
+.PHONY: g2x4-vt-share
+g2x4-vt-share:
+	@python3 scripts/vt_share_def.py $(G2X4_TOP)/final.def '$(GRADE_TILE)/final.def*8'
+
+# The final netlist against release 2.1's sources, and against release
+# 2.0's, which must fail in the logic that release 2.1 changed only
+.PHONY: g2x4-equiv g2x4-equiv-bad
+g2x4-equiv: drop-eco-source
+	@$(G2X4_MAKE) g2x4-equiv-inner
+
+g2x4-equiv-bad: drop-eco-source
+	@$(G2X4_MAKE) g2x4-equiv-bad-inner
+
+# The sign-off's feed points must be those that the grid stage wrote
+.PHONY: g2x4-feed-points
+g2x4-feed-points:
+	@python3 -c 'import sys, tomllib; \
+	  a = tomllib.load(open(sys.argv[1], "rb"))["power"]; b = tomllib.load(open(sys.argv[2], "rb"))["power"]; \
+	  sys.exit(0 if all(a["sources"][n] == b["sources"][n] for n in ("VDD", "VSS")) else "feed points differ from the grid stage")' \
+	  signoff/eps_top_1100_2x4.toml $(G2X4_TOP)/power_sources.toml
+	@echo "the sign-off's feed points are the grid stage's"
+
+# A grid stage's list with its first VSS point gone must fail the comparison.
+.PHONY: g2x4-feed-points-bad
+g2x4-feed-points-bad:
+	@mkdir -p $(BUILD)/feed_points_bad
+	@awk '/^sources.VSS/ {vss = 1} vss && !done && /\["M9"/ {sub(/\["M9", [0-9.]+, [0-9.]+\], /, ""); done = 1} 1' \
+	  $(G2X4_TOP)/power_sources.toml > $(BUILD)/feed_points_bad/power_sources.toml
+	@! cmp -s $(G2X4_TOP)/power_sources.toml $(BUILD)/feed_points_bad/power_sources.toml || { echo "no point was taken out"; exit 1; }
+	@if $(MAKE) --no-print-directory g2x4-feed-points G2X4_TOP=$(BUILD)/feed_points_bad > /dev/null 2>&1; then \
+	  echo "the feed point comparison passed a list with a point missing"; exit 1; fi
+	@echo "the feed point comparison failed a list with a point missing, as it must"
+
 # Stages of the derivative's own make
 ifdef GRADE_2X4_BUILD
 
@@ -54,6 +112,7 @@ TOP_FLOORPLAN_SCRIPT := flow/grade_2x4/floorplan.tcl
 TOP_PINS_SCRIPT := flow/grade_2x4/pins.tcl
 TOP_SCAN_STITCH_SCRIPT := flow/grade_2x4/scan_stitch.tcl
 TOP_TRUNK_SCRIPT := flow/grade_2x4/trunk.tcl
+TOP_PDN_SCRIPT := flow/grade_2x4/pdn.tcl
 
 # Floorplan
 # Four pad rows at the grade's 50 um pitch need a die of at least 166 um,
@@ -93,6 +152,25 @@ G2X4_BRANCH_X := 6.0
 G2X4_CENTRAL_STAGES := 2
 TOP_TRUNK_ENV = $(TOP_ENV) TRUNK_ROOT_BUFFER=$(TOP_TRUNK_ROOT_BUFFER) TRUNK_BUFFER=$(TOP_TRUNK_BUFFER) \
   TRUNK_ROW=$(TOP_TRUNK_ROW) BRANCH_X=$(G2X4_BRANCH_X) CENTRAL_STAGES=$(G2X4_CENTRAL_STAGES)
+
+.PHONY: g2x4-equiv-inner g2x4-equiv-bad-inner
+g2x4-equiv-inner:
+	@test -f $(TOP)/final.v || { echo "no $(TOP)/final.v: run make g2x4-top first"; exit 1; }
+	@echo "equivalence of the derivative's final.v with release 2.1's sources"
+	@EQ_DIR=$(TOP)/equivalence_final EQ_NETLIST=$(TOP)/final.v $(DROP_EQUIV_ENV) $(EQUIV)
+
+g2x4-equiv-bad-inner:
+	@test -f $(TOP)/final.v || { echo "no $(TOP)/final.v: run make g2x4-top first"; exit 1; }
+	@mkdir -p $(TOP)/equivalence_bad
+	@EQ_DIR=$(TOP)/equivalence_bad/proof EQ_NETLIST=$(TOP)/final.v EQ_DIFFERENCES=$(TOP)/equivalence_bad/differences.txt \
+	    $(EQUIV_TOP_ENV) $(EQUIV) > $(TOP)/equivalence_bad/check.log 2>&1; status=$$?; tail -1 $(TOP)/equivalence_bad/check.log; \
+	  if [ $$status -eq 0 ]; then echo "equivalence passed the derivative against release 2.0's sources"; exit 1; fi; \
+	  if [ $$status -ne 1 ] || ! tail -1 $(TOP)/equivalence_bad/check.log | grep -q '^different:'; then \
+	    tail -20 $(TOP)/equivalence_bad/check.log; echo "equivalence gave no answer"; exit 1; fi
+	@outside=$$(grep -Evc '$(DROP_CHANGED_PATTERN)' $(TOP)/equivalence_bad/differences.txt); \
+	  echo "$$(wc -l < $(TOP)/equivalence_bad/differences.txt) differing points, $$outside outside release 2.1's change"; \
+	  if [ $$outside -ne 0 ]; then grep -Ev '$(DROP_CHANGED_PATTERN)' $(TOP)/equivalence_bad/differences.txt | head; exit 1; fi
+	@echo "equivalence failed the derivative against release 2.0's sources, in release 2.1's change only, as it must"
 
 .PHONY: g2x4-rows-inner
 g2x4-rows-inner: $(TOP)/$(G2X4_ROWS_STAGE).odb

@@ -308,6 +308,59 @@ if {$slow} {
   }
 }
 
+# Rows of tiles
+# With FLAT_ROWS (such as "south=0,2,4,6 north=1,3,5,7", by tile index) each
+# row gets its registers' insertion and skew, the worst slack of its tiles'
+# inputs, and the worst slack of the DAC ports that its tiles drive, at this
+# corner: setup at the slow corner and hold at the others.
+if {[info exists ::env(FLAT_ROWS)] && [string trim $::env(FLAT_ROWS)] ne ""} {
+  set delay [expr {$slow ? "max" : "min"}]
+  puts ""
+  puts [format "%-8s %8s %8s %8s %8s %12s %10s" row "min ps" "mean ps" "max ps" "skew ps" "inputs ps" "dac ps"]
+  foreach entry $::env(FLAT_ROWS) {
+    lassign [split $entry =] row indices
+    set row_tiles {}
+    foreach tile $tiles {
+      if {[regexp {\[(\d+)\]} $tile -> index] && $index in [split $indices ,]} {
+        lappend row_tiles $tile
+      }
+    }
+    if {[llength $row_tiles] != [llength [split $indices ,]]} {
+      puts "FAIL: row $row names tiles $indices, found [llength $row_tiles]"
+      incr failed
+      continue
+    }
+    set times {}
+    set input_pins {}
+    set lane_pins {}
+    foreach tile $row_tiles {
+      foreach name [dict get $members $tile] {
+        lappend times [dict get $arrivals $name]
+      }
+      set pins [get_pins -of_objects [dict get $tile_cells $tile]]
+      lappend input_pins {*}[functional $pins input]
+      foreach pin [functional $pins output] {
+        if {[string match */dac_lanes* [get_full_name $pin]]} {
+          lappend lane_pins $pin
+        }
+      }
+    }
+    set input_paths [find_timing_paths -to $input_pins -path_delay $delay -group_path_count 1]
+    set dac_paths [find_timing_paths -through $lane_pins -to [get_ports dac_data*] -path_delay $delay -group_path_count 1]
+    if {![llength $times] || ![llength $input_paths] || ![llength $dac_paths]} {
+      puts "FAIL: row $row has no registers, input paths or DAC paths"
+      incr failed
+      continue
+    }
+    set low [tcl::mathfunc::min {*}$times]
+    set high [tcl::mathfunc::max {*}$times]
+    puts [format "%-8s %8.1f %8.1f %8.1f %8.1f %12.1f %10.1f" $row $low \
+      [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] $high [expr {$high - $low}] \
+      [get_property [lindex $input_paths 0] slack] [get_property [lindex $dac_paths 0] slack]]
+  }
+  puts "(insertion of the row's tile registers; inputs and dac: worst [expr {$slow ? "setup" : "hold"}] slack)"
+}
+
 # Loop table
 # Written only by a run at the slow corner on extracted parasitics that
 # measured every check, since it is a deliverable committed from this run.

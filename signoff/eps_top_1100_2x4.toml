@@ -16,7 +16,8 @@ to_ns = "workload_end_ns"
 
 # Supply feed points: along each M9 strap under a bump pad, every 4 um, as
 # the grid's stage finds them (pads 16 um wide at a 50 um pitch, VDD and VSS
-# alternating, five by four on this die)
+# alternating, five by four on this die). The outer pad rows lie 0.16 um
+# inside the die, so their points stop where the straps end.
 sources.VDD = [
   # pad at 28.088, 8.160
   ["M9", 31.975, 2.160], ["M9", 31.975, 6.160], ["M9", 31.975, 10.160], ["M9", 31.975, 14.160],
@@ -51,13 +52,13 @@ sources.VDD = [
 ]
 sources.VSS = [
   # pad at 78.088, 8.160
-  ["M9", 85.100, 2.160], ["M9", 85.100, 6.160], ["M9", 85.100, 10.160], ["M9", 85.100, 14.160],
-  ["M9", 78.850, 2.160], ["M9", 78.850, 6.160], ["M9", 78.850, 10.160], ["M9", 78.850, 14.160],
-  ["M9", 72.600, 2.160], ["M9", 72.600, 6.160], ["M9", 72.600, 10.160], ["M9", 72.600, 14.160],
+  ["M9", 85.100, 6.160], ["M9", 85.100, 10.160], ["M9", 85.100, 14.160],
+  ["M9", 78.850, 6.160], ["M9", 78.850, 10.160], ["M9", 78.850, 14.160],
+  ["M9", 72.600, 6.160], ["M9", 72.600, 10.160], ["M9", 72.600, 14.160],
   # pad at 178.088, 8.160
-  ["M9", 185.100, 2.160], ["M9", 185.100, 6.160], ["M9", 185.100, 10.160], ["M9", 185.100, 14.160],
-  ["M9", 178.850, 2.160], ["M9", 178.850, 6.160], ["M9", 178.850, 10.160], ["M9", 178.850, 14.160],
-  ["M9", 172.600, 2.160], ["M9", 172.600, 6.160], ["M9", 172.600, 10.160], ["M9", 172.600, 14.160],
+  ["M9", 185.100, 6.160], ["M9", 185.100, 10.160], ["M9", 185.100, 14.160],
+  ["M9", 178.850, 6.160], ["M9", 178.850, 10.160], ["M9", 178.850, 14.160],
+  ["M9", 172.600, 6.160], ["M9", 172.600, 10.160], ["M9", 172.600, 14.160],
   # pad at 28.088, 58.160
   ["M9", 35.100, 52.160], ["M9", 35.100, 56.160], ["M9", 35.100, 60.160], ["M9", 35.100, 64.160],
   ["M9", 28.850, 52.160], ["M9", 28.850, 56.160], ["M9", 28.850, 60.160], ["M9", 28.850, 64.160],
@@ -79,17 +80,17 @@ sources.VSS = [
   ["M9", 178.850, 102.160], ["M9", 178.850, 106.160], ["M9", 178.850, 110.160], ["M9", 178.850, 114.160],
   ["M9", 172.600, 102.160], ["M9", 172.600, 106.160], ["M9", 172.600, 110.160], ["M9", 172.600, 114.160],
   # pad at 28.088, 158.160
-  ["M9", 35.100, 152.160], ["M9", 35.100, 156.160], ["M9", 35.100, 160.160], ["M9", 35.100, 164.160],
-  ["M9", 28.850, 152.160], ["M9", 28.850, 156.160], ["M9", 28.850, 160.160], ["M9", 28.850, 164.160],
-  ["M9", 22.600, 152.160], ["M9", 22.600, 156.160], ["M9", 22.600, 160.160], ["M9", 22.600, 164.160],
+  ["M9", 35.100, 152.160], ["M9", 35.100, 156.160], ["M9", 35.100, 160.160],
+  ["M9", 28.850, 152.160], ["M9", 28.850, 156.160], ["M9", 28.850, 160.160],
+  ["M9", 22.600, 152.160], ["M9", 22.600, 156.160], ["M9", 22.600, 160.160],
   # pad at 128.088, 158.160
-  ["M9", 135.100, 152.160], ["M9", 135.100, 156.160], ["M9", 135.100, 160.160], ["M9", 135.100, 164.160],
-  ["M9", 128.850, 152.160], ["M9", 128.850, 156.160], ["M9", 128.850, 160.160], ["M9", 128.850, 164.160],
-  ["M9", 122.600, 152.160], ["M9", 122.600, 156.160], ["M9", 122.600, 160.160], ["M9", 122.600, 164.160],
+  ["M9", 135.100, 152.160], ["M9", 135.100, 156.160], ["M9", 135.100, 160.160],
+  ["M9", 128.850, 152.160], ["M9", 128.850, 156.160], ["M9", 128.850, 160.160],
+  ["M9", 122.600, 152.160], ["M9", 122.600, 156.160], ["M9", 122.600, 160.160],
   # pad at 228.088, 158.160
-  ["M9", 235.100, 152.160], ["M9", 235.100, 156.160], ["M9", 235.100, 160.160], ["M9", 235.100, 164.160],
-  ["M9", 228.850, 152.160], ["M9", 228.850, 156.160], ["M9", 228.850, 160.160], ["M9", 228.850, 164.160],
-  ["M9", 222.600, 152.160], ["M9", 222.600, 156.160], ["M9", 222.600, 160.160], ["M9", 222.600, 164.160],
+  ["M9", 235.100, 152.160], ["M9", 235.100, 156.160], ["M9", 235.100, 160.160],
+  ["M9", 228.850, 152.160], ["M9", 228.850, 156.160], ["M9", 228.850, 160.160],
+  ["M9", 222.600, 152.160], ["M9", 222.600, 156.160], ["M9", 222.600, 160.160],
 ]
 
 [[mode]]

@@ -137,11 +137,15 @@ foreach tile $tiles {
 # Their pins lie on their west edges, so in R0 they face the column's logic.
 # From the north: the FIFO halves stacked, the coefficient table, and the
 # two breakpoint tables. SRAMs in R0 are set half an M5 pitch east, so that
-# their pins lie between the M5 tracks. An SRAM that would stand over the
+# their pins lie between the M5 tracks, and their bottom edges are set on the
+# M4 pitch. An SRAM that would stand over the
 # die's middle where the clock trunk crosses the middle channel goes below
 # the channel, so that the trunk's buffer there has rows.
 set halo $::env(SRAM_HALO)
 set track_shift [expr {[[[ord::get_db_tech] findLayer M5] getPitch] / 2.0 / $dbu}]
+# The pins are on M4, whose tracks the SRAMs' bottom edges must keep, or the
+# router finds no access to them.
+set pin_step [expr {[[[ord::get_db_tech] findLayer M4] getPitch] / double($dbu)}]
 set macro_top [snap_down [expr {$die_height - $::env(NORTH_CLEARANCE)}] $step_y]
 set stack {}
 foreach name {fakeregfile_128x64 fakeram_256x64 fakeram_32x46} {
@@ -153,9 +157,9 @@ foreach entry $stack {
   lassign $entry inst name
   lassign [size_of $name] width height
   set x [snap_down [expr {$central_right - $halo - $width}] $step_x]
-  set y [expr {$y_top - $height}]
+  set y [snap_down [expr {$y_top - $height}] $pin_step]
   if {$x - $halo < $die_width / 2.0 && $y - $halo < $north_y && $y_top + $halo > $south_y + $tile_height} {
-    set y [expr {[snap_down [expr {$south_y + $tile_height - $halo}] [expr {$step_y / 8.0}]] - $height}]
+    set y [snap_down [expr {$south_y + $tile_height - $halo - $height}] $pin_step]
   }
   place_macro -macro_name [$inst getName] -location [list [expr {$x + $track_shift}] $y] -orientation R0 -exact
   set y_top [snap_down [expr {$y - 2 * $halo}] [expr {$step_y / 8.0}]]
