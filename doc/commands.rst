@@ -112,6 +112,23 @@ Commands
      - the 1.1 GHz grade's levels from its RTL to GDS and views, with the
        spare cells, in ``build/eps_tile_1100`` and ``build/eps_top_1100``;
        ``make grade-signoff`` runs both whole sign-offs
+   * - ``make g2x4-place``, ``g2x4-grt``, ``g2x4-top``
+     - release 2.2, the grade's top in two rows of four tiles, on release
+       2.1's sources and release 2.0's tile (checked by its fingerprint),
+       through placement, global route, or to GDS and views, in
+       ``build/eps_top_1100_2x4``; ``make g2x4-rows G2X4_ROWS_STAGE=STAGE``
+       reports the broadcast and DAC slack of each row at a saved stage
+   * - ``make g2x4-signoff``
+     - the derivative's whole sign-off in both modes
+   * - ``make g2x4-floorplan``, ``g2x4-floorplan-bad``
+     - the derivative's floorplan and scan targets, and a planted layout
+       that must fail them
+   * - ``make g2x4-own-checks``, ``g2x4-equiv``, ``g2x4-equiv-bad``,
+       ``g2x4-vt-share``, ``g2x4-feed-points``, ``g2x4-feed-points-bad``
+     - the derivative's four-state reset, scan shift and flat timing by row,
+       its final netlist against release 2.1's sources (and against release
+       2.0's, which must fail in release 2.1's change only), its SLVT share,
+       and the sign-off's feed points against the grid stage's
    * - ``make grade-endpoints``
      - the 20 worst setup (SS) and hold (FF) endpoints of each grade level in
        the flow's ECO session and in the sign-off, side by side
@@ -215,7 +232,8 @@ Folders
      - the layout stages of each level as OpenROAD scripts (the post-route
        ECO stage among them), the stages of the release 1.1 ECO
        (``flow/eco_ring``), the 1.2 tile's clock tree and recovery stages
-       (``flow/tile12``), the hand-off scripts, and the make includes
+       (``flow/tile12``), the derivative's own stages (``flow/grade_2x4``),
+       the hand-off scripts, and the make includes
    * - ``scripts/``
      - own checks: floorplan and scan targets, scan shift, flat timing, SLVT
        share, layout fingerprints, the DRC windows of the ECO and of the 1.2

@@ -22,7 +22,9 @@ L25 came from the same work. L26 to L32 came from reading the grade's first
 full pass and its reports during its closure. D1 to D5 came from a reading of
 the plan of release 2.1, which fixes L22 as a metal-only ECO of the grade's
 top, against the released specification and RTL, and L33 to L35 from writing
-its tests. The fixes are part of the
+its tests. T1 to T4 came from a reading of the plan of release 2.2, the grade
+in two rows of four tiles, against the grade's floorplan, grid and pin
+scripts, the SRAM views and the release records. The fixes are part of the
 specification "Edge pulse synthesizer: the design" and of "EPS interface".
 The last column names the testbench runs and flow runs that cover each case.
 
@@ -746,3 +748,48 @@ The last column names the testbench runs and flow runs that cover each case.
        needs LATE and STEP to read the same, with LATE both kept and cleared
        among the trials.
      - ``drop_clear`` at all 69 points of ``make ratio-sweep-drop-eco``
+   * - T1
+     - The grid centres 16 um pads at a 50 um pitch, int((side - 16) / 50)
+       + 1 along each side. A die of 164.16 um (a 4.32 um middle channel)
+       gets three rows of pads, eight VDD and seven VSS, so each pad carries
+       25 to 43 % more current than in the grade and the top's drop of
+       2.41 % would grow to about 2.7 to 3.0 % against its 2.5 % share.
+     - high
+     - The floorplan sets the middle channel to the least on the 2.16 um
+       grid that gives four rows of pads (6.48 um): 5 by 4 pads, ten of each
+       net, a die of 256.176 x 166.32 um. The feed points of the outer pad
+       rows stop where the straps end.
+     - the grid stage's pad count (``make g2x4-place``, 5 x 4 pads); the
+       sign-off's static drop, 1.94 % on VDD and 2.24 % on VSS (run record
+       "Release 2.2: first full pass")
+   * - T2
+     - The grade's FIFO halves either side of their logic column take
+       31.84 um with halos, past the column's 31.5 um, and the ring node's
+       region gets no room. Moving the ring and scan pins over the FIFO puts
+       163 pins on 32 um.
+     - medium
+     - The FIFO halves are stacked on the column's east wall, the ring
+       node's region stands beside them, and the ring and scan pins stand
+       west of the descriptor link over the north strip, every north pin at
+       0.24 um or more.
+     - ``make g2x4-floorplan`` (SRAMs in the column, north pin spacing) and
+       ``make g2x4-floorplan-bad``; the first global route's congestion at
+       the north end (run record "Release 2.2: trial placement of two rows
+       of four")
+   * - T3
+     - The die's mid-height lies in the middle channel, so a branch point
+       there gives about 80 um to the south strip's trunk row and 1 um to
+       the channel's, some 40 ps between the rows.
+     - low
+     - The trunk's branch point stands midway between the two trunk rows
+       (y = 42.5 um), and every tile's path has 202.0 to 204.3 um of wire.
+     - flat timing's insertion and skew by row (``make
+       g2x4-flat-timing-SS``, ``g2x4-flat-timing-FF``)
+   * - T4
+     - A DRC draw covers about 94 of about 460 windows in 13 minutes and
+       favours the dense column, so every window of the new top takes far
+       longer than a release build.
+     - low
+     - The whole run's draw and further draws on idle cores, with the
+       windows left listed.
+     - the DRC coverage of the derivative in its run records

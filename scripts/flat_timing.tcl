@@ -345,18 +345,21 @@ if {[info exists ::env(FLAT_ROWS)] && [string trim $::env(FLAT_ROWS)] ne ""} {
         }
       }
     }
-    set input_paths [find_timing_paths -to $input_pins -path_delay $delay -group_path_count 1]
-    set dac_paths [find_timing_paths -through $lane_pins -to [get_ports dac_data*] -path_delay $delay -group_path_count 1]
-    if {![llength $times] || ![llength $input_paths] || ![llength $dac_paths]} {
-      puts "FAIL: row $row has no registers, input paths or DAC paths"
+    # A path found is gone at the next search, so each slack is read at once.
+    set slacks {}
+    foreach pins [list $input_pins $lane_pins] to [list {} [list -to [get_ports dac_data*]]] {
+      set paths [find_timing_paths -through $pins {*}$to -path_delay $delay -group_path_count 1]
+      lappend slacks [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : ""}]
+    }
+    if {![llength $times] || "" in $slacks} {
+      puts "FAIL: row $row has [llength $times] registers and slacks \"$slacks\" of its inputs and DAC ports"
       incr failed
       continue
     }
     set low [tcl::mathfunc::min {*}$times]
     set high [tcl::mathfunc::max {*}$times]
     puts [format "%-8s %8.1f %8.1f %8.1f %8.1f %12.1f %10.1f" $row $low \
-      [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] $high [expr {$high - $low}] \
-      [get_property [lindex $input_paths 0] slack] [get_property [lindex $dac_paths 0] slack]]
+      [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] $high [expr {$high - $low}] {*}$slacks]
   }
   puts "(insertion of the row's tile registers; inputs and dac: worst [expr {$slow ? "setup" : "hold"}] slack)"
 }
