@@ -12,6 +12,23 @@ OCV and the specification's uncertainty. SRAM timing and power rest on
 typical-only views and are estimates.
 
 
+Release 2.2, two rows of four tiles (in progress)
+=================================================
+
+Release 2.2 is the grade for chips that place their four channel blocks in a
+two by two array: the same function, ports, clocks and targets as release
+2.1, on release 2.1's sources and release 2.0's tile as built, in a die of
+256.176 x 166.32 um (1.54:1, 42,607.2 um2) with two rows of four tiles and
+the top's logic and SRAMs in a central column (specification, section
+Release 2.2: two rows of four tiles). Its first full pass gives SIGNOFF PASS
+on ``eps_top_1100_2x4`` in both modes, with setup +59.6 ps at SS, hold
++4.2 ps at FF, a static drop of 1.94 % on VDD and 2.24 % on VSS, and flat
+timing across the hierarchy met (run records "Release 2.2: trial placement
+of two rows of four" and "Release 2.2: first full pass"). The hand-off
+views, further DRC draws, a ``--release`` run and the release build are not
+yet done.
+
+
 Release 2.1, dropped shape changes
 ==================================
 

@@ -478,6 +478,42 @@ area is the standard-cell area in um2.
      - 0
      - 1,814.2
      - release_2_1
+   * - eps_top_1100_2x4 trial A, first floorplan
+     - global route
+     - +0.054
+     - 0
+     - +0.006
+     - 95 tracks
+     - n/a
+     - n/a
+     - g2x4_trial_1
+   * - eps_top_1100_2x4 trial B, committed floorplan
+     - global route
+     - +0.054
+     - 0
+     - +0.002
+     - 65 tracks
+     - n/a
+     - n/a
+     - g2x4_trial_1
+   * - eps_top_1100_2x4 first pass, layout of 658a76c (sign-off)
+     - whole run FAIL: ir (a feed point off its strap), record
+     - +0.060
+     - 0
+     - +0.0042
+     - n/a
+     - 0
+     - 1,785.7
+     - g2x4_pass_1
+   * - eps_top_1100_2x4 first pass, same layout, feed points on the straps (sign-off --record)
+     - whole run PASS, 29 checks
+     - +0.060
+     - 0
+     - +0.0042
+     - n/a
+     - 0
+     - 1,785.7
+     - g2x4_pass_1
 
 Synthesis slack is the synthesis tool's own figure with ideal clocks and
 fan-out wires, before any repair. Placement figures use ideal clocks and

@@ -13,7 +13,8 @@ Releases 1.x run the sample clock at 1.0 GHz for a 16 GS/s generator.
 Release 2.0, the 1.1 GHz grade, runs `clk` at 0.909 ns for 17.6 GS/s with
 the same ports, latency and function, on an outline of its own. Release 2.1
 is the grade with dropped shape changes fixed by a metal-only ECO of its
-top.
+top. Release 2.2, in progress, lays the grade's top out in two rows of four
+tiles, about 1.5:1.
 
 ![Routed top of the 1.1 GHz grade](runs/eps_top_1100_routed.png)
 
@@ -25,7 +26,8 @@ top.
 | 1.1, ring handshake ECO | `4ee235c` | SIGNOFF PASS | [Release 1.1](runs/release_1_1.rst) |
 | 1.2, tile of lower power | `3d1787f` | SIGNOFF OPEN on the tile's power goal | [Release 1.2](runs/release_1_2.rst) |
 | 2.0, the 1.1 GHz grade | `000741d` | SIGNOFF PASS | [Release 2.0](runs/release_2_0.rst) |
-| 2.1, dropped shape changes, metal-only ECO | `b66cd08` | SIGNOFF PASS; hand-off read-back open at one comparison | [Release 2.1](runs/release_2_1.rst) |
+| 2.1, dropped shape changes, metal-only ECO | `b66cd08` | SIGNOFF PASS; hand-off read-back closed after the release by per-corner constraints (`7cc619d`) | [Release 2.1](runs/release_2_1.rst) |
+| 2.2, two rows of four tiles | not released | first full pass: SIGNOFF PASS without `--release` | [First pass](runs/g2x4_pass_1.rst) |
 
 Each release is described, with its targets, in
 [doc/releases.rst](doc/releases.rst).
@@ -54,16 +56,16 @@ connected, so the figures that the ECO leaves alone are release 2.0's.
 | Masks | M1 to M5 and their vias at most | 8 of 41 differ (M2 to M5, V1 to V4) | Release 2.1 |
 | Clock ratios | none set | 37 tests pass at 69 points | [Release 2.1 ECO](runs/drop_eco_1.rst) |
 | Equivalence, final netlists | proved | both proved | Release 2.1 |
-| Hand-off read-back | within 1 ps of sign-off | 15 of 16 slacks within 0.50 ps, one 1.49 ps (open) | Release 2.1 |
+| Hand-off read-back | within 1 ps of sign-off | 16 of 16 slacks within 0.33 ps with per-corner constraints (`make drop-eco-handoff-readback` at `7cc619d`; 1.49 ps at the release) | Release 2.1 |
 | DRC | none | 0 in every draw; 382 of the top's 468 windows and all 15 that the ECO touched checked | [DRC draws](runs/drc_2_1.rst) |
 
 Release 2.0's targets are in [doc/releases.rst](doc/releases.rst).
 
 ## Open items
 
-- The read-back of release 2.1's hand-off misses 1 ps at one comparison
-  (1.49 ps), because its constraints take one reference register for both
-  corners (`signoff/pending`).
+- Release 2.2 has its first full pass (SIGNOFF PASS without `--release`);
+  its hand-off views, DRC draws beyond the whole run's 89 of 442 windows and
+  its release build are still to come.
 - Release 1.2's tile takes 5.524 mW against at most 5.204 mW.
 - Releases 1.x fail tests unless `clk` and `ring_clk` are at exactly 10 to
   1, and keep the dropped shape change defect, as does release 2.0.
@@ -92,6 +94,7 @@ SIGNOFF PASS is signed off. `make tools-preflight` stops on a missing tool.
 |---|---|
 | `make` (the tile), `make tile`, `make top` | each 1.x level from RTL to GDS and views |
 | `make grade-tile`, `make grade-top` | the 1.1 GHz grade's levels |
+| `make g2x4-top`, `make g2x4-signoff` | release 2.2's top in two rows of four tiles, and its sign-off |
 | `make signoff` | the release builds of 2.0 and 2.1, 1.1 and 1.2 with their sign-offs |
 | `make ci` | the test command, which CI runs |
 | `python3 -m unittest discover -s model` | the reference model's self-test |
