@@ -1222,6 +1222,132 @@ grade-handoff-readback``). Everything else of section Release 2.0, the 1.1
 GHz grade stands, with the limits of section Limits of the sign-off for the
 grade. Releases 1.x and 2.0 keep the defect that release 2.1 fixes.
 
+Release 2.2, two rows of four tiles
+===================================
+
+Release 2.2 is the grade for a chip that places its four channel blocks in a
+two by two array. Function, ports, clocks, modes, latency, port budgets and
+the pin edges are those of release 2.1, and the tile is release 2.0's, shown
+equal by the fingerprint of its final DEF. Only the outline, the pins' places
+along their edges and the clock insertion differ. The figures below come from
+the first full pass (run record "Release 2.2: first full pass"), which is not
+yet a release.
+
+Outline and pins
+----------------
+
+The die is 256.176 x 166.32 um (42,607.2 um2, 1.54:1). Tiles stand in two rows
+of four, unmirrored, with their origins at x = 2.16, 58.32, 143.856 and
+200.016 um. Column c holds tile 2c at y = 4.32 um and tile 2c + 1 at
+y = 86.4 um. The top's logic and its five SRAMs fill the central column from
+x = 112.32 to 143.856 um over the die's height, and plain strips of 4.32 um
+(north and south) and 6.48 um (between the rows) run across the die.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 12 50
+
+   * - Ports
+     - Edge
+     - Place
+   * - ``desc_data[63:0]``, ``desc_valid``, ``desc_ready``, ``rst_n``,
+       ``desc_data[127:64]``
+     - north
+     - in that order from x = 112.476 to 143.676 um, 0.240 um apart
+   * - ``scan_en``, ``scan_in[4:0]``, ``scan_out[4:0]``, ``ring_*``
+     - north
+     - from x = 96.828 to 111.228 um, 0.48 um apart
+   * - ``dac_data[55:0]``, lanes 0 to 3
+     - south
+     - x = 2.652 to 55.692 um, in bus order
+   * - ``dac_data[111:56]``, lanes 4 to 7
+     - south
+     - x = 58.812 to 111.852 um
+   * - ``dac_data[167:112]``, lanes 8 to 11
+     - south
+     - x = 144.348 to 197.388 um
+   * - ``dac_data[223:168]``, lanes 12 to 15
+     - south
+     - x = 200.508 to 253.548 um
+   * - ``clk``
+     - south
+     - x = 128.076 um
+   * - VDD, VSS
+     - M9 pads
+     - 16 um pads at a 50 um pitch, 5 by 4 centred on the die, checkerboard,
+       ten of each net
+
+The DAC ports are 0.964 um apart on M5. Under each column the south row's two
+lanes come first and the north row's two follow, so the chip's DAC wiring
+sees lanes 0 to 15 in order from west to east as in release 2.1, on a quarter
+of the width. The top's LEF and GDS in the hand-off give every pin.
+
+Clock insertion by row
+----------------------
+
+``clk`` runs from its pin through a scripted trunk to a branch point in the
+column, then to the south strip and the middle channel, and along each to
+the four clock pins of its row. Insertion to the registers, from flat timing
+on the sign-off's extraction (``make g2x4-flat-timing-SS``,
+``g2x4-flat-timing-FF``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Registers
+     - SS (ps)
+     - FF (ps)
+     - Mean, SS / FF (ps)
+   * - South row tiles (0, 2, 4, 6)
+     - 290.3 to 306.3
+     - 180.1 to 190.4
+     - 295.9 / 183.8
+   * - North row tiles (1, 3, 5, 7)
+     - 301.5 to 317.9
+     - 187.4 to 197.9
+     - 307.3 / 191.3
+   * - Top's own
+     - 289.4 to 301.9
+     - 171.4 to 187.3
+     - 294.3 / 177.1
+
+The skew across the hierarchy is 28.5 ps at SS and 26.5 ps at FF. The north
+row's DAC registers are clocked 11 ps after the south row's, and their
+outputs have the longer wire. Against the 400 ps output budget their worst setup slack at SS
+is +226.2 ps (north) and +358.5 ps (south), and their worst hold slack at FF
++77.4 and +43.7 ps, so the chip can take all 16 lanes on one edge.
+
+Power, drop and spare cells
+---------------------------
+
+Power on the sustained window is 90.46 mW at TT, as in release 2.1 (90.33 mW).
+The top's own cells take 5.27 mW in the column's 5,245 um2. With the pads of
+the table above as sources, the top's static drop is 1.94 % on VDD and
+2.24 % on VSS, against its share of 2.5 %, both worst at the breakpoint
+table near (139.6, 28.8) um. The tiles' drop is release 2.0's (0.21 %).
+
+The top has 14 spare groups of the grade's kinds in the column's logic west
+of the coefficient table, on 14 rows of one column (least distance 5.90 um),
+and the tiles keep release 2.0's. The list of the top's spare cells is
+generated from the final DEF (``make g2x4-spare-list``).
+
+.. include:: spares_2_2.rst
+
+What differs from release 2.1
+-----------------------------
+
+- The outline, the pins' places along their edges, the pad array (5 by 4
+  against 10 by 2) and the feed points.
+- Insertion: the north row's registers are clocked 11.4 ps after the south
+  row's at SS, where release 2.1's tiles all lie within 283 to 314 ps.
+- The top is synthesized and laid out afresh from release 2.1's sources, so
+  its netlist, spare cells and scan chain order are its own. The final
+  netlist is proved equal to release 2.1's sources.
+- Everything else of sections Release 2.0, the 1.1 GHz grade and Release
+  2.1, dropped shape changes stands, with the limits of section Limits of the
+  sign-off for the grade.
+
 Interpretations of the requirements
 ===================================
 

@@ -21,12 +21,11 @@ two by two array: the same function, ports, clocks and targets as release
 256.176 x 166.32 um (1.54:1, 42,607.2 um2) with two rows of four tiles and
 the top's logic and SRAMs in a central column (specification, section
 Release 2.2: two rows of four tiles). Its first full pass gives SIGNOFF PASS
-on ``eps_top_1100_2x4`` in both modes, with setup +59.6 ps at SS, hold
+with the release bars on ``eps_top_1100_2x4`` in both modes, with setup +59.6 ps at SS, hold
 +4.2 ps at FF, a static drop of 1.94 % on VDD and 2.24 % on VSS, and flat
 timing across the hierarchy met (run records "Release 2.2: trial placement
 of two rows of four" and "Release 2.2: first full pass"). The hand-off
-views, further DRC draws, a ``--release`` run and the release build are not
-yet done.
+views, further DRC draws and the release build are not yet done.
 
 
 Release 2.1, dropped shape changes

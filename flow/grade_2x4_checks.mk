@@ -49,3 +49,32 @@ g2x4-check-floorplan-bad:
 	@echo "floorplan check failed the planted faults on exactly the expected lines"
 
 endif
+
+# DRC draws of the derivative's top
+# The whole run checks 89 of its 442 windows (a grid of 26 x 17), and each
+# --seed draws about as many more. The draws run and resume as release 2.1's
+# do, in the derivative's folder, and the coverage lists the windows that no
+# draw checked.
+.PHONY: g2x4-drc-draws g2x4-drc-coverage
+G2X4_DRC_SEEDS := $(shell seq 1 30)
+G2X4_DRC_PARALLEL := 1
+G2X4_DRC_THREADS := 3
+G2X4_DRC_VARIABLES = DROP_DRC_CONFIG=signoff/eps_top_1100_2x4.toml DROP_DRC=$(G2X4_TOP) \
+  DROP_DRC_WHOLE=$(G2X4_SIGNOFF) DROP_FINAL_DEF=$(G2X4_TOP)/final.def DROP_DRC_GRID=26x17 \
+  DROP_DRC_DRAW_FOLDERS=$(G2X4_TOP)
+
+g2x4-drc-draws:
+	@$(MAKE) --no-print-directory drop-eco-drc-draws $(G2X4_DRC_VARIABLES) DROP_DRC_SEEDS="$(G2X4_DRC_SEEDS)" \
+	  DROP_DRC_PARALLEL=$(G2X4_DRC_PARALLEL) DROP_DRC_THREADS=$(G2X4_DRC_THREADS)
+
+g2x4-drc-coverage:
+	@$(MAKE) --no-print-directory drop-eco-drc-coverage $(G2X4_DRC_VARIABLES)
+
+# Spare list of the derivative's top, for the integration notes. The tile's
+# spares are release 2.0's (doc/spares_1100.rst).
+.PHONY: g2x4-spare-list
+G2X4_SPARE_LIST := doc/spares_2_2.rst
+
+g2x4-spare-list:
+	@python3 scripts/spare_list.py --target $@ --out $(G2X4_SPARE_LIST) eps_top_1100_2x4=$(G2X4_TOP)/final.def
+	@echo "spare list of the derivative's top in $(G2X4_SPARE_LIST)"

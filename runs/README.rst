@@ -514,6 +514,15 @@ area is the standard-cell area in um2.
      - 0
      - 1,785.7
      - g2x4_pass_1
+   * - eps_top_1100_2x4 first pass, same layout (sign-off --release)
+     - whole run PASS, 30 checks
+     - +0.060
+     - 0
+     - +0.0042
+     - n/a
+     - 0
+     - 1,785.7
+     - g2x4_pass_1
 
 Synthesis slack is the synthesis tool's own figure with ideal clocks and
 fan-out wires, before any repair. Placement figures use ideal clocks and

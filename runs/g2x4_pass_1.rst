@@ -42,7 +42,13 @@ layout itself did not change. The record row was then written by a
 
 The drop is 1.94 % on VDD and 2.24 % on VSS, both at the breakpoint table
 (139.6, 28.8 um), against the top's share of 2.5 % (``signoff run --only
-ir``). No ``--release`` run was made yet.
+ir``). A run with the release bars on the same layout followed::
+
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS eps_top_1100_2x4: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+(``signoff run signoff/eps_top_1100_2x4.toml --release``, layout of commit
+``7c85344``, the same final DEF).
 
 Own checks
 ----------
@@ -173,5 +179,6 @@ Against release 2.1
      - 10.4 %
      - 10.8 %
 
-Not done in this pass: DRC beyond the whole run's 89 of 442 windows, the
-hand-off views and their read-back, and a ``--release`` run.
+Not done in this pass: DRC beyond the whole run's 89 of 442 windows (further
+draws run on idle cores, ``make g2x4-drc-draws``), the hand-off views and
+their read-back, and the release build.
