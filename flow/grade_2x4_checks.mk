@@ -78,3 +78,22 @@ G2X4_SPARE_LIST := doc/spares_2_2.rst
 g2x4-spare-list:
 	@python3 scripts/spare_list.py --target $@ --out $(G2X4_SPARE_LIST) eps_top_1100_2x4=$(G2X4_TOP)/final.def
 	@echo "spare list of the derivative's top in $(G2X4_SPARE_LIST)"
+
+# Worst endpoints in the flow's ECO session against the sign-off's, the
+# spread behind the top's hold repair floor
+.PHONY: g2x4-endpoints
+g2x4-endpoints:
+	@$(G2X4_MAKE) g2x4-endpoints-inner
+
+ifdef GRADE_2X4_BUILD
+.PHONY: g2x4-endpoints-inner
+G2X4_ENDPOINTS := $(BUILD)/endpoints_2_2
+
+g2x4-endpoints-inner:
+	@mkdir -p $(G2X4_ENDPOINTS)
+	@$(TOP_ECO_ENV) $(TOP_ECO_EXTRA_ENV) ENDPOINTS_STAGE=5_3_eco ENDPOINTS_SPEF=$(TOP)/5_3_eco.spef ENDPOINTS_COUNT=1000 \
+	  ENDPOINTS_OUT=$(G2X4_ENDPOINTS)/eps_top_1100_2x4.tsv $(PNR) flow/grade/endpoints.tcl > $(G2X4_ENDPOINTS)/eps_top_1100_2x4.log 2>&1 \
+	  || { tail -20 $(G2X4_ENDPOINTS)/eps_top_1100_2x4.log; exit 1; }
+	@python3 scripts/endpoint_compare.py --flow $(G2X4_ENDPOINTS)/eps_top_1100_2x4.tsv --signoff $(G2X4_SIGNOFF) \
+	  --count $(GRADE_ENDPOINT_COUNT) | tee $(G2X4_ENDPOINTS)/eps_top_1100_2x4.txt
+endif

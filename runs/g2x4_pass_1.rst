@@ -127,6 +127,16 @@ the skew target, and the DAC registers of both rows stay on one edge: the
 north row's DAC outputs, with the longer wire and the later clock, keep
 +226 ps.
 
+The flow's ECO session and the sign-off agree closely on this layout (``make
+g2x4-endpoints``, the sign-off's 20 worst endpoints): setup at SS reads
+-3.95 to +0.70 ps apart (flow minus sign-off) and hold at FF -0.05 to
++0.68 ps. The largest hold spread is at the ring node's inputs
+(``u_ring_node.stage_frame[0]``, ``stage_data[0][*]``), where the flow's
+session still picks one port-budget reference for both corners. The grade's
+top ECO stage, which this top runs, repairs hold only below 0.6 ps; with the
+worst hold at +4.2 ps it found nothing to do, but a repair on this top would
+need its floor at 0.7 ps to cover the spread.
+
 Power is 90.46 mW on the sustained window at TT, 5.27 mW of it in the top's
 own cells. Over the column's 5,245 um2 that is 1.0 W/mm2 for the top's cells
 and 7.2 W/mm2 with the SRAMs' estimated power (7.1 W/mm2 in release 2.1's
