@@ -53,6 +53,21 @@ G2X4_SIGNOFF := $(BUILD)/signoff/eps_top_1100_2x4
 g2x4-signoff: g2x4-top
 	$(WHOLE_SIGNOFF) signoff/eps_top_1100_2x4.toml -j $(GRADE_THREADS) --out $(G2X4_SIGNOFF)
 
+# Release 2.2: the derivative's top from the sources on the tile of release
+# 2.0 as built, its whole sign-off with the release bars, its own checks with
+# their failing cases, two DRC draws beside them, the hand-off and its
+# read-back
+.PHONY: signoff-2-2
+G2X4_RELEASE_DRC_SEEDS := 1 2
+
+signoff-2-2: g2x4-top
+	$(WHOLE_SIGNOFF) signoff/eps_top_1100_2x4.toml --release
+	$(MAKE) --no-print-directory --keep-going g2x4-drc-draws G2X4_DRC_SEEDS="$(G2X4_RELEASE_DRC_SEEDS)" \
+	  g2x4-own-checks g2x4-handoff
+	$(MAKE) --no-print-directory --keep-going g2x4-drc-coverage g2x4-floorplan g2x4-floorplan-bad g2x4-vt-share \
+	  g2x4-equiv g2x4-equiv-bad g2x4-feed-points g2x4-feed-points-bad \
+	  g2x4-handoff-readback g2x4-handoff-bad g2x4-handoff-readback-bad
+
 # Own checks: the four-state reset of release 2.1's sources, scan shift
 # through every chain, and flat timing at 0.909 ns with the rows of tiles
 G2X4_OWN_CHECKS := $(BUILD)/own_checks_2_2
@@ -180,3 +195,5 @@ g2x4-rows-inner: $(TOP)/$(G2X4_ROWS_STAGE).odb
 endif
 
 -include flow/grade_2x4_checks.mk
+
+-include flow/grade_2x4_handoff.mk

@@ -189,6 +189,33 @@ Against release 2.1
      - 10.4 %
      - 10.8 %
 
+Hand-off
+--------
+
+The derivative's hand-off views were made from this layout (``make
+g2x4-handoff``, constraints per mode and corner, the tile's views copied
+from release 2.0's hand-off) and read back (``make g2x4-handoff-readback``).
+Manifests, LEF (with the lanes-under-columns rule: 224 of 224 ports within
+0.024 um of their places), GDS and the top in scan shift pass, and all 16
+slack comparisons are within 1 ps of the sign-off (worst +0.853 ps, the top's
+functional setup at SS). The comparison of the top's Liberty with its flat
+paths fails 6 of 90 rows against its 2 ps tolerance::
+
+   eps_top func FF desc_data hold            +2.66 ps  (desc_data[29] rise)
+   eps_top shift SS/FF/TT scan_in setup      +2.07 / +2.52 / +2.50 ps
+   eps_top shift FF/TT scan_in hold          -2.16 / -2.13 ps  (scan_in[3] fall)
+
+The port ``scan_in[3]`` drives an 11.6 fF net, 47 um from its pin on the
+north edge (x = 99 um) west to a repair buffer (``rebuffer147``, at 51.7,
+164.2 um) in the north strip over tile 1. The placement stage buffers an input at its pin when
+its nearest load lies more than 20 um away, and the grade's top had all four
+``scan_in`` ports buffered so, but here ``scan_in[2]`` and ``scan_in[3]`` were
+not; why the rule passed them over was not traced. The ``desc_data[29]`` row's
+cause was not found. Both are left to the closure. The read-back's planted
+cases fail as they must (``make g2x4-handoff-bad``,
+``g2x4-handoff-readback-bad``), among them a DAC port moved under the wrong
+column in a copy of the LEF, which fails the lane rule.
+
 Not done in this pass: DRC beyond the whole run's 89 of 442 windows (further
-draws run on idle cores, ``make g2x4-drc-draws``), the hand-off views and
-their read-back, and the release build.
+draws run on idle cores, ``make g2x4-drc-draws``), the read-back's six
+Liberty rows, and the release build.

@@ -198,6 +198,8 @@ def main():
                         help="corners of the shift views")
     parser.add_argument("--tile-origins", nargs=8, type=float, help="x of each tile in the top, in um")
     parser.add_argument("--tile-width", type=float, help="width of the tile, in um")
+    parser.add_argument("--lanes-under-columns", action="store_true",
+                        help="tiles stand in rows, and the DAC ports of each column's tiles lie under the column")
     parser.add_argument("--sdc-per-corner", action="store_true",
                         help="each mode has an SDC a corner, LEVEL_MODE_CORNER.sdc, and each session reads its corner's")
     arguments = parser.parse_args()
@@ -239,7 +241,8 @@ def main():
                   "--tile-netlist", f"{handoff['eps_tile']}/eps_tile.v",
                   "--top-netlist", f"{handoff['eps_top']}/eps_top.v", "--power", arguments.power,
                   *(["--tile-origins", *map(str, arguments.tile_origins)] if arguments.tile_origins else []),
-                  *(["--tile-width", str(arguments.tile_width)] if arguments.tile_width else [])], {}, lef_log)
+                  *(["--tile-width", str(arguments.tile_width)] if arguments.tile_width else []),
+                  *(["--lanes-under-columns"] if arguments.lanes_under_columns else [])], {}, lef_log)
     lef_lines = [line for line in open(lef_log) if not line.startswith("[")]
     print("".join(lef_lines), end="")
     finished = re.search(r"^LEF read-back: (\d+) failed$", "".join(lef_lines), re.M)

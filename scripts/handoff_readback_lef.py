@@ -232,6 +232,36 @@ def check_lanes(report, top_placed, tile_pins, tile_width, tile_height, origins,
         report.note(text)
 
 
+def check_column_lanes(report, top_placed, tile_pins, origins, outline_width):
+    """dac_data bits of the tiles that share a column in bus order under it, spread evenly over its width."""
+    lanes = sum(1 for name in tile_pins if re.fullmatch(r"dac_lanes\[\d+\]", name))
+    columns = {}
+    for tile, x in enumerate(origins):
+        columns.setdefault(x, []).append(tile)
+    worst, misses, total = 0.0, [], 0
+    for column, west in enumerate(sorted(columns)):
+        bits = [lanes * tile + lane for tile in columns[west] for lane in range(lanes)]
+        spacing = outline_width / max(len(bits), 1)
+        for index, bit in enumerate(bits):
+            total += 1
+            name = f"dac_data[{bit}]"
+            place = west + (index + 0.5) * spacing
+            if name not in top_placed:
+                misses.append(f"{name} is missing")
+                continue
+            edge, x = top_placed[name]
+            offset = abs(x - place)
+            worst = max(worst, offset)
+            if edge != "south" or offset > LANE_OFFSET_MAX:
+                misses.append(f"{name} at x {x:.3f} on the {edge} edge, its place under column {column} at {place:.3f}")
+    per_column = lanes * max(len(tiles) for tiles in columns.values())
+    report.line(f"dac_data bits {per_column}c..{per_column}c+{per_column - 1} in bus order under column c",
+                f"{total - len(misses)} of {total}, worst {worst:.3f} um", f"offset <= {LANE_OFFSET_MAX} um",
+                total > 0 and not misses)
+    for text in misses[:5]:
+        report.note(text)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--kit-lef", nargs="+", required=True)
@@ -242,6 +272,9 @@ def main():
     parser.add_argument("--power", required=True, help="sign-off configuration with the supply feed points")
     parser.add_argument("--tile-origins", nargs=8, type=float, default=TILE_ORIGINS, help="x of each tile in the top, in um")
     parser.add_argument("--tile-width", type=float, default=TILE_WIDTH, help="width of the tile, in um")
+    parser.add_argument("--lanes-under-columns", action="store_true",
+                        help="tiles with the same x form a column, and the DAC ports of its tiles lie under it in "
+                             "bus order, spread evenly over its width (tiles in rows)")
     arguments = parser.parse_args(sys.argv[1:])
 
     db = odb.dbDatabase.create()
@@ -262,8 +295,11 @@ def main():
     tile_placed, tile_pins = check_block(report, tile, arguments.tile_netlist, None)
     top_placed, _ = check_block(report, top, arguments.top_netlist, feed_points)
     dbu = db.getTech().getDbUnitsPerMicron()
-    check_lanes(report, top_placed, tile_pins, tile.getWidth() / dbu, tile.getHeight() / dbu,
-                arguments.tile_origins, arguments.tile_width)
+    if arguments.lanes_under_columns:
+        check_column_lanes(report, top_placed, tile_pins, arguments.tile_origins, arguments.tile_width)
+    else:
+        check_lanes(report, top_placed, tile_pins, tile.getWidth() / dbu, tile.getHeight() / dbu,
+                    arguments.tile_origins, arguments.tile_width)
     print(f"\nLEF read-back: {report.misses} failed")
     sys.exit(1 if report.misses else 0)
 
