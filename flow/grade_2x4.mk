@@ -128,6 +128,7 @@ TOP_PINS_SCRIPT := flow/grade_2x4/pins.tcl
 TOP_SCAN_STITCH_SCRIPT := flow/grade_2x4/scan_stitch.tcl
 TOP_TRUNK_SCRIPT := flow/grade_2x4/trunk.tcl
 TOP_PDN_SCRIPT := flow/grade_2x4/pdn.tcl
+TOP_PLACE_SCRIPT := flow/grade_2x4/place.tcl
 
 # Floorplan
 # Four pad rows at the grade's 50 um pitch need a die of at least 166 um,

@@ -23,13 +23,14 @@ TILE_VIEWS_BUILT := $(if $(filter $(TILE)/views,$(TILE_VIEWS)),$(TILE)/views/vie
 TILE_PLACED_BUILT := $(if $(filter $(TILE)/3_place,$(TILE_PLACED)),$(TILE)/3_place.odb)
 
 # Stage scripts
-# A derivative of the top may give its own floorplan, pins, grid, scan chains
-# and clock trunk.
+# A derivative of the top may give its own floorplan, pins, grid, scan chains,
+# placement repair and clock trunk.
 TOP_FLOORPLAN_SCRIPT ?= flow/top/floorplan.tcl
 TOP_PINS_SCRIPT ?= flow/top/pins.tcl
 TOP_SCAN_STITCH_SCRIPT ?= flow/top/scan_stitch.tcl
 TOP_TRUNK_SCRIPT ?= flow/top/trunk.tcl
 TOP_PDN_SCRIPT ?= flow/top/pdn.tcl
+TOP_PLACE_SCRIPT ?= flow/top/place.tcl
 
 # Floorplan
 # The central region takes the top's cells and SRAMs at 52% over the full
@@ -163,10 +164,10 @@ TOP_PORT_BUFFER_REACH := 20
 TOP_REPAIR_ENV = $(TOP_PLACE_ENV) PORT_BUFFER=$(TOP_PORT_BUFFER) PORT_BUFFER_REACH=$(TOP_PORT_BUFFER_REACH)
 
 $(TOP)/3_place.hash: $(TOP)/3_2_place_scan.odb FORCE
-	$(call inputs_hash,$< $(TILE_LIBS) $(TOP_SDC) $(TOP_SHIFT_SDC) flow/top/place.tcl $(FLOW_COMMON),$(TOP_REPAIR_ENV))
+	$(call inputs_hash,$< $(TILE_LIBS) $(TOP_SDC) $(TOP_SHIFT_SDC) $(TOP_PLACE_SCRIPT) $(FLOW_COMMON),$(TOP_REPAIR_ENV))
 
 $(TOP)/3_place.odb: $(TOP)/3_place.hash
-	$(call layout_stage,flow/top/place.tcl,$(TOP_REPAIR_ENV),3_place)
+	$(call layout_stage,$(TOP_PLACE_SCRIPT),$(TOP_REPAIR_ENV),3_place)
 	$(call layout_stage,flow/common/report_mode.tcl,$(TOP_ENV) SDC_FILE=$(TOP_SHIFT_SDC) REPORT_STAGE=3_place,3_place_shift)
 
 # Clock trunk
