@@ -123,6 +123,17 @@ Commands
    * - ``make g2x4-floorplan``, ``g2x4-floorplan-bad``
      - the derivative's floorplan and scan targets, and a planted layout
        that must fail them
+   * - ``make g2x4-handoff``, ``g2x4-handoff-readback``
+     - the derivative's hand-off views in ``build/handoff_2_2`` and their
+       read-back; ``g2x4-handoff-bad`` and ``g2x4-handoff-readback-bad``
+       must fail their planted faults
+   * - ``make g2x4-drc-draws``, ``g2x4-drc-coverage``, ``g2x4-endpoints``
+     - further DRC draws of the derivative's top (resumable) and the windows
+       that no draw checked; its worst endpoints in the flow's ECO session
+       against the sign-off's
+   * - ``make signoff-2-2``
+     - release 2.2 from its sources, with its whole sign-off, own checks,
+       two DRC draws and hand-off
    * - ``make g2x4-own-checks``, ``g2x4-equiv``, ``g2x4-equiv-bad``,
        ``g2x4-vt-share``, ``g2x4-feed-points``, ``g2x4-feed-points-bad``
      - the derivative's four-state reset, scan shift and flat timing by row,

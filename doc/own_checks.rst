@@ -33,6 +33,9 @@ placement (the output says which). It fails on negative setup or hold slack, ins
 595 ps at SS, skew over 100 ps, a register on a port path more than 50 ps from its level's mean
 arrival, or negative slack of a tile's accumulator loop at SS. Arrivals are taken midway between early
 and late, and before the clock tree is built the clock checks fail as not measured.
+With ``FLAT_ROWS`` (release 2.2 sets it to the tiles of its south and north rows) it also reports each
+row's insertion and skew and the worst slack of its tiles' inputs and of the DAC ports that they
+drive; those lines carry no limit of their own.
 
 OpenSTA does the flat timing. The layout tool's own timer adds delay where it takes several inputs
 of a gate to switch together, and that term grows with the constants that the top ties to
@@ -44,7 +47,13 @@ off the two timers agree within 0.1 ps (run record "Flat timing in two timers").
 left out) against the limit of 25%, and ``make vt-share-bad`` shows it failing a planted block. The
 floorplan and scan targets (utilization, pin sides, macro orientation and halos, channels, chains and
 routing layers) are held by ``scripts/check_floorplan.py`` through ``make check-floorplan-tile`` and
-``check-floorplan-top``, and ``check-floorplan-bad`` fails a planted tile.
+``check-floorplan-top``, and ``check-floorplan-bad`` fails a planted tile. Release 2.2's top has a level of
+its own (``--level top_2x4``, ``make g2x4-floorplan``): two rows of four with each column's tiles,
+the aspect and die area, the channels and strips, the column's utilization with its SRAMs inside it
+facing its logic, the pin edges with the north pins at least 0.227 um apart, and the DAC ports of
+lanes 4c to 4c + 3 under column c in bus order, each driven by a tile of that column.
+``make g2x4-floorplan-bad`` plants four faults in a copy of the placed DEF and must fail on exactly
+the lines of ``tests/cases/bad_top_2x4.expected``.
 
 The flat-timing run at SS on extracted parasitics also writes the accumulator loop's worst path in
 each tile instance to ``build/own_checks/loop_slack.rst``, a table that names the commit it was built
