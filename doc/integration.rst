@@ -1230,8 +1230,8 @@ two by two array. Function, ports, clocks, modes, latency, port budgets and
 the pin edges are those of release 2.1, and the tile is release 2.0's, shown
 equal by the fingerprint of its final DEF. Only the outline, the pins' places
 along their edges and the clock insertion differ. The figures below come from
-the first full pass (run record "Release 2.2: first full pass"), which is not
-yet a release.
+the layout of run record "Release 2.2: closure, port buffers after
+legalization", which is not yet a release.
 
 Outline and pins
 ----------------
@@ -1300,29 +1300,29 @@ on the sign-off's extraction (``make g2x4-flat-timing-SS``,
      - FF (ps)
      - Mean, SS / FF (ps)
    * - South row tiles (0, 2, 4, 6)
-     - 290.3 to 306.3
-     - 180.1 to 190.4
-     - 295.9 / 183.8
+     - 290.0 to 306.6
+     - 180.0 to 190.7
+     - 295.9 / 183.9
    * - North row tiles (1, 3, 5, 7)
-     - 301.5 to 317.9
-     - 187.4 to 197.9
-     - 307.3 / 191.3
+     - 301.0 to 317.2
+     - 187.2 to 197.4
+     - 306.8 / 190.9
    * - Top's own
-     - 289.4 to 301.9
-     - 171.4 to 187.3
-     - 294.3 / 177.1
+     - 288.9 to 302.1
+     - 171.7 to 186.8
+     - 294.9 / 177.0
 
-The skew across the hierarchy is 28.5 ps at SS and 26.5 ps at FF. The north
+The skew across the hierarchy is 28.3 ps at SS and 25.7 ps at FF. The north
 row's DAC registers are clocked 11 ps after the south row's, and their
 outputs have the longer wire. Against the 400 ps output budget their worst setup slack at SS
-is +226.2 ps (north) and +358.5 ps (south), and their worst hold slack at FF
-+77.4 and +43.7 ps, so the chip can take all 16 lanes on one edge.
+is +226.7 ps (north) and +358.4 ps (south), and their worst hold slack at FF
++77.3 and +43.6 ps, so the chip can take all 16 lanes on one edge.
 
 Power, drop and spare cells
 ---------------------------
 
-Power on the sustained window is 90.46 mW at TT, as in release 2.1 (90.33 mW).
-The top's own cells take 5.27 mW in the column's 5,245 um2. With the pads of
+Power on the sustained window is 90.45 mW at TT, as in release 2.1 (90.33 mW).
+The top's own cells take 5.26 mW in the column's 5,245 um2. With the pads of
 the table above as sources, the top's static drop is 1.94 % on VDD and
 2.24 % on VSS, against its share of 2.5 %, both worst at the breakpoint
 table near (139.6, 28.8) um. The tiles' drop is release 2.0's (0.21 %).
@@ -1339,7 +1339,7 @@ What differs from release 2.1
 
 - The outline, the pins' places along their edges, the pad array (5 by 4
   against 10 by 2) and the feed points.
-- Insertion: the north row's registers are clocked 11.4 ps after the south
+- Insertion: the north row's registers are clocked 10.9 ps after the south
   row's at SS, where release 2.1's tiles all lie within 283 to 314 ps.
 - The top is synthesized and laid out afresh from release 2.1's sources, so
   its netlist, spare cells and scan chain order are its own. The final

@@ -20,12 +20,16 @@ two by two array: the same function, ports, clocks and targets as release
 2.1, on release 2.1's sources and release 2.0's tile as built, in a die of
 256.176 x 166.32 um (1.54:1, 42,607.2 um2) with two rows of four tiles and
 the top's logic and SRAMs in a central column (specification, section
-Release 2.2: two rows of four tiles). Its first full pass gives SIGNOFF PASS
-with the release bars on ``eps_top_1100_2x4`` in both modes, with setup +59.6 ps at SS, hold
-+4.2 ps at FF, a static drop of 1.94 % on VDD and 2.24 % on VSS, and flat
-timing across the hierarchy met (run records "Release 2.2: trial placement
-of two rows of four" and "Release 2.2: first full pass"). The hand-off
-views, further DRC draws and the release build are not yet done.
+Release 2.2: two rows of four tiles). Its first full pass gave SIGNOFF PASS
+with the release bars on ``eps_top_1100_2x4`` in both modes, and so does the
+layout after the first closure step, which buffers the inputs again after
+legalization: setup +42.8 ps at SS, hold +3.4 ps at FF, a static drop of
+1.94 % on VDD and 2.24 % on VSS, and flat timing across the hierarchy met
+(run records "Release 2.2: trial placement of two rows of four", "Release
+2.2: first full pass" and "Release 2.2: closure, port buffers after
+legalization"). The hand-off is made and read back with one row open (the
+top's FF Liberty at ``desc_data[29]``, 2.51 ps against 2 ps). Further DRC
+draws and the release build are not yet done.
 
 
 Release 2.1, dropped shape changes

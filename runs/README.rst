@@ -523,6 +523,15 @@ area is the standard-cell area in um2.
      - 0
      - 1,785.7
      - g2x4_pass_1
+   * - eps_top_1100_2x4 closure, inputs buffered again after legalization (sign-off --release)
+     - whole run PASS, 30 checks; read-back one Liberty row open
+     - +0.043
+     - 0
+     - +0.0034
+     - n/a
+     - 0
+     - 1,779.9
+     - g2x4_closure_1
 
 Synthesis slack is the synthesis tool's own figure with ideal clocks and
 fan-out wires, before any repair. Placement figures use ideal clocks and

@@ -27,7 +27,7 @@ tiles, about 1.5:1.
 | 1.2, tile of lower power | `3d1787f` | SIGNOFF OPEN on the tile's power goal | [Release 1.2](runs/release_1_2.rst) |
 | 2.0, the 1.1 GHz grade | `000741d` | SIGNOFF PASS | [Release 2.0](runs/release_2_0.rst) |
 | 2.1, dropped shape changes, metal-only ECO | `b66cd08` | SIGNOFF PASS; hand-off read-back closed after the release by per-corner constraints (`7cc619d`) | [Release 2.1](runs/release_2_1.rst) |
-| 2.2, two rows of four tiles | not released | first full pass: SIGNOFF PASS with `--release`; no release build yet | [First pass](runs/g2x4_pass_1.rst) |
+| 2.2, two rows of four tiles | not released | SIGNOFF PASS with `--release` on the closure's layout; no release build yet | [Closure](runs/g2x4_closure_1.rst) |
 
 Each release is described, with its targets, in
 [doc/releases.rst](doc/releases.rst).
@@ -63,9 +63,9 @@ Release 2.0's targets are in [doc/releases.rst](doc/releases.rst).
 
 ## Open items
 
-- Release 2.2 has its first full pass (SIGNOFF PASS with `--release`); its
-  hand-off views, DRC draws beyond the whole run's 89 of 442 windows and its
-  release build are still to come.
+- Release 2.2 gives SIGNOFF PASS with `--release`; its hand-off read-back
+  has one Liberty row open (2.51 ps against 2 ps), and its DRC draws beyond
+  the whole run's 89 of 442 windows and its release build are still to come.
 - Release 1.2's tile takes 5.524 mW against at most 5.204 mW.
 - Releases 1.x fail tests unless `clk` and `ring_clk` are at exactly 10 to
   1, and keep the dropped shape change defect, as does release 2.0.
