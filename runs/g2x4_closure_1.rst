@@ -51,9 +51,9 @@ with the release bars (``signoff run signoff/eps_top_1100_2x4.toml
 The worst setup path now starts at ``desc_data[32]``, which the first round
 buffered at its pin (its load was then 22.9 um away); it keeps 42.8 ps, about
 5 % of the period. Its cause was not traced further. The record row of ``runs/signoff.csv`` still holds the first
-pass's figures, which the record check accepted within its tolerance; a
-``--record`` run on the final layout is to write it again before the
-release.
+pass's figures, which the record check accepted within its tolerance, so a
+``--record`` run of the same layout wrote it again (SIGNOFF PASS, 29 checks,
+the figures of the table below).
 
 Own checks and hand-off on the new layout
 -----------------------------------------
@@ -111,3 +111,13 @@ sign-off, and one row still fails::
 The top's FF Liberty asks 2.51 ps more hold at ``desc_data[29]`` than its
 flat paths need (the grade's worst ``desc_data`` row is 1.19 ps). Its cause
 was not found in this run; it is the next item of the closure.
+
+DRC draws
+---------
+
+Draws of the derivative's top ran on idle cores beside this work (``make
+g2x4-drc-draws``, 3 threads each, two at a time), on this layout only,
+since a draw of an earlier layout counts for nothing. By the time of this
+count the whole run and seeds 1, 2, 3 and 31 (865 to 981 s each, all clean)
+had checked 200 of the 442 windows (``make g2x4-drc-coverage``, which lists
+the 242 others). Further seeds were running.

@@ -97,19 +97,19 @@ eps_top_1100_2x4,bench_samples_per_cycle,16
 eps_top_1100_2x4,bench_shape_queue_capacity,17
 eps_top_1100_2x4,bench_workload_end_ns,10930
 eps_top_1100_2x4,bench_workload_start_ns,8173
-eps_top_1100_2x4,cell_area_um2,1785.7
+eps_top_1100_2x4,cell_area_um2,1779.91
 eps_top_1100_2x4,core_area_um2,42187.8
 eps_top_1100_2x4,die_area_um2,42607.2
 eps_top_1100_2x4,excepted_endpoints,872
 eps_top_1100_2x4,exceptions,10
-eps_top_1100_2x4,hold_slack_ns,0.0042
+eps_top_1100_2x4,hold_slack_ns,0.003389
 eps_top_1100_2x4,max_delays_ns,1.909
 eps_top_1100_2x4,period_ns,0.909
-eps_top_1100_2x4,power_mw,90.4608
-eps_top_1100_2x4,setup_slack_ns,0.059602
+eps_top_1100_2x4,power_mw,90.4473
+eps_top_1100_2x4,setup_slack_ns,0.042828
 eps_top_1100_2x4,synth_cells,7781
 eps_top_1100_2x4,timed_endpoints,13670
-eps_top_1100_2x4,wire_length_um,223140
+eps_top_1100_2x4,wire_length_um,222927
 eps_top_1100_drop_eco,bench_fifo_capacity,132
 eps_top_1100_drop_eco,bench_latency_cycles,17
 eps_top_1100_drop_eco,bench_samples_per_cycle,16
