@@ -1106,8 +1106,8 @@ figures.
   four more checked every one of the tile's 48 windows, and three draws at
   the top checked 172 of its 468. The other 296, most of them over the
   tiles, are listed in the run record "Release 2.0" and were not checked.
-  On release 2.1's top the whole run and 31 draws checked 426 of the 468,
-  every window that the ECO touched among them, and the 42 left are listed
+  On release 2.1's top the whole run and 43 draws checked 448 of the 468,
+  every window that the ECO touched among them, and the 20 left are listed
   in the run record "DRC draws of release 2.1".
 * The flow's timing matches the sign-off's within 0.03 ps at register
   paths and reads hold at input ports up to 0.59 ps better, so the top's

@@ -118,6 +118,6 @@ DRC draws
 Draws of the derivative's top ran on idle cores beside this work (``make
 g2x4-drc-draws``, 3 threads each, two at a time), on this layout only,
 since a draw of an earlier layout counts for nothing. By the time of this
-count the whole run and seeds 1, 2, 3 and 31 (865 to 981 s each, all clean)
-had checked 200 of the 442 windows (``make g2x4-drc-coverage``, which lists
-the 242 others). Further seeds were running.
+count the whole run and seeds 1 to 7 and 31 to 35 (865 to 1,008 s each,
+all clean, 3.2 h of the check's time) had checked 304 of the 442 windows
+(``make g2x4-drc-coverage``, which lists the 138 others). Further seeds were running.

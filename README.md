@@ -57,7 +57,7 @@ connected, so the figures that the ECO leaves alone are release 2.0's.
 | Clock ratios | none set | 37 tests pass at 69 points | [Release 2.1 ECO](runs/drop_eco_1.rst) |
 | Equivalence, final netlists | proved | both proved | Release 2.1 |
 | Hand-off read-back | within 1 ps of sign-off | 16 of 16 slacks within 0.33 ps with per-corner constraints (`make drop-eco-handoff-readback` at `7cc619d`; 1.49 ps at the release) | Release 2.1 |
-| DRC | none | 0 in every draw; 426 of the top's 468 windows and all 15 that the ECO touched checked | [DRC draws](runs/drc_2_1.rst) |
+| DRC | none | 0 in every draw; 448 of the top's 468 windows and all 15 that the ECO touched checked | [DRC draws](runs/drc_2_1.rst) |
 
 Release 2.0's targets are in [doc/releases.rst](doc/releases.rst).
 
@@ -71,7 +71,7 @@ Release 2.0's targets are in [doc/releases.rst](doc/releases.rst).
   1, and keep the dropped shape change defect, as does release 2.0.
 - After a dropped shape change no general bound is given for the loader's
   catch-up.
-- DRC draws have checked 426 of the grade top's 468 windows; 42 are listed
+- DRC draws have checked 448 of the grade top's 468 windows; 20 are listed
   as not checked.
 - The sign-off runs no device LVS and only static IR drop, and the SRAMs are
   black boxes with typical-only views.
