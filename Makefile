@@ -393,7 +393,8 @@ ci: tools-check
 # release 1.2 (the new tile, its boundary against release 1.0.1, and the top
 # of release 1.1 around it), and beside them release 2.0 (the 1.1 GHz grade,
 # flow/grade.mk) followed by release 2.1, its top's metal-only ECO
-# (flow/drop_eco.mk). A tile's whole run comes before its top's, because the
+# (flow/drop_eco.mk), and release 2.2, the derivative in two rows of four
+# tiles (flow/grade_2x4.mk). A tile's whole run comes before its top's, because the
 # top's levels check reads it. Whole runs take turns, since one of a top can
 # need most of the machine's memory.
 .PHONY: signoff signoff-1-1 signoff-1-2
@@ -401,6 +402,7 @@ WHOLE_SIGNOFF = flock $(BUILD)/whole_signoff.lock signoff run
 RELEASES_1 := $(BUILD)/signoff_1_x.log
 RELEASE_2 := $(BUILD)/signoff_2_0.log
 RELEASE_2_1 := $(BUILD)/signoff_2_1.log
+RELEASE_2_2 := $(BUILD)/signoff_2_2.log
 
 signoff: tools-preflight
 	@mkdir -p $(BUILD)
@@ -408,10 +410,12 @@ signoff: tools-preflight
 	  { $(MAKE) --no-print-directory signoff-1-1 && $(MAKE) --no-print-directory signoff-1-2; } > $(RELEASES_1) 2>&1 & releases=$$!; \
 	  $(MAKE) --no-print-directory signoff-2-0 2>&1 | tee $(RELEASE_2); status=$${PIPESTATUS[0]}; \
 	  $(MAKE) --no-print-directory signoff-2-1 2>&1 | tee $(RELEASE_2_1); [ $${PIPESTATUS[0]} -eq 0 ] || status=1; \
+	  $(MAKE) --no-print-directory signoff-2-2 2>&1 | tee $(RELEASE_2_2); [ $${PIPESTATUS[0]} -eq 0 ] || status=1; \
 	  wait $$releases || { status=1; echo "releases 1.1 and 1.2 failed:"; tail -30 $(RELEASES_1); }; \
 	  echo "releases 1.1 and 1.2 ($(RELEASES_1)):"; grep -E '^SIGNOFF|^fingerprint' $(RELEASES_1); \
 	  echo "release 2.0 ($(RELEASE_2)):"; grep -E '^SIGNOFF' $(RELEASE_2); \
 	  echo "release 2.1 ($(RELEASE_2_1)):"; grep -E '^SIGNOFF|^fingerprint' $(RELEASE_2_1); \
+	  echo "release 2.2 ($(RELEASE_2_2)):"; grep -E '^SIGNOFF|^fingerprint' $(RELEASE_2_2); \
 	  exit $$status
 
 signoff-1-1: tile top eco-ring

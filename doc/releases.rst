@@ -28,8 +28,12 @@ legalization: setup +42.8 ps at SS, hold +3.4 ps at FF, a static drop of
 (run records "Release 2.2: trial placement of two rows of four", "Release
 2.2: first full pass" and "Release 2.2: closure, port buffers after
 legalization"). The hand-off is made and read back with one row open (the
-top's FF Liberty at ``desc_data[29]``, 2.51 ps against 2 ps). Further DRC
-draws and the release build are not yet done.
+top's FF Liberty at ``desc_data[29]``, 2.51 ps against 2 ps): the Liberty is
+written by the layout tool's timer, which times one ``AO221x1`` arc on that
+path 2.4 ps faster than OpenSTA, so the view asks more hold than the flat
+paths need; the row is listed in ``signoff/pending`` (run record "Release
+2.2: closure, port buffers after legalization"). The release build is not
+yet done.
 
 
 Release 2.1, dropped shape changes

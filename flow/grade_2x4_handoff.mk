@@ -61,6 +61,26 @@ g2x4-handoff: drop-eco-source g2x4-tile-fingerprint $(G2X4_TILE_HANDOFF)
 g2x4-handoff-readback: g2x4-handoff
 	@$(G2X4_HANDOFF_MAKE) $(G2X4_HANDOFF_TILE_MADE) handoff-readback
 
+# The read-back with its one listed miss (signoff/pending,
+# handoff_readback_2_2): the top's FF Liberty, which the layout tool's timer
+# writes, asks more hold at desc_data[29] than OpenSTA's flat paths, since
+# the two timers give one AO221x1 arc on that path 2.4 ps apart. The target
+# passes when the read-back fails at that row alone, or passes outright.
+.PHONY: g2x4-handoff-readback-listed
+G2X4_READBACK_LOG := $(BUILD)/handoff_readback_2_2.log
+G2X4_READBACK_MISS := ^eps_top +func +FF +desc_data +hold .* FAIL$$
+
+g2x4-handoff-readback-listed: g2x4-handoff
+	@$(G2X4_HANDOFF_MAKE) $(G2X4_HANDOFF_TILE_MADE) handoff-readback > $(G2X4_READBACK_LOG) 2>&1; status=$$?; \
+	  grep -E '^Hand-off read-back: ' $(G2X4_READBACK_LOG) || { tail -20 $(G2X4_READBACK_LOG); exit 1; }; \
+	  if [ $$status -eq 0 ]; then echo "the listed miss of the read-back is gone"; exit 0; fi; \
+	  listed=$$(grep -Ec '$(G2X4_READBACK_MISS)' $(G2X4_READBACK_LOG)); \
+	  others=$$(grep -E ' FAIL$$' $(G2X4_READBACK_LOG) | grep -Evc '$(G2X4_READBACK_MISS)'); \
+	  grep -E ' FAIL$$|note: eps_top func FF: desc_data' $(G2X4_READBACK_LOG); \
+	  if [ $$listed -ne 1 ] || [ $$others -ne 0 ] || ! grep -qx 'Hand-off read-back: 1 failed' $(G2X4_READBACK_LOG); then \
+	    echo "the read-back failed beyond its listed miss"; exit 1; fi; \
+	  echo "the read-back failed at its listed miss only (signoff/pending, handoff_readback_2_2)"
+
 # Planted faults of the constraints check: the grade's on the tile's views,
 # and the same three on the top's
 G2X4_HANDOFF_BAD := $(BUILD)/handoff_bad_2_2

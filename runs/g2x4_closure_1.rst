@@ -109,8 +109,40 @@ sign-off, and one row still fails::
      note: eps_top func FF: desc_data[29] rise: +2.51 ps
 
 The top's FF Liberty asks 2.51 ps more hold at ``desc_data[29]`` than its
-flat paths need (the grade's worst ``desc_data`` row is 1.19 ps). Its cause
-was not found in this run; it is the next item of the closure.
+flat paths need (the grade's worst ``desc_data`` row is 1.19 ps).
+
+Cause of the ``desc_data[29]`` row
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Found in one-off probe sessions on the hand-off's FF views of this layout
+(the netlist, SPEF and functional SDC of ``build/handoff_2_2``, driving cells
+taken off as the Liberty writer takes them, ideal input and clock slews of
+0 to 20 ps); the probes are not part of make:
+
+- The flat hold requirement of ``desc_data[29]`` rising, in OpenSTA, is set
+  by the path through ``input3115``, the inverter ``_13677_``, ``AO221x1``
+  ``_13678_`` (A2) and ``OR5x1`` ``_13683_`` to
+  ``u_desc_fifo.change_q``. The Liberty's table lies 2.47 ps above it at
+  every slew point tried (0, 5, 10 and 20 ps), so the table's shape is right
+  and its level is not.
+- With the inverter's arcs disabled, the view written again gives
+  136.59 ps at zero slew, and OpenSTA's flat path to ``u_desc_fifo.desc_q[29]``
+  gives 136.60 ps: every other path agrees.
+- The layout tool's own timer, which writes the Liberty, reports the same
+  flat path 2.47 ps worse than OpenSTA. Stage by stage the two agree to
+  0.02 ps except at ``_13678_``: A2 falling to Y is 11.18 ps there and
+  13.60 ps in OpenSTA. Both timers list the same four Liberty arcs for that
+  pin (14.31 to 16.45 ps before the early derate of 0.95, whose least,
+  13.60 ps, is OpenSTA's figure), so the layout tool's figure matches none
+  of them.
+
+The view thus errs on the safe side (more hold asked at one port, by less
+than 2.5 ps); the sign-off and the read-back's flat sessions agree within
+0.42 ps on all 16 worst slacks. A fix needs the Liberty written by OpenSTA's
+own timer, which was not tried in this release. The row stands in
+``signoff/pending`` (``handoff_readback_2_2``), and
+``make g2x4-handoff-readback-listed`` passes only while it is the read-back's
+one failure; with another row pointed at instead it fails, as it must.
 
 DRC draws
 ---------

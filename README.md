@@ -64,8 +64,9 @@ Release 2.0's targets are in [doc/releases.rst](doc/releases.rst).
 ## Open items
 
 - Release 2.2 gives SIGNOFF PASS with `--release`; its hand-off read-back
-  has one Liberty row open (2.51 ps against 2 ps), and its DRC draws beyond
-  the whole run's 89 of 442 windows and its release build are still to come.
+  has one Liberty row open (2.51 ps against 2 ps at `desc_data[29]`, where
+  the layout tool's timer and OpenSTA differ on one arc; listed in
+  `signoff/pending`), and its release build is still to come.
 - Release 1.2's tile takes 5.524 mW against at most 5.204 mW.
 - Releases 1.x fail tests unless `clk` and `ring_clk` are at exactly 10 to
   1, and keep the dropped shape change defect, as does release 2.0.
@@ -95,7 +96,7 @@ SIGNOFF PASS is signed off. `make tools-preflight` stops on a missing tool.
 | `make` (the tile), `make tile`, `make top` | each 1.x level from RTL to GDS and views |
 | `make grade-tile`, `make grade-top` | the 1.1 GHz grade's levels |
 | `make g2x4-top`, `make g2x4-signoff` | release 2.2's top in two rows of four tiles, and its sign-off |
-| `make signoff` | the release builds of 2.0 and 2.1, 1.1 and 1.2 with their sign-offs |
+| `make signoff` | the release builds of 2.0, 2.1 and 2.2, 1.1 and 1.2 with their sign-offs |
 | `make ci` | the test command, which CI runs |
 | `python3 -m unittest discover -s model` | the reference model's self-test |
 
