@@ -1314,7 +1314,12 @@ on the sign-off's extraction (``make g2x4-flat-timing-SS``,
 
 The skew across the hierarchy is 28.3 ps at SS and 25.7 ps at FF. The north
 row's DAC registers are clocked 11 ps after the south row's, and their
-outputs have the longer wire. Against the 400 ps output budget their worst setup slack at SS
+outputs have the longer wire. The difference lies in the trunk's two arms:
+the south arm runs 142 um on M4 and loads its buffer with 17.0 fF, the north
+arm 148 um on M6 with 28.9 fF, so the north arm's buffer and the row buffers
+behind it take 9.5 ps more to the tiles' clock pins at SS (129.1 against
+119.6 ps from ``clk`` to tile 1's and tile 0's clock pins, in a one-off
+probe session of OpenSTA on the hand-off's SS views). Against the 400 ps output budget their worst setup slack at SS
 is +226.7 ps (north) and +358.4 ps (south), and their worst hold slack at FF
 +77.3 and +43.6 ps, so the chip can take all 16 lanes on one edge.
 
@@ -1333,6 +1338,21 @@ and the tiles keep release 2.0's. The list of the top's spare cells is
 generated from the final DEF (``make g2x4-spare-list``).
 
 .. include:: spares_2_2.rst
+
+Hand-off views
+--------------
+
+The hand-off (``make g2x4-handoff``, in ``build/handoff_2_2``) holds the top's
+GDS, LEF, netlist, SPEF, and Liberty and SDC at SS, TT and FF in both modes,
+beside release 2.0's tile views; the read-back (``make
+g2x4-handoff-readback``) compares them with the flat netlist in OpenSTA. All
+16 worst slacks lie within 0.42 ps of the sign-off's. One Liberty row is
+outside its tolerance: at FF the top's view asks 2.51 ps more hold at
+``desc_data[29]`` than the flat paths need, because the layout tool's timer,
+which writes the Liberty, times one ``AO221x1`` arc on that path 2.4 ps
+faster than OpenSTA (run record "Release 2.2: closure, port buffers after
+legalization"). The view errs on the safe side: a chip that meets it meets
+the flat paths.
 
 What differs from release 2.1
 -----------------------------

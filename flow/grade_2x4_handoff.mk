@@ -89,16 +89,18 @@ g2x4-handoff-bad: g2x4-handoff
 	@$(G2X4_HANDOFF_MAKE) $(G2X4_HANDOFF_TILE_MADE) HANDOFF_BAD=$(G2X4_HANDOFF_BAD)/eps_tile handoff-bad
 	@$(G2X4_HANDOFF_MAKE) HANDOFF_BAD=$(G2X4_HANDOFF_BAD)/eps_top g2x4-handoff-bad-top
 
-# Planted faults of the read-back as in release 2.1, and then a DAC port
-# under the wrong column, which only the lane check may fail. The top's
-# constraints written with SS and FF loaded together are planted at SS: in
-# this layout their one reference register reads FF within 0.4 ps of the
-# sign-off, but SS hold 1.3 ps off.
+# Planted faults of the read-back as in release 2.0, and then a DAC port
+# under the wrong column, which only the lane check may fail. Release 2.1's
+# further plant, the top's constraints written with SS and FF loaded
+# together, is not made here: on the closure's layout their one reference
+# register reads SS within 0.13 ps and FF within 0.4 ps of the sign-off, so
+# the 1 ps tolerance cannot see it (on the first pass's layout SS hold was
+# 1.3 ps off). Release 2.1's planted case keeps it.
 G2X4_HANDOFF_READBACK_BAD := $(BUILD)/handoff_readback_bad_2_2
 
 g2x4-handoff-readback-bad: g2x4-handoff
 	@$(G2X4_HANDOFF_MAKE) $(G2X4_HANDOFF_TILE_MADE) HANDOFF_READBACK_BAD=$(G2X4_HANDOFF_READBACK_BAD) \
-	  HANDOFF_READBACK_BAD_SHARED=SS HANDOFF_READBACK_BAD_CASES=tests/cases/g2x4_handoff_readback_bad.expected \
+	  HANDOFF_READBACK_BAD_CASES=tests/cases/g2x4_handoff_readback_bad.expected \
 	  handoff-readback-bad
 	@$(G2X4_HANDOFF_MAKE) $(G2X4_HANDOFF_TILE_MADE) HANDOFF_READBACK_BAD=$(G2X4_HANDOFF_READBACK_BAD) \
 	  g2x4-handoff-lanes-bad
