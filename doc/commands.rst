@@ -133,6 +133,9 @@ Commands
      - further DRC draws of the derivative's top (resumable) and the windows
        that no draw checked; its worst endpoints in the flow's ECO session
        against the sign-off's
+   * - ``make g2x4-compare-rows-2-1``
+     - flat timing of release 2.1's top with the rows report, its eight
+       tiles as one row, for the comparison of releases 2.2 and 2.1
    * - ``make signoff-2-2``
      - release 2.2 from its sources, with its whole sign-off, own checks,
        two DRC draws and hand-off

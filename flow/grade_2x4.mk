@@ -86,6 +86,14 @@ g2x4-record-loop-slack:
 	@test -f $(G2X4_OWN_CHECKS)/loop_slack.rst || { echo "no loop table: run make g2x4-flat-timing-SS first"; exit 1; }
 	cp $(G2X4_OWN_CHECKS)/loop_slack.rst runs/loop_slack_2_2.rst
 
+# Release 2.1's top in the same rows report of flat timing, its eight tiles
+# as one row, for the release record's comparison of the two releases
+.PHONY: g2x4-compare-rows-2-1
+G2X4_ROWS_2_1 := $(BUILD)/own_checks_2_1_rows
+
+g2x4-compare-rows-2-1: drop-eco
+	@$(GRADE_MAKE) $(DROP_CHECK_VARIABLES) OWN_CHECKS=$(G2X4_ROWS_2_1) FLAT_ROWS="all=0,1,2,3,4,5,6,7" flat-timing
+
 # SLVT share over the hierarchy, the top and eight tiles
 .PHONY: g2x4-vt-share
 g2x4-vt-share:
