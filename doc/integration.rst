@@ -1230,8 +1230,9 @@ two by two array. Function, ports, clocks, modes, latency, port budgets and
 the pin edges are those of release 2.1, and the tile is release 2.0's, shown
 equal by the fingerprint of its final DEF. Only the outline, the pins' places
 along their edges and the clock insertion differ. The figures below come from
-the layout of run record "Release 2.2: closure, port buffers after
-legalization", which is not yet a release.
+the release build of release 2.2, commit ``2bcb47b`` (run record "Release
+2.2"), whose final layout equals that of run record "Release 2.2: closure,
+port buffers after legalization" byte for byte.
 
 Outline and pins
 ----------------

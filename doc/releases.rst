@@ -2,38 +2,49 @@
 EPS releases
 ============
 
-The edge pulse synthesizer has been released five times since release 1.0,
+The edge pulse synthesizer has been released six times since release 1.0,
 each time as a commit that ``make signoff`` builds in a fresh clone. Releases
 1.0.1, 1.1 and 1.2 run the sample clock at 1.0 GHz on one floorplan,
 release 2.0 is a faster grade at 1.1 GHz on an outline of its own, and
-release 2.1 fixes a defect of the grade's top as a metal-only ECO. The newest
+release 2.1 fixes a defect of the grade's top as a metal-only ECO, and
+release 2.2 lays the grade's top out in two rows of four tiles. The newest
 release comes first below. Setup is at SS and hold at FF throughout, with 5%
 OCV and the specification's uncertainty. SRAM timing and power rest on
 typical-only views and are estimates.
 
 
-Release 2.2, two rows of four tiles (in progress)
-=================================================
+Release 2.2, two rows of four tiles
+===================================
 
-Release 2.2 is the grade for chips that place their four channel blocks in a
-two by two array: the same function, ports, clocks and targets as release
-2.1, on release 2.1's sources and release 2.0's tile as built, in a die of
-256.176 x 166.32 um (1.54:1, 42,607.2 um2) with two rows of four tiles and
-the top's logic and SRAMs in a central column (specification, section
-Release 2.2: two rows of four tiles). Its first full pass gave SIGNOFF PASS
-with the release bars on ``eps_top_1100_2x4`` in both modes, and so does the
-layout after the first closure step, which buffers the inputs again after
-legalization: setup +42.8 ps at SS, hold +3.4 ps at FF, a static drop of
-1.94 % on VDD and 2.24 % on VSS, and flat timing across the hierarchy met
-(run records "Release 2.2: trial placement of two rows of four", "Release
-2.2: first full pass" and "Release 2.2: closure, port buffers after
-legalization"). The hand-off is made and read back with one row open (the
-top's FF Liberty at ``desc_data[29]``, 2.51 ps against 2 ps): the Liberty is
-written by the layout tool's timer, which times one ``AO221x1`` arc on that
-path 2.4 ps faster than OpenSTA, so the view asks more hold than the flat
-paths need; the row is listed in ``signoff/pending`` (run record "Release
-2.2: closure, port buffers after legalization"). The release build is not
-yet done.
+Release 2.2, commit ``2bcb47b``, is the grade for chips that place their
+four channel blocks in a two by two array: the same function, ports, clocks
+and targets as release 2.1, on release 2.1's sources and release 2.0's tile
+as built, in a die of 256.176 x 166.32 um (1.54:1, 42,607.2 um2) with two
+rows of four tiles and the top's logic and SRAMs in a central column
+(specification, section Release 2.2: two rows of four tiles). ``make
+signoff`` in a fresh clone of ``2bcb47b`` built it beside releases 2.1, 2.0,
+1.1 and 1.2 in 2 h 18 min 30 s and gave SIGNOFF PASS with ``--release`` on
+``eps_top_1100_2x4`` in both modes, with the tile's fingerprint passing and
+the earlier releases as released (run record "Release 2.2"). Its final
+layout equals the closure's byte for byte.
+
+The figures: setup +42.8 ps at SS and hold +3.4 ps at FF at the top, flat
+timing across the hierarchy +34.6 ps and +5.7 ps, the loop +119.2 ps in
+every tile, a static drop of 1.94 % on VDD and 2.24 % on VSS with a 5 by 4
+pad array, 90.45 mW. The descriptor broadcast gains over 200 ps of setup
+against release 2.1's row, while the north row's DAC ports keep +226.7 ps,
+132 ps less than the south row's: that row is clocked 10.9 ps later, through
+the trunk's north arm on M6, and its outputs run the height of the south
+row. The hand-off is made and read back with one row open (the top's FF
+Liberty at ``desc_data[29]``, 2.51 ps against 2 ps): the Liberty is written
+by the layout tool's timer, which times one ``AO221x1`` arc on that path
+2.4 ps faster than OpenSTA, so the view asks more hold than the flat paths
+need; the row is listed in ``signoff/pending`` (run record "Release 2.2:
+closure, port buffers after legalization"). DRC draws are in run record
+"DRC draws of release 2.2". The way there is in run records "Release 2.2:
+trial placement of two rows of four", "Release 2.2: first full pass" and
+"Release 2.2: closure, port buffers after legalization", and the README
+gives the targets table of this release.
 
 
 Release 2.1, dropped shape changes
@@ -64,6 +75,87 @@ with one SDC per mode and corner, each from a session with that corner alone.
 Release 2.1's 16 slack comparisons are then within 0.33 ps (``make
 drop-eco-handoff-readback``) and release 2.0's within 0.011 ps (``make
 grade-handoff-readback``).
+
+Every figure in this table comes from the release build of commit
+``b66cd08`` in a fresh clone (run record "Release 2.1"), but for those that
+name another run. The figures that the ECO leaves alone are release 2.0's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 22 34 24
+
+   * - Target
+     - Specification
+     - Measured at ``b66cd08``
+     - Run
+   * - Tile at 1.1 GHz (0.909 ns)
+     - slack >= 0
+     - setup +34.6 ps, hold +8.5 ps
+     - ``eps_tile_1100`` sign-off
+   * - Top at 1.1 GHz
+     - slack >= 0
+     - setup +44.2 ps, hold +6.0 ps
+     - ``eps_top_1100_drop_eco`` sign-off
+   * - Flat timing across the hierarchy
+     - slack >= 0
+     - setup +34.6 ps, hold +2.2 ps
+     - ``make drop-eco-own-checks``
+   * - Accumulator loop, each tile
+     - deliverable
+     - +119.2 ps
+     - flat timing
+   * - Clock insertion delay
+     - at most 595 ps
+     - 283 to 314 ps (SS), 180 to 199 ps (FF)
+     - flat timing
+   * - Clock skew
+     - at most 100 ps
+     - 31.1 ps (SS), 19.0 ps (FF)
+     - flat timing
+   * - Port registers to their level's mean
+     - within 50 ps
+     - 10.5 ps (top), 4.9 ps (tiles)
+     - flat timing
+   * - Power, sustained window (TT)
+     - reported
+     - 6.615 mW a tile, 90.3 mW for the block
+     - sign-offs
+   * - SLVT share
+     - at most 25%
+     - 10.4 %
+     - ``make drop-eco-vt-share``
+   * - Static IR drop
+     - 0.5% tile, 2.5% top
+     - 0.21%, 2.41%
+     - sign-offs
+   * - Edges before a dropped descriptor
+     - samples unchanged
+     - 0 wrong samples in 12 tests (release 2.0: up to 36,550)
+     - drop tests
+   * - ECO cells
+     - none added, removed, moved or resized
+     - 0, 0, 0, 0; 11 spare cells used, 26 nets routed
+     - sign-off goals
+   * - Masks
+     - M1 to M5 and their vias at most
+     - 8 of 41 differ (M2 to M5, V1 to V4)
+     - ``make drop-eco-masks``
+   * - Clock ratios
+     - none set
+     - 37 tests pass at 69 points
+     - run record "Release 2.1 ECO: dropped shape changes"
+   * - Equivalence, final netlists
+     - proved
+     - both proved
+     - own checks
+   * - Hand-off read-back
+     - within 1 ps of sign-off
+     - 16 of 16 slacks within 0.33 ps with per-corner constraints (at ``7cc619d``; 1.49 ps at the release)
+     - ``make drop-eco-handoff-readback``
+   * - DRC
+     - none
+     - 0 in every draw; 448 of the top's 468 windows and all 15 that the ECO touched checked
+     - run record "DRC draws of release 2.1"
 
 
 Release 2.0, the 1.1 GHz grade

@@ -532,6 +532,15 @@ area is the standard-cell area in um2.
      - 0
      - 1,779.9
      - g2x4_closure_1
+   * - eps_top_1100_2x4, release build of 2bcb47b (sign-off --release)
+     - whole run PASS, 30 checks; tile fingerprint PASS; final DEF equal to the closure's
+     - +0.043
+     - 0
+     - +0.0034
+     - n/a
+     - 0
+     - 1,779.9
+     - release_2_2
 
 Synthesis slack is the synthesis tool's own figure with ideal clocks and
 fan-out wires, before any repair. Placement figures use ideal clocks and
