@@ -541,6 +541,15 @@ area is the standard-cell area in um2.
      - 0
      - 1,779.9
      - release_2_2
+   * - eps_top_1100_2x4 DRC draws, seeds 1 to 46, final layout of 2bcb47b
+     - --only drc; 436 of 442 windows with a whole run
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - drc_2_2
 
 Synthesis slack is the synthesis tool's own figure with ideal clocks and
 fan-out wires, before any repair. Placement figures use ideal clocks and
