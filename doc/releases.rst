@@ -46,6 +46,18 @@ trial placement of two rows of four", "Release 2.2: first full pass" and
 "Release 2.2: closure, port buffers after legalization", and the README
 gives the targets table of this release.
 
+Two weaknesses of the build were seen after the release. The tile's GDS
+carries its write time in its library and structure headers, so a tile GDS
+built again differs from another build's in those bytes alone (the final
+DEFs and the top's GDS repeat byte for byte), and a whole run of the top
+then fails ``levels`` until a run of the tile has judged that GDS (run record
+"DRC draws of release 2.2"). The project's flat timing takes a level's
+parasitics from the sign-off's folder only where those files are newer than
+the level's final DEF, and otherwise from the flow's own extraction, so a
+copied build folder can time with the other extraction (seen once in the
+comparison of the rows with release 2.1: loop +116.3 ps against +119.2 ps,
+run again on the sign-off's extraction).
+
 
 Release 2.1, dropped shape changes
 ==================================
