@@ -446,7 +446,10 @@ every cycle.
      - LATE
 
 The loader catches up by the second shape change after the fault that meets
-both rules, and the samples are never unknown. A dropped descriptor also
+both rules, and the samples are never unknown. From release 2.1 on this bound
+does not hold after a dropped shape change: a shape change then plays its own
+shape once its load fits its window after the loads ahead of it, and no
+general bound is given. A dropped descriptor also
 increases the DROPPED count. The reasons for the 12-cycle rules are given in
 the specification, section Input rules.
 
@@ -465,7 +468,8 @@ stays set.
    * - 0x0001
      - STATUS
      - read
-     - bits 7:0 descriptors held, bits 12:8 shape changes waiting
+     - bits 7:0 descriptors held, bits 12:8 shape changes whose load has not
+       started
    * - 0x0002
      - ERRORS
      - read, write 1 to clear
@@ -611,8 +615,8 @@ During shift every scan flip-flop takes arbitrary values, including some that
 request a table write, so the first clocks after shift could overwrite the
 shape tables. The write guard, a counter of three non-scan flip-flops, blocks
 every write to the three table SRAMs while ``scan_en`` is high and for three
-``clk`` cycles after it falls. The FIFO's writes are blocked while
-``scan_en`` is high. When the guard ends, the held ``rst_n`` has cleared the
+``clk`` cycles after it falls. The FIFO's writes are not blocked during
+shift, and the reset held after it discards what they wrote. When the guard ends, the held ``rst_n`` has cleared the
 top logic, which is why both resets must be held low from before ``scan_en``
 falls until both domains are cleared. The tables then survive a scan test,
 and the testbench run scan_guard checked this on the final netlist with its

@@ -284,7 +284,9 @@ stream as sent and in the stream without the dropped descriptors, ``dac_data``
 is the same. The edges after a drop are treated as after any broken rule.
 They issue on time or are dropped, an edge that starts in the cycle after a
 drop being dropped too, and their samples are not specified, though never
-unknown, until the second following shape change that meets both rules. LEAD
+unknown, until the loader has caught up. A shape change whose load still fits
+its window after the loads ahead of it plays its own shape, and no general
+bound is given. LEAD
 and SPACING can be set for a descriptor accepted behind a dropped one, because
 it was classed as a shape change or a same-shape edge against the dropped one.
 The loader launches a load at e_k + 1 after change k issues in cycle e_k, or at
@@ -318,6 +320,10 @@ The ring moves one byte per ``ring_clk`` cycle. ``ring_in_frame`` is high for
 every byte of a frame. A frame is 13 contiguous bytes and starts on a rising
 ``ring_in_frame``, so two frames must be separated by at least one cycle with
 ``ring_in_frame`` low.
+
+Frames for this node must be 13 bytes long. A shorter frame starts no write
+and its read bytes are free, and a frame of another length can make the
+frames around it answer BUSY.
 
 .. list-table::
    :header-rows: 1
@@ -587,7 +593,9 @@ answered ADDRESS.
      - R
      - 0
      - bits 7:0 descriptors held (accepted and not yet issued or dropped),
-       bits 12:8 shape changes waiting for the loader
+       bits 12:8 shape changes whose load has not started (an entry leaves
+       the queue when its load starts, from release 2.1 also when it is
+       passed over)
    * - 0x0002
      - ERRORS
      - R, W1C
@@ -681,8 +689,9 @@ Where requests meet
      - its remaining bytes are forwarded but not parsed, and parsing resumes at
        the next frame start
    * - Ring write overlapping the start of a sample reset
-     - done completely or not at all. OK means that it was done, and RESET or
-       BUSY that it may have been done. Software repeats a write that was not
+     - done completely or not at all. OK means that it was done, BUSY that it
+       may have been done, and RESET that it was not (in releases 1.x, that it
+       may have been done). Software repeats a write that was not
        answered OK once the reset has ended
    * - Ring write in the first three cycles after a sample reset or scan
        shift

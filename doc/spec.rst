@@ -503,7 +503,10 @@ In the cycle in which the counter equals the head's start cycle, the edge issues
 and the ISSUED count increases. A head whose start has passed (signed 48-bit
 difference C - counter below 0) is dropped without issuing. It increases the
 DROPPED count and sets the sticky error LATE. The head issues or drops one
-descriptor per cycle.
+descriptor per cycle. An edge leaves the head in the cycle before its start
+cycle, when the issue register is loaded, so t = C - 1 for an issued
+predecessor below, and a descriptor behind an edge that starts in cycle C can
+be dropped from cycle C on.
 
 A descriptor accepted in cycle a reaches the head and is compared no later than
 cycle max(a + 8, t + 1), where t is the cycle in which its predecessor left the
@@ -537,9 +540,10 @@ descriptor takes its predecessor's bank. The first shape change after reset
 takes bank 0. The bank travels with the descriptor in its reserved bits.
 
 Every shape change pushes its shape number into the shape-change queue (16
-entries). ``desc_ready`` is low while this queue is full. That only happens when
-the sender is more than 16 shape changes ahead, which at the spacing of 12
-cycles is at least 192 cycles of lead.
+entries). An entry leaves the queue when its load starts (from release 2.1 also
+when it is passed over), so STATUS bits 12:8 count the changes whose load has
+not started, and ``desc_ready`` is 0 while 16 of them wait. That only happens when the sender is more than 16 shape changes ahead, which
+at the spacing of 12 cycles is at least 192 cycles of lead.
 
 Loading
 -------
@@ -714,10 +718,11 @@ domains are cleared. A ring write that meets the guard in functional operation
 (the first three cycles after a sample reset) waits until the guard ends and is
 not lost.
 
-The descriptor FIFO is not under the counter. Its contents are discarded by
-the reset anyway, and a descriptor accepted in cycle 0 must be stored. Its
-writes are blocked only while ``scan_en`` is high. SRAM reads are harmless
-during shift, and the table contents survive a scan test.
+The descriptor FIFO is not under the counter, and its writes are not
+blocked during shift either. The reset held after shift empties it and
+discards whatever was written, and a descriptor accepted in cycle 0 must be
+stored. SRAM reads are harmless during shift, and the table contents survive
+a scan test.
 
 
 Sizes and margins
@@ -2086,7 +2091,7 @@ the south strip. The figures come from the derivative's floorplan stage
        over 166.32 um, on 0.432 um
    * - Die
      - 256.176 x 166.32 um (42,607.2 um2)
-     - 2.16 + 2 x 56.16 + 31.536 + 56.16 + 54.000 + 2.16
+     - 2.16 + 56.16 + 54.000 + 31.536 + 56.16 + 54.000 + 2.16
    * - Aspect
      - 1.54
      - against about 1.5:1; the die area goal is at most 43,087.75 um2
