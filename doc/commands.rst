@@ -127,8 +127,11 @@ Commands
      - the derivative's hand-off views in ``build/handoff_2_2`` and their
        read-back; ``g2x4-handoff-readback-listed`` passes while the
        read-back fails at its one listed row alone (``signoff/pending``,
-       ``handoff_readback_2_2``); ``g2x4-handoff-bad`` and
-       ``g2x4-handoff-readback-bad`` must fail their planted faults
+       ``handoff_readback_2_2``: one arc, ``desc_data[29]`` rising, at
+       most 2.6 ps more hold than the flat paths), and
+       ``g2x4-handoff-readback-listed-bad`` must fail ten planted logs;
+       ``g2x4-handoff-bad`` and ``g2x4-handoff-readback-bad`` must fail
+       their planted faults
    * - ``make g2x4-drc-draws``, ``g2x4-drc-coverage``, ``g2x4-endpoints``
      - further DRC draws of the derivative's top (resumable) and the windows
        that no draw checked; its worst endpoints in the flow's ECO session

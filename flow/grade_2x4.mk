@@ -66,7 +66,7 @@ signoff-2-2: g2x4-top
 	  g2x4-own-checks g2x4-handoff
 	$(MAKE) --no-print-directory --keep-going g2x4-drc-coverage g2x4-floorplan g2x4-floorplan-bad g2x4-vt-share \
 	  g2x4-equiv g2x4-equiv-bad g2x4-feed-points g2x4-feed-points-bad \
-	  g2x4-handoff-readback-listed g2x4-handoff-bad g2x4-handoff-readback-bad
+	  g2x4-handoff-readback-listed g2x4-handoff-readback-listed-bad g2x4-handoff-bad g2x4-handoff-readback-bad
 
 # Own checks: the four-state reset of release 2.1's sources, scan shift
 # through every chain, and flat timing at 0.909 ns with the rows of tiles

@@ -65,21 +65,39 @@ g2x4-handoff-readback: g2x4-handoff
 # handoff_readback_2_2): the top's FF Liberty, which the layout tool's timer
 # writes, asks more hold at desc_data[29] than OpenSTA's flat paths, since
 # the two timers give one AO221x1 arc on that path 2.4 ps apart. The target
-# passes when the read-back fails at that row alone, or passes outright.
-.PHONY: g2x4-handoff-readback-listed
+# passes when the read-back passes outright, or when its one failing row is
+# the FF hold of desc_data with one arc over the tolerance, desc_data[29]
+# rising, asking at most 2.6 ps more than the flat paths.
+.PHONY: g2x4-handoff-readback-listed g2x4-handoff-readback-listed-bad
 G2X4_READBACK_LOG := $(BUILD)/handoff_readback_2_2.log
-G2X4_READBACK_MISS := ^eps_top +func +FF +desc_data +hold .* FAIL$$
+G2X4_READBACK_LISTED = python3 scripts/readback_listed.py --row eps_top func FF desc_data hold \
+  --arc 'desc_data[29] rise' --most 2.6
 
 g2x4-handoff-readback-listed: g2x4-handoff
-	@$(G2X4_HANDOFF_MAKE) $(G2X4_HANDOFF_TILE_MADE) handoff-readback > $(G2X4_READBACK_LOG) 2>&1; status=$$?; \
-	  grep -E '^Hand-off read-back: ' $(G2X4_READBACK_LOG) || { tail -20 $(G2X4_READBACK_LOG); exit 1; }; \
-	  if [ $$status -eq 0 ]; then echo "the listed miss of the read-back is gone"; exit 0; fi; \
-	  listed=$$(grep -Ec '$(G2X4_READBACK_MISS)' $(G2X4_READBACK_LOG)); \
-	  others=$$(grep -E ' FAIL$$' $(G2X4_READBACK_LOG) | grep -Evc '$(G2X4_READBACK_MISS)'); \
-	  grep -E ' FAIL$$|note: eps_top func FF: desc_data' $(G2X4_READBACK_LOG); \
-	  if [ $$listed -ne 1 ] || [ $$others -ne 0 ] || ! grep -qx 'Hand-off read-back: 1 failed' $(G2X4_READBACK_LOG); then \
-	    echo "the read-back failed beyond its listed miss"; exit 1; fi; \
-	  echo "the read-back failed at its listed miss only (signoff/pending, handoff_readback_2_2)"
+	@$(G2X4_HANDOFF_MAKE) $(G2X4_HANDOFF_TILE_MADE) handoff-readback > $(G2X4_READBACK_LOG) 2>&1; \
+	  grep -E '^Hand-off read-back: |^  note: eps_top func FF: | FAIL$$' $(G2X4_READBACK_LOG); \
+	  $(G2X4_READBACK_LISTED) $(G2X4_READBACK_LOG) && echo "(signoff/pending, handoff_readback_2_2)"
+
+# Planted logs, each written from the real one by a sed program of the case
+# file, must each fail the check.
+G2X4_READBACK_LISTED_BAD := $(BUILD)/handoff_readback_2_2_bad
+
+g2x4-handoff-readback-listed-bad:
+	@test -f $(G2X4_READBACK_LOG) || { echo "no read-back log: run make g2x4-handoff-readback-listed first"; exit 1; }
+	@$(G2X4_READBACK_LISTED) $(G2X4_READBACK_LOG) > /dev/null \
+	  || { echo "the real read-back does not pass the check, so the plants would prove nothing"; exit 1; }
+	@rm -rf $(G2X4_READBACK_LISTED_BAD) && mkdir -p $(G2X4_READBACK_LISTED_BAD)
+	@status=0; cases=0; while IFS=$$'\t' read -r name program; do \
+	  case "$$name" in '#'*|'') continue;; esac; cases=$$((cases + 1)); \
+	  sed "$$program" $(G2X4_READBACK_LOG) > $(G2X4_READBACK_LISTED_BAD)/$$name.log; \
+	  if cmp -s $(G2X4_READBACK_LISTED_BAD)/$$name.log $(G2X4_READBACK_LOG); then \
+	    echo "$$name: the plant changed nothing"; status=1; \
+	  elif $(G2X4_READBACK_LISTED) $(G2X4_READBACK_LISTED_BAD)/$$name.log > $(G2X4_READBACK_LISTED_BAD)/$$name.check; then \
+	    echo "$$name: the check passed a planted log"; status=1; \
+	  else echo "$$name: $$(head -1 $(G2X4_READBACK_LISTED_BAD)/$$name.check)"; fi; \
+	  done < tests/cases/g2x4_readback_listed_bad.txt; \
+	  [ $$cases -gt 0 ] || { echo "no planted case read"; exit 1; }; \
+	  [ $$status -eq 0 ] && echo "the listed read-back check failed all $$cases planted logs, as it must"; exit $$status
 
 # Planted faults of the constraints check: the grade's on the tile's views,
 # and the same three on the top's
