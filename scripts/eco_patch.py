@@ -17,9 +17,7 @@ sys.setrecursionlimit(100000)
 PATTERN_BITS = 4096
 EXHAUSTIVE_INPUTS = 16
 
-CELL_PREFIX = "eco_"
 INVERTER = "INVx1_ASAP7_75t_L"
-NET_PREFIX = "eco_net_"
 
 
 # Liberty functions
@@ -682,7 +680,8 @@ class Comparison:
 # The patch
 
 class Patch:
-    def __init__(self, layout, patched, comparison, library):
+    def __init__(self, layout, patched, comparison, library, prefix):
+        self.prefix = prefix
         self.layout = layout
         self.patched = patched
         self.comparison = comparison
@@ -729,14 +728,14 @@ class Patch:
 
     def new_net(self):
         self.net_count += 1
-        name = f"{NET_PREFIX}{self.net_count}"
+        name = f"{self.prefix}net_{self.net_count}"
         self.lines.append(f"eco_net {{{name}}}")
         return name
 
     def new_cell(self, master, kind, model=""):
         """A new cell, named inside the kept module of the cell it copies."""
         self.cell_count += 1
-        name = f"{CELL_PREFIX}{self.cell_count}"
+        name = f"{self.prefix}{self.cell_count}"
         if "/" in model:
             name = escape_name(model.rsplit("/", 1)[0]) + "/" + name
         self.lines.append(f"eco_cell {{{name}}} {master}")
@@ -820,11 +819,17 @@ def main():
     parser.add_argument("--liberty", required=True, nargs="+")
     parser.add_argument("--edits", required=True, help="Tcl edit list to write")
     parser.add_argument("--report", required=True)
+    parser.add_argument("--prefix", default="eco_", help="of new cells and nets, unused in the start's layout")
     args = parser.parse_args()
 
     library = Library(args.liberty)
     clocks = {"port:" + name for name in args.clocks}
     layout, directions, blocks = read_layout(args.layout)
+    taken = re.compile(r"(^|/)" + re.escape(args.prefix) + r"(net_)?\d+$")
+    used = [name for name in layout.cells if taken.search(name)]
+    used += [net for cell in layout.cells.values() for net in cell.pins.values() if taken.search(net)]
+    if used:
+        raise SystemExit(f"eco_patch: the prefix {args.prefix} is taken in the layout: " + ", ".join(sorted(set(used))[:10]))
     released = flatten(parse_verilog(args.released), args.top)
     patched = flatten(parse_verilog(args.patched), args.top)
     for netlist in (layout, released, patched):
@@ -870,7 +875,7 @@ def main():
             raise SystemExit(f"eco_patch: removed register {key} is not in the layout")
 
     comparison = Comparison(layout, patched)
-    patch = Patch(layout, patched, comparison, library)
+    patch = Patch(layout, patched, comparison, library, args.prefix)
     for key in removed_registers:
         cell = layout.cells[layout_registers[key]]
         patch.removed_outputs |= {f"reg:{key}/{pin}" for pin in cell.pins if layout.pin_direction(cell.master, pin) == "output"}
