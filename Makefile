@@ -390,6 +390,7 @@ ci: tools-check
 
 # Sign-off from the sources: release 1.1 (the tile, the released top as the
 # ECO's start, and the ECO'd top) with both of its fingerprint checks, then
+# release 1.3 (the loader's ECO of that top, flow/loader_eco.mk) and
 # release 1.2 (the new tile, its boundary against release 1.0.1, and the top
 # of release 1.1 around it), and beside them release 2.0 (the 1.1 GHz grade,
 # flow/grade.mk) followed by release 2.1, its top's metal-only ECO
@@ -407,12 +408,13 @@ RELEASE_2_2 := $(BUILD)/signoff_2_2.log
 signoff: tools-preflight
 	@mkdir -p $(BUILD)
 	@status=0; \
-	  { $(MAKE) --no-print-directory signoff-1-1 && $(MAKE) --no-print-directory signoff-1-2; } > $(RELEASES_1) 2>&1 & releases=$$!; \
+	  { $(MAKE) --no-print-directory signoff-1-1 && $(MAKE) --no-print-directory signoff-1-3 \
+	    && $(MAKE) --no-print-directory signoff-1-2; } > $(RELEASES_1) 2>&1 & releases=$$!; \
 	  $(MAKE) --no-print-directory signoff-2-0 2>&1 | tee $(RELEASE_2); status=$${PIPESTATUS[0]}; \
 	  $(MAKE) --no-print-directory signoff-2-1 2>&1 | tee $(RELEASE_2_1); [ $${PIPESTATUS[0]} -eq 0 ] || status=1; \
 	  $(MAKE) --no-print-directory signoff-2-2 2>&1 | tee $(RELEASE_2_2); [ $${PIPESTATUS[0]} -eq 0 ] || status=1; \
-	  wait $$releases || { status=1; echo "releases 1.1 and 1.2 failed:"; tail -30 $(RELEASES_1); }; \
-	  echo "releases 1.1 and 1.2 ($(RELEASES_1)):"; grep -E '^SIGNOFF|^fingerprint' $(RELEASES_1); \
+	  wait $$releases || { status=1; echo "releases 1.1, 1.3 and 1.2 failed:"; tail -30 $(RELEASES_1); }; \
+	  echo "releases 1.1, 1.3 and 1.2 ($(RELEASES_1)):"; grep -E '^SIGNOFF|^fingerprint' $(RELEASES_1); \
 	  echo "release 2.0 ($(RELEASE_2)):"; grep -E '^SIGNOFF' $(RELEASE_2); \
 	  echo "release 2.1 ($(RELEASE_2_1)):"; grep -E '^SIGNOFF|^fingerprint' $(RELEASE_2_1); \
 	  echo "release 2.2 ($(RELEASE_2_2)):"; grep -E '^SIGNOFF|^fingerprint' $(RELEASE_2_2); \
@@ -485,3 +487,4 @@ hold-measurements:
 
 # Release 2.2: the grade in two rows of four tiles
 -include flow/grade_2x4.mk
+-include flow/loader_eco.mk

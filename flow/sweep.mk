@@ -1,17 +1,17 @@
 # Ratio sweep: every bench test at several clk and ring_clk periods
 
-.PHONY: ratio-sweep ratio-sweep-1-0-1 ratio-sweep-1-1 ratio-sweep-grade ratio-sweep-bad
+.PHONY: ratio-sweep ratio-sweep-1-0-1 ratio-sweep-1-1 ratio-sweep-1-3 ratio-sweep-grade ratio-sweep-bad
 SWEEP := $(BUILD)/ratio_sweep
 RATIO_SWEEP := python3 scripts/ratio_sweep.py
 
-# All three run even when one fails.
-SWEEP_VARIANTS := 1.0.1 1.1 grade
+# All four run even when one fails.
+SWEEP_VARIANTS := 1.0.1 1.1 1.3 grade
 
-ratio-sweep: eco-source
+ratio-sweep: eco-source loader-eco-source
 	@status=0; for variant in $(SWEEP_VARIANTS); do \
 	  $(RATIO_SWEEP) $$variant $(SWEEP)/$$variant || status=1; done; exit $$status
 
-ratio-sweep-1-0-1 ratio-sweep-1-1 ratio-sweep-grade: ratio-sweep-%: eco-source
+ratio-sweep-1-0-1 ratio-sweep-1-1 ratio-sweep-1-3 ratio-sweep-grade: ratio-sweep-%: eco-source loader-eco-source
 	@$(RATIO_SWEEP) $(subst -,.,$*) $(SWEEP)/$(subst -,.,$*)
 
 # Planted inputs, each of which must end ERROR: a grade design file whose

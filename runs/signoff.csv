@@ -148,6 +148,25 @@ eps_top_1_2,setup_slack_ns,0.07469
 eps_top_1_2,synth_cells,7877
 eps_top_1_2,timed_endpoints,13660
 eps_top_1_2,wire_length_um,224554
+eps_top_loader_eco,bench_fifo_capacity,132
+eps_top_loader_eco,bench_latency_cycles,17
+eps_top_loader_eco,bench_samples_per_cycle,16
+eps_top_loader_eco,bench_shape_queue_capacity,17
+eps_top_loader_eco,bench_workload_end_ns,11033
+eps_top_loader_eco,bench_workload_start_ns,7999
+eps_top_loader_eco,cell_area_um2,1766.44
+eps_top_loader_eco,core_area_um2,42176.1
+eps_top_loader_eco,die_area_um2,42796.6
+eps_top_loader_eco,excepted_endpoints,868
+eps_top_loader_eco,exceptions,10
+eps_top_loader_eco,hold_slack_ns,0.005209
+eps_top_loader_eco,max_delays_ns,1
+eps_top_loader_eco,period_ns,1
+eps_top_loader_eco,power_mw,70.7154
+eps_top_loader_eco,setup_slack_ns,0.072534
+eps_top_loader_eco,synth_cells,7880
+eps_top_loader_eco,timed_endpoints,13664
+eps_top_loader_eco,wire_length_um,224874
 eps_top_ring_eco,bench_fifo_capacity,132
 eps_top_ring_eco,bench_latency_cycles,17
 eps_top_ring_eco,bench_samples_per_cycle,16

@@ -33,6 +33,15 @@ step tile-function signoff run signoff/eps_tile.toml --only lock,design,bench --
 step eco-source make eco-source
 step eco-function signoff run signoff/eps_top_ring_eco.toml --only lock,design,bench --out "$out/eps_top_ring_eco_function"
 
+# Release 1.3: the patched sources with the configuration's lock, design
+# file, testbench, coverage and mutants drawn in the changed modules; the
+# catch-up and drop tests on release 1.1, where they must fail; the
+# four-state reset check of bank_flip with its failing case
+step loader-eco-source make loader-eco-source
+step loader-eco-function signoff run signoff/eps_top_loader_eco_changed.toml --only lock,design,bench,coverage,mutants --out "$out/eps_top_loader_eco_function"
+step loader-eco-tests make loader-eco-tests loader-eco-tests-released loader-eco-far-start-bad
+step loader-eco-reset-xcheck make loader-eco-reset-xcheck loader-eco-reset-xcheck-bad
+
 # Release 1.2: the lock, design and testbench of the new tile's and top's configurations
 step tile-1-2-function signoff run signoff/eps_tile_1_2.toml --only lock,design,bench --out "$out/eps_tile_1_2_function"
 step top-1-2-function signoff run signoff/eps_top_1_2.toml --only lock,design,bench --out "$out/eps_top_1_2_function"

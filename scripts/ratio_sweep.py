@@ -100,7 +100,8 @@ def variant_benches(variant, design_file):
         locked["runs"] = expand_runs(locked["runs"], [])
         return {"locked": locked, "eco": eco}
 
-    bench = bench_from_design(design_file or {"1.1": "eco/ring_handshake/design.json", "grade": "grade/design.json"}[variant])
+    bench = bench_from_design(design_file or {"1.1": "eco/ring_handshake/design.json", "1.3": "eco/loader_catchup/design.json",
+                                                "grade": "grade/design.json"}[variant])
     runs = expand_runs(bench["runs"], handshake_group(bench["tb"]))
     if "ring_stop_cut_held" not in [test for test, _ in runs]:
         runs.append(("ring_stop_cut_held", []))
@@ -219,7 +220,7 @@ def write_table(work, tests, points, cells):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("variant", choices=["1.0.1", "1.1", "grade"])
+    parser.add_argument("variant", choices=["1.0.1", "1.1", "1.3", "grade"])
     parser.add_argument("work", type=Path, help="work folder")
     parser.add_argument("--jobs", type=int, default=6, help="runs in parallel")
     parser.add_argument("--timeout", type=float, default=300, help="seconds for one run")
