@@ -160,7 +160,7 @@ loader-eco-handoff-readback-bad: loader-eco-handoff
 # after signoff-1-1, whose whole run of the tile the top's levels check reads.
 .PHONY: signoff-1-3
 signoff-1-3: tile eco-ring loader-eco
-	$(MAKE) --no-print-directory eco-tile-unchanged loader-eco-fingerprint-bad
+	$(MAKE) --no-print-directory eco-tile-unchanged loader-eco-fingerprint-bad loader-eco-prefix-bad
 	$(WHOLE_SIGNOFF) signoff/eps_top_loader_eco.toml --release
 	$(MAKE) --no-print-directory loader-eco-drc-draws
 	$(MAKE) --no-print-directory --keep-going loader-eco-own-checks loader-eco-vt-share loader-eco-drc-windows \

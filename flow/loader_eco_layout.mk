@@ -131,3 +131,14 @@ loader-eco-image: $(LOADER)/final.odb
 loader-eco-scan-shift: $(LOADER)/final.odb
 	$(SCAN_SHIFT) --work $(LOADER)/scan_shift --top eps_top --netlist $(TILE_SCAN_NETLIST) $(LOADER)/final.v \
 	  --chains $(LOADER)/scan_chains.txt --block-chains $(TILE)/scan_chains.txt
+
+# The start holds release 1.1's cells named with the patch script's default
+# prefix, which the script must refuse.
+.PHONY: loader-eco-prefix-bad
+loader-eco-prefix-bad: $(LOADER)/1_start.odb $(LOADER)/synth.v
+	@mkdir -p $(LOADER)/prefix_bad
+	@if $(subst --prefix loader_eco_,--prefix eco_,$(subst $(LOADER)/2_patch_edits.tcl,$(LOADER)/prefix_bad/edits.tcl,$\
+	    $(subst $(LOADER)/reports/,$(LOADER)/prefix_bad/,$(LOADER_PATCH)))) > $(LOADER)/prefix_bad/check.log 2>&1; then \
+	  echo "the patch script took a prefix that the start already uses"; exit 1; fi
+	@grep 'the prefix eco_ is taken' $(LOADER)/prefix_bad/check.log | cut -c1-160 || { tail -5 $(LOADER)/prefix_bad/check.log; exit 1; }
+	@echo "the patch script refused the prefix of release 1.1's cells, as it must"
