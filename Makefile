@@ -390,10 +390,10 @@ ci: tools-check
 
 # Sign-off from the sources: release 1.1 (the tile, the released top as the
 # ECO's start, and the ECO'd top) with both of its fingerprint checks, then
-# release 1.3 (the loader's ECO of that top, flow/loader_eco.mk) and
-# release 1.2 (the new tile, its boundary against release 1.0.1, and the top
-# of release 1.1 around it), and beside them release 2.0 (the 1.1 GHz grade,
-# flow/grade.mk) followed by release 2.1, its top's metal-only ECO
+# release 1.3 (the loader's ECO of that top, flow/loader_eco.mk), release
+# 1.2 (the new tile, its boundary against release 1.0.1, and the top of
+# release 1.1 around it) and release 1.3's top around that tile, and
+# beside them release 2.0 (the 1.1 GHz grade, flow/grade.mk) followed by release 2.1, its top's metal-only ECO
 # (flow/drop_eco.mk), and release 2.2, the derivative in two rows of four
 # tiles (flow/grade_2x4.mk). A tile's whole run comes before its top's, because the
 # top's levels check reads it. Whole runs take turns, since one of a top can
@@ -409,7 +409,8 @@ signoff: tools-preflight
 	@mkdir -p $(BUILD)
 	@status=0; \
 	  { $(MAKE) --no-print-directory signoff-1-1 && $(MAKE) --no-print-directory signoff-1-3 \
-	    && $(MAKE) --no-print-directory signoff-1-2; } > $(RELEASES_1) 2>&1 & releases=$$!; \
+	    && $(MAKE) --no-print-directory signoff-1-2 && $(MAKE) --no-print-directory signoff-1-3-tile-1-2; } \
+	    > $(RELEASES_1) 2>&1 & releases=$$!; \
 	  $(MAKE) --no-print-directory signoff-2-0 2>&1 | tee $(RELEASE_2); status=$${PIPESTATUS[0]}; \
 	  $(MAKE) --no-print-directory signoff-2-1 2>&1 | tee $(RELEASE_2_1); [ $${PIPESTATUS[0]} -eq 0 ] || status=1; \
 	  $(MAKE) --no-print-directory signoff-2-2 2>&1 | tee $(RELEASE_2_2); [ $${PIPESTATUS[0]} -eq 0 ] || status=1; \

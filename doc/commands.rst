@@ -32,9 +32,10 @@ Commands
      - the ECO stage on copies of the tile's routed stage: it must repair
        planted hold misses and stop on a setup miss it cannot close
    * - ``make signoff``
-     - ``signoff-2-0`` beside ``signoff-1-1`` followed by ``signoff-1-2``,
-       whole sign-off runs taking turns; it stops at once if a tool is
-       missing (``make tools-preflight``)
+     - ``signoff-2-0``, ``signoff-2-1`` and ``signoff-2-2`` beside
+       ``signoff-1-1`` followed by ``signoff-1-3``, ``signoff-1-2`` and
+       ``signoff-1-3-tile-1-2``, whole sign-off runs taking turns; it stops
+       at once if a tool is missing (``make tools-preflight``)
    * - ``make signoff-2-0``
      - release 2.0: the grade's tile and top from RTL to GDS (8 layout
        threads, part of every stage's hash), both whole sign-offs with
@@ -80,6 +81,30 @@ Commands
      - the proof that mutant 103 changes no output, the synchronizers'
        stage-to-stage slack, and the known miss of releases 1.1 and 1.2
        (fails while it fails)
+   * - ``make signoff-1-3``
+     - release 1.3: release 1.1's tile and ECO'd top, the loader's ECO on it
+       with its fingerprint and prefix checks, its whole sign-off with
+       ``--release``, four more DRC draws and the windows they check, the
+       own checks, the tests on both RTLs with their planted cases,
+       equivalence and the hand-off with its read-back; run after
+       ``signoff-1-1``
+   * - ``make loader-eco-source``, ``make loader-eco``
+     - the sources of release 1.1 with ``eco/loader_catchup`` applied under
+       ``build/eco_loader/source``; the ECO of release 1.3 on release 1.1's
+       routed top before fill, stage by stage, to GDS and views
+   * - ``make loader-eco-tests``, ``loader-eco-tests-released``
+     - the catch-up and drop tests on the patched RTL, where all pass, and
+       on release 1.1's, where eleven must fail with wrong samples and three
+       pass; ``loader-eco-far-start-bad``, ``loader-eco-reset-xcheck-bad``,
+       ``loader-eco-fingerprint-bad``, ``loader-eco-prefix-bad`` and
+       ``loader-eco-equiv-bad`` must fail their planted cases
+   * - ``make loader-eco-own-checks``, ``loader-eco-handoff-readback``,
+       ``loader-eco-drc-draws``, ``loader-eco-drc-windows``
+     - release 1.3's own checks, hand-off and read-back, and the DRC draws
+       that must check every window the ECO changed
+   * - ``make signoff-1-3-tile-1-2``
+     - release 1.3's top with release 1.2's tile: the GDS and the whole
+       sign-off, open on that tile's power goal; run after ``signoff-1-2``
    * - ``make eco-source``, ``make eco-ring``
      - the patched copy of the RTL and testbench under
        ``build/eco_ring/source``; the ECO of release 1.1 on the released
@@ -174,7 +199,7 @@ Commands
        ``grade-phase-compare`` (the split loop against the released one,
        with a planted loop)
    * - ``make ratio-sweep``
-     - every test of releases 1.0.1, 1.1 and the grade at 69 ratios of
+     - every test of releases 1.0.1, 1.1, 1.3 and the grade at 69 ratios of
        ``clk`` to ``ring_clk``, ending in a table; fails while any cell fails
        (it fails on 1.x); ``ratio-sweep-bad`` must end ERROR on planted
        inputs

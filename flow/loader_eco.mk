@@ -124,13 +124,13 @@ loader-eco-vt-share: $(LOADER)/final.odb $(TILE)/final.def
 # Other draws of the sign-off's windows (--seed), with the whole run's,
 # must together check every window that holds a new cell or new wiring.
 .PHONY: loader-eco-drc-draws loader-eco-drc-windows
-LOADER_DRC_SEEDS := 1 2
+LOADER_DRC_SEEDS := 1 2 3 4
 LOADER_SIGNOFF := $(BUILD)/signoff/eps_top_loader_eco
 LOADER_DRC_WINDOWS = $(PYTHON_EXE) scripts/eco_drc_windows.py --start $(LOADER_START).def --final $(LOADER)/final.def
 
 loader-eco-drc-draws: $(LOADER)/final.gds
 	@for seed in $(LOADER_DRC_SEEDS); do \
-	  signoff run signoff/eps_top_loader_eco.toml --only drc --seed $$seed -j 7 --out $(LOADER)/drc_draw_$$seed \
+	  signoff run signoff/eps_top_loader_eco.toml --only drc --seed $$seed -j 3 --out $(LOADER)/drc_draw_$$seed \
 	    > $(LOADER)/drc_draw_$$seed.log 2>&1 & done; \
 	  status=0; for job in $$(jobs -p); do wait $$job || status=1; done; \
 	  for seed in $(LOADER_DRC_SEEDS); do echo "seed $$seed: $$(grep -E '^(PASS|FAIL|ERROR) +drc' $(LOADER)/drc_draw_$$seed.log)"; done; \
@@ -154,6 +154,31 @@ loader-eco-handoff-readback: loader-eco-handoff
 
 loader-eco-handoff-readback-bad: loader-eco-handoff
 	@$(HANDOFF_13) HANDOFF_READBACK_BAD=$(BUILD)/handoff_readback_bad_1_3 handoff-readback-bad
+
+# Release 1.3 with the tile of release 1.2
+# The DEF of release 1.3 merged again by the same script with the GDS and
+# LEF of release 1.2's tile, as release 1.2 does with release 1.1's top.
+.PHONY: loader-eco-1-2-gds signoff-1-3-tile-1-2
+LOADER12 := $(BUILD)/eco_loader_1_2
+LOADER12_GDS_ENV = $(subst GDS_OUT=$(LOADER)/,GDS_OUT=$(LOADER12)/,$\
+  $(subst $(TILE_LEF),$(TOP12_TILE)/views/eps_tile.lef,$(subst $(TILE_GDS),$(TOP12_TILE)/final.gds,$(LOADER_GDS_ENV))))
+
+loader-eco-1-2-gds: $(LOADER12)/final.gds
+
+$(LOADER12)/final_gds.hash: $(LOADER)/final.odb $(TOP12_TILE)/final.gds $(TOP12_TILE)/views/eps_tile.lef FORCE
+	$(call inputs_hash,$(LOADER)/final.def $(TOP12_TILE)/final.gds $(TOP12_TILE)/views/eps_tile.lef $(SRAM_GDS) \
+	  flow/top/merge_gds.py,$(LOADER12_GDS_ENV))
+
+$(LOADER12)/final.gds: $(LOADER12)/final_gds.hash
+	@mkdir -p $(LOADER12)/logs
+	@echo "final.gds: flow/top/merge_gds.py with $(TOP12_TILE)/final.gds"
+	@$(LOADER12_GDS_ENV) $(MERGE_GDS) > $(LOADER12)/logs/final_gds.log 2>&1 || { tail -20 $(LOADER12)/logs/final_gds.log; exit 1; }
+
+# Its whole sign-off gives SIGNOFF OPEN, as release 1.2's does, while the
+# tile's power goal stands in signoff/pending. It runs after signoff-1-2,
+# whose whole run of the tile the top's levels check reads.
+signoff-1-3-tile-1-2: loader-eco tile-1-2 loader-eco-1-2-gds
+	$(WHOLE_SIGNOFF) signoff/eps_top_loader_eco_1_2.toml
 
 # Release 1.3 from the sources: release 1.1's tile and ECO'd top, this ECO
 # on it, its whole sign-off, two more DRC draws and the checks above. It runs

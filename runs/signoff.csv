@@ -167,6 +167,25 @@ eps_top_loader_eco,setup_slack_ns,0.072534
 eps_top_loader_eco,synth_cells,7880
 eps_top_loader_eco,timed_endpoints,13664
 eps_top_loader_eco,wire_length_um,224874
+eps_top_loader_eco_1_2,bench_fifo_capacity,132
+eps_top_loader_eco_1_2,bench_latency_cycles,17
+eps_top_loader_eco_1_2,bench_samples_per_cycle,16
+eps_top_loader_eco_1_2,bench_shape_queue_capacity,17
+eps_top_loader_eco_1_2,bench_workload_end_ns,11033
+eps_top_loader_eco_1_2,bench_workload_start_ns,7999
+eps_top_loader_eco_1_2,cell_area_um2,1766.44
+eps_top_loader_eco_1_2,core_area_um2,42176.1
+eps_top_loader_eco_1_2,die_area_um2,42796.6
+eps_top_loader_eco_1_2,excepted_endpoints,868
+eps_top_loader_eco_1_2,exceptions,10
+eps_top_loader_eco_1_2,hold_slack_ns,0.005209
+eps_top_loader_eco_1_2,max_delays_ns,1
+eps_top_loader_eco_1_2,period_ns,1
+eps_top_loader_eco_1_2,power_mw,79.1585
+eps_top_loader_eco_1_2,setup_slack_ns,0.072534
+eps_top_loader_eco_1_2,synth_cells,7880
+eps_top_loader_eco_1_2,timed_endpoints,13664
+eps_top_loader_eco_1_2,wire_length_um,224874
 eps_top_ring_eco,bench_fifo_capacity,132
 eps_top_ring_eco,bench_latency_cycles,17
 eps_top_ring_eco,bench_samples_per_cycle,16
