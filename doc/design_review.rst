@@ -24,7 +24,10 @@ the plan of release 2.1, which fixes L22 as a metal-only ECO of the grade's
 top, against the released specification and RTL, and L33 to L35 from writing
 its tests. T1 to T4 came from a reading of the plan of release 2.2, the grade
 in two rows of four tiles, against the grade's floorplan, grid and pin
-scripts, the SRAM views and the release records. The fixes are part of the
+scripts, the SRAM views and the release records. L36 to L39 came from a
+further reading of releases 1.1, 1.2 and 2.2 and from writing the tests of
+release 1.3, which takes release 2.1's loader change into the 1.x top as a
+second ECO. The fixes are part of the
 specification "Edge pulse synthesizer: the design" and of "EPS interface".
 The last column names the testbench runs and flow runs that cover each case.
 
@@ -568,12 +571,14 @@ The last column names the testbench runs and flow runs that cover each case.
        samples after a broken rule unspecified only for the edge that broke
        it and those after.
      - low
-     - Release 2.1 fixes it in the top (cases D1 to D5). Releases 1.x and
-       2.0 keep it, and the interface notes say so for them.
+     - Release 2.1 fixes it in the grade's top (cases D1 to D5) and release
+       1.3 in the 1.x top. Releases 1.0.1, 1.1, 1.2 and 2.0 keep it, and the
+       interface notes say so for them.
      - ``make drop-eco-tests-released``: on release 2.0 nine of the twelve
        drop tests fail, with 4,610 wrong samples in ``drop_d1``, 5,460 in
        ``drop_two`` and 36,550 in ``drop_clear``; ``make drop-eco-tests``
-       passes all twelve on release 2.1
+       passes all twelve on release 2.1. ``make loader-eco-tests-released``
+       and ``loader-eco-tests`` give the same for release 1.1 and 1.3
    * - L23
      - The bench toggles each clock every half period rounded to 1 ps, so
        ``+period_ns=0.909`` runs ``clk`` at 0.910 ns, in the sign-off's
@@ -748,6 +753,42 @@ The last column names the testbench runs and flow runs that cover each case.
        needs LATE and STEP to read the same, with LATE both kept and cleared
        among the trials.
      - ``drop_clear`` at all 69 points of ``make ratio-sweep-drop-eco``
+   * - L36
+     - Releases 1.x: the loader starts a full load for every queued change,
+       also for one that issued ahead of its load after a broken rule. With
+       changes at 27, 36, 38, 43, 55, 67 and 85, three breaking the spacing
+       rule, the loads launch in 5, 28, 37, 45, 53 and 61, and the change at
+       67, the second following one that meets both rules, gets its last
+       word a cycle late and plays the old level in its first cycle. Three
+       dropped changes in a row behind an edge do the same to the change at
+       124 in a stream of changes 12 cycles apart from 112.
+     - medium
+     - Release 1.3 takes release 2.1's skip of a retired change, with
+       ``bank_flip`` and the bank correction, into the 1.x top as an ECO.
+       Releases 1.0.1, 1.1 and 1.2 keep the defect.
+     - ``catch_up_spacing`` (16 wrong samples on release 1.1) and
+       ``catch_up_three_drops`` (576), both 0 on release 1.3
+       (``make loader-eco-tests-released``, ``loader-eco-tests``), and in
+       the sign-off's bench on the RTL and the final netlist
+   * - L37
+     - The 1.x testbench kept the table SRAMs busy for its ring tests with
+       dropped shape changes. On release 1.3 a dropped change no longer
+       loads, so ``ring_reset_sample`` and ``ring_frames`` fail and
+       ``ring_timeout`` passes without its read ever being held.
+     - low
+     - The bench of release 1.3 holds the tables with shape changes that
+       issue 8 cycles apart, as release 2.1's does.
+     - ``ring_reset_sample``, ``ring_frames`` and ``ring_timeout`` in the
+       bench of release 1.3, which pass on releases 1.1 and 1.3
+   * - L38
+     - Release 2.2: the target that passes the read-back with its listed
+       Liberty row matched only the row's names, so a row of 97 arcs over
+       the tolerance at -41.30 ps, naming another bit, passed it.
+     - medium
+     - The check takes the row's figures and its note: one arc over,
+       ``desc_data[29]`` rising, between 0 and +2.6 ps.
+     - ``make g2x4-handoff-readback-listed`` and its ten planted logs
+       (``g2x4-handoff-readback-listed-bad``)
    * - T1
      - The grid centres 16 um pads at a 50 um pitch, int((side - 16) / 50)
        + 1 along each side. A die of 164.16 um (a 4.32 um middle channel)

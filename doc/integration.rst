@@ -446,7 +446,9 @@ every cycle.
      - LATE
 
 The loader catches up by the second shape change after the fault that meets
-both rules, and the samples are never unknown. From release 2.1 on this bound
+both rules, and the samples are never unknown. Releases 1.0.1, 1.1 and 1.2
+miss this bound after several broken rules in a row (section Release 1.3,
+the loader's catch-up). In release 1.3 and from release 2.1 on this bound
 does not hold after a dropped shape change: a shape change then plays its own
 shape once its load fits its window after the loads ahead of it, and no
 general bound is given. A dropped descriptor also
@@ -929,6 +931,37 @@ registers, and the mean of the tiles' registers moved by about 1 ps. The
 sign-off of the top reads it as +5.7 ps, as in release 1.1.
 
 
+Release 1.3, the loader's catch-up
+==================================
+
+Release 1.3 is the top of release 1.1 with release 2.1's loader change,
+made as a second functional ECO of its routed database (specification,
+section Release 1.3: the loader's catch-up). The loader passes over a change
+that has already retired, and ``bank_flip`` corrects the banks after a
+dropped shape change. The catch-up of section Input rules then holds after
+broken rules in a row, and a dropped descriptor no longer changes a sample of
+an edge issued before it, as in release 2.1 (EPS interface, section
+Descriptor link). Ports, pins, pin order, outline, clock trees and every
+placed cell of release 1.1 stay, but for 16 cells added and 9 removed in the
+top, and the tile is release 1.0.1's, shown equal by the fingerprint of its
+final DEF.
+
+``bank_flip`` joins scan chain 2, which grows to 7,477 flip-flops and now
+inverts its data, so a pattern generator must take the chain list of release
+1.3 (``scan_chains.txt`` of the ECO's build folder). Release 1.1's handshake
+and its limits stay: ``ring_stop_cut_held`` still fails, and so do the tests
+of section Clock ratios in releases 1.x of the interface, at the same points.
+
+The views are made again from the ECO's layout (``make loader-eco-handoff``)
+and read back against its flat netlist (``make
+loader-eco-handoff-readback``). Timing, drop and power are those of release
+1.1 within 2.2 ps (run record "Release 1.3"). A chip that takes release
+1.2's tile for its lower power places it in release 1.3's top in the same way
+as release 1.2 does in release 1.1's: ``make signoff-1-3-tile-1-2`` merges
+the GDS and runs the whole sign-off, which stays open on that tile's power
+goal alone.
+
+
 Release 2.0, the 1.1 GHz grade
 ==============================
 
@@ -1224,7 +1257,8 @@ comparisons is within 0.33 ps of the sign-off's (``make
 drop-eco-handoff-readback``), and within 0.011 ps for release 2.0 (``make
 grade-handoff-readback``). Everything else of section Release 2.0, the 1.1
 GHz grade stands, with the limits of section Limits of the sign-off for the
-grade. Releases 1.x and 2.0 keep the defect that release 2.1 fixes.
+grade. Releases 1.0.1, 1.1, 1.2 and 2.0 keep the defect that releases 1.3
+and 2.1 fix.
 
 Release 2.2, two rows of four tiles
 ===================================

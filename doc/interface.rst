@@ -273,12 +273,15 @@ increase in that order, a descriptor must arrive at least 8 cycles before its
 start (12 for a shape change), and successive shape changes must start at
 least 12 cycles apart. The specification states these rules and what happens
 when they are broken, in sections Descriptor path, Input rules and Errors.
-In releases 1.x and 2.0, a start cycle at or before an earlier one can also
-change the samples of the edge issued before it: the later shape change is
-dropped, and the next load can then start into the bank that the issued edge
-still reads.
+In releases 1.0.1, 1.1, 1.2 and 2.0, a start cycle at or before an earlier
+one can also change the samples of the edge issued before it: the later shape
+change is dropped, and the next load can then start into the bank that the
+issued edge still reads. In releases 1.0.1, 1.1 and 1.2 the loader also loads
+every change that has issued ahead of its load after a broken rule, so after
+several broken rules in a row it can miss the catch-up by the second
+following shape change that meets both rules.
 
-From release 2.1 on, a dropped descriptor never changes a sample of an edge
+In release 1.3 and from release 2.1 on, a dropped descriptor never changes a sample of an edge
 issued before it: in every cycle and lane that such an edge owns both in the
 stream as sent and in the stream without the dropped descriptors, ``dac_data``
 is the same. The edges after a drop are treated as after any broken rule.
@@ -425,7 +428,7 @@ returned for another frame. A write answered OK was done exactly once, and a
 read answered OK returns the word that its own access read. The handshake is
 given in the specification, section Ring handshake.
 
-One case breaks that rule in releases 1.1 and 1.2. If ``ring_rst_n`` is
+One case breaks that rule in releases 1.1, 1.2 and 1.3. If ``ring_rst_n`` is
 applied while ``clk`` is stopped and the sample side has already taken an
 access's request, and the next read starts just as the sample side picks up
 that cut access, the read can be answered OK with the cut access's word (or
@@ -445,7 +448,8 @@ Clock ratios in releases 1.x
 Until release 2.0 the testbench ran ``clk`` and ``ring_clk`` at exactly 10 to
 1. Run at other ratios (``clk`` 1.0, 0.909 and 0.908 ns against ``ring_clk``
 9.0 to 11.0 ns, run record "Ratio sweep 1"), releases 1.0.1, 1.1 and 1.2
-fail the tests below. Releases 1.x stay as released, and the table gives
+fail the tests below, and release 1.3 fails the same tests at the same
+points as release 1.1 (run record "Release 1.3 ECO: the loader's catch-up"). Releases 1.x stay as released, and the table gives
 this interface's reading of each failure.
 
 .. list-table::
@@ -457,23 +461,23 @@ this interface's reading of each failure.
      - What the design did
      - Reading
    * - ``reset_sample`` (locked), at 40 of 69 points
-     - 1.0.1, 1.1, 1.2
+     - 1.0.1, 1.1, 1.2, 1.3
      - a write answered RESET across a sample reset had been done
      - allowed: a write that overlapped the start of the reset may have been
        done; the locked test is stricter
    * - ``ring_clock_stop``, stops next to the acknowledge
-     - 1.1, 1.2
+     - 1.1, 1.2, 1.3
      - OK where BUSY was expected and the reverse, the write done in both
      - allowed: whether the result reaches the status byte is left free at
        that boundary
    * - ``ring_clock_stop``, stop in a table wait
-     - 1.1, 1.2
+     - 1.1, 1.2, 1.3
      - OK where BUSY was expected, because the wait had ended before
        ``clk`` stopped
      - as specified for a write that finished in time; the test's stimulus
        assumed 10 to 1
    * - ``ring_stop_cut_held``, at every point
-     - 1.1, 1.2
+     - 1.1, 1.2, 1.3
      - a read took the answer of an access cut by a ring reset
      - defect, as in section Handshake in release 1.1; keep ``clk`` running
        after such a reset
@@ -561,8 +565,8 @@ RESET takes precedence over ADDRESS as before. A given-up access leaves the
 sample side untouched, and a result whose slot has passed to a newer frame is
 never returned for it. After power-up, ``rst_n`` and ``ring_rst_n`` must both
 be low for at least 6 ``ring_clk`` cycles at the same time, so that the two
-sides of the handshake start from a known state. The case of releases 1.1 and
-1.2 in which a ring reset with ``clk`` stopped lets a read take a cut access's
+sides of the handshake start from a known state. The case of releases 1.1,
+1.2 and 1.3 in which a ring reset with ``clk`` stopped lets a read take a cut access's
 answer cannot occur in release 2.0, so the rule to keep ``clk`` running after
 such a reset does not apply to it.
 
@@ -594,8 +598,8 @@ answered ADDRESS.
      - 0
      - bits 7:0 descriptors held (accepted and not yet issued or dropped),
        bits 12:8 shape changes whose load has not started (an entry leaves
-       the queue when its load starts, from release 2.1 also when it is
-       passed over)
+       the queue when its load starts, in release 1.3 and from release 2.1
+       on also when it is passed over)
    * - 0x0002
      - ERRORS
      - R, W1C

@@ -540,8 +540,8 @@ descriptor takes its predecessor's bank. The first shape change after reset
 takes bank 0. The bank travels with the descriptor in its reserved bits.
 
 Every shape change pushes its shape number into the shape-change queue (16
-entries). An entry leaves the queue when its load starts (from release 2.1 also
-when it is passed over), so STATUS bits 12:8 count the changes whose load has
+entries). An entry leaves the queue when its load starts (in release 1.3 and
+from release 2.1 on also when it is passed over), so STATUS bits 12:8 count the changes whose load has
 not started, and ``desc_ready`` is 0 while 16 of them wait. That only happens when the sender is more than 16 shape changes ahead, which
 at the spacing of 12 cycles is at least 192 cycles of lead.
 
@@ -639,6 +639,9 @@ ramping in the start cycle of the next edge. When a rule is broken the edge
 still issues on time, but the samples of that edge and of the edges after it
 are not specified until the loader has caught up, which it does by the second
 following shape change that meets both rules. They are never unknown.
+Releases 1.0.1, 1.1 and 1.2 miss this bound after several broken rules in a
+row (section Release 1.3: the loader's catch-up), and after a dropped shape
+change no general bound is given (section Release 2.1: dropped shape changes).
 
 Table rewrites
 --------------
@@ -2237,3 +2240,75 @@ column, 12.336 x 11.803 um, so no two group centres may be closer than
 the rule's spots lie near its least distance and the later legalizations had
 brought two groups 1.6 um too close. The flip-flops stay free for the tree
 builder.
+
+
+Release 1.3: the loader's catch-up
+==================================
+
+Releases 1.1 and 1.2 do not keep the catch-up rule of section Input rules
+after several broken rules in a row, and they keep the dropped-change defect
+that release 2.1 fixed in the grade. Both come from the loader of releases
+1.x, which starts a full load of SEGMENTS cycles for every entry of its
+queue, also for a change that has already retired: one that issued ahead of
+its load after a broken rule, or one that was dropped. Each such load waits
+for the one before it (previous launch + SEGMENTS), so a faulty change can
+add up to 8 cycles of backlog, while a good change at the 12-cycle spacing
+wins back only 4.
+
+For example, take shape changes with starts 27, 36, 38, 43, 55, 67 and 85,
+accepted in 3, 22, 23, 29, 42, 53 and 72, where the changes at 36, 38 and 43
+break the spacing rule and 55 and 67 meet both rules. By the loader timing
+table the loads launch in 5, 28, 37, 45, 53 and 61, and the last word of the
+change at 67 reaches the tiles in 71, a cycle after its deadline of 70. In its
+first cycle that change plays the old level, although it is the second
+following shape change that meets both rules. Three dropped changes in a row
+behind an edge give the same backlog.
+
+Release 1.3 takes release 2.1's change (section Release 2.1: dropped shape
+changes) into the top of release 1.1: ``bank_flip`` in the sequencer, the
+bank corrected at issue and at launch, and the loader's skip of an entry
+whose change has retired. A skip takes one launch cycle and no load, so a
+faulty change adds at most one cycle to the loads behind it. The sections
+Edges issued before a drop, Edges after a drop and Banks and loads of release
+2.1 hold for release 1.3 as written, with the loader timing of section Write
+window, which the grade shares. ``bank_flip`` is a scan flip-flop of chain 2
+with a synchronous reset, like the other registers of the sequencer. The
+tiles are release 1.0.1's, unchanged.
+
+Release 1.3 ECO
+---------------
+
+The change goes into release 1.1's routed top before fill (``6_timing`` of
+the ECO of release 1.1) as a second functional ECO, by the method and stage
+scripts of section Release 1.1 ECO. Make rebuilds release 1.1 from its frozen
+files, and its routed DEF must match ``eco/loader_catchup/start.fingerprint``.
+The patch script compares the patched netlist with release 1.1's synthesized
+netlist, and its new cells and nets take the prefix ``loader_eco_``, since
+release 1.1's new cells are in the start.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Plan
+   * - Endpoints compared, changed
+     - 7,052, of which 3 changed: ``edge_bank`` of the sequencer,
+       ``bank_active`` and ``load_active`` of the loader
+   * - Registers added, removed
+     - 1 (``bank_flip``), none
+   * - Cells added
+     - 16: 15 logic cells and 1 flip-flop
+   * - Cells removed
+     - 9 logic cells of the replaced next-state cones
+   * - Cells moved or resized
+     - none
+   * - Nets
+     - 16 created, 45 with changed pins, 9 removed, so 63 routed again, and
+       up to twice as many counting neighbours that the router rips up
+
+The sign-off configuration of the ECO (``signoff/eps_top_loader_eco.toml``)
+includes the limits of the top, names the patched RTL and its netlist, keeps
+ports, pins, pin order, outline and placement against the start with the
+removed cells named, and holds the plan's figures as goals: at most 20 cells
+added and 12 removed, none moved or resized, and at most 150 nets rerouted.
