@@ -2,15 +2,131 @@
 EPS releases
 ============
 
-The edge pulse synthesizer has been released six times since release 1.0,
+The edge pulse synthesizer has been released seven times since release 1.0,
 each time as a commit that ``make signoff`` builds in a fresh clone. Releases
-1.0.1, 1.1 and 1.2 run the sample clock at 1.0 GHz on one floorplan,
-release 2.0 is a faster grade at 1.1 GHz on an outline of its own, and
-release 2.1 fixes a defect of the grade's top as a metal-only ECO, and
-release 2.2 lays the grade's top out in two rows of four tiles. The newest
-release comes first below. Setup is at SS and hold at FF throughout, with 5%
-OCV and the specification's uncertainty. SRAM timing and power rest on
-typical-only views and are estimates.
+1.0.1, 1.1, 1.2 and 1.3 run the sample clock at 1.0 GHz on one floorplan,
+release 2.0 is a faster grade at 1.1 GHz on an outline of its own, release
+2.1 fixes a defect of the grade's top as a metal-only ECO, and release 2.2
+lays the grade's top out in two rows of four tiles. Release 1.3 takes
+release 2.1's fix, which also mends the loader's catch-up, into the 1.0 GHz
+top as a functional ECO. The newest release comes first below. Setup is at
+SS and hold at FF throughout, with 5% OCV and the specification's
+uncertainty. SRAM timing and power rest on typical-only views and are
+estimates.
+
+
+Release 1.3, the loader's catch-up
+==================================
+
+Release 1.3, commit ``a0707d5``, is release 1.1 with the loader change of
+release 2.1 taken into its routed top as a second functional ECO
+(``eco/loader_catchup``; specification, section Release 1.3: the loader's
+catch-up). It mends two defects that releases 1.0.1, 1.1 and 1.2 share: the
+loader missed the catch-up by the second following good shape change after
+broken rules in a row (design review L36), and a dropped shape change could
+change the samples of an edge issued before it (L22). On release 1.1 the two
+catch-up tests find 16 and 576 wrong samples and nine drop tests up to
+36,550; on release 1.3 none of the 14 finds any. The ECO added 16 cells and
+removed 9, moved and resized none, and routed 76 nets again, and the tile is
+release 1.0.1's (run record "Release 1.3 ECO: the loader's catch-up").
+``make signoff`` in a fresh clone of ``a0707d5`` built it beside the other
+releases in 3 h 8 min 24 s and gave SIGNOFF PASS with ``--release`` on
+``eps_top_loader_eco`` (run record "Release 1.3").
+
+Release 1.2's tile goes into release 1.3's top as it went into release
+1.1's: ``eps_top_loader_eco_1_2`` gives SIGNOFF OPEN on that tile's power
+goal alone, as release 1.2 does.
+
+Every figure in this table comes from the release build of ``a0707d5`` in a
+fresh clone (run record "Release 1.3"), but for those that name another run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 22 34 24
+
+   * - Target
+     - Specification
+     - Measured at ``a0707d5``
+     - Run
+   * - Sample clock at SS, top
+     - 1.0 GHz, slack >= 0
+     - setup +72.5 ps, hold +5.2 ps (release 1.1: +74.7, +5.7)
+     - ``eps_top_loader_eco`` sign-off
+   * - Tile
+     - 1.0 GHz, slack >= 0
+     - release 1.0.1's, fingerprint passed: setup +39.8 ps, hold +8.5 ps
+     - ``eps_tile`` sign-off
+   * - Flat timing across the hierarchy
+     - slack >= 0
+     - setup +39.8 ps (SS), hold +6.5 ps (FF)
+     - ``make loader-eco-own-checks``
+   * - Accumulator loop, each tile
+     - deliverable
+     - +76.7 ps in all eight tiles
+     - flat timing
+   * - Scan shift
+     - 100 MHz
+     - setup +0.75 ns, hold +5.2 ps; all five chains shift
+     - sign-off, shift mode; own checks
+   * - Clock insertion delay
+     - at most 595 ps
+     - 280 to 300 ps (SS), 174 to 198 ps (FF)
+     - flat timing
+   * - Clock skew
+     - at most 100 ps
+     - 19.8 ps (SS), 23.5 ps (FF)
+     - flat timing
+   * - Port registers to their level's mean
+     - within 50 ps
+     - 8.3 ps (SS), 6.0 ps (FF)
+     - flat timing
+   * - Static IR drop, top
+     - 2.5% per rail
+     - 2.18 % VDD, 1.29 % VSS
+     - sign-off
+   * - Power on the workload (TT)
+     - reported
+     - 70.72 mW (release 1.1: 70.71 mW)
+     - sign-off
+   * - SLVT share
+     - at most 25%
+     - 9.5 % of 118,125 cells
+     - ``make loader-eco-vt-share``
+   * - Catch-up and drops
+     - samples as specified
+     - 0 wrong samples in 14 tests (release 1.1: 16, 576, and up to 36,550)
+     - ``make loader-eco-tests``, ``loader-eco-tests-released``
+   * - Clock ratios
+     - none set
+     - the new tests pass at all 69 points; three tests fail at the points
+       where release 1.1's fail
+     - ``make ratio-sweep-1-3`` (run record "Release 1.3 ECO: the loader's
+       catch-up")
+   * - ECO cells
+     - goals of the plan
+     - 16 added, 9 removed, 0 moved or resized, 76 nets routed again
+     - sign-off goals
+   * - Frozen top of release 1.1
+     - ports, pins, pin order, outline, placement
+     - 0 changes each, 9 removed cells named
+     - sign-off ``frozen``
+   * - Equivalence, final netlist
+     - proved
+     - proved against the patched RTL; release 1.1's fails at one point of
+       the changed logic
+     - ``make loader-eco-equiv loader-eco-equiv-bad``
+   * - DRC
+     - none
+     - 0 in every draw; all 40 windows that the ECO changed checked
+     - ``make loader-eco-drc-windows``
+   * - Hand-off read-back
+     - within 1 ps of sign-off, views within 2 ps of flat
+     - 16 of 16 slacks within 0.60 ps, 78 view comparisons within 1.04 ps
+     - ``make loader-eco-handoff-readback``
+   * - With release 1.2's tile
+     - as release 1.2
+     - SIGNOFF OPEN on the tile's power goal alone (5.524 mW)
+     - ``eps_top_loader_eco_1_2`` sign-off
 
 
 Release 2.2, two rows of four tiles
@@ -478,21 +594,27 @@ Closed and open items
 
 Closed in the sign-off and our own checks: function, timing at SS and FF in
 both modes, clock, power grid and IR drop, DRC and routing, the outline
-goals (the grade's too), scan, the frozen tables and goals of both ECOs of
-the top, the 1.2 tile's boundary against the 1.1 top, and the hand-off views
+goals (the grade's too), scan, the frozen tables and goals of the ECOs of
+the tops, the 1.2 tile's boundary against the 1.1 top, and the hand-off views
 of releases 1.2 and 2.0 with their read-back.
 
 Open, and what covers it (details in the integration notes, section Limits
 of the sign-off):
 
 * The power goal of release 1.2: 5.524 mW against at most 5.204 mW on the
-  sustained window (``signoff/pending``).
-* Releases 1.0.1, 1.1 and 1.2 fail tests when ``clk`` and ``ring_clk`` are
-  not at exactly 10 to 1 (``make ratio-sweep``, run record "Ratio sweep 1",
-  interface notes section Clock ratios in releases 1.x). The locked
+  sustained window (``signoff/pending``). Release 1.3's top with that tile
+  is open on the same goal.
+* Releases 1.0.1, 1.1, 1.2 and 2.0 keep the dropped shape change defect
+  (design review L22), and 1.0.1, 1.1 and 1.2 miss the loader's catch-up
+  after broken rules in a row (L36). Releases 1.3 and 2.1 mend both; after a
+  drop no general bound for the catch-up is given.
+* Releases 1.0.1, 1.1, 1.2 and 1.3 fail tests when ``clk`` and ``ring_clk``
+  are not at exactly 10 to 1 (``make ratio-sweep``, run record "Ratio sweep
+  1", interface notes section Clock ratios in releases 1.x; release 1.3 fails
+  the same tests at the same points as 1.1). The locked
   ``reset_sample`` fails at 40 of 69 points: a write answered RESET had been
-  done, which the 1.x interface allows and the test does not. On 1.1 and
-  1.2, ``ring_clock_stop`` fails near the acknowledge (an answer the
+  done, which the 1.x interface allows and the test does not. On 1.1, 1.2
+  and 1.3, ``ring_clock_stop`` fails near the acknowledge (an answer the
   interface leaves free) and in its table wait (a stimulus that assumed 10
   to 1), and ``ring_stop_cut_held`` fails everywhere (L20). On 1.0.1 every
   ring test fails (L14). The 1.x releases stay as released; the grade passes
@@ -509,8 +631,8 @@ of the sign-off):
   (``make grade-reset-xcheck-mutant13``).
 * After a ring reset with ``clk`` stopped, a read that starts just as the
   sample side picks up the cut access can be answered OK with that access's
-  word (design review L20). Releases 1.1 and 1.2 keep it, since their top is
-  frozen; ``ring_stop_cut_held`` fails and stays out of the run list
+  word (design review L20). Releases 1.1, 1.2 and 1.3 keep it, since their
+  ring node is release 1.1's; ``ring_stop_cut_held`` fails and stays out of the run list
   (``make eco-known-misses``), and the interface asks for ``clk`` to run
   through a ring reset.
 * The sign-off's RTL comparison of the tile rests 340 of 10,615 compare
@@ -519,7 +641,7 @@ of the sign-off):
 * The sign-off's DRC runs on a sample of windows (36 of the tile's 48, 92 of
   the top's 459). Every window of the 1.2 tile was checked by the whole
   run's draw or seeds 5 to 7 (``make drc-coverage-1-2``); at the 1.x top,
-  only the windows that the ECO of 1.1 changed were all checked.
+  only the windows that the ECOs of 1.1 and 1.3 changed were all checked.
 * ASAP7 has no LVS deck: the sign-off traces metal and vias to the cells'
   pins and extracts no device. Nothing further covers it.
 * IR drop is static with ideal supplies at the pads' feed points. The chip

@@ -550,6 +550,42 @@ area is the standard-cell area in um2.
      - 0
      - n/a
      - drc_2_2
+   * - eps_top ECO 3 (loader catch-up on release 1.1's top, first whole run)
+     - whole run FAIL: levels (no tile run in the build), record (no row)
+     - +0.073
+     - 0
+     - +0.0052
+     - n/a
+     - 0
+     - 1,766.4
+     - eco_loader_1
+   * - eps_top ECO 3 (loader catch-up, sign-off --record)
+     - whole run, PASS, 30 checks
+     - +0.073
+     - 0
+     - +0.0052
+     - n/a
+     - 0
+     - 1,766.4
+     - eco_loader_1
+   * - eps_top ECO 3 with release 1.2's tile (sign-off --record)
+     - whole run, OPEN on the tile's power goal alone, 29 passed
+     - +0.073
+     - 0
+     - +0.0052
+     - n/a
+     - 0
+     - 1,766.4
+     - eco_loader_1
+   * - eps_top_loader_eco, release build of a0707d5 (sign-off --release)
+     - whole run PASS, 31 checks; both fingerprints PASS; final DEF and GDS equal to the working build's
+     - +0.073
+     - 0
+     - +0.0052
+     - n/a
+     - 0
+     - 1,766.4
+     - release_1_3
 
 Synthesis slack is the synthesis tool's own figure with ideal clocks and
 fan-out wires, before any repair. Placement figures use ideal clocks and

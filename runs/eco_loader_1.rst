@@ -184,3 +184,18 @@ The hand-off of release 1.3 (``make loader-eco-handoff``, release 1.1's
 targets with this top) was read back: 16 slack comparisons within 0.60 ps of
 the sign-off, 78 Liberty rows within 1.04 ps of the flat netlist, and the
 planted faults fail as they must.
+
+With release 1.2's tile
+-----------------------
+
+``make signoff-1-3-tile-1-2`` merged the same DEF with release 1.2's tile,
+whose whole run gave SIGNOFF OPEN on its power goal alone (5.524 mW, 28
+passed). The top's whole run with ``--record`` gave SIGNOFF OPEN on
+``levels`` alone, which reads that tile's open goal (29 passed), with the
+same top slacks as with release 1.0.1's tile (+72.5 ps setup at SS, +5.2 ps
+hold at FF)::
+
+   OPEN  levels       0 of 1 items passed, 0 s
+   SIGNOFF OPEN eps_top_loader_eco_1_2 (not signed off): 29 passed; open: levels; not applicable: antenna, rebuilt, faults, record
+
+Its first run failed ``record`` only, for want of a row.

@@ -15,6 +15,8 @@ the same ports, latency and function, on an outline of its own. Release 2.1
 is the grade with dropped shape changes fixed by a metal-only ECO of its
 top. Release 2.2 lays the grade's top out in two rows of four tiles, about
 1.5:1, for chips that place their channel blocks in a two by two array.
+Release 1.3 takes the same loader fix into the top of release 1.1 as an ECO,
+so that the 1.0 GHz block also catches up after broken input rules in a row.
 
 ![Routed top of release 2.2, two rows of four tiles](runs/eps_top_1100_2x4_routed.png)
 
@@ -25,6 +27,7 @@ top. Release 2.2 lays the grade's top out in two rows of four tiles, about
 | 1.0.1 | `91d31a5` | SIGNOFF PASS, with a ring handshake defect that 1.1 fixed | [Release 1.0.1](runs/release_1_0_1.rst) |
 | 1.1, ring handshake ECO | `4ee235c` | SIGNOFF PASS | [Release 1.1](runs/release_1_1.rst) |
 | 1.2, tile of lower power | `3d1787f` | SIGNOFF OPEN on the tile's power goal | [Release 1.2](runs/release_1_2.rst) |
+| 1.3, loader catch-up ECO of 1.1 | `a0707d5` | SIGNOFF PASS; with release 1.2's tile OPEN on that tile's power goal | [Release 1.3](runs/release_1_3.rst) |
 | 2.0, the 1.1 GHz grade | `000741d` | SIGNOFF PASS | [Release 2.0](runs/release_2_0.rst) |
 | 2.1, dropped shape changes, metal-only ECO | `b66cd08` | SIGNOFF PASS; hand-off read-back closed after the release by per-corner constraints (`7cc619d`) | [Release 2.1](runs/release_2_1.rst) |
 | 2.2, two rows of four tiles | `2bcb47b` | SIGNOFF PASS; one hand-off Liberty row listed in `signoff/pending` | [Release 2.2](runs/release_2_2.rst) |
@@ -60,17 +63,21 @@ release 2.0's as built (fingerprint passed), so its figures are release
 | Hand-off read-back | within 1 ps of sign-off, views within 2 ps of flat | 16 of 16 slacks within 0.42 ps; one Liberty row 2.51 ps (listed) | Release 2.2 |
 | DRC | none | 0 in every draw; 436 of the top's 442 windows checked | [DRC draws](runs/drc_2_2.rst) |
 
-Earlier releases' targets are in [doc/releases.rst](doc/releases.rst).
+The other releases' targets, release 1.3's among them, are in
+[doc/releases.rst](doc/releases.rst).
 
 ## Open items
 
 - Release 2.2's hand-off read-back has one Liberty row open (2.51 ps
   against 2 ps at `desc_data[29]`, where the layout tool's timer and OpenSTA
-  differ on one arc; listed in `signoff/pending`). Its north row is clocked
-  10.9 ps after its south row.
+  differ on one arc; listed in `signoff/pending`). The release build passes
+  the read-back only while that row, that arc and at most 2.6 ps are all it
+  fails. Its north row is clocked 10.9 ps after its south row.
 - Release 1.2's tile takes 5.524 mW against at most 5.204 mW.
 - Releases 1.x fail tests unless `clk` and `ring_clk` are at exactly 10 to
-  1, and keep the dropped shape change defect, as does release 2.0.
+  1. Releases 1.0.1, 1.1 and 1.2 keep the dropped shape change defect, as
+  does release 2.0, and miss the loader's catch-up after broken rules in a
+  row; release 1.3 mends both.
 - After a dropped shape change no general bound is given for the loader's
   catch-up.
 - DRC draws have checked 436 of release 2.2's 442 top windows and 448 of
@@ -97,7 +104,7 @@ SIGNOFF PASS is signed off. `make tools-preflight` stops on a missing tool.
 | `make` (the tile), `make tile`, `make top` | each 1.x level from RTL to GDS and views |
 | `make grade-tile`, `make grade-top` | the 1.1 GHz grade's levels |
 | `make g2x4-top`, `make g2x4-signoff` | release 2.2's top in two rows of four tiles, and its sign-off |
-| `make signoff` | the release builds of 2.2, 2.1, 2.0, 1.1 and 1.2 with their sign-offs |
+| `make signoff` | the release builds of 2.2, 2.1, 2.0, 1.3, 1.1 and 1.2 with their sign-offs |
 | `make ci` | the test command, which CI runs |
 | `python3 -m unittest discover -s model` | the reference model's self-test |
 
